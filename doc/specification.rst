@@ -1,0 +1,323 @@
+Noosa-AGG specification
+=======================
+
+Noosa-AGG is the sparse neighbor aggregation engine of one GNN tile. For each
+destination row of a CSR graph it gathers the 16-feature BF16 slices of the row's
+neighbors from a feature cache, multiplies each by the edge's BF16 weight, and reduces
+them into 16 FP32 results (sum, max or mean), which it writes back over AXI. The
+accelerator carries 32 of these tiles. This document is the plan that the RTL and the
+physical design follow. What is seen at the ports and registers, and the arithmetic,
+are in the interface document, which the testbench is written from.
+
+The tile is built in ASAP7 as two levels. The top ``agg_tile`` holds the spine logic
+flat, and the hardened partition ``agg_part`` is placed four times (``u_part0`` to
+``u_part3``, west to east).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk_core``
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C for setup, FF for hold; uncertainty 35 ps
+       setup, 8 ps hold
+   * - Fabric clock ``clk_fabric``
+     - 500 MHz (2.0 ns), asynchronous to the core; 60 ps setup uncertainty
+   * - Modes
+     - ``func``, ``shift`` (scan shift and capture at 100 MHz on ``clk_core``),
+       ``bist`` (memory BIST at 850 MHz)
+   * - Port timing
+     - AXI4 530 ps input and output delay, AHB-Lite 1.1 ns, scan pins 4 ns at the shift
+       clock
+   * - Throughput
+     - Peak 16 multiply-accumulates a cycle, at least 14 on the sustained hit-only
+       workload
+   * - Memory BIST
+     - March C- on all 17 macros in under 50,000 cycles
+   * - Size
+     - About 104,000 cells and 17 SRAM macros, partition about 22,000 cells
+   * - Floorplan
+     - Tile about 3:1, partitions near square at 52% utilization, channels at most 12 um
+   * - Layers
+     - Partitions M1 to M6, top M1 to M7, M8 and M9 for power only
+   * - Threshold voltage
+     - SLVT at most 32% of cells
+   * - Static IR drop
+     - 0.5% in a partition and 2.5% at the top (3% in all)
+
+Data flow
+---------
+
+We keep one feature slice per node as one 256-bit cache line (16 BF16). The line of
+node ``u`` is at ``FEAT + u * FEAT_STRIDE``. The cache is indexed by node number, not
+by address, so that any stride spreads nodes over all banks:
+
+* bank ``q = u mod 4``, which is also the partition that holds the line,
+* index ``(u / 4) mod 128``,
+* tag ``u / 512`` (23 bits).
+
+Each bank holds 128 lines, so the cache holds 512 lines (16 KB).
+
+1. The row scheduler reads row pointers (AXI ID 0) and walks the rows. A row of more
+   than 64 edges is cut into chunks of at most 64. Each chunk goes to the lowest
+   partition that has a free chunk slot (four slots a partition) and room in its edge
+   lists. The partition of chunk 0 is the row's home. A row with no edges goes straight
+   to write-back as a zero row.
+2. The scheduler then reads the chunk's 64-bit edge records (ID 1). The edge writer
+   appends each edge to one of the partition's four lists, the one of the neighbor's
+   bank, and after the chunk's last edge appends a close record to each of the four.
+   The lists live in the two edge-list macros (section Edge lists).
+3. For each (partition, bank) list, the gather queue pops the head record, looks up
+   its tag and enqueues it, but only once the record's chunk holds a context in the
+   lane that serves the bank. A miss allocates a line fetch (AXI IDs 32 to 63), or
+   joins a fetch already in flight for the same line.
+4. The crossbar is a fixed rotation. In cycle ``t``, bank ``q`` reads one 64-bit word
+   for partition ``(q + t) mod 4``. The gather queue issues the head entry of list
+   ``(p, q)`` in the cycles that meet that slot, one word a slot, four words an edge.
+   A close record takes one slot and reads nothing.
+5. Lane ``j`` of partition ``p`` takes the words from every bank ``q`` with
+   ``q mod LANES = j``. A word holds four features, and the lane handles one feature a
+   cycle, so an edge takes 16 cycles. It adds ``w * x`` into FP32 accumulator ``f`` of
+   the chunk's context for that bank, with one rounding. A lane keeps two contexts of
+   16 accumulators for each bank it serves. At the close record it writes that bank's
+   partial to the partial-row buffer and frees the context at once.
+6. Once the four bank partials of a chunk are in, the row-close unit combines them in
+   bank order. A chunk that is the whole row is scaled for mean and sent to
+   write-back. A non-home chunk sends its 16 FP32 partial to the home partition through
+   the spine's partial switch. The home merges the chunks in chunk order, scales for
+   mean, and sends 8 result words to the spine.
+7. Write-back stages results in its macro and writes each row's 64 bytes as one AXI
+   burst of two beats.
+
+This order makes every result a function of the inputs alone, whatever the timing of
+hits and misses and whatever ``LANES`` is.
+
+Hit path
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - Gather queue issue register in the spine, driving ``cmd_*``
+   * - 1
+     - ``cmd_*`` port register in partition ``q``
+   * - 2
+     - SRAM address register (the BIST mux sits ahead of it)
+   * - 3
+     - SRAM access (218 ps clock to output)
+   * - 4
+     - Functional capture flop of the read data
+   * - 5
+     - ``xbar_out_*`` port register
+   * - 6
+     - Spine crossbar register under partition ``q``
+   * - 7
+     - Spine crossbar register under partition ``p``
+   * - 8
+     - ``xbar_in_*`` port register in partition ``p``
+   * - 9
+     - Lane multiplier input
+
+Nine cycles fit the 10-cycle lane schedule. Every route has the same latency, because
+a word one cycle late would meet the next slot's word. The edge's weight, context,
+chunk slot and word number travel with the word as sideband. The longest route
+(``u_part0`` to ``u_part3``, about 380 um) is between the two crossbar registers and
+needs no extra stage.
+
+A fill beat uses the same port and address registers as a read, so in any cycle the
+gather queue drives at most one of a read or a fill beat to a bank. A line is written
+in two beats of 128 bits. Macro A holds words 0 and 2 of each line, macro B words 1
+and 3, so one beat writes both macros at once.
+
+Gather protocol
+---------------
+
+The gather queue is the block's ordering protocol. We checked it in two Murphi models
+before writing its RTL (section Protocol models). Its rules are these.
+
+* R is never held for a reason that depends on R. Edge beats always have room, because
+  a chunk's edges are requested only when its partition has 68 free list words. Every
+  queued entry belongs to a chunk that holds a context, so a queued hit issues within
+  one edge time.
+* A fill completes into its bank and does not wait for queued hits. Queued hits on the
+  line that it evicts become misses and are fetched again.
+* A fill to an index waits in its bank's one-line fill buffer while any hit already
+  issued on that index has not read its fourth word, and while a list head waits to
+  hit the line there. No new hit on that index issues meanwhile. The wait is at most
+  one edge time.
+* The tag word holds two banks' tags, so an update is a read, modify and write. Fills to
+  one tag macro are serialized, and lookups and fills compare against every tag write
+  still in flight.
+* Reads of different AXI IDs return out of order. An error response ends the run and
+  allocates nothing.
+* Entries of one list issue in list order.
+
+Edge lists
+----------
+
+Each partition owns 128 of the 512 words of the two edge-list macros, 64 in each. The
+writer keeps a chunk's edges in four lists, one for each bank, linked by a pointer
+allocated ahead and stored in the record's spare bits, so each edge costs one write.
+Every list holds one allocated, unwritten tail word. A chunk needs at most 64 edge
+words and 4 close records, so the scheduler sends a chunk to a partition only when 68
+of its words are free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - List record field
+   * - 31:0
+     - Neighbor ``u``
+   * - 47:32
+     - BF16 weight
+   * - 54:48
+     - Next word of the list
+   * - 56:55
+     - Chunk slot
+   * - 57
+     - Close record
+
+Reads always win the macro, and the writer drains its two-beat buffer into the macro
+that is not being read. At 14 multiply-accumulates a cycle the two macros see 1.75
+accesses a cycle out of 2.
+
+Partial-row buffer and row close
+--------------------------------
+
+The partial-row buffer is one 256 x 128 macro, four FP32 a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0 to 63
+     - Bank partials, word ``16 * slot + 4 * bank + k``, features ``4k`` to ``4k + 3``
+   * - 64 to 79
+     - Running result of each split row homed here, word ``64 + 4 * home_slot + k``
+   * - 128 to 191
+     - Partials that arrived ahead of their turn, word
+       ``128 + 4 * (4 * source_partition + source_slot) + k``
+
+A chunk's slot stays busy until its home has merged it. The home's own slot stays busy
+until the row's result is sent. At most 16 chunks are in flight in the tile, so every
+early partial has a fixed place, indexed by where it came from, and the buffer cannot
+overflow whatever the AXI latency. Incoming partials are never back-pressured and have
+the first claim on the macro, ahead of the lanes' partial writes, which in turn come
+ahead of the row-close unit.
+
+The row-close unit combines the four bank partials ``((b0 + b1) + b2) + b3`` (or max),
+merges chunks in chunk order, computes ``RNE(1 / degree)`` with a sequential divider,
+and multiplies for mean. Its FP32 adder and multiplier are pipelined.
+
+Lanes
+-----
+
+Each lane has one fused multiply-add, after the butterfly report's fused multiply-add
+(Algorithm 3.1): the exact product of two 8-bit significands, alignment against the
+accumulator, a signed add, normalization and one rounding. Max mode rounds the product
+and compares. Because a lane sees feature ``f`` of a context at most once in 16 cycles,
+the accumulate loop spans the whole pipeline without forwarding. A new context starts
+from the mode's initial value through per-feature fresh bits rather than a clearing
+pass. The accumulators are clock gated by context.
+
+``LANES`` is a parameter of ``agg_part`` (default 4, range 2 to 4), set in the shared
+package and never overridden from the top. With fewer than four lanes, a lane serves
+two banks and the gather queue issues at most one word to it every four cycles. The
+results are the same for any ``LANES``.
+
+Clocks, resets and test
+-----------------------
+
+* Every flop except the reset synchronizers resets synchronously, because ASAP7 has no
+  scan flop with an asynchronous reset. Each reset pin feeds a two-stage synchronizer
+  followed by two ordinary flops, and only their output resets logic, so both flops of
+  a handshake see the reset in the same cycle.
+* Each reset is also synchronized into the other domain, where it clears that end of
+  every handshake. A core reset clears a pending start.
+* The spine registers the core reset once more before it drives each partition's
+  ``rst_core_n``, which the partition registers again. The same line carries the engine
+  flush after an AXI error.
+* Every clock gate is held enabled while its domain is in reset, so gated flops see the
+  reset.
+* The AXI valid and ready outputs, ``irq`` and ``ahb_hreadyout`` are forced low by the
+  asynchronous reset pin after their port flops.
+* The core copies the run configuration at its synchronized start, so a fabric reset
+  alone does not disturb a run.
+* In ``test_mode``, ``agg_clock_mux`` clocks the fabric domain from ``clk_core``, and
+  clock gates take ``scan_en`` on their test enable.
+* There are 20 chains. Chain ``4k + i`` is chain ``i`` of ``u_partk``, and chains 16 to
+  19 run through the spine. Each level's chains are within 10% of each other, and no
+  chain ends on a synchronizer's first stage.
+
+Memory BIST
+-----------
+
+``agg_mbist`` in the spine runs March C- (10 operations a word) at 850 MHz on one macro
+at a time. Every macro's address, data and control pass a BIST mux placed ahead of the
+register that drives the macro pin, so no cycle and no gate is added after that
+register. Read data goes only to the functional capture flop, which the comparator
+then reads. The partitions take BIST commands on ``bist_*`` and compare locally, and
+report a sticky fail flag. The 17 macros one after another take 12 x 2,560 + 2 x 2,560
++ 2 x 1,280 + 2,560 = 40,960 cycles of operations plus the pipeline and register
+access.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north
+    +---------+---------+---------+---------+
+    | u_part0 | u_part1 | u_part2 | u_part3 |   four partitions, R0, 10 um channels
+    | A     P |         |         |         |   A, B cache macros west, P partial-row east
+    | B       |         |         |         |
+    +--pins---+--pins---+--pins---+--pins---+   every partition port on its south edge
+    | edge list, tags   gather queue, xbar, partial switch, AXI   write-back |
+    +------------------------- AXI pins ---------------------------------------+
+    west: AHB-Lite, test pins, clk_fabric          south: AXI, clk_core
+
+* The tile is about 486 x 167 um. The partitions are near square at 52% utilization,
+  in one orientation, in a row along the north, 10 um apart.
+* A partition's south edge runs, west to east: ``fill_*``, ``cmd_*``, ``xbar_out_*``,
+  the narrow ports, ``xbar_in_*``, ``row_*``, ``part_in_*``, ``part_out_*``, ``res_*``.
+  The spine's logic under each partition follows the same order, so every net drops
+  straight down.
+* No macro sits on the spine's centre, where about 1,000 signals cross on M4 and M6.
+  The edge-list and tag macros go at the west end with the row scheduler, edge writer
+  and list readers, and the write-back macro at the east end.
+* AXI pins are in the middle of the south edge, in the order AW, W, B, AR, R, each bus
+  least significant bit first. ``clk_core`` enters at the centre of the south edge.
+* Partitions route on M1 to M6 and take power on M6 pins. The top routes signals on M1
+  to M7 and power on M7, M8 and M9, fed on M9 at a 50 um bump pitch.
+
+Partition port budget
+---------------------
+
+Every partition port is registered at the partition edge, inside. One budget serves all
+four instances. Of the 1.176 ns period, 35% (412 ps) is given to the inside, from the
+pin to the port register or from the output register to the pin, and 65% (764 ps) to
+the outside, which covers the spine's flop, its wire and the crossing to the partition.
+Both count from the mean clock arrival at the partition's registers. The top's clock
+tree is balanced to that mean arrival, which the partition's timing views give.
+
+Protocol models
+---------------
+
+The gather protocol is checked by two Murphi models, run by ``make model`` outside CI.
+Their findings and the decisions that they forced are listed with the design review.
+
+Verification
+------------
+
+The reference model (``model/agg_ref.py``) computes every result bit for bit from the
+arithmetic of the interface document. The self-checking testbench drives the tile
+through its AXI and AHB-Lite ports, and compares every result row with the model. Its
+runs are listed in the design review with the findings that they cover.
