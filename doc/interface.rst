@@ -94,9 +94,9 @@ meaning only for the engine: ID 0 reads row pointers, ID 1 reads edge records, a
 reads of different IDs may return in any order. Every write uses ID 0, two beats, and
 covers one result row, with every byte strobe set.
 
-The engine holds ``rready`` low only while a feature line has nowhere to go, which lasts
-at most one edge time (16 cycles) after the line's bank frees its fill buffer. It never
-holds ``rready`` low waiting for another read. ``bready`` is always high outside reset.
+The engine holds ``rready`` low only while a feature line waits to be written into its
+bank, which lasts at most about two edge times (32 cycles), and while the edge writer's
+two-beat buffer is full. It never holds ``rready`` low waiting for another read. ``bready`` is always high outside reset.
 
 A response other than OKAY on R or B ends the run with an error. The engine stops
 issuing, takes every outstanding response, discards whatever the failed read was to

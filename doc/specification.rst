@@ -145,18 +145,31 @@ before writing its RTL (section Protocol models). Its rules are these.
   a chunk's edges are requested only when its partition has 68 free list words. Every
   queued entry belongs to a chunk that holds a context, so a queued hit issues within
   one edge time.
-* A fill completes into its bank and does not wait for queued hits. Queued hits on the
-  line that it evicts become misses and are fetched again.
-* A fill to an index waits in its bank's one-line fill buffer while any hit already
-  issued on that index has not read its fourth word, and while a list head waits to
-  hit the line there. No new hit on that index issues meanwhile. The wait is at most
-  one edge time.
+* A fill completes into its bank and does not wait for queued hits. At its first beat,
+  the queued hits on the line that it replaces become misses and are fetched again.
+* When a fill is ready, the list heads that are unissued hits on its index are pinned.
+  The fill writes only when every pinned head has issued and every hit already issued
+  on that index has read its fourth word. Meanwhile no unpinned hit on that index
+  starts. The wait is at most about two edge times. Pinned heads must stay free to
+  issue, or the fill and the head wait for each other.
+* The fill's R beat stays on R until its second half has been written into the bank.
+  There is no separate fill buffer. Edge beats and other fills wait behind it, which
+  the message model allows because the wait never depends on R.
 * The tag word holds two banks' tags, so an update is a read, modify and write. Fills to
-  one tag macro are serialized, and lookups and fills compare against every tag write
-  still in flight.
+  one tag macro are serialized, one every 6 cycles. Lookups and fills compare against
+  every tag write still in flight, from the commit cycle to one cycle after the macro
+  write.
 * Reads of different AXI IDs return out of order. An error response ends the run and
   allocates nothing.
-* Entries of one list issue in list order.
+* Entries of one list issue in list order. The queue holds two entries for each of the
+  16 lists (32 in all). The first entry that misses on a line owns its fetch (AXI ID
+  32 plus the entry), and later misses on the line wait on that owner. One fetch for a
+  given bank and index is in flight at a time.
+* A miss looks its line up again after a fill of its tag macro completes. A lookup that
+  matches a fetch in flight joins it, and one that matches in the fetch's completion
+  cycle counts as a hit.
+* The fetch address ``FEAT + u * FEAT_STRIDE`` is formed two bits of ``u`` a cycle, so
+  the queue starts at most one fetch every 18 cycles. Hits are not limited by this.
 
 Edge lists
 ----------
@@ -311,8 +324,52 @@ tree is balanced to that mean arrival, which the partition's timing views give.
 Protocol models
 ---------------
 
-The gather protocol is checked by two Murphi models, run by ``make model`` outside CI.
-Their findings and the decisions that they forced are listed with the design review.
+The gather protocol is checked by two Murphi models in ``murphi/``, which ``make model``
+runs outside CI (rumur, then the generated C with ``gcc -O2 -mcx16``, five minutes at
+most each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Contents
+     - States
+     - Result
+   * - ``gather_messages``
+     - One bank, two lists, lines 1 and 2 on one index and line 3 on another, three
+       one-edge chunks a list with their close records, a 3-entry queue, two contexts,
+       the single R channel shared by edge beats and fills, out-of-order and error
+       responses, pins, evictions, merges, and the four word reads of a hit as four
+       steps
+     - 3,482,751
+     - No error, no deadlock, a new run always reachable
+   * - ``gather_tags``
+     - One tag word holding banks 0 and 1, cycle by cycle: address register, macro,
+       capture flop and compare, the fill's read, modify and write, serialization and
+       bypass
+     - 56,525
+     - No error, no deadlock
+
+The message model leaves out the rotation timing (any interleaving is allowed, which
+covers it), fewer than four lanes, chunk slots, row close (a context returns in one
+step), row-pointer reads and chunks of more than one edge. Liveness is checked as "a
+new run can always be reached", not under fairness. The tag model leaves out more than
+one word index, the invalidation at start, BIST, errors and issue timing.
+
+Each rule was also shown to matter by changing it in a copy of a model. Each copy
+failed as follows:
+
+* A fill that waits only until the pinned head issues lets a lane read words of two
+  lines.
+* Holding pinned heads back while a fill waits deadlocks.
+* Pinning every queued hit on the index, not only list heads, deadlocks (the plan's
+  first review finding in another form).
+* Without eviction, the queue keeps a hit on a line that has left the bank.
+* Without the bypass, or with a bypass that misses the commit cycle or ends at the
+  macro write, a lookup hits a stale tag.
+* Without serialized fills to one tag macro, a fill is lost.
+* A lookup that joins a fetch in its completion cycle, written as a waiter, never
+  becomes a hit.
 
 Verification
 ------------

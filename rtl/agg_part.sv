@@ -251,15 +251,38 @@ module agg_part #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (row_valid_q) begin
-      slot_chunk[row_slot_q] <= row_chunk_q;
-      slot_home[row_slot_q] <= row_home_q;
-      slot_home_part[row_slot_q] <= row_home_part_q;
-      slot_home_slot[row_slot_q] <= row_home_slot_q;
-      slot_degree[row_slot_q] <= row_degree_q;
-      slot_row[row_slot_q] <= row_index_q;
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic slot_clock;
+
+    agg_clock_gate u_slot_gate (
+      .clk     (clk_core),
+      .en      ((row_valid_q & (row_slot_q == 2'(s))) | ~rst_n),
+      .test_en (test_enable),
+      .gclk    (slot_clock)
+    );
+
+    logic [4:0]  chunk;
+    logic        home;
+    logic [1:0]  home_part;
+    logic [1:0]  home_slot;
+    logic [31:0] degree;
+    logic [31:0] row;
+
+    always_ff @(posedge slot_clock) begin
+      chunk <= row_chunk_q;
+      home <= row_home_q;
+      home_part <= row_home_part_q;
+      home_slot <= row_home_slot_q;
+      degree <= row_degree_q;
+      row <= row_index_q;
     end
+
+    assign slot_chunk[s] = chunk;
+    assign slot_home[s] = home;
+    assign slot_home_part[s] = home_part;
+    assign slot_home_slot[s] = home_slot;
+    assign slot_degree[s] = degree;
+    assign slot_row[s] = row;
   end
 
   // CACHE BANK
@@ -395,6 +418,7 @@ module agg_part #(
   ) u_buffer (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .test_en       (test_enable),
     .in_valid      (part_in_valid_q),
     .in_beat       (part_in_beat_q),
     .in_src        (part_in_src_q),
@@ -426,6 +450,7 @@ module agg_part #(
   agg_row_close u_close (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .test_en            (test_enable),
     .slot_mode          (slot_mode),
     .slot_chunk         (slot_chunk),
     .slot_home          (slot_home),

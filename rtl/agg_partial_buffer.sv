@@ -4,6 +4,7 @@ module agg_partial_buffer #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_en,
 
   // partial from another chunk, from the part_in port register
   input  logic                    in_valid,
@@ -41,41 +42,34 @@ module agg_partial_buffer #(
 
   // PORT ARBITER
   // Incoming partials are never held, lanes come next (lowest index first), row close last.
-  logic         lane_found;
-  logic         func_ce;
-  logic         func_we;
-  logic [7:0]   func_addr;
-  logic [127:0] func_wdata;
+  // BIST takes the macro from all three.
+  logic             in_pick;
+  logic [LANES-1:0] lane_pick;
+  logic             close_pick;
+  logic             func_ce;
+  logic             func_we;
+  logic [7:0]       func_addr;
+  logic [127:0]     func_wdata;
 
   always_comb begin
-    lane_grant = '0;
-    close_grant = 1'b0;
-    lane_found = 1'b0;
-    func_ce = 1'b0;
-    func_we = 1'b0;
-    func_addr = {2'b10, in_src, in_src_slot, in_beat};
-    func_wdata = in_data;
+    in_pick = in_valid & ~bist_active;
+    for (int j = 0; j < LANES; j++) begin
+      lane_pick[j] = lane_req[j] & ~in_valid & ~bist_active & ~(|(lane_req & LANES'((1 << j) - 1)));
+    end
+    close_pick = close_req & ~in_valid & ~(|lane_req) & ~bist_active;
+  end
 
-    if (in_valid) begin
-      func_ce = 1'b1;
-      func_we = 1'b1;
-    end else if (|lane_req) begin
-      func_ce = 1'b1;
-      func_we = 1'b1;
-      for (int j = 0; j < LANES; j++) begin
-        if (lane_req[j] && !lane_found) begin
-          lane_found = 1'b1;
-          lane_grant[j] = ~bist_active;
-          func_addr = {2'b00, lane_slot[j], lane_bank[j], lane_beat[j]};
-          func_wdata = lane_data[j];
-        end
-      end
-    end else if (close_req) begin
-      func_ce = 1'b1;
-      func_we = close_write;
-      func_addr = close_addr;
-      func_wdata = close_wdata;
-      close_grant = ~bist_active;
+  assign lane_grant = lane_pick;
+  assign close_grant = close_pick;
+  assign func_ce = in_valid | (|lane_req) | close_req;
+  assign func_we = in_valid | (|lane_req) | close_write;
+
+  always_comb begin
+    func_addr = ({8{in_pick}} & {2'b10, in_src, in_src_slot, in_beat}) | ({8{close_pick}} & close_addr);
+    func_wdata = ({128{in_pick}} & in_data) | ({128{close_pick}} & close_wdata) | {128{bist_active & bist_data}};
+    for (int j = 0; j < LANES; j++) begin
+      func_addr = func_addr | ({8{lane_pick[j]}} & {2'b00, lane_slot[j], lane_bank[j], lane_beat[j]});
+      func_wdata = func_wdata | ({128{lane_pick[j]}} & lane_data[j]);
     end
   end
 
@@ -103,7 +97,7 @@ module agg_partial_buffer #(
 
   always_ff @(posedge clk) begin
     macro_addr <= bist_active ? bist_addr : func_addr;
-    macro_wdata <= bist_active ? {128{bist_data}} : func_wdata;
+    macro_wdata <= func_wdata;
   end
 
   agg_sram_256x128 u_sram (
@@ -115,8 +109,28 @@ module agg_partial_buffer #(
     .rdata (macro_rdata)
   );
 
-  // functional capture flop, the only load of the read data
+  // FUNCTIONAL CAPTURE FLOP
+  // The flop is the only load of the read data. It loads only after a read, so row close
+  // can use a word for several cycles without a copy.
+  logic macro_read;
+  logic capture_clock;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_read <= 1'b0;
+    end else begin
+      macro_read <= macro_ce & ~macro_we;
+    end
+  end
+
+  agg_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (macro_read | ~rst_n),
+    .test_en (test_en),
+    .gclk    (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     capture <= macro_rdata;
   end
 
