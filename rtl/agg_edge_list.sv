@@ -21,13 +21,13 @@ module agg_edge_list (
   input  logic              el_r_err,
 
   // list heads and pops from the gather queue, list 4p+q
-  output logic [15:0]       el_nonempty,         // a written record is at the head
+  output logic [15:0]       el_nonempty,         // a written record is at the head and may be popped
   output logic [15:0][1:0]  el_head_slot,        // chunk slot of the head record
   input  logic              gq_pop_valid,
   input  logic [3:0]        gq_pop_list,
   output logic              el_rec_valid,        // three cycles after the pop
   output logic [3:0]        el_rec_list,
-  output logic [31:0]       el_rec_u,
+  output logic [31:0]       el_rec_u,            // bit 0 flags a folded close, bit 1 is zero
   output logic [15:0]       el_rec_weight,
   output logic [1:0]        el_rec_slot,
   output logic              el_rec_close,
@@ -139,6 +139,7 @@ module agg_edge_list (
   logic [1:0][1:0]       buffer_part;
   logic [1:0][1:0]       buffer_slot;
   logic [1:0]            buffer_close;
+  logic [1:0][3:0]       buffer_last;          // the list's close follows this record
   logic [1:0][3:0][31:0] buffer_u;
   logic [1:0][3:0][15:0] buffer_weight;
   logic                  buffer_newest;
@@ -158,6 +159,10 @@ module agg_edge_list (
   logic       beat_accept;
   logic       beat_load;
   logic       close_load;
+  logic       chunk_end;
+  logic [3:0] close_mask;                // lists whose close could not be folded
+  logic [3:0] close_bits;
+  logic [1:0][3:0] fold;                 // records that take the close of their list
 
   assign burst_head = burst_read;
   assign buffer_free[0] = (buffer_pending[0] == 4'd0);
@@ -168,7 +173,8 @@ module agg_edge_list (
   assign beat_accept = el_r_valid & el_r_ready;
   assign beat_load = beat_accept & ~dropping & ~el_r_err;
   assign close_load = close_due & (|buffer_free);
-  assign burst_pop = (beat_load & el_r_last & ~burst_last[burst_head]) | close_load;
+  assign chunk_end = beat_load & el_r_last & burst_last[burst_head];
+  assign burst_pop = (beat_load & el_r_last & ~(burst_last[burst_head] & (|close_mask))) | close_load;
 
   // records of this beat that belong to the chunk
   always_comb begin
@@ -193,7 +199,8 @@ module agg_edge_list (
       if (beat_load) begin
         beat_first <= el_r_last;
         beat_left <= beat_records - 7'(beat_taken);
-        close_due <= el_r_last & burst_last[burst_head];
+        close_due <= chunk_end & (|close_mask);
+        close_bits <= close_mask;
       end else if (close_load) begin
         close_due <= 1'b0;
       end
@@ -205,9 +212,43 @@ module agg_edge_list (
   logic       write_buffer;
   logic [1:0] write_record;
 
+  // CLOSE FOLDING
+  // At the chunk's last beat, the latest unwritten record of each list takes the list's
+  // close as a flag. Only a list whose last record has already been written gets a close
+  // record. A record written in that same cycle takes its flag straight into the write.
+  always_comb begin
+    logic       older_same;
+    logic [3:0] older_live;
+    logic [3:0] seen;
+    older_same = ~buffer_close[~load_buffer]
+               & (buffer_part[~load_buffer] == burst_part[burst_head])
+               & (buffer_slot[~load_buffer] == burst_slot[burst_head]);
+    older_live = older_same ? buffer_pending[~load_buffer] : 4'd0;
+    fold = '0;
+    seen = 4'd0;
+    for (int r = 3; r >= 0; r--) begin
+      if (beat_mask[r] & ~seen[el_r_data[64*r +: 2]]) begin
+        fold[load_buffer][r] = 1'b1;
+      end
+      if (beat_mask[r]) begin
+        seen[el_r_data[64*r +: 2]] = 1'b1;
+      end
+    end
+    for (int r = 3; r >= 0; r--) begin
+      if (older_live[r] & ~seen[buffer_u[~load_buffer][r][1:0]]) begin
+        fold[~load_buffer][r] = 1'b1;
+      end
+      if (older_live[r]) begin
+        seen[buffer_u[~load_buffer][r][1:0]] = 1'b1;
+      end
+    end
+    close_mask = ~seen;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_pending <= '0;
+      buffer_last <= '0;
       buffer_newest <= 1'b0;
     end else begin
       if (write_go) begin
@@ -217,8 +258,14 @@ module agg_edge_list (
         buffer_pending[load_buffer] <= beat_mask;
         buffer_newest <= load_buffer;
       end else if (close_load) begin
-        buffer_pending[load_buffer] <= 4'b1111;
+        buffer_pending[load_buffer] <= close_bits;
         buffer_newest <= load_buffer;
+      end
+      if (beat_load | close_load) begin
+        buffer_last[load_buffer] <= chunk_end ? fold[load_buffer] : 4'd0;
+      end
+      if (chunk_end) begin
+        buffer_last[~load_buffer] <= buffer_last[~load_buffer] | fold[~load_buffer];
       end
     end
   end
@@ -242,8 +289,12 @@ module agg_edge_list (
   logic [15:0][6:0] tail;
   logic [15:0]      head_pending;            // popped, next pointer not back yet
 
+  logic       hint_valid;
+  logic       hint_macro;
+
   for (genvar list = 0; list < 16; list++) begin : g_nonempty
-    assign el_nonempty[list] = ~head_pending[list] & (head[list] != tail[list]);
+    assign el_nonempty[list] = ~head_pending[list] & (head[list] != tail[list])
+                             & ~(hint_valid & (head[list][6] == hint_macro));
   end
 
   // SPARE WORDS
@@ -304,6 +355,8 @@ module agg_edge_list (
   logic [6:0]       read_pointer;
   logic [1:0][3:0][1:0] record_bank;
   logic [1:0][3:0]  candidate;
+  logic [1:0][3:0]  eligible;                // oldest waiting record of its list
+  logic [1:0][3:0]  target_macro;            // macro of its list's tail word
   logic [1:0][3:0]  bank_waiting;
   logic [3:0]       write_list;
   logic [6:0]       write_pointer;
@@ -311,6 +364,7 @@ module agg_edge_list (
   logic [6:0]       write_next;
   logic [1:0]       write_part;
   logic [63:0]      write_data;
+  logic             write_last;
 
   assign read_go = gq_pop_valid & ~test_active;
   assign read_pointer = head[gq_pop_list];
@@ -327,8 +381,7 @@ module agg_edge_list (
     end
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 4; r++) begin
-        logic       older_waits;
-        logic [3:0] list;
+        logic older_waits;
         older_waits = (s[0] == buffer_newest) & (buffer_part[1-s] == buffer_part[s])
                     & bank_waiting[1-s][record_bank[s][r]];
         for (int k = 0; k < r; k++) begin
@@ -336,10 +389,11 @@ module agg_edge_list (
             older_waits = 1'b1;
           end
         end
-        list = {buffer_part[s], record_bank[s][r]};
-        candidate[s][r] = buffer_pending[s][r] & ~older_waits & ~test_active
+        eligible[s][r] = buffer_pending[s][r] & ~older_waits;
+        target_macro[s][r] = tail[{buffer_part[s], record_bank[s][r]}][6];
+        candidate[s][r] = eligible[s][r] & ~test_active
                         & (spare_valid[buffer_part[s]] != 2'd0)
-                        & ~(read_go & (tail[list][6] == read_pointer[6]));
+                        & ~(read_go & (target_macro[s][r] == read_pointer[6]));
       end
     end
   end
@@ -360,12 +414,34 @@ module agg_edge_list (
     write_pointer = tail[write_list];
     write_next_macro = spare_valid[write_part][~write_pointer[6]] ? ~write_pointer[6] : write_pointer[6];
     write_next = {write_next_macro, spare[write_part][write_next_macro]};
-    write_data = {6'd0, buffer_close[write_buffer], buffer_slot[write_buffer], write_next,
+    write_last = buffer_last[write_buffer][write_record] | (chunk_end & fold[write_buffer][write_record]);
+    write_data = {5'd0, write_last & ~buffer_close[write_buffer],
+                  buffer_close[write_buffer], buffer_slot[write_buffer], write_next,
                   buffer_weight[write_buffer][write_record] & {16{~buffer_close[write_buffer]}},
                   buffer_u[write_buffer][write_record] & {32{~buffer_close[write_buffer]}}};
   end
 
   assign write_go = |candidate;
+
+  // MACRO HINT
+  // When every record left after this cycle's write needs one macro, pops of lists whose
+  // head is in that macro are held back for a cycle, so the read of the next cycle leaves
+  // that macro to the writer.
+  logic [1:0] need_macro;
+
+  always_comb begin
+    need_macro = 2'd0;
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 4; r++) begin
+        if (eligible[s][r] & ~(write_go & (write_buffer == s[0]) & (write_record == 2'(r)))) begin
+          need_macro[target_macro[s][r]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign hint_valid = need_macro[0] ^ need_macro[1];
+  assign hint_macro = need_macro[1];
 
   // READ PIPELINE
   // stage 1 is the macro pin register, stage 3 the capture flop
@@ -416,7 +492,7 @@ module agg_edge_list (
       if (read_stage3) begin
         head[list_stage3] <= record[54:48];
         head_pending[list_stage3] <= 1'b0;
-        if (record[57]) begin
+        if (record[57] | record[58]) begin
           order_read[list_stage3] <= order_read[list_stage3] + 2'd1;
         end
       end
@@ -442,10 +518,13 @@ module agg_edge_list (
       for (int p = 0; p < 4; p++) begin
         logic       release_word;
         logic [7:0] reserve;
+        logic [7:0] unused;
         release_word = read_stage1 & (list_stage1[3:2] == 2'(p));
         reserve = (el_chunk_valid & (el_chunk_part == 2'(p)))
                 ? 8'(el_chunk_count) + (el_chunk_last ? 8'd4 : 8'd0) : 8'd0;
-        el_free_words[p] <= el_free_words[p] + 8'(release_word) - reserve;
+        unused = (chunk_end & (burst_part[burst_head] == 2'(p)))
+               ? 8'd4 - 8'(close_mask[0]) - 8'(close_mask[1]) - 8'(close_mask[2]) - 8'(close_mask[3]) : 8'd0;
+        el_free_words[p] <= el_free_words[p] + 8'(release_word) + unused - reserve;
         for (int m = 0; m < 2; m++) begin
           logic refill;
           logic give_back;
@@ -536,7 +615,8 @@ module agg_edge_list (
   assign record = capture[macro_stage3];
   assign el_rec_valid = read_stage3;
   assign el_rec_list = list_stage3;
-  assign el_rec_u = record[31:0];
+  // The bank bits of u are the list's, so they carry the folded close instead.
+  assign el_rec_u = {record[31:2], 1'b0, record[58]};
   assign el_rec_weight = record[47:32];
   assign el_rec_slot = record[56:55];
   assign el_rec_close = record[57];

@@ -18,7 +18,7 @@ module agg_gather_queue (
   output logic [3:0]         gq_pop_list,
   input  logic               el_rec_valid,       // three cycles after the pop
   input  logic [3:0]         el_rec_list,
-  input  logic [31:0]        el_rec_u,
+  input  logic [31:0]        el_rec_u,           // bit 0: the list's close follows this edge
   input  logic [15:0]        el_rec_weight,
   input  logic [1:0]         el_rec_slot,
   input  logic               el_rec_close,
@@ -92,6 +92,7 @@ module agg_gather_queue (
   logic   [ENTRIES-1:0]       pinned;
   logic   [ENTRIES-1:0][1:0]  words;            // words issued
   logic   [ENTRIES-1:0]       entry_ctx;
+  logic   [ENTRIES-1:0]       closing;          // the list's close follows the edge
   logic   [1:0]               entry_slot [ENTRIES];
   logic   [15:0]              entry_weight [ENTRIES];
   logic   [6:0]               entry_index [ENTRIES];
@@ -709,7 +710,10 @@ module agg_gather_queue (
           logic [4:0] e;
           e = issue_entry[q];
           pinned[e] <= 1'b0;
-          if (state[e] == CLOSE || words[e] == 2'd3) begin
+          if (state[e] == HIT && words[e] == 2'd3 && closing[e]) begin
+            state[e] <= CLOSE;
+            words[e] <= 2'd0;
+          end else if (state[e] == CLOSE || words[e] == 2'd3) begin
             state[e] <= FREE;
             words[e] <= 2'd0;
             head[e[4:1]] <= ~head[e[4:1]];
@@ -730,6 +734,9 @@ module agg_gather_queue (
     end
     if (pop_go) begin
       entry_ctx[{pop_list, pop_position[pop_list]}] <= pop_ctx[pop_list];
+    end
+    if (el_rec_valid) begin
+      closing[record_entry] <= el_rec_u[0] & ~el_rec_close;
     end
   end
 
