@@ -127,7 +127,7 @@ argument.
      - After a core reset, a keep-cache start trusted tags left over wrong data
      - serious
      - CACHE_VALID, cleared by core reset, BIST on a cache or tag macro and AXI errors,
-       set by a completed invalidation. Without it a start invalidates
+       set when a clean run ends. Without it a start invalidates
      - ``bist_cache``
    * - S4
      - A synchronizer's output, asserted asynchronously, reached synchronous-reset logic

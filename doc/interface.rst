@@ -161,8 +161,9 @@ a NaN and anything is that NaN, and ``max(+0, -0)`` is +0. An exact sum of zero 
 Registers
 ---------
 
-The registers are 32 bits wide and take only 32-bit accesses. Any other size gets an
-ERROR response. Offsets not listed read as 0 and ignore writes.
+The registers are 32 bits wide and take only aligned 32-bit accesses. Any other size
+or a misaligned address gets an ERROR response. A write completes with no wait state and
+a read with one. Offsets not listed read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,7 @@ ERROR response. Offsets not listed read as 0 and ignore writes.
      - BIST_CYCLES
      - RO
      - 0
-     - ``clk_core`` cycles of the last memory BIST run
+     - ``clk_core`` cycles of the last memory BIST run, bits 15:0 (bits 31:16 read 0)
 
 STATUS, CYCLES, MACS and BIST_CYCLES are copies in the fabric domain of core-side
 state, and follow it within 8 ``clk_fabric`` cycles. ``irq`` is
@@ -290,8 +291,8 @@ cycles). At the end it sets DONE and clears BUSY, and ``irq`` rises if enabled. 
 then holds the run's length.
 
 KEEP_CACHE may be set only when the feature table, ``FEAT`` and ``FEAT_STRIDE`` are the
-same as in the previous run. CACHE_VALID is set by a completed invalidation and
-cleared by a core reset, by BIST on a cache data or tag macro (numbers 3p, 3p + 1, 14,
+same as in the previous run. CACHE_VALID is set when a run ends without error (its
+invalidation is then complete) and is cleared by a core reset, by BIST on a cache data or tag macro (numbers 3p, 3p + 1, 14,
 15) and by an AXI error. A start with KEEP_CACHE while CACHE_VALID is clear invalidates
 as if KEEP_CACHE were 0.
 

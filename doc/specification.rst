@@ -179,7 +179,12 @@ writer keeps a chunk's edges in four lists, one for each bank, linked by a point
 allocated ahead and stored in the record's spare bits, so each edge costs one write.
 Every list holds one allocated, unwritten tail word. A chunk needs at most 64 edge
 words and 4 close records, so the scheduler sends a chunk to a partition only when 68
-of its words are free.
+of its words are free. When the chunk's last beat arrives, the latest record of each
+list that is still in the write buffer takes the close flag (bit 58), and only a list
+with no such record gets a close record of its own. About three quarters of the close
+records are folded so, and the unused reservations return to the free count. The
+gather queue turns a flagged edge into the close marker after its fourth word, so the
+lanes see the same sequence either way.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +201,14 @@ of its words are free.
      - Chunk slot
    * - 57
      - Close record
+   * - 58
+     - Close follows this edge
 
 Reads always win the macro, and the writer drains its two-beat buffer into the macro
-that is not being read. At 14 multiply-accumulates a cycle the two macros see 1.75
+that is not being read. Because each list's next word is fixed in advance, the writer
+can find every waiting record bound to the macro being read. In that case the lists
+whose head sits in that macro read as empty for the cycle, so the gather queue pops
+from the other macro. At 14 multiply-accumulates a cycle the two macros see 1.75
 accesses a cycle out of 2.
 
 Partial-row buffer and row close

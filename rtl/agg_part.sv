@@ -87,6 +87,7 @@ module agg_part #(
   output logic [2:0]   res_beat,
   output logic [63:0]  res_data,
   output logic [31:0]  res_row,
+  input  logic         res_credit,
 
   // memory BIST
   input  logic         bist_active,
@@ -149,6 +150,7 @@ module agg_part #(
   logic [31:0]  row_index_q;
 
   logic         part_out_credit_q;
+  logic         res_credit_q;
 
   logic         part_in_valid_q;
   logic [1:0]   part_in_beat_q;
@@ -173,6 +175,7 @@ module agg_part #(
       xbar_in_valid_q <= 1'b0;
       row_valid_q <= 1'b0;
       part_out_credit_q <= 1'b0;
+      res_credit_q <= 1'b0;
       part_in_valid_q <= 1'b0;
       bist_active_q <= 1'b0;
       bist_we_q <= 1'b0;
@@ -184,6 +187,7 @@ module agg_part #(
       xbar_in_valid_q <= xbar_in_valid;
       row_valid_q <= row_valid;
       part_out_credit_q <= part_out_credit;
+      res_credit_q <= res_credit;
       part_in_valid_q <= part_in_valid;
       bist_active_q <= bist_active;
       bist_we_q <= bist_we;
@@ -486,6 +490,7 @@ module agg_part #(
     .res_beat           (res_beat),
     .res_data           (res_data),
     .res_row            (res_row),
+    .res_credit         (res_credit_q),
     .row_free_valid     (row_free_valid),
     .row_free_part      (row_free_part),
     .row_free_slot      (row_free_slot)

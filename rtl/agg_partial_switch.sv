@@ -24,7 +24,7 @@ module agg_partial_switch (
   output logic [3:0][4:0]   part_in_chunk
 );
 
-  // Each source owns two partial buffers of four beats, matching the two credits
+  // Each source owns one partial buffer of four beats, matching the one credit
   // its partition starts with. A partial is forwarded from the cycle after its
   // beat 0 arrives, so a free home sees it two cycles after it was sent.
 
@@ -40,29 +40,25 @@ module agg_partial_switch (
   logic [3:0]        send_last;
 
   for (genvar s = 0; s < 4; s++) begin : g_source
-    logic [7:0][127:0] buffer;             // entry {half, beat}
-    logic [1:0][1:0]   home;
-    logic [1:0][1:0]   home_slot;
-    logic [1:0][4:0]   chunk;
-    logic [1:0][1:0]   src_slot;
-    logic [1:0]        arrive_ptr;         // partials whose beat 0 has arrived
-    logic [1:0]        depart_ptr;         // partials fully forwarded
-    logic              arrive_half;
+    logic [3:0][127:0] buffer;             // entry per beat
+    logic [1:0]        home;
+    logic [1:0]        home_slot;
+    logic [4:0]        chunk;
+    logic [1:0]        src_slot;
+    logic              held;               // a partial waits or is being forwarded
     logic              first_beat;
-    logic [2:0]        write_entry;
-    logic              sending;            // a home is taking the head partial
+    logic              sending;            // a home is taking the partial
 
     assign first_beat = part_out_valid[s] && (part_out_beat[s] == 2'd0);
-    assign write_entry = {first_beat ? arrive_ptr[0] : arrive_half, part_out_beat[s]};
 
     // Wide registers load through clock gates in place of enable muxes.
-    for (genvar e = 0; e < 8; e++) begin : g_entry
+    for (genvar e = 0; e < 4; e++) begin : g_entry
       logic         entry_clock;
       logic [127:0] entry;
 
       agg_clock_gate u_gate (
         .clk    (clk),
-        .en     ((part_out_valid[s] && (write_entry == 3'(e))) || !rst_n),
+        .en     ((part_out_valid[s] && (part_out_beat[s] == 2'(e))) || !rst_n),
         .test_en(test_en),
         .gclk   (entry_clock)
       );
@@ -76,38 +72,35 @@ module agg_partial_switch (
 
     always_ff @(posedge clk) begin
       if (first_beat) begin
-        home[arrive_ptr[0]] <= part_out_home[s];
-        home_slot[arrive_ptr[0]] <= part_out_home_slot[s];
-        chunk[arrive_ptr[0]] <= part_out_chunk[s];
-        src_slot[arrive_ptr[0]] <= part_out_src_slot[s];
-        arrive_half <= arrive_ptr[0];
+        home <= part_out_home[s];
+        home_slot <= part_out_home_slot[s];
+        chunk <= part_out_chunk[s];
+        src_slot <= part_out_src_slot[s];
       end
     end
 
     always @(posedge clk) begin
       if (rst_n) begin
-        assert (!first_beat || ((arrive_ptr - depart_ptr) != 2'd2));
+        assert (!first_beat || !held);
       end
     end
 
-    assign head_ready[s] = (arrive_ptr != depart_ptr) && !sending;
-    assign head_home[s] = home[depart_ptr[0]];
-    assign head_home_slot[s] = home_slot[depart_ptr[0]];
-    assign head_chunk[s] = chunk[depart_ptr[0]];
-    assign head_src_slot[s] = src_slot[depart_ptr[0]];
-    assign head_data[s] = buffer[{depart_ptr[0], send_beat[s]}];
+    assign head_ready[s] = held && !sending;
+    assign head_home[s] = home;
+    assign head_home_slot[s] = home_slot;
+    assign head_chunk[s] = chunk;
+    assign head_src_slot[s] = src_slot;
+    assign head_data[s] = buffer[send_beat[s]];
     assign send_last[s] = sending && (send_beat[s] == 2'd3);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        arrive_ptr <= '0;
-        depart_ptr <= '0;
+        held <= 1'b0;
         sending <= 1'b0;
         send_beat[s] <= '0;
         part_out_credit[s] <= 1'b0;
       end else begin
-        arrive_ptr <= arrive_ptr + 2'(first_beat);
-        depart_ptr <= depart_ptr + 2'(send_last[s]);
+        held <= (held && !send_last[s]) || first_beat;
         sending <= (start[s] || sending) && !send_last[s];
         send_beat[s] <= (start[s] || sending) ? send_beat[s] + 2'd1 : 2'd0;
         part_out_credit[s] <= send_last[s];

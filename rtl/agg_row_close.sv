@@ -50,6 +50,7 @@ module agg_row_close (
   output logic [2:0]       res_beat,
   output logic [63:0]      res_data,
   output logic [31:0]      res_row,
+  input  logic             res_credit,
 
   // slot release
   output logic             row_free_valid,
@@ -377,6 +378,10 @@ module agg_row_close (
   // RESULT SENDER
   // A finished row leaves in eight beats while the next job starts. That job reads the row
   // only after its first step and writes it no earlier than eleven cycles after this starts.
+  // A row is sent only holding the one result credit, so a finished row waits in GATHER or
+  // SCALE, keeping the row register, until the write-back has taken the row before it.
+  logic       result_ready;
+  logic       result_credit;
   logic       result_start;
   logic       result_sending;
   logic [2:0] result_step;
@@ -515,24 +520,26 @@ module agg_row_close (
   end
 
   // SEQUENCER
-  logic [1:0] credits;
+  logic       part_credit;
   logic       send_take;
   logic [5:0] job_results;
   logic       gather_done;
 
-  assign send_take = (state == SEND) & ((step[1:0] != 2'd0) | (credits != 2'd0));
+  assign send_take = (state == SEND) & ((step[1:0] != 2'd0) | part_credit);
   assign job_results = job_merge ? 6'd16 : 6'd48;
 
   assign gather_done = (result_count == job_results) & (~stream | (scale_count == 5'd16));
 
   always_comb begin
-    result_start = 1'b0;
+    result_ready = 1'b0;
     if (state == GATHER) begin
-      result_start = gather_done & ~job_store & job_final & (~job_mean | stream);
+      result_ready = gather_done & ~job_store & job_final & (~job_mean | stream);
     end else if (state == SCALE) begin
-      result_start = scale_count == 5'd16;
+      result_ready = scale_count == 5'd16;
     end
   end
+
+  assign result_start = result_ready & result_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -548,7 +555,8 @@ module agg_row_close (
       bank_present <= '0;
       early_valid <= '0;
       split_active <= '0;
-      credits <= 2'd2;
+      part_credit <= 1'b1;
+      result_credit <= 1'b1;
       part_out_valid <= 1'b0;
       res_valid <= 1'b0;
       row_free_valid <= 1'b0;
@@ -568,8 +576,9 @@ module agg_row_close (
         early_valid[{in_src, in_src_slot}] <= 1'b1;
       end
 
-      // part_out credits
-      credits <= credits + 2'(part_out_credit) - 2'(send_take & (step[1:0] == 2'd0));
+      // part_out and result credits
+      part_credit <= (part_credit & ~(send_take & (step[1:0] == 2'd0))) | part_out_credit;
+      result_credit <= (result_credit & ~result_start) | res_credit;
 
       result_count <= result_count + 6'(add_done);
       scale_count <= scale_count + 5'(mul_done);
@@ -628,7 +637,7 @@ module agg_row_close (
             row_free_slot <= job_entry[1:0];
           end
 
-          if (gather_done) begin
+          if (gather_done && !(result_ready && !result_credit)) begin
             result_count <= '0;
             step <= '0;
             if (job_store) begin
@@ -666,7 +675,7 @@ module agg_row_close (
           if (recip_ready && !step[4]) begin
             step <= step + 5'd1;
           end
-          if (scale_count == 5'd16) begin
+          if (result_start) begin
             step <= '0;
             state <= SETTLE;
           end
@@ -685,6 +694,10 @@ module agg_row_close (
 
   // OVERLAP CHECKS
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(res_credit && result_credit));
+      assert (!(part_out_credit && part_credit));
+    end
     if (rst_n && result_sending) begin
       assert (!result_start);
       assert (state == IDLE || state == SETTLE || (state == GATHER && !(issue && !issue_first)));

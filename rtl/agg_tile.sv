@@ -333,6 +333,7 @@ module agg_tile (
   logic [3:0][2:0]   res_beat;
   logic [3:0][63:0]  res_data;
   logic [3:0][31:0]  res_row;
+  logic [3:0]        res_credit;
 
   assign issue_read = cmd_valid & cmd_read;
 
@@ -409,6 +410,7 @@ module agg_tile (
     .res_beat          (res_beat[0]),
     .res_data          (res_data[0]),
     .res_row           (res_row[0]),
+    .res_credit        (res_credit[0]),
     .bist_active       (bist_active[0]),
     .bist_sel          (bist_sel),
     .bist_we           (bist_we),
@@ -487,6 +489,7 @@ module agg_tile (
     .res_beat          (res_beat[1]),
     .res_data          (res_data[1]),
     .res_row           (res_row[1]),
+    .res_credit        (res_credit[1]),
     .bist_active       (bist_active[1]),
     .bist_sel          (bist_sel),
     .bist_we           (bist_we),
@@ -565,6 +568,7 @@ module agg_tile (
     .res_beat          (res_beat[2]),
     .res_data          (res_data[2]),
     .res_row           (res_row[2]),
+    .res_credit        (res_credit[2]),
     .bist_active       (bist_active[2]),
     .bist_sel          (bist_sel),
     .bist_we           (bist_we),
@@ -643,6 +647,7 @@ module agg_tile (
     .res_beat          (res_beat[3]),
     .res_data          (res_data[3]),
     .res_row           (res_row[3]),
+    .res_credit        (res_credit[3]),
     .bist_active       (bist_active[3]),
     .bist_sel          (bist_sel),
     .bist_we           (bist_we),
@@ -791,6 +796,7 @@ module agg_tile (
   agg_gather_queue u_gather_queue (
     .clk            (clk_core),
     .rst_n          (engine_rst_n),
+    .test_en        (test_en),
     .run_start      (run_start),
     .run_invalidate (run_invalidate),
     .cfg_feat_base  (cfg_feat_base),
@@ -905,6 +911,7 @@ module agg_tile (
     .res_beat      (res_beat),
     .res_data      (res_data),
     .res_row       (res_row),
+    .res_credit    (res_credit),
     .zero_valid    (zero_valid),
     .zero_ready    (zero_ready),
     .zero_row      (zero_row),

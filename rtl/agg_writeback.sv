@@ -13,7 +13,7 @@ module agg_writeback (
   input  logic [3:0][2:0]   res_beat,
   input  logic [3:0][63:0]  res_data,
   input  logic [3:0][31:0]  res_row,
-  output logic [3:0]        res_credit,          // a row of partition p is in the macro
+  output logic [3:0]        res_credit,          // the last word of a row of partition p is taken
 
   // empty rows from the row scheduler
   input  logic              zero_valid,
@@ -74,30 +74,24 @@ module agg_writeback (
     bist_data_q <= bist_data;
   end
 
-  // RESULT FIFOS AND ROW NUMBER QUEUES
-  // One row deep per partition, because four partitions can finish rows in the
-  // same cycles and the macro takes one word a cycle. A partition holds one
-  // result credit, returned on res_credit once its row is in the macro. An
-  // eight-word FIFO spans at most two rows, so two row numbers are queued.
-  logic [3:0]       fifo_empty;
-  logic [3:0]       fifo_pop;
-  logic [3:0][63:0] fifo_head;
-  logic [3:0]       row_pop;
-  logic [3:0][31:0] row_head;
+  // RESULT FIFOS
+  // Each partition's FIFO sits beside that partition, far from the macro at the
+  // east end. Only registers drive the wires between them: the grant travels west
+  // in take, the word returns east in send_data and lands in landing. A word is
+  // granted in cycle t, read from its FIFO in t + 2, lands in t + 3 and is in the
+  // macro registers in t + 4. A partition holds one result credit, returned on
+  // res_credit when its last word is granted, so a FIFO holds at most one row.
+  logic [3:0]       take;                  // grant to source s, towards the west
+  logic             take_row;              // the grant is for the row number
+  logic [3:0][63:0] send_data;             // word read from the FIFO, towards the east
 
   for (genvar s = 0; s < 4; s++) begin : g_source
     logic [7:0][63:0] fifo;
     logic [3:0]       write_ptr;
     logic [3:0]       read_ptr;
-    logic [1:0][31:0] rows;
-    logic [1:0]       row_write_ptr;
-    logic [1:0]       row_read_ptr;
-    logic             row_push;
-
-    assign fifo_empty[s] = write_ptr == read_ptr;
-    assign fifo_head[s] = fifo[read_ptr[2:0]];
-    assign row_push = res_valid[s] && (res_beat[s] == 3'd0);
-    assign row_head[s] = rows[row_read_ptr[0]];
+    logic [31:0]      row_number;
+    logic             take_q;
+    logic             take_row_q;
 
     // Wide registers load through clock gates in place of enable muxes.
     for (genvar e = 0; e < 8; e++) begin : g_entry
@@ -118,36 +112,47 @@ module agg_writeback (
       assign fifo[e] = entry;
     end
 
-    for (genvar e = 0; e < 2; e++) begin : g_row
-      logic        entry_clock;
-      logic [31:0] entry;
+    logic row_clock;
 
-      agg_clock_gate u_gate (
-        .clk    (clk),
-        .en     ((row_push && (row_write_ptr[0] == 1'(e))) || !rst_n),
-        .test_en(test_en),
-        .gclk   (entry_clock)
-      );
+    agg_clock_gate u_row_gate (
+      .clk    (clk),
+      .en     ((res_valid[s] && (res_beat[s] == 3'd0)) || !rst_n),
+      .test_en(test_en),
+      .gclk   (row_clock)
+    );
 
-      always_ff @(posedge entry_clock) begin
-        entry <= res_row[s];
-      end
-
-      assign rows[e] = entry;
+    always_ff @(posedge row_clock) begin
+      row_number <= res_row[s];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_ptr <= '0;
         read_ptr <= '0;
-        row_write_ptr <= '0;
-        row_read_ptr <= '0;
+        take_q <= 1'b0;
       end else begin
         write_ptr <= write_ptr + 4'(res_valid[s]);
-        read_ptr <= read_ptr + 4'(fifo_pop[s]);
-        row_write_ptr <= row_write_ptr + 2'(row_push);
-        row_read_ptr <= row_read_ptr + 2'(row_pop[s]);
+        read_ptr <= read_ptr + 4'(take_q && !take_row_q);
+        take_q <= take[s];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      take_row_q <= take_row;
+    end
+
+    // head word register
+    logic send_clock;
+
+    agg_clock_gate u_send_gate (
+      .clk    (clk),
+      .en     (take_q || !rst_n),
+      .test_en(test_en),
+      .gclk   (send_clock)
+    );
+
+    always_ff @(posedge send_clock) begin
+      send_data[s] <= take_row_q ? {32'd0, row_number} : fifo[read_ptr[2:0]];
     end
 
     always @(posedge clk) begin
@@ -156,6 +161,49 @@ module agg_writeback (
       end
     end
   end
+
+  // WORDS WAITING PER SOURCE
+  // Counted at the east end from a copy of res_valid, so the arbiter reads only
+  // local registers. The count runs a cycle behind the FIFO, which is safe.
+  logic [3:0]      arrived;
+  logic [3:0][3:0] pending;
+  logic [3:0]      pending_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= '0;
+      pending <= '0;
+    end else begin
+      arrived <= res_valid;
+      for (int s = 0; s < 4; s++) begin
+        pending[s] <= pending[s] + 4'(arrived[s]) - 4'(pending_take[s]);
+      end
+    end
+  end
+
+  // EMPTY ROWS
+  // The request is copied here. After zero_ready the copy stays high for two
+  // more cycles, until the scheduler's release arrives, and is ignored then.
+  logic        zero_valid_q;
+  logic [31:0] zero_row_q;
+  logic        zero_settle;
+  logic        zero_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_valid_q <= 1'b0;
+      zero_settle <= 1'b0;
+    end else begin
+      zero_valid_q <= zero_valid;
+      zero_settle <= zero_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    zero_row_q <= zero_row;
+  end
+
+  assign zero_request = zero_valid_q && !zero_ready && !zero_settle;
 
   // BUFFER ALLOCATION
   // The row scheduler's 16 credits guarantee a free buffer at every allocation.
@@ -200,7 +248,6 @@ module agg_writeback (
   logic [4:0]  write_request;
   logic [4:0]  write_grant;
   logic [2:0]  write_last;
-  logic        write_any;
   logic [3:0]  row_open;
   logic [3:0][3:0] row_buffer;
   logic [3:0][2:0] row_beat;
@@ -209,8 +256,10 @@ module agg_writeback (
   logic [2:0]  zero_beat;
 
   always_comb begin
-    write_request[3:0] = ~fifo_empty;
-    write_request[4] = zero_valid;
+    for (int s = 0; s < 4; s++) begin
+      write_request[s] = pending[s] != 4'd0;
+    end
+    write_request[4] = zero_request;
     write_grant = '0;
     for (int k = 4; k >= 0; k--) begin
       for (int j = 0; j < 5; j++) begin
@@ -225,8 +274,6 @@ module agg_writeback (
     end
   end
 
-  assign write_any = write_grant != 5'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_last <= 3'd4;
@@ -240,45 +287,41 @@ module agg_writeback (
   end
 
   // WRITE OPERATION
+  // The select names the word's origin four cycles later: a landing register,
+  // the empty row's number, or zero for the empty row's data.
   logic [7:0]  write_addr;
-  logic [63:0] write_data;
-  logic        ring_push;
-  logic [3:0]  ring_push_buffer;
+  logic [4:0]  write_select;
+  logic        write_ring;
+  logic        write_row;
 
   always_comb begin
     write_addr = '0;
-    write_data = '0;
+    write_select = '0;
+    write_ring = 1'b0;
+    write_row = 1'b0;
     alloc = 1'b0;
-    ring_push = 1'b0;
-    ring_push_buffer = '0;
-    fifo_pop = '0;
-    row_pop = '0;
-    zero_ready = 1'b0;
+    pending_take = '0;
     for (int s = 0; s < 4; s++) begin
       if (write_grant[s]) begin
+        write_select[s] = 1'b1;
         if (row_open[s]) begin
           write_addr = {1'b0, row_buffer[s], row_beat[s]};
-          write_data = fifo_head[s];
-          fifo_pop[s] = 1'b1;
-          ring_push = row_beat[s] == 3'd7;
-          ring_push_buffer = row_buffer[s];
+          write_ring = row_beat[s] == 3'd7;
+          pending_take[s] = 1'b1;
         end else begin
           write_addr = {4'b1000, alloc_buffer};
-          write_data = {32'd0, row_head[s]};
+          write_row = 1'b1;
           alloc = 1'b1;
-          row_pop[s] = 1'b1;
         end
       end
     end
     if (write_grant[4]) begin
       if (zero_open) begin
         write_addr = {1'b0, zero_buffer, zero_beat};
-        ring_push = zero_beat == 3'd7;
-        ring_push_buffer = zero_buffer;
-        zero_ready = zero_beat == 3'd7;
+        write_ring = zero_beat == 3'd7;
       end else begin
         write_addr = {4'b1000, alloc_buffer};
-        write_data = {32'd0, zero_row};
+        write_select[4] = 1'b1;
         alloc = 1'b1;
       end
     end
@@ -290,21 +333,28 @@ module agg_writeback (
       row_beat <= '0;
       zero_open <= 1'b0;
       zero_beat <= '0;
+      take <= '0;
+      zero_ready <= 1'b0;
+      res_credit <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (write_grant[s]) begin
           row_open[s] <= !row_open[s] || (row_beat[s] != 3'd7);
           row_beat[s] <= row_open[s] ? row_beat[s] + 3'd1 : 3'd0;
         end
+        res_credit[s] <= write_grant[s] && row_open[s] && (row_beat[s] == 3'd7);
       end
       if (write_grant[4]) begin
         zero_open <= !zero_open || (zero_beat != 3'd7);
         zero_beat <= zero_open ? zero_beat + 3'd1 : 3'd0;
       end
+      take <= write_grant[3:0];
+      zero_ready <= write_grant[4] && zero_open && (zero_beat == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
+    take_row <= write_row;
     for (int s = 0; s < 4; s++) begin
       if (write_grant[s] && !row_open[s]) begin
         row_buffer[s] <= alloc_buffer;
@@ -314,6 +364,63 @@ module agg_writeback (
       zero_buffer <= alloc_buffer;
     end
   end
+
+  // WRITE PIPELINE
+  // Stage 3 holds the write while its word lands, stage 4 feeds the macro registers.
+  logic [4:1]       stage_valid;
+  logic [4:1]       stage_ring;
+  logic [4:1][7:0]  stage_addr;
+  logic [4:1][4:0]  stage_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:1], write_grant != 5'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_ring <= {stage_ring[3:1], write_ring};
+    stage_addr <= {stage_addr[3:1], write_addr};
+    stage_select <= {stage_select[3:1], write_select};
+  end
+
+  // LANDING REGISTERS
+  logic [3:0][63:0] landing;
+
+  for (genvar s = 0; s < 4; s++) begin : g_landing
+    logic        landing_clock;
+    logic [63:0] word;
+
+    agg_clock_gate u_gate (
+      .clk    (clk),
+      .en     ((stage_valid[3] && stage_select[3][s]) || !rst_n),
+      .test_en(test_en),
+      .gclk   (landing_clock)
+    );
+
+    always_ff @(posedge landing_clock) begin
+      word <= send_data[s];
+    end
+
+    assign landing[s] = word;
+  end
+
+  logic [63:0] write_data;
+
+  always_comb begin
+    write_data = {32'd0, zero_row_q & {32{stage_select[4][4]}}};
+    for (int s = 0; s < 4; s++) begin
+      write_data |= landing[s] & {64{stage_select[4][s]}};
+    end
+  end
+
+  logic       ring_push;
+  logic [3:0] ring_push_buffer;
+
+  assign ring_push = stage_valid[4] && stage_ring[4];
+  assign ring_push_buffer = stage_addr[4][6:3];
 
   // ROW RING
   // Finished rows in order. The address, data and response pointers follow
@@ -359,8 +466,8 @@ module agg_writeback (
   logic [1:0]  data_word;
   logic        data_beat;
 
-  assign data_read_grant = data_read_request && !write_any && !bist_active_q;
-  assign row_read_grant = row_read_request && !data_read_request && !write_any && !bist_active_q;
+  assign data_read_grant = data_read_request && !stage_valid[4] && !bist_active_q;
+  assign row_read_grant = row_read_request && !data_read_request && !stage_valid[4] && !bist_active_q;
   assign data_read_addr = {1'b0, ring[data_ptr[3:0]], data_beat, data_word};
   assign row_read_addr = {4'b1000, ring[address_ptr[3:0]]};
 
@@ -385,8 +492,8 @@ module agg_writeback (
       access_row <= 1'b0;
       access_bist <= 1'b0;
     end else begin
-      sram_ce <= bist_active_q ? (bist_we_q || bist_re_q) : (write_any || data_read_grant || row_read_grant);
-      sram_we <= bist_active_q ? bist_we_q : write_any;
+      sram_ce <= bist_active_q ? (bist_we_q || bist_re_q) : (stage_valid[4] || data_read_grant || row_read_grant);
+      sram_we <= bist_active_q ? bist_we_q : stage_valid[4];
       access_data <= data_read_grant;
       access_row <= row_read_grant;
       access_bist <= bist_active_q && bist_re_q;
@@ -398,7 +505,7 @@ module agg_writeback (
       sram_addr <= bist_addr_q;
       sram_wdata <= {64{bist_data_q}};
     end else begin
-      sram_addr <= write_any ? write_addr : (data_read_grant ? data_read_addr : row_read_addr);
+      sram_addr <= stage_valid[4] ? stage_addr[4] : (data_read_grant ? data_read_addr : row_read_addr);
       sram_wdata <= write_data;
     end
     access_word <= data_word;
@@ -622,21 +729,11 @@ module agg_writeback (
   // CREDITS AND STATUS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_credit <= '0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        res_credit[s] <= write_grant[s] && row_open[s] && (row_beat[s] == 3'd7);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       wb_credit <= 1'b0;
       wb_idle <= 1'b1;
     end else begin
       wb_credit <= wb_b_valid;
-      wb_idle <= (buffer_free == 16'hFFFF) && (fifo_empty == 4'hF) && !zero_valid;
+      wb_idle <= (buffer_free == 16'hFFFF) && (pending == '0) && !zero_valid_q;
     end
   end
 
