@@ -96,7 +96,8 @@ covers one result row, with every byte strobe set.
 
 The engine holds ``rready`` low only while a feature line waits to be written into its
 bank, which lasts at most about two edge times (32 cycles), and while the edge writer's
-two-beat buffer is full. It never holds ``rready`` low waiting for another read. ``bready`` is always high outside reset.
+two-beat buffer is full. It never holds ``rready`` low waiting for another read. ``bready`` is high outside reset, except for 4 cycles of the engine flush that follows
+an error response, when no write is outstanding.
 
 A response other than OKAY on R or B ends the run with an error. The engine stops
 issuing, takes every outstanding response, discards whatever the failed read was to

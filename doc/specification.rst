@@ -321,6 +321,89 @@ Floorplan
 * Partitions route on M1 to M6 and take power on M6 pins. The top routes signals on M1
   to M7 and power on M7, M8 and M9, fed on M9 at a 50 um bump pitch.
 
+Partition ports
+---------------
+
+Every input of ``agg_part`` is registered at the partition edge, and every output
+comes straight from a register. The test pins (``scan_en``, ``test_mode``,
+``scan_in``) are not registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port group
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1, 1
+     - Core clock; synchronous reset from the spine, which also pulses it for 4 cycles
+       to flush the engine after an AXI error
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - Scan chains 0 to 3 of the partition
+   * - ``cmd_valid``, ``cmd_read``, ``cmd_index``, ``cmd_word``, ``cmd_dest``,
+       ``cmd_weight``, ``cmd_slot``, ``cmd_ctx``
+     - in
+     - 1, 1, 7, 2, 2, 16, 2, 1
+     - One word slot of this bank: read word ``cmd_word`` of line ``cmd_index`` for
+       partition ``cmd_dest`` (``cmd_read`` 1), or pass a close marker (0), with the
+       edge's weight, chunk slot and lane context
+   * - ``fill_valid``, ``fill_index``, ``fill_half``, ``fill_data``
+     - in
+     - 1, 7, 1, 128
+     - Fill beat ``h``: words ``2h`` (macro A) and ``2h + 1`` (macro B) of a line
+   * - ``xbar_out_*``
+     - out
+     - 1, 1, 64, 2, 16, 2, 1, 2
+     - ``valid``, ``read``, ``data``, ``dest``, ``weight``, ``slot``, ``ctx``, ``word``:
+       the word read for ``cmd_*``, five cycles after it
+   * - ``xbar_in_*``
+     - in
+     - 1, 1, 64, 2, 16, 2, 1, 2
+     - ``valid``, ``read``, ``data``, ``bank``, ``weight``, ``slot``, ``ctx``, ``word``:
+       a word for this partition's lane ``bank mod LANES``
+   * - ``row_valid``, ``row_slot``, ``row_chunk``, ``row_home``, ``row_home_part``,
+       ``row_home_slot``, ``row_mode``, ``row_degree``, ``row_index``
+     - in
+     - 1, 2, 5, 1, 2, 2, 2, 32, 32
+     - Chunk descriptor: chunk ``row_chunk`` (modulo 32) of a row goes to chunk slot
+       ``row_slot``; degree and row number matter at the home
+   * - ``row_ctx_free``, ``row_ctx_free_id``
+     - out
+     - 4, 4
+     - Bit ``q``: the lane context ``row_ctx_free_id[q]`` of bank ``q`` is free
+   * - ``row_free_valid``, ``row_free_part``, ``row_free_slot``
+     - out
+     - 1, 2, 2
+     - The home has merged the chunk in that partition's slot, which may be reused
+   * - ``part_out_*``, ``part_out_credit``
+     - out, in
+     - 1, 2, 128, 2, 2, 5, 2; 1
+     - ``valid``, ``beat``, ``data``, ``home``, ``home_slot``, ``chunk``, ``src_slot``:
+       a chunk's 16 FP32 partial in four beats to its home. The partition starts with
+       one credit and sends a partial only while holding it; a credit pulse returns it
+   * - ``part_in_*``
+     - in
+     - 1, 2, 128, 2, 2, 2, 5
+     - ``valid``, ``beat``, ``data``, ``src``, ``src_slot``, ``home_slot``, ``chunk``: a
+       partial for a row homed here, never back-pressured
+   * - ``res_valid``, ``res_beat``, ``res_data``, ``res_row``, ``res_credit``
+     - out, out, out, out, in
+     - 1, 3, 64, 32, 1
+     - A finished row in eight beats of two FP32. The partition starts with one credit
+       and sends a row only while holding it
+   * - ``bist_active``, ``bist_sel``, ``bist_we``, ``bist_re``, ``bist_addr``,
+       ``bist_data``, ``bist_clear``, ``bist_fail``
+     - in (fail out)
+     - 1, 2, 1, 1, 8, 1, 1, 1
+     - BIST of macro A (``bist_sel`` 0), B (1) or the partial-row macro (2), with a
+       background bit replicated over the word. ``bist_fail`` is sticky and follows a
+       read at the pins by 6 cycles
+
 Partition port budget
 ---------------------
 

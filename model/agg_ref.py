@@ -490,7 +490,8 @@ def test_lane_count_and_timing(rng):
     check(expected[0] == 0x3F800001, "bank order gives 1 + 2^-23")
     for lanes in (2, 3, 4):
         for _ in range(10):
-            check(simulate_row_with_lanes(MODE_SUM, edges, unit_features, lanes, rng) == expected, "two half-ulp terms in bank 2")
+            got = simulate_row_with_lanes(MODE_SUM, edges, unit_features, lanes, rng)
+            check(got == expected, "two half-ulp terms in bank 2")
     for trial in range(40):
         degree = rng.choice([1, 5, 17, 64, 65, 130, 200])
         edges, features = random_row(rng, degree, rng.choice([8, 64, 1024]))

@@ -836,7 +836,6 @@ module agg_tile_tb;
 
   // AXI TIMING AND ERRORS
   task automatic test_axi();
-    longint cycles;
     logic [31:0] status;
     int read_error;
     int write_error;
@@ -976,8 +975,8 @@ module agg_tile_tb;
     int delay = pick(60, 600);
     int writes;
     logic [31:0] status;
-    longint cycles;
-    string why = $sformatf("mid-traffic reset %0d (core %0d, fabric %0d, after %0d cycles)", trial, core, fabric, delay);
+    string why = $sformatf("mid-traffic reset %0d (core %0d, fabric %0d, after %0d cycles)",
+                           trial, core, fabric, delay);
     program_job(1);
     prepare_output(1);
     writes = u_memory.b_count;

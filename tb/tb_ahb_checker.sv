@@ -78,7 +78,8 @@ module tb_ahb_checker (
 
       // manager side: an address phase is held while HREADY is low
       if (address_held && {hsel, haddr, htrans, hwrite, hsize[1:0]} != address_fields)
-        fail($sformatf("address phase changed while HREADY was low (%h, was %h)", {hsel, haddr, htrans, hwrite, hsize[1:0]}, address_fields));
+        fail($sformatf("address phase changed while HREADY was low (%h, was %h)",
+                       {hsel, haddr, htrans, hwrite, hsize[1:0]}, address_fields));
 
       error_first <= hresp && !hready;
       address_held <= hsel && htrans[1] && !hready;
