@@ -398,13 +398,17 @@ module agg_edge_list (
     end
   end
 
+  // The older beat goes first. Its buffer frees sooner for the next R beat, and the
+  // newer records stay unwritten longer, so more of them can take their list's close.
   always_comb begin
     write_buffer = 1'b0;
     write_record = 2'd0;
-    for (int s = 1; s >= 0; s--) begin
+    for (int age = 1; age >= 0; age--) begin
+      logic s;
+      s = (age == 0) ? ~buffer_newest : buffer_newest;
       for (int r = 3; r >= 0; r--) begin
         if (candidate[s][r]) begin
-          write_buffer = s[0];
+          write_buffer = s;
           write_record = 2'(r);
         end
       end
