@@ -1,0 +1,116 @@
+NUM_CORES ?= 8
+MUTANTS ?= 0
+LEVELS := agg_part agg_tile
+RTL := $(wildcard rtl/*.sv)
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  PROJECT_ROOT=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+  BUILD_DIR=$(CURDIR)/build/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+
+results = build/$(1)/orfs/results/asap7/$(1)/base
+
+.PHONY: all synth place views ci bench model signoff clean \
+  $(foreach level,$(LEVELS),$(level)-synth $(level)-place $(level)-early)
+
+all: place
+
+# Every stage database is kept, so that a run restarts from the stage that changed.
+.SECONDARY:
+
+# SYNTHESIS
+build/%/1_synth.v: flow/%/config.mk $(RTL)
+	mkdir -p build/$*
+	$(call orfs,$*) $(CURDIR)/$(call results,$*)/1_2_yosys.v
+	cp -p $(call results,$*)/1_2_yosys.v $@
+
+# The tile's database links the partition's abstract, so it waits for it.
+build/%/1_synth.odb: build/%/1_synth.v
+	rm -f $(call results,$*)/1_synth.odb
+	$(call orfs,$*) synth
+	cp $(call results,$*)/1_synth.odb $@
+
+build/agg_tile/1_synth.odb: build/agg_part/agg_part.lef build/agg_part/agg_part.lib
+
+# OWN STAGES
+build/%/2_floorplan.odb: build/%/1_synth.odb flow/floorplan.tcl flow/open.tcl
+	$(call stage,$*,flow/floorplan.tcl,2_floorplan)
+
+build/%/3_macros.odb: build/%/2_floorplan.odb flow/%/macros.tcl
+	$(call stage,$*,flow/$*/macros.tcl,3_macros)
+
+build/%/4_pins.odb: build/%/3_macros.odb flow/pins.tcl flow/%/pins.tcl
+	$(call stage,$*,flow/$*/pins.tcl,4_pins)
+
+build/%/5_power.odb: build/%/4_pins.odb flow/power.tcl
+	$(call stage,$*,flow/power.tcl,5_power)
+
+build/%/6_scan.odb: build/%/5_power.odb flow/scan.tcl
+	$(call stage,$*,flow/scan.tcl,6_scan)
+
+build/%/7_place.odb: build/%/6_scan.odb flow/place.tcl constraints/%.sdc
+	$(call stage,$*,flow/place.tcl,7_place)
+
+build/%/7_place_func.rpt: build/%/7_place.odb flow/report.tcl
+	$(call stage,$*,flow/report.tcl,7_report)
+
+build/%/flow_checks.ok: build/%/7_place.odb flow/checks.tcl
+	$(call stage,$*,flow/checks.tcl,7_checks)
+	touch $@
+
+# PARTITION VIEWS
+# Written from the placed partition with a provisional clock tree, so that the
+# tile can be floorplanned and placed before the partition is routed.
+build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb flow/views.tcl
+	$(call stage,agg_part,flow/views.tcl,8_views)
+
+$(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/flow_checks.ok build/$(level)/7_place_func.rpt))
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+place: $(foreach level,$(LEVELS),$(level)-place)
+views: build/agg_part/agg_part.lef
+
+# CHECKS
+comma := ,
+ONLY := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+bench:
+	signoff run signoff/agg_tile.toml --only design,bench
+
+model:
+	murphi/run.sh
+
+agg_part-early: build/agg_part/7_place.odb
+	signoff run signoff/agg_part.toml --early build/agg_part/7_place.odb
+
+agg_tile-early: build/agg_tile/1_synth.v
+	signoff run signoff/agg_tile.toml --early build/agg_tile/1_synth.v
+
+check-floorplan: build/agg_part/flow_checks.ok
+	scripts/check_floorplan agg_part
+
+ci:
+	signoff run signoff/agg_part.toml --only $(ONLY)
+	signoff run signoff/agg_tile.toml --only $(ONLY)
+	$(MAKE) agg_part-place
+	$(MAKE) agg_part-early agg_tile-early
+	$(MAKE) check-floorplan
+
+signoff: place
+	signoff run signoff/agg_part.toml
+	signoff run signoff/agg_tile.toml
+	scripts/check_floorplan agg_part
+	scripts/check_floorplan agg_tile
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))

@@ -1,0 +1,136 @@
+include = "signoff/agg_tile.limits.toml"
+design = "designs/agg_tile.json"
+
+[files]
+synth = "build/agg_tile/1_synth.v"
+odb = "build/agg_tile/final.odb"
+gds = "build/agg_tile/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+# HARDENED PARTITION
+[[macro]]
+name = "agg_part"
+lef = "build/agg_part/views/agg_part.lef"
+gds = "build/agg_part/final.gds"
+lib = { slow = "build/agg_part/views/agg_part_slow.lib", typical = "build/agg_part/views/agg_part_typical.lib", fast = "build/agg_part/views/agg_part_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/agg_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agg_tile.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/agg_tile.sdc"]
+
+# PORTS OUTSIDE THE SPECIFICATION'S MODES
+# In shift the AXI and AHB-Lite ports keep their functional budgets against
+# clk_core, and in the functional modes the scan pins keep the shift budget's
+# share of the period.
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 1.1]
+load_ff = 8
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every spine flop for its scan twin and stitches chains 16 to 19 by location after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "in shift both domains run on clk_core and the resets are held off by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "each reset pin reaches only its reset synchronizers and the asynchronous forcing of the AXI valids, irq and hreadyout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*start_toggle*", "*bist_toggle*"]
+to = ["*u_command_sync*stage1*"]
+reason = "start and BIST toggles from the fabric registers into the core controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*done_toggle*", "*bist_done_toggle*", "*core_busy*", "*core_bist_busy*", "*cache_valid*"]
+to = ["*u_status_sync*stage1*"]
+reason = "run and BIST status from the core controller into the fabric registers"
+
+# POWER
+# Bumps at a 50 um pitch for each rail, VDD and VSS staggered by 25 um, each
+# on an M9 strap of its rail.
+[power]
+sources.VDD = [
+  ["M9", 8.48, 25.0], ["M9", 58.48, 25.0], ["M9", 108.48, 25.0], ["M9", 158.48, 25.0], ["M9", 208.48, 25.0],
+  ["M9", 258.48, 25.0], ["M9", 308.48, 25.0], ["M9", 358.48, 25.0], ["M9", 408.48, 25.0], ["M9", 458.48, 25.0],
+  ["M9", 508.48, 25.0], ["M9", 558.48, 25.0], ["M9", 8.48, 75.0], ["M9", 58.48, 75.0], ["M9", 108.48, 75.0],
+  ["M9", 158.48, 75.0], ["M9", 208.48, 75.0], ["M9", 258.48, 75.0], ["M9", 308.48, 75.0], ["M9", 358.48, 75.0],
+  ["M9", 408.48, 75.0], ["M9", 458.48, 75.0], ["M9", 508.48, 75.0], ["M9", 558.48, 75.0], ["M9", 8.48, 125.0],
+  ["M9", 58.48, 125.0], ["M9", 108.48, 125.0], ["M9", 158.48, 125.0], ["M9", 208.48, 125.0], ["M9", 258.48, 125.0],
+  ["M9", 308.48, 125.0], ["M9", 358.48, 125.0], ["M9", 408.48, 125.0], ["M9", 458.48, 125.0], ["M9", 508.48, 125.0],
+  ["M9", 558.48, 125.0], ["M9", 8.48, 175.0], ["M9", 58.48, 175.0], ["M9", 108.48, 175.0], ["M9", 158.48, 175.0],
+  ["M9", 208.48, 175.0], ["M9", 258.48, 175.0], ["M9", 308.48, 175.0], ["M9", 358.48, 175.0], ["M9", 408.48, 175.0],
+  ["M9", 458.48, 175.0], ["M9", 508.48, 175.0], ["M9", 558.48, 175.0],
+]
+sources.VSS = [
+  ["M9", 31.08, 50.0], ["M9", 81.08, 50.0], ["M9", 131.08, 50.0], ["M9", 181.08, 50.0], ["M9", 231.08, 50.0],
+  ["M9", 281.08, 50.0], ["M9", 331.08, 50.0], ["M9", 381.08, 50.0], ["M9", 431.08, 50.0], ["M9", 481.08, 50.0],
+  ["M9", 531.08, 50.0], ["M9", 581.08, 50.0], ["M9", 31.08, 100.0], ["M9", 81.08, 100.0], ["M9", 131.08, 100.0],
+  ["M9", 181.08, 100.0], ["M9", 231.08, 100.0], ["M9", 281.08, 100.0], ["M9", 331.08, 100.0], ["M9", 381.08, 100.0],
+  ["M9", 431.08, 100.0], ["M9", 481.08, 100.0], ["M9", 531.08, 100.0], ["M9", 581.08, 100.0], ["M9", 31.08, 150.0],
+  ["M9", 81.08, 150.0], ["M9", 131.08, 150.0], ["M9", 181.08, 150.0], ["M9", 231.08, 150.0], ["M9", 281.08, 150.0],
+  ["M9", 331.08, 150.0], ["M9", 381.08, 150.0], ["M9", 431.08, 150.0], ["M9", 481.08, 150.0], ["M9", 531.08, 150.0],
+  ["M9", 581.08, 150.0],
+]
