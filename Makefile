@@ -19,7 +19,7 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
 results = build/$(1)/orfs/results/asap7/$(1)/base
 
-.PHONY: all synth place views ci bench model signoff clean \
+.PHONY: all synth place views ci bench model signoff clean picture \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-place $(level)-early)
 
 all: place
@@ -114,3 +114,11 @@ signoff: place
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# PICTURES
+# The README's picture of the placed tile, drawn from the placement database.
+runs/%_placed.png: build/%/7_place.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	ODB=build/$*/7_place.odb BOXES=build/$*/placed_boxes.txt openroad -no_init -exit scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py build/$*/placed_boxes.txt $@ 900
+
+picture: runs/agg_tile_placed.png

@@ -97,7 +97,8 @@ argument.
    * - R13
      - AXI valids stayed high for several cycles after reset was asserted
      - minor
-     - Valid and ready outputs and ``irq`` forced low by the reset pin after their flops
+     - AXI valid and ready outputs forced low by the reset pin after their flops. The
+       port flops of ``irq`` and ``ahb_hreadyout`` are cleared by the reset pin itself
      - ``resets``
    * - R14
      - Max mode could not represent an out-of-range product

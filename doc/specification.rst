@@ -270,8 +270,11 @@ Clocks, resets and test
   flush after an AXI error.
 * Every clock gate is held enabled while its domain is in reset, so gated flops see the
   reset.
-* The AXI valid and ready outputs, ``irq`` and ``ahb_hreadyout`` are forced low by the
-  asynchronous reset pin after their port flops.
+* The AXI valid and ready outputs are forced low by the asynchronous reset pin after
+  their port flops. The port flops of ``irq`` and ``ahb_hreadyout`` are cleared by
+  ``rst_fabric_n`` itself, so both fall at once, also with the clock stopped. A gate
+  after these two flops would leave the pin-to-pin path only 76 ps (the 1.176 ns bound
+  on the reset less the 1.1 ns output budget), which no cell meets.
 * The core copies the run configuration at its synchronized start, so a fabric reset
   alone does not disturb a run.
 * In ``test_mode``, ``agg_clock_mux`` clocks the fabric domain from ``clk_core``, and

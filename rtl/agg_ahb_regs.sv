@@ -2,7 +2,7 @@
 module agg_ahb_regs (
   input  logic        clk,
   input  logic        rst_n,                // fabric reset, synchronized
-  input  logic        rst_pin_n,            // rst_fabric_n pin, forces hreadyout and irq
+  input  logic        rst_pin_n,            // rst_fabric_n pin, clears the hreadyout and irq flops
   input  logic        core_rst_n,           // core reset, synchronized into the fabric domain
 
   // AHB-LITE
@@ -178,13 +178,11 @@ module agg_ahb_regs (
       data_error <= 1'b0;
       data_index <= 5'd0;
       data_mapped <= 1'b0;
-      ready_q <= 1'b0;
       resp_q <= 1'b0;
     end else begin
       data_write <= 1'b0;
       data_read <= 1'b0;
       data_error <= 1'b0;
-      ready_q <= 1'b1;
       resp_q <= 1'b0;
       if (data_error) begin
         resp_q <= 1'b1;
@@ -193,13 +191,11 @@ module agg_ahb_regs (
         data_mapped <= mapped;
         if (address_error) begin
           data_error <= 1'b1;
-          ready_q <= 1'b0;
           resp_q <= 1'b1;
         end else if (ahb_hwrite) begin
           data_write <= 1'b1;
         end else begin
           data_read <= 1'b1;
-          ready_q <= 1'b0;
         end
       end
     end
@@ -381,20 +377,34 @@ module agg_ahb_regs (
     end
   end
 
-  // INTERRUPT
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // READY AND INTERRUPT
+  // hreadyout is low in a read's wait state and in the first cycle of an ERROR.
+  logic ready_next;
+  logic irq_next;
+
+  assign ready_next = data_error | !transfer | (ahb_hwrite & !address_error);
+  assign irq_next = (status_done & irq_enable[0]) | (status_bist_done & irq_enable[1]);
+
+  // The reset pin clears these two port flops asynchronously, so both outputs fall
+  // at once, with the clock stopped too, and leave nothing but a clock-to-output
+  // path. Release of the pin is safe because the synchronized reset still holds
+  // their inputs low for at least three more cycles.
+  always_ff @(posedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      ready_q <= 1'b0;
+      irq_q <= 1'b0;
+    end else if (!rst_n) begin
+      ready_q <= 1'b0;
       irq_q <= 1'b0;
     end else begin
-      irq_q <= (status_done & irq_enable[0]) | (status_bist_done & irq_enable[1]);
+      ready_q <= ready_next;
+      irq_q <= irq_next;
     end
   end
 
-  // PORT FORCING
-  // The pin itself holds these low from the moment it asserts, ahead of the
-  // synchronized reset reaching their flops.
-  assign ahb_hreadyout = ready_q & rst_pin_n;
+  // PORTS
+  assign ahb_hreadyout = ready_q;
   assign ahb_hresp = resp_q;
-  assign irq = irq_q & rst_pin_n;
+  assign irq = irq_q;
 
 endmodule

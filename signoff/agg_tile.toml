@@ -92,6 +92,12 @@ from = ["rst_core_n", "rst_fabric_n"]
 reason = "in shift both domains run on clk_core and the resets are held off by the tester"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_fabric_n"]
+to = ["*u_ahb_regs*ready_q*", "*u_ahb_regs*irq_q*"]
+reason = "the fabric reset pin clears the hreadyout and irq port flops asynchronously, so both outputs fall at once; at release the synchronized fabric reset still holds their inputs low for at least three cycles, so a late release cannot change them"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 reason = "each reset pin reaches only its reset synchronizers and the asynchronous forcing of the AXI valids, irq and hreadyout"
