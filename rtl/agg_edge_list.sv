@@ -114,7 +114,7 @@ module agg_edge_list (
   // CHUNK ORDER PER PARTITION
   // A list holds records of at most four chunks of its partition, one per chunk slot,
   // so a ring of four slot numbers gives the slot of every list head.
-  logic [3:0][3:0][1:0] order_slot;
+  logic [15:0][1:0]     order_slot;        // {partition, position}
   logic [3:0][1:0]      order_write;
   logic [15:0][1:0]     order_read;
 
@@ -123,25 +123,26 @@ module agg_edge_list (
       order_slot <= '0;
       order_write <= '0;
     end else if (el_chunk_valid & el_chunk_last) begin
-      order_slot[el_chunk_part][order_write[el_chunk_part]] <= el_chunk_slot;
+      order_slot[{el_chunk_part, order_write[el_chunk_part]}] <= el_chunk_slot;
       order_write[el_chunk_part] <= order_write[el_chunk_part] + 2'd1;
     end
   end
 
   for (genvar list = 0; list < 16; list++) begin : g_head_slot
-    assign el_head_slot[list] = order_slot[list / 4][order_read[list]];
+    assign el_head_slot[list] = order_slot[{2'(list / 4), order_read[list]}];
   end
 
   // WRITE BUFFER
   // Two beats of four records. A close beat carries the four close records of a chunk,
-  // record r for bank r.
-  logic [1:0][3:0]       buffer_pending;
+  // record r for bank r. Record fields are indexed {buffer, record}.
+  logic [7:0]            buffer_pending;
   logic [1:0][1:0]       buffer_part;
   logic [1:0][1:0]       buffer_slot;
   logic [1:0]            buffer_close;
-  logic [1:0][3:0]       buffer_last;          // the list's close follows this record
-  logic [1:0][3:0][31:0] buffer_u;
-  logic [1:0][3:0][15:0] buffer_weight;
+  logic [7:0]            buffer_last;          // the list's close follows this record
+  logic [7:0][31:0]      buffer_u;
+  logic [7:0][1:0]       buffer_bank;          // bank bits of buffer_u
+  logic [7:0][15:0]      buffer_weight;
   logic                  buffer_newest;
 
   logic       beat_first;                // next beat opens a burst
@@ -162,11 +163,11 @@ module agg_edge_list (
   logic       chunk_end;
   logic [3:0] close_mask;                // lists whose close could not be folded
   logic [3:0] close_bits;
-  logic [1:0][3:0] fold;                 // records that take the close of their list
+  logic [7:0] fold;                      // records that take the close of their list
 
   assign burst_head = burst_read;
-  assign buffer_free[0] = (buffer_pending[0] == 4'd0);
-  assign buffer_free[1] = (buffer_pending[1] == 4'd0);
+  assign buffer_free[0] = (buffer_pending[3:0] == 4'd0);
+  assign buffer_free[1] = (buffer_pending[7:4] == 4'd0);
   assign load_buffer = ~buffer_free[0];
 
   assign el_r_ready = dropping | ((burst_used != 4'd0) & ~close_due & (|buffer_free));
@@ -223,23 +224,23 @@ module agg_edge_list (
     older_same = ~buffer_close[~load_buffer]
                & (buffer_part[~load_buffer] == burst_part[burst_head])
                & (buffer_slot[~load_buffer] == burst_slot[burst_head]);
-    older_live = older_same ? buffer_pending[~load_buffer] : 4'd0;
+    older_live = older_same ? buffer_pending[{~load_buffer, 2'd0} +: 4] : 4'd0;
     fold = '0;
     seen = 4'd0;
     for (int r = 3; r >= 0; r--) begin
       if (beat_mask[r] & ~seen[el_r_data[64*r +: 2]]) begin
-        fold[load_buffer][r] = 1'b1;
+        fold[{load_buffer, 2'(r)}] = 1'b1;
       end
       if (beat_mask[r]) begin
         seen[el_r_data[64*r +: 2]] = 1'b1;
       end
     end
     for (int r = 3; r >= 0; r--) begin
-      if (older_live[r] & ~seen[buffer_u[~load_buffer][r][1:0]]) begin
-        fold[~load_buffer][r] = 1'b1;
+      if (older_live[r] & ~seen[buffer_bank[{~load_buffer, 2'(r)}]]) begin
+        fold[{~load_buffer, 2'(r)}] = 1'b1;
       end
       if (older_live[r]) begin
-        seen[buffer_u[~load_buffer][r][1:0]] = 1'b1;
+        seen[buffer_bank[{~load_buffer, 2'(r)}]] = 1'b1;
       end
     end
     close_mask = ~seen;
@@ -252,20 +253,21 @@ module agg_edge_list (
       buffer_newest <= 1'b0;
     end else begin
       if (write_go) begin
-        buffer_pending[write_buffer][write_record] <= 1'b0;
+        buffer_pending[{write_buffer, write_record}] <= 1'b0;
       end
       if (beat_load) begin
-        buffer_pending[load_buffer] <= beat_mask;
+        buffer_pending[{load_buffer, 2'd0} +: 4] <= beat_mask;
         buffer_newest <= load_buffer;
       end else if (close_load) begin
-        buffer_pending[load_buffer] <= close_bits;
+        buffer_pending[{load_buffer, 2'd0} +: 4] <= close_bits;
         buffer_newest <= load_buffer;
       end
       if (beat_load | close_load) begin
-        buffer_last[load_buffer] <= chunk_end ? fold[load_buffer] : 4'd0;
+        buffer_last[{load_buffer, 2'd0} +: 4] <= chunk_end ? fold[{load_buffer, 2'd0} +: 4] : 4'd0;
       end
       if (chunk_end) begin
-        buffer_last[~load_buffer] <= buffer_last[~load_buffer] | fold[~load_buffer];
+        buffer_last[{~load_buffer, 2'd0} +: 4] <= buffer_last[{~load_buffer, 2'd0} +: 4]
+                                                | fold[{~load_buffer, 2'd0} +: 4];
       end
     end
   end
@@ -278,15 +280,20 @@ module agg_edge_list (
     end
     if (beat_load) begin
       for (int r = 0; r < 4; r++) begin
-        buffer_u[load_buffer][r] <= el_r_data[64*r +: 32];
-        buffer_weight[load_buffer][r] <= el_r_data[64*r+32 +: 16];
+        buffer_u[{load_buffer, 2'(r)}] <= el_r_data[64*r +: 32];
+        buffer_weight[{load_buffer, 2'(r)}] <= el_r_data[64*r+32 +: 16];
       end
     end
+  end
+
+  for (genvar place = 0; place < 8; place++) begin : g_buffer_bank
+    assign buffer_bank[place] = buffer_u[place][1:0];
   end
 
   // LIST POINTERS
   logic [15:0][6:0] head;
   logic [15:0][6:0] tail;
+  logic [15:0]      tail_macro;              // macro bit of tail
   logic [15:0]      head_pending;            // popped, next pointer not back yet
 
   logic       hint_valid;
@@ -295,6 +302,7 @@ module agg_edge_list (
   for (genvar list = 0; list < 16; list++) begin : g_nonempty
     assign el_nonempty[list] = ~head_pending[list] & (head[list] != tail[list])
                              & ~(hint_valid & (head[list][6] == hint_macro));
+    assign tail_macro[list] = tail[list][6];
   end
 
   // SPARE WORDS
@@ -302,10 +310,10 @@ module agg_edge_list (
   // a write never waits for the find-first search. A record's new tail is taken from the
   // other macro than the word being written, so the writer can fill the next record of a
   // list while the reader pops the one before it.
-  logic [3:0][1:0][63:0] word_free;
-  logic [3:0][1:0][5:0]  spare;
-  logic [3:0][1:0]       spare_valid;
-  logic [3:0][1:0]       bitmap_empty;
+  logic [511:0]          word_free;            // {partition, macro, word}
+  logic [7:0][5:0]       spare;                // {partition, macro}
+  logic [7:0]            spare_valid;
+  logic [7:0]            bitmap_empty;
   logic [7:0]            spare_need;
   logic                  refill_go;
   logic [2:0]            refill_target;        // {partition, macro}
@@ -323,7 +331,7 @@ module agg_edge_list (
         refill_target = 3'(t);
       end
     end
-    refill_bits = word_free[refill_target[2:1]][refill_target[0]];
+    refill_bits = word_free[{refill_target, 6'd0} +: 64];
   end
 
   // find first in two levels of eight
@@ -353,11 +361,11 @@ module agg_edge_list (
   // word is not in the macro that the reader takes this cycle.
   logic             read_go;
   logic [6:0]       read_pointer;
-  logic [1:0][3:0][1:0] record_bank;
-  logic [1:0][3:0]  candidate;
-  logic [1:0][3:0]  eligible;                // oldest waiting record of its list
-  logic [1:0][3:0]  target_macro;            // macro of its list's tail word
-  logic [1:0][3:0]  bank_waiting;
+  logic [7:0][1:0]  record_bank;
+  logic [7:0]       candidate;
+  logic [7:0]       eligible;                // oldest waiting record of its list
+  logic [7:0]       target_macro;            // macro of its list's tail word
+  logic [7:0]       bank_waiting;            // {buffer, bank}
   logic [3:0]       write_list;
   logic [6:0]       write_pointer;
   logic             write_next_macro;
@@ -371,29 +379,33 @@ module agg_edge_list (
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      bank_waiting[s] = 4'd0;
+      bank_waiting[{s[0], 2'd0} +: 4] = 4'd0;
       for (int r = 0; r < 4; r++) begin
-        record_bank[s][r] = buffer_close[s] ? 2'(r) : buffer_u[s][r][1:0];
-        if (buffer_pending[s][r]) begin
-          bank_waiting[s][record_bank[s][r]] = 1'b1;
+        logic [2:0] place;
+        place = {s[0], 2'(r)};
+        record_bank[place] = buffer_close[s] ? 2'(r) : buffer_bank[place];
+        if (buffer_pending[place]) begin
+          bank_waiting[{s[0], record_bank[place]}] = 1'b1;
         end
       end
     end
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 4; r++) begin
-        logic older_waits;
+        logic [2:0] place;
+        logic       older_waits;
+        place = {s[0], 2'(r)};
         older_waits = (s[0] == buffer_newest) & (buffer_part[1-s] == buffer_part[s])
-                    & bank_waiting[1-s][record_bank[s][r]];
+                    & bank_waiting[{~s[0], record_bank[place]}];
         for (int k = 0; k < r; k++) begin
-          if (buffer_pending[s][k] & (record_bank[s][k] == record_bank[s][r])) begin
+          if (buffer_pending[{s[0], 2'(k)}] & (record_bank[{s[0], 2'(k)}] == record_bank[place])) begin
             older_waits = 1'b1;
           end
         end
-        eligible[s][r] = buffer_pending[s][r] & ~older_waits;
-        target_macro[s][r] = tail[{buffer_part[s], record_bank[s][r]}][6];
-        candidate[s][r] = eligible[s][r] & ~test_active
-                        & (spare_valid[buffer_part[s]] != 2'd0)
-                        & ~(read_go & (target_macro[s][r] == read_pointer[6]));
+        eligible[place] = buffer_pending[place] & ~older_waits;
+        target_macro[place] = tail_macro[{buffer_part[s], record_bank[place]}];
+        candidate[place] = eligible[place] & ~test_active
+                         & (spare_valid[{buffer_part[s], 1'b0} +: 2] != 2'd0)
+                         & ~(read_go & (target_macro[place] == read_pointer[6]));
       end
     end
   end
@@ -407,22 +419,22 @@ module agg_edge_list (
       logic s;
       s = (age == 0) ? ~buffer_newest : buffer_newest;
       for (int r = 3; r >= 0; r--) begin
-        if (candidate[s][r]) begin
+        if (candidate[{s, 2'(r)}]) begin
           write_buffer = s;
           write_record = 2'(r);
         end
       end
     end
     write_part = buffer_part[write_buffer];
-    write_list = {write_part, record_bank[write_buffer][write_record]};
+    write_list = {write_part, record_bank[{write_buffer, write_record}]};
     write_pointer = tail[write_list];
-    write_next_macro = spare_valid[write_part][~write_pointer[6]] ? ~write_pointer[6] : write_pointer[6];
-    write_next = {write_next_macro, spare[write_part][write_next_macro]};
-    write_last = buffer_last[write_buffer][write_record] | (chunk_end & fold[write_buffer][write_record]);
+    write_next_macro = spare_valid[{write_part, ~write_pointer[6]}] ? ~write_pointer[6] : write_pointer[6];
+    write_next = {write_next_macro, spare[{write_part, write_next_macro}]};
+    write_last = buffer_last[{write_buffer, write_record}] | (chunk_end & fold[{write_buffer, write_record}]);
     write_data = {5'd0, write_last & ~buffer_close[write_buffer],
                   buffer_close[write_buffer], buffer_slot[write_buffer], write_next,
-                  buffer_weight[write_buffer][write_record] & {16{~buffer_close[write_buffer]}},
-                  buffer_u[write_buffer][write_record] & {32{~buffer_close[write_buffer]}}};
+                  buffer_weight[{write_buffer, write_record}] & {16{~buffer_close[write_buffer]}},
+                  buffer_u[{write_buffer, write_record}] & {32{~buffer_close[write_buffer]}}};
   end
 
   assign write_go = |candidate;
@@ -437,8 +449,8 @@ module agg_edge_list (
     need_macro = 2'd0;
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 4; r++) begin
-        if (eligible[s][r] & ~(write_go & (write_buffer == s[0]) & (write_record == 2'(r)))) begin
-          need_macro[target_macro[s][r]] = 1'b1;
+        if (eligible[{s[0], 2'(r)}] & ~(write_go & (write_buffer == s[0]) & (write_record == 2'(r)))) begin
+          need_macro[target_macro[{s[0], 2'(r)}]] = 1'b1;
         end
       end
     end
@@ -512,8 +524,8 @@ module agg_edge_list (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
-        word_free[p][0] <= ~64'hf;
-        word_free[p][1] <= ~64'h0;
+        word_free[{2'(p), 1'b0, 6'd0} +: 64] <= ~64'hf;
+        word_free[{2'(p), 1'b1, 6'd0} +: 64] <= ~64'h0;
         el_free_words[p] <= WORDS_FREE_AT_RESET;
       end
       spare_valid <= '0;
@@ -535,17 +547,17 @@ module agg_edge_list (
           refill = refill_go & (refill_target == 3'(2*p + m));
           give_back = release_word & (pointer_stage1[6] == m[0]);
           if (write_go & (write_part == 2'(p)) & (write_next_macro == m[0])) begin
-            spare_valid[p][m] <= 1'b0;
+            spare_valid[2*p+m] <= 1'b0;
           end
           if (refill) begin
-            spare_valid[p][m] <= 1'b1;
-            word_free[p][m][refill_index] <= 1'b0;
+            spare_valid[2*p+m] <= 1'b1;
+            word_free[{2'(p), m[0], refill_index}] <= 1'b0;
           end
           if (give_back) begin
-            word_free[p][m][pointer_stage1[5:0]] <= 1'b1;
-            bitmap_empty[p][m] <= 1'b0;
+            word_free[{2'(p), m[0], pointer_stage1[5:0]}] <= 1'b1;
+            bitmap_empty[2*p+m] <= 1'b0;
           end else if ((refill_target == 3'(2*p + m)) & spare_need[2*p+m] & ~(|group_any)) begin
-            bitmap_empty[p][m] <= 1'b1;
+            bitmap_empty[2*p+m] <= 1'b1;
           end
         end
       end
@@ -554,7 +566,7 @@ module agg_edge_list (
 
   always_ff @(posedge clk) begin
     if (refill_go) begin
-      spare[refill_target[2:1]][refill_target[0]] <= refill_index;
+      spare[refill_target] <= refill_index;
     end
   end
 

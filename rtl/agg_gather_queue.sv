@@ -161,8 +161,8 @@ module agg_gather_queue (
   );
 
   // LIST CONTEXTS
-  logic [15:0][1:0]      ctx_valid;
-  logic [15:0][1:0][1:0] ctx_slot;
+  logic [31:0]           ctx_valid;          // {list, context}
+  logic [31:0][1:0]      ctx_slot;           // {list, context}
   logic [15:0]           pop_ok;
   logic [15:0]           pop_ctx;
   logic [15:0]           pop_take;           // the pop takes a free context
@@ -172,12 +172,12 @@ module agg_gather_queue (
     for (int list = 0; list < 16; list++) begin
       logic [1:0] match;
       logic       room;
-      match[0] = ctx_valid[list][0] & (ctx_slot[list][0] == el_head_slot[list]);
-      match[1] = ctx_valid[list][1] & (ctx_slot[list][1] == el_head_slot[list]);
+      match[0] = ctx_valid[2*list] & (ctx_slot[2*list] == el_head_slot[list]);
+      match[1] = ctx_valid[2*list+1] & (ctx_slot[2*list+1] == el_head_slot[list]);
       room = (state[2*list] == FREE) | (state[2*list+1] == FREE);
-      pop_ok[list] = el_nonempty[list] & room & ((|match) | ~(&ctx_valid[list]));
+      pop_ok[list] = el_nonempty[list] & room & ((|match) | ~(&ctx_valid[2*list +: 2]));
       pop_take[list] = ~(|match);
-      pop_ctx[list] = match[1] | (~match[0] & ctx_valid[list][0]);
+      pop_ctx[list] = match[1] | (~match[0] & ctx_valid[2*list]);
       pop_position[list] = (state[2*list + int'(head[list])] == FREE) ? head[list] : ~head[list];
     end
   end
@@ -240,21 +240,25 @@ module agg_gather_queue (
       ctx_valid <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
+        logic [3:0] free;
+        logic [3:0] free_id;
+        free = row_ctx_free[p];
+        free_id = row_ctx_free_id[p];
         for (int q = 0; q < 4; q++) begin
-          if (row_ctx_free[p][q]) begin
-            ctx_valid[4*p+q][row_ctx_free_id[p][q]] <= 1'b0;
+          if (free[q]) begin
+            ctx_valid[{2'(p), 2'(q), free_id[q]}] <= 1'b0;
           end
         end
       end
       if (pop_go && pop_take[pop_list]) begin
-        ctx_valid[pop_list][pop_ctx[pop_list]] <= 1'b1;
+        ctx_valid[{pop_list, pop_ctx[pop_list]}] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop_go && pop_take[pop_list]) begin
-      ctx_slot[pop_list][pop_ctx[pop_list]] <= el_head_slot[pop_list];
+      ctx_slot[{pop_list, pop_ctx[pop_list]}] <= el_head_slot[pop_list];
     end
   end
 
@@ -444,13 +448,13 @@ module agg_gather_queue (
   end
 
   // entry of each lookup stage
-  logic [1:0][2:0][4:0] lookup_entry;
+  logic [2:0][1:0][4:0] lookup_entry;       // [stage][macro]
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      lookup_entry[m][0] <= (record_lookup && record_macro == m[0]) ? record_entry : retry_entry;
-      lookup_entry[m][1] <= lookup_entry[m][0];
-      lookup_entry[m][2] <= lookup_entry[m][1];
+      lookup_entry[0][m] <= (record_lookup && record_macro == m[0]) ? record_entry : retry_entry;
+      lookup_entry[1][m] <= lookup_entry[0][m];
+      lookup_entry[2][m] <= lookup_entry[1][m];
     end
   end
 
@@ -641,8 +645,10 @@ module agg_gather_queue (
       // fill completion: the owner and its waiters hit
       for (int e = 0; e < ENTRIES; e++) begin
         for (int m = 0; m < 2; m++) begin
-          if (fill_complete[m] && state[e] == WAIT && e[2:1] == complete_owner[m][2:1] &&
-              fetch_owner[e] == {complete_owner[m][4:3], complete_owner[m][0]}) begin
+          logic [4:0] completed;
+          completed = complete_owner[m];
+          if (fill_complete[m] && state[e] == WAIT && e[2:1] == completed[2:1] &&
+              fetch_owner[e] == {completed[4:3], completed[0]}) begin
             state[e] <= HIT;
           end
         end
@@ -681,7 +687,7 @@ module agg_gather_queue (
       for (int m = 0; m < 2; m++) begin
         if (result_valid[m]) begin
           logic [4:0] r;
-          r = lookup_entry[m][2];
+          r = lookup_entry[2][m];
           if (result_join[m]) begin
             state[r] <= result_completing[m] ? HIT : WAIT;
           end else if (result_hit[m]) begin
@@ -728,8 +734,9 @@ module agg_gather_queue (
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (result_valid[m]) begin
-        fetch_owner[lookup_entry[m][2]] <= result_join[m] ? result_owner[m] :
-          {lookup_entry[m][2][4:3], lookup_entry[m][2][0]};
+        logic [4:0] r;
+        r = lookup_entry[2][m];
+        fetch_owner[r] <= result_join[m] ? result_owner[m] : {r[4:3], r[0]};
       end
     end
     if (pop_go) begin

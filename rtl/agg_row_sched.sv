@@ -162,7 +162,11 @@ module agg_row_sched (
         case (state)
           STATE_IDLE: begin
             if (run_start) begin
-              state <= (cfg_num_rows == 32'd0) ? STATE_DRAIN : STATE_POINTER_REQUEST;
+              if (cfg_num_rows == 32'd0) begin
+                state <= STATE_DRAIN;
+              end else begin
+                state <= STATE_POINTER_REQUEST;
+              end
               rs_ar_valid <= (cfg_num_rows != 32'd0);
             end
           end
@@ -194,7 +198,11 @@ module agg_row_sched (
           STATE_REQUEST: begin
             if (rs_ar_ready & ~second_burst) begin
               rs_ar_valid <= 1'b0;
-              state <= (edge_left == 32'd0) ? STATE_NEXT : STATE_CHUNK;
+              if (edge_left == 32'd0) begin
+                state <= STATE_NEXT;
+              end else begin
+                state <= STATE_CHUNK;
+              end
             end
           end
           STATE_ZERO: begin
