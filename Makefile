@@ -39,7 +39,7 @@ build/%/1_synth.odb: build/%/1_synth.v
 	$(call orfs,$*) synth
 	cp $(call results,$*)/1_synth.odb $@
 
-build/agg_tile/1_synth.odb: build/agg_part/agg_part.lef build/agg_part/agg_part.lib
+build/agg_tile/1_synth.v build/agg_tile/1_synth.odb: build/agg_part/agg_part.lef build/agg_part/agg_part.lib
 
 # OWN STAGES
 build/%/2_floorplan.odb: build/%/1_synth.odb flow/floorplan.tcl flow/open.tcl
