@@ -614,7 +614,11 @@ module agg_row_close (
           if (pick_merge | pick_combine) begin
             state <= GATHER;
             if (pick_combine) begin
-              bank_present[4*pick_slot +: 4] <= '0;
+              // Cleared a bit at a time, because Verilator misreads the select at a
+              // negative offset that Yosys writes for a part-select store.
+              for (int b = 0; b < 4; b++) begin
+                bank_present[{pick_slot, 2'(b)}] <= 1'b0;
+              end
             end
             recip_pick <= job_final_next & (slot_mode[pick_slot] == agg_pkg::MODE_MEAN);
           end
