@@ -19,13 +19,14 @@ Clocks and resets
 AXI4 port
 ---------
 
+* ``rst_core_n`` enters on the west edge.
 * The AXI channels leave the south edge in the middle, in the order AW, W, B, AR, R,
   each bus least significant bit first, matching the router's port list.
 * The budget at the pins is 530 ps for inputs and outputs, counted from the mean
   clock arrival at the tile's port registers.
 * Reads of different IDs may return out of order. Reads of one ID must return in
-  order. The tile never issues more than 32 line fetches, one edge stream and one
-  row-pointer stream at once.
+  order. The tile has at most 32 line fetches (IDs 32 to 63), one edge stream (ID 1)
+  and one row-pointer stream (ID 0) outstanding.
 
 AHB-Lite port and test pins
 ---------------------------
@@ -46,6 +47,16 @@ Power
 Hand-off views
 --------------
 
-``make handoff`` builds, for ``agg_part`` and ``agg_tile``: GDS, LEF, Liberty (one
-file for each corner, each written in its own session), the netlist, SPEF, SDC, the
-pin-order files and the partition's port budget.
+The hand-off views of ``agg_part`` and ``agg_tile`` are GDS, LEF, Liberty (one file
+for each corner, each written in its own session), the netlist, SPEF, SDC, the
+pin-order files and the partition's port budget. Neither level is routed yet, so the
+Makefile does not build them yet. The partition's LEF and Liberty written today come
+from the placed partition with a provisional clock tree, and serve only to place the
+tile.
+
+Partition port budget
+---------------------
+
+One budget serves all four partitions: 65% of the period outside (764.4 ps in the
+functional and BIST modes, 6,500 ps in shift) and 35% inside, both counted from the
+mean clock arrival at the partition's registers. The specification derives it.

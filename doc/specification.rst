@@ -417,6 +417,29 @@ the outside, which covers the spine's flop, its wire and the crossing to the par
 Both count from the mean clock arrival at the partition's registers. The top's clock
 tree is balanced to that mean arrival, which the partition's timing views give.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Outside (input and output delay)
+     - Inside
+   * - ``func``, ``bist``
+     - 1,176 ps
+     - 764.4 ps
+     - 411.6 ps
+   * - ``shift``
+     - 10,000 ps
+     - 6,500 ps
+     - 3,500 ps
+
+The minimum delay is 0 both ways, the driver is ``BUFx4_ASAP7_75t_R`` and the load
+4 fF. The split follows the hit path: the spine's side of a partition port holds a
+flop, up to about 140 um of wire to the spine's centre and, for the crossbar, a second
+flop, while the inside holds only the port buffer and its wire to the port register.
+Every partition port is buffered at the pin so that hold repair can lengthen the net
+behind the buffer.
+
 Protocol models
 ---------------
 

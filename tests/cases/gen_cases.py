@@ -46,6 +46,18 @@ def wide_bf16(rng):
     return (sign << 15) | (exponent << 7) | rng.getrandbits(7)
 
 
+def narrow_bf16(rng):
+    sign = rng.getrandbits(1)
+    exponent = rng.randrange(125, 130)
+    return (sign << 15) | (exponent << 7) | rng.getrandbits(7)
+
+
+def scaled_bf16(rng, shift):
+    sign = rng.getrandbits(1)
+    exponent = 127 + shift + rng.randint(-1, 1)
+    return (sign << 15) | (exponent << 7) | rng.getrandbits(7)
+
+
 # GRAPHS
 
 class Graph:
@@ -90,6 +102,73 @@ def random_rows(rng, count, degrees, nodes, weight=typical_bf16):
         degree = rng.randint(*degrees)
         rows.append([(rng.choice(nodes), weight(rng)) for _ in range(degree)])
     return rows
+
+
+def spread_rows(rng, count, nodes):
+    """Rows whose bank partials, or chunk partials, climb about 2^70 at each step
+    of the combine order, so that every combine and merge aligns over a long
+    distance. One row in four takes its steps in a shuffled order."""
+    rows = []
+    for _ in range(count):
+        steps = [rng.randint(-110, -102)]
+        for _ in range(3):
+            steps.append(steps[-1] + rng.randint(66, 72))
+        if rng.random() < 0.25:
+            rng.shuffle(steps)
+        if rng.random() < 0.5:
+            degree = rng.randint(8, 64)
+            shift = [[steps[q] for q in range(4)]]
+        else:
+            chunks = rng.randint(2, 4)
+            degree = 64 * (chunks - 1) + rng.randint(1, 64)
+            shift = [[steps[k] + rng.randint(-3, 3) for _ in range(4)] for k in range(chunks)]
+        row = []
+        for edge in range(degree):
+            node = rng.choice(nodes)
+            row.append((node, scaled_bf16(rng, shift[edge // 64 % len(shift)][node % 4])))
+        rows.append(row)
+    return rows
+
+
+def near_tie_pairs(degree):
+    """Significand pairs (w, x) whose product times RNE(1/degree) lies within
+    2^-10 ulp below the half-way point of the FP32 result, or on a tie to even."""
+    reciprocal = agg_ref.reciprocal_fp32(degree)
+    if reciprocal & 0x7FFFFF == 0:
+        return {}
+    scale = 0x800000 | (reciprocal & 0x7FFFFF)
+    pairs = {}
+    for w in range(128, 256):
+        for x in range(128, 256):
+            product = w * x * scale
+            shift = product.bit_length() - 24
+            low = product & ((1 << shift) - 1)
+            half = 1 << (shift - 1)
+            if half - (1 << (shift - 10)) < low < half or (low == half and not (product >> shift) & 1):
+                pairs.setdefault(w, []).append(x)
+    return pairs
+
+
+def near_tie_graph(rng, degrees, fillers):
+    """Mean rows whose one weighted edge gives a sum that the scaling by the
+    reciprocal degree rounds from near a tie. The other edges carry weight zero."""
+    features = {}
+    rows = []
+    for number, degree in enumerate(degrees):
+        pairs = near_tie_pairs(degree)
+        node = 4096 + 4 * number + rng.randrange(4)
+        if pairs:
+            w = max(pairs, key=lambda key: (len(pairs[key]), key))
+            weight = (rng.getrandbits(1) << 15) | (rng.randrange(124, 131) << 7) | (w & 0x7F)
+            features[node] = [(rng.getrandbits(1) << 15) | (rng.randrange(124, 131) << 7) | (rng.choice(pairs[w]) & 0x7F)
+                              for _ in range(16)]
+        else:
+            weight = typical_bf16(rng)
+            features[node] = [typical_bf16(rng) for _ in range(16)]
+        row = [(rng.choice(fillers), rng.choice([0x0000, 0x8000])) for _ in range(degree - 1)]
+        row.insert(rng.randrange(degree), (node, weight))
+        rows.append(row)
+    return Graph(rng, rows, features)
 
 
 # CASE FILES
@@ -394,6 +473,18 @@ def case_random():
     case.job(graph, MODE_SUM, case.place_graph(graph, 96))
     graph = Graph(rng, random_rows(rng, 80, (0, 40), range(512)), {})
     case.job(graph, MODE_MEAN, case.place_graph(graph, 64))
+
+    # mean over degrees 1 to 300, each result rounded from near a tie
+    degrees = list(range(1, 17)) + rng.sample(range(17, 301), 24)
+    rng.shuffle(degrees)
+    graph = near_tie_graph(rng, degrees, range(64))
+    case.job(graph, MODE_MEAN, case.place_graph(graph, 64))
+
+    # bank and chunk partials far apart in exponent
+    graph = Graph(rng, spread_rows(rng, 24, range(256)), {}, value=narrow_bf16)
+    bases = case.place_graph(graph, 64)
+    case.job(graph, MODE_SUM, bases)
+    case.job(graph, MODE_MAX, bases)
     return case
 
 
