@@ -246,6 +246,8 @@ module agg_edge_list (
     close_mask = ~seen;
   end
 
+  // The flags are written a bit at a time. Yosys writes a part-select store at a
+  // variable offset as a select at a negative offset, which Verilator misreads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_pending <= '0;
@@ -256,18 +258,25 @@ module agg_edge_list (
         buffer_pending[{write_buffer, write_record}] <= 1'b0;
       end
       if (beat_load) begin
-        buffer_pending[{load_buffer, 2'd0} +: 4] <= beat_mask;
+        for (int r = 0; r < 4; r++) begin
+          buffer_pending[{load_buffer, 2'(r)}] <= beat_mask[r];
+        end
         buffer_newest <= load_buffer;
       end else if (close_load) begin
-        buffer_pending[{load_buffer, 2'd0} +: 4] <= close_bits;
+        for (int r = 0; r < 4; r++) begin
+          buffer_pending[{load_buffer, 2'(r)}] <= close_bits[r];
+        end
         buffer_newest <= load_buffer;
       end
       if (beat_load | close_load) begin
-        buffer_last[{load_buffer, 2'd0} +: 4] <= chunk_end ? fold[{load_buffer, 2'd0} +: 4] : 4'd0;
+        for (int r = 0; r < 4; r++) begin
+          buffer_last[{load_buffer, 2'(r)}] <= chunk_end & fold[{load_buffer, 2'(r)}];
+        end
       end
       if (chunk_end) begin
-        buffer_last[{~load_buffer, 2'd0} +: 4] <= buffer_last[{~load_buffer, 2'd0} +: 4]
-                                                | fold[{~load_buffer, 2'd0} +: 4];
+        for (int r = 0; r < 4; r++) begin
+          buffer_last[{~load_buffer, 2'(r)}] <= buffer_last[{~load_buffer, 2'(r)}] | fold[{~load_buffer, 2'(r)}];
+        end
       end
     end
   end
@@ -365,7 +374,8 @@ module agg_edge_list (
   logic [7:0]       candidate;
   logic [7:0]       eligible;                // oldest waiting record of its list
   logic [7:0]       target_macro;            // macro of its list's tail word
-  logic [7:0]       bank_waiting;            // {buffer, bank}
+  logic [31:0]      wait_same;               // {record, record}: earlier record of its list in its beat
+  logic [31:0]      wait_older;              // {record, record}: record of its list in the older beat
   logic [3:0]       write_list;
   logic [6:0]       write_pointer;
   logic             write_next_macro;
@@ -377,30 +387,53 @@ module agg_edge_list (
   assign read_go = gq_pop_valid & ~test_active;
   assign read_pointer = head[gq_pop_list];
 
+  // Which records a record must wait for is fixed when its beat is loaded, so only
+  // the pending bits are left on the path to the write choice.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      bank_waiting[{s[0], 2'd0} +: 4] = 4'd0;
       for (int r = 0; r < 4; r++) begin
-        logic [2:0] place;
-        place = {s[0], 2'(r)};
-        record_bank[place] = buffer_close[s] ? 2'(r) : buffer_bank[place];
-        if (buffer_pending[place]) begin
-          bank_waiting[{s[0], record_bank[place]}] = 1'b1;
-        end
+        record_bank[{s[0], 2'(r)}] = buffer_close[s] ? 2'(r) : buffer_bank[{s[0], 2'(r)}];
       end
     end
+  end
+
+  logic [15:0] load_wait_same;
+  logic [15:0] load_wait_older;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [1:0] bank;
+      bank = close_load ? 2'(r) : el_r_data[64*r +: 2];
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] same_bank;
+        logic [1:0] older_bank;
+        same_bank = close_load ? 2'(k) : el_r_data[64*k +: 2];
+        older_bank = load_buffer ? record_bank[k] : record_bank[4+k];
+        load_wait_same[4*r+k] = (k < r) & (same_bank == bank);
+        load_wait_older[4*r+k] = (buffer_part[~load_buffer] == burst_part[burst_head]) & (older_bank == bank);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((beat_load | close_load) & ~load_buffer) begin
+      wait_same[15:0] <= load_wait_same;
+      wait_older[15:0] <= load_wait_older;
+    end
+    if ((beat_load | close_load) & load_buffer) begin
+      wait_same[31:16] <= load_wait_same;
+      wait_older[31:16] <= load_wait_older;
+    end
+  end
+
+  always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 4; r++) begin
         logic [2:0] place;
         logic       older_waits;
         place = {s[0], 2'(r)};
-        older_waits = (s[0] == buffer_newest) & (buffer_part[1-s] == buffer_part[s])
-                    & bank_waiting[{~s[0], record_bank[place]}];
-        for (int k = 0; k < r; k++) begin
-          if (buffer_pending[{s[0], 2'(k)}] & (record_bank[{s[0], 2'(k)}] == record_bank[place])) begin
-            older_waits = 1'b1;
-          end
-        end
+        older_waits = ((s[0] == buffer_newest) & (|(wait_older[4*place +: 4] & buffer_pending[4*(1-s) +: 4])))
+                    | (|(wait_same[4*place +: 4] & buffer_pending[4*s +: 4]));
         eligible[place] = buffer_pending[place] & ~older_waits;
         target_macro[place] = tail_macro[{buffer_part[s], record_bank[place]}];
         candidate[place] = eligible[place] & ~test_active
@@ -440,24 +473,138 @@ module agg_edge_list (
   assign write_go = |candidate;
 
   // MACRO HINT
-  // When every record left after this cycle's write needs one macro, pops of lists whose
-  // head is in that macro are held back for a cycle, so the read of the next cycle leaves
-  // that macro to the writer.
-  logic [1:0] need_macro;
+  // When every record left after a cycle's write needs one macro, pops of lists whose
+  // head is in that macro are held back for a cycle, so the next read leaves that macro
+  // to the writer. The hint is prepared a cycle early from the records left after this
+  // cycle's write, in one version for each macro the next read may take, and that read
+  // picks its version. A hint taken straight from the writer lies on the gather queue's
+  // pop path and does not fit in the cycle.
+  logic [7:0] spare_ready;
+  logic [1:0] hint_idle_next;                // {valid, macro}, no read
+  logic [1:0] hint_read0_next;               // read from macro 0
+  logic [1:0] hint_read1_next;               // read from macro 1
+  logic [1:0] hint_idle;
+  logic [1:0] hint_read0;
+  logic [1:0] hint_read1;
+
+  // waiting records per macro, and the macros of the two oldest that may be written
+  logic [1:0][3:0] eligible_count;
+  logic [1:0][3:0] ready_count;
+  logic            first_found;
+  logic            first_macro;
+  logic            second_found;
+  logic            second_macro;
 
   always_comb begin
-    need_macro = 2'd0;
+    logic [7:0] ordered_ready;
+    logic [7:0] ordered_macro;
+    logic       seen_one;
+    eligible_count = '0;
+    ready_count = '0;
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 4; r++) begin
-        if (eligible[{s[0], 2'(r)}] & ~(write_go & (write_buffer == s[0]) & (write_record == 2'(r)))) begin
-          need_macro[target_macro[{s[0], 2'(r)}]] = 1'b1;
+        logic [2:0] place;
+        place = {s[0], 2'(r)};
+        spare_ready[place] = eligible[place] & ~test_active
+                           & (spare_valid[{buffer_part[s], 1'b0} +: 2] != 2'd0);
+        if (target_macro[place]) begin
+          eligible_count[1] = eligible_count[1] + 4'(eligible[place]);
+          ready_count[1] = ready_count[1] + 4'(spare_ready[place]);
+        end else begin
+          eligible_count[0] = eligible_count[0] + 4'(eligible[place]);
+          ready_count[0] = ready_count[0] + 4'(spare_ready[place]);
         end
       end
     end
+    // oldest first
+    for (int r = 0; r < 4; r++) begin
+      ordered_ready[r] = spare_ready[{~buffer_newest, 2'(r)}];
+      ordered_macro[r] = target_macro[{~buffer_newest, 2'(r)}];
+      ordered_ready[4+r] = spare_ready[{buffer_newest, 2'(r)}];
+      ordered_macro[4+r] = target_macro[{buffer_newest, 2'(r)}];
+    end
+    seen_one = 1'b0;
+    first_found = 1'b0;
+    first_macro = 1'b0;
+    second_found = 1'b0;
+    second_macro = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (ordered_ready[i] & seen_one & ~second_found) begin
+        second_found = 1'b1;
+        second_macro = ordered_macro[i];
+      end
+      if (ordered_ready[i] & ~seen_one) begin
+        first_found = 1'b1;
+        first_macro = ordered_macro[i];
+      end
+      seen_one = seen_one | ordered_ready[i];
+    end
   end
 
-  assign hint_valid = need_macro[0] ^ need_macro[1];
-  assign hint_macro = need_macro[1];
+  // records left after this write and the next, for each read of the next cycle
+  always_comb begin
+    logic       written;
+    logic       written_macro;
+    logic       oldest_written;
+    logic [1:0][3:0] left;
+    logic [1:0][3:0] left_ready;
+    logic [1:0] need_idle;
+    logic [1:0] need_read0;
+    logic [1:0] need_read1;
+    if (read_go) begin
+      written = read_pointer[6] ? (ready_count[0] != 4'd0) : (ready_count[1] != 4'd0);
+      written_macro = ~read_pointer[6];
+      oldest_written = first_macro == ~read_pointer[6];
+    end else begin
+      written = first_found;
+      written_macro = first_macro;
+      oldest_written = 1'b1;
+    end
+    for (int m = 0; m < 2; m++) begin
+      left[m] = eligible_count[m] - 4'(written & (written_macro == m[0]));
+      left_ready[m] = ready_count[m] - 4'(written & (written_macro == m[0]));
+    end
+    for (int m = 0; m < 2; m++) begin
+      logic next_written;
+      if (!written) begin
+        next_written = first_found & (first_macro == m[0]);
+      end else if (oldest_written) begin
+        next_written = second_found & (second_macro == m[0]);
+      end else begin
+        next_written = first_macro == m[0];
+      end
+      need_idle[m] = left[m] > 4'(next_written);
+    end
+    need_read0[0] = left[0] != 4'd0;
+    need_read0[1] = left[1] > 4'(left_ready[1] != 4'd0);
+    need_read1[1] = left[1] != 4'd0;
+    need_read1[0] = left[0] > 4'(left_ready[0] != 4'd0);
+    hint_idle_next = {need_idle[0] ^ need_idle[1], need_idle[1]};
+    hint_read0_next = {need_read0[0] ^ need_read0[1], need_read0[1]};
+    hint_read1_next = {need_read1[0] ^ need_read1[1], need_read1[1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_idle <= 2'd0;
+      hint_read0 <= 2'd0;
+      hint_read1 <= 2'd0;
+    end else begin
+      hint_idle <= hint_idle_next;
+      hint_read0 <= hint_read0_next;
+      hint_read1 <= hint_read1_next;
+    end
+  end
+
+  always_comb begin
+    if (!read_go) begin
+      {hint_valid, hint_macro} = hint_idle;
+    end else if (read_pointer[6]) begin
+      {hint_valid, hint_macro} = hint_read1;
+    end else begin
+      {hint_valid, hint_macro} = hint_read0;
+    end
+  end
 
   // READ PIPELINE
   // stage 1 is the macro pin register, stage 3 the capture flop

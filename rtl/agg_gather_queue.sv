@@ -235,6 +235,21 @@ module agg_gather_queue (
     gq_pop_list <= pop_list;
   end
 
+  // CONTEXT ALLOCATION
+  // The context is taken in the cycle after the pop, from the register that sends the pop
+  // out, so the allocation stays off the pop path. The popped list is masked in that
+  // cycle, and its record returns three cycles later.
+  logic [15:0] popped_take;
+  logic [15:0] popped_ctx;
+  logic        popped_position;
+
+  always_ff @(posedge clk) begin
+    popped_take <= pop_take;
+    popped_ctx <= pop_ctx;
+  end
+
+  assign popped_position = pop_position[gq_pop_list];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctx_valid <= '0;
@@ -250,15 +265,15 @@ module agg_gather_queue (
           end
         end
       end
-      if (pop_go && pop_take[pop_list]) begin
-        ctx_valid[{pop_list, pop_ctx[pop_list]}] <= 1'b1;
+      if (gq_pop_valid && popped_take[gq_pop_list]) begin
+        ctx_valid[{gq_pop_list, popped_ctx[gq_pop_list]}] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop_go && pop_take[pop_list]) begin
-      ctx_slot[{pop_list, pop_ctx[pop_list]}] <= el_head_slot[pop_list];
+    if (gq_pop_valid && popped_take[gq_pop_list]) begin
+      ctx_slot[{gq_pop_list, popped_ctx[gq_pop_list]}] <= el_head_slot[gq_pop_list];
     end
   end
 
@@ -702,12 +717,12 @@ module agg_gather_queue (
         end
       end
 
-      // records arrive, entries are reserved at the pop
+      // records arrive, entries are reserved after the pop
       if (el_rec_valid) begin
         state[record_entry] <= el_rec_close ? CLOSE : (record_lookup ? LOOKUP : PENDING);
       end
-      if (pop_go) begin
-        state[{pop_list, pop_position[pop_list]}] <= RESERVED;
+      if (gq_pop_valid) begin
+        state[{gq_pop_list, popped_position}] <= RESERVED;
       end
 
       // issue
@@ -739,8 +754,8 @@ module agg_gather_queue (
         fetch_owner[r] <= result_join[m] ? result_owner[m] : {r[4:3], r[0]};
       end
     end
-    if (pop_go) begin
-      entry_ctx[{pop_list, pop_position[pop_list]}] <= pop_ctx[pop_list];
+    if (gq_pop_valid) begin
+      entry_ctx[{gq_pop_list, popped_position}] <= popped_ctx[gq_pop_list];
     end
     if (el_rec_valid) begin
       closing[record_entry] <= el_rec_u[0] & ~el_rec_close;
@@ -777,7 +792,7 @@ module agg_gather_queue (
 
   // IDLE
   always_comb begin
-    gq_idle = (fill_state == FILL_IDLE) & address_idle & ~tag_busy;
+    gq_idle = (fill_state == FILL_IDLE) & address_idle & ~tag_busy & ~gq_pop_valid;
     for (int e = 0; e < ENTRIES; e++) begin
       gq_idle &= (state[e] == FREE);
     end
