@@ -67,6 +67,8 @@ build/%/flow_checks.ok: build/%/7_place.odb flow/checks.tcl
 	$(call stage,$*,flow/checks.tcl,7_checks)
 	touch $@
 
+include flow/backend.mk
+
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the
 # tile can be floorplanned and placed before the partition is routed.
@@ -106,7 +108,7 @@ ci:
 	$(MAKE) agg_part-early agg_tile-early
 	$(MAKE) check-floorplan
 
-signoff: place
+signoff: $(foreach level,$(LEVELS),$(level)-gds)
 	signoff run signoff/agg_part.toml
 	signoff run signoff/agg_tile.toml
 	scripts/check_floorplan agg_part

@@ -206,9 +206,12 @@ lanes see the same sequence either way.
 
 Reads always win the macro, and the writer drains its two-beat buffer into the macro
 that is not being read. Because each list's next word is fixed in advance, the writer
-can find every waiting record bound to the macro being read. In that case the lists
-whose head sits in that macro read as empty for the cycle, so the gather queue pops
-from the other macro. At 14 multiply-accumulates a cycle the two macros see 1.75
+can find every waiting record bound to one macro. The lists whose head sits in that
+macro then read as empty, so the gather queue pops from the other macro. The hint is
+registered a cycle ahead for each of the three possible reads (none, macro A, macro
+B), and the actual read selects one, to keep it off the pop path. A hint that misses
+a newly arrived record only delays a pop. The gather queue writes the chosen context
+in the cycle after the pop, since the record returns three cycles later anyway. At 14 multiply-accumulates a cycle the two macros see 1.75
 accesses a cycle out of 2.
 
 Partial-row buffer and row close

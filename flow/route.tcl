@@ -1,0 +1,92 @@
+source $::env(PROJECT_ROOT)/flow/open.tcl
+set_thread_count $::env(NUM_CORES)
+set step $::env(ROUTE_STEP)
+set input [dict get {global 8_cts.odb detailed 9_global_route.odb} $step]
+
+# CORNERS
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(BUILD_DIR)/$input
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+if {$step eq "global"} {
+  # GLOBAL ROUTE
+  # Signals take M2 to M6 and the clock M4 to M6. Without -allow_congestion
+  # the router stops on any overflow that it cannot resolve.
+  set congestion $::env(BUILD_DIR)/9_congestion.rpt
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
+  estimate_parasitics -global_routing
+  puts [format "before repair: setup slack at slow %.1f ps, hold slack at fast %.1f ps" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+  report_tns -max
+
+  # REPAIR ON ROUTED WIRES
+  repair_design -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  check_placement -verbose
+  global_connect
+
+  # REPORT
+  estimate_parasitics -global_routing
+  set report $::env(BUILD_DIR)/9_global_route.rpt
+  set setup [sta::worst_slack -max -corner slow]
+  set summary [format "setup slack at slow %.1f ps, hold slack at fast %.1f ps, setup tns %.1f ps" \
+    $setup [sta::worst_slack -min -corner fast] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $summary
+  report_design_area
+  report_checks -path_delay max -scenes slow -group_path_count 30 -unique_paths_to_endpoint \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+  report_clock_skew -setup -scenes slow >> $report
+  report_clock_skew -hold -scenes fast >> $report
+  set channel [open $report a]
+  puts $channel $summary
+  close $channel
+
+  # JUDGEMENT
+  # Detailed routing starts only near timing closure, since it recovers some
+  # tens of picoseconds at most and repair on routed wires is slow.
+  if {$setup < -60} {
+    save_stage 9_global_route_failed.odb
+    error "setup slack at global route is $setup ps: read $report before detailed routing"
+  }
+  save_stage 9_global_route.odb
+} else {
+  # DETAILED ROUTE
+  # The layers are the global router's, M2 to M6.
+  detailed_route -output_drc $::env(BUILD_DIR)/10_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+
+  # ANTENNAS
+  # The kit's LEF carries no antenna rules, so the check finds nothing to
+  # repair on this platform.
+  set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_antenna.rpt]
+  report_design_area
+  puts "detailed route: $violations violations, $antennas antenna nets"
+  if {$antennas} {
+    save_stage 10_route_failed.odb
+    error "$antennas nets break the antenna rules"
+  }
+  save_stage 10_route.odb
+}
