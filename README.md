@@ -12,25 +12,32 @@ memory BIST and 20 scan chains.
 ![Placed tile](runs/agg_tile_placed.png)
 
 The design is **not signed off**. Both levels are synthesized, scan-stitched and
-placed on the designed floorplan. Nothing is routed yet, so most sign-off checks have
-no database to judge and stand in `signoff/pending`.
+placed on the designed floorplan, and the partition has had a first pass to GDS. The
+tile is not routed, so most of its sign-off checks have no database to judge and stand
+in `signoff/pending`. The picture is the placed tile (`make picture`): partitions in
+beige, SRAMs in red, spine cells in blue.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS | partition +193.9 ps, tile -83.5 ps worst setup slack at placement, ideal clocks | runs `agg_part_place_4`, `agg_tile_place_2` |
-| Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 13.38 | bench run `workload`, commit a278af1 |
-| Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist`, commit a278af1 |
-| Bench, bit exact against the reference model | 10 runs pass | 10 of 10 pass | commit a278af1 |
-| Partition size | about 22,000 cells | 40,660 cells after placement (with 1,937 taps) | run `agg_part_place_4` |
-| Tile size | about 104,000 cells | about 71,000 spine cells after placement, plus 4 partitions | run `agg_tile_place_2` |
-| Partition utilization | 52% | 52% | run `agg_part_place_4` |
-| Tile outline | about 3:1, about 486 x 167 um | 662 x 211 um | run `agg_tile_place_2` |
-| SLVT share | at most 32% | 14.7% (partition), 13.1% (tile) | runs `agg_part_place_4`, `agg_tile_place_2` |
-| Scan chains | 4 per partition, 4 in the spine, within 10% | 4 x 2,521 in the partition | run `agg_part_place_4` |
+| Core clock, partition | 850 MHz (1.176 ns) at SS | +43.4 ps setup at SS, +5.0 ps hold at FF, extracted, flow's mode | run `agg_part_route_2` (partition RTL of commit 8fe2da9) |
+| Core clock, tile | 850 MHz at SS | +5.9 ps setup, TNS 0, at placement with ideal clocks | run `agg_tile_place_4`, commit d287d68 |
+| Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 13.37 | bench run `workload`, commit d287d68 |
+| Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist`, commit d287d68 |
+| Bench, bit exact against the reference model | every run passes | 10 of 10 | commit d287d68 |
+| Mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20 (pass); tile see `signoff/pending` | sign-off mutant check, commits cf553ae and later |
+| Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | commit e57838d |
+| Partition size | about 22,000 cells | 40,660 after placement (1,937 taps), 50,720 after routing | runs `agg_part_place_4`, `agg_part_route_2` |
+| Spine size | about 16,000 cells | about 65,800 after placement (without taps) | run `agg_tile_place_4` |
+| Partition utilization | 52% | 52% at placement, 59% after the tree and hold repair | runs `agg_part_place_4`, `agg_part_route_2` |
+| Tile outline | about 3:1, about 486 x 167 um | 588.8 x 192.2 um (3.06:1) | run `agg_tile_place_3` |
+| Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
+| SLVT share | at most 32% | 12.3% (routed partition), 14.0% (placed tile) | runs `agg_part_route_2`, `agg_tile_place_4` |
+| Scan chains | 4 per partition and 4 in the spine, within 10% | 4 x 2,521 in the partition | run `agg_part_place_4` |
 | Static IR drop | 0.5% partition, 2.5% top | not measured | |
-| Hold, DRC, LVS, antennas, power | sign-off | not run | |
+| DRC | clean | partition: 1 router marker (M4 spacing between the stacked cache SRAMs) | run `agg_part_route_2` |
+| LVS, antennas, power, flat timing | sign-off | not run | |
 
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
@@ -44,14 +51,17 @@ Closed:
 - The self-checking testbench and the bit-exact reference model. Every run passes.
 
 Open, each listed in `signoff/pending` with its figure:
-- Throughput is 13.38 MAC a cycle against 14. Measurements show the lists running
-  empty (single pop a cycle, refill latency), and an ideal edge list reached only
-  13.55, so 14 needs an architecture change that goes through review.
-- Cell counts are about twice the plan's estimates (accumulators, queue entries and
-  port registers), so the partition is 137 um square and the tile larger than planned.
-- Clock trees, routing, GDS, hand-off views and every layout and timing sign-off check.
-- The four-state simulation after reset (`scripts/xcheck.sh`) cannot yet compile the
-  RTL in Icarus.
+- Throughput is 13.37 MAC a cycle against 14. Measurements show the edge lists running
+  empty (one pop a cycle, refill latency), and an ideal edge list reached only 13.55,
+  so 14 needs an architecture change that goes through review.
+- Cell counts are about twice the plan's estimates (accumulators, queue entries, port
+  and staging registers), so the partition is 137 um square and the tile larger than
+  planned.
+- The tile's clock tree, routing, GDS and hand-off views, and every layout and timing
+  sign-off check at the top. The partition's whole sign-off run is not yet recorded.
+- The tile's mutant check, and the crossings check, which will need a `qualified`
+  entry for the configuration registers and a fix for the reset reaching clock-gate
+  enables in the AXI manager (found by an early crossings run).
 
 ## Using the repository
 
