@@ -77,7 +77,7 @@ argument.
        reset
      - serious
      - Every clock gate is held enabled while its domain is in reset
-     - Four-state simulation after reset
+     - Four-state simulation after reset (``scripts/xcheck.sh``)
    * - R10
      - The kit's SRAM models OR writes or are empty
      - serious

@@ -26,7 +26,7 @@ beige, SRAMs in red, spine cells in blue.
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 13.37 | bench run `workload`, commit d287d68 |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist`, commit d287d68 |
 | Bench, bit exact against the reference model | every run passes | 10 of 10 | commit d287d68 |
-| Mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20 (pass); tile see `signoff/pending` | sign-off mutant check, commits cf553ae and later |
+| Mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20, tile 27 of 30 and 18 of 20 | sign-off mutant check, commit d287d68 |
 | Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | commit e57838d |
 | Partition size | about 22,000 cells | 40,660 after placement (1,937 taps), 50,720 after routing | runs `agg_part_place_4`, `agg_part_route_2` |
 | Spine size | about 16,000 cells | about 65,800 after placement (without taps) | run `agg_tile_place_4` |
@@ -59,7 +59,7 @@ Open, each listed in `signoff/pending` with its figure:
   planned.
 - The tile's clock tree, routing, GDS and hand-off views, and every layout and timing
   sign-off check at the top. The partition's whole sign-off run is not yet recorded.
-- The tile's mutant check, and the crossings check, which will need a `qualified`
+- The crossings check, which will need a `qualified`
   entry for the configuration registers and a fix for the reset reaching clock-gate
   enables in the AXI manager (found by an early crossings run).
 
@@ -74,7 +74,10 @@ Verilator, Icarus Verilog 13 and, for `make model`, rumur.
 | `make ci` | The test command that CI runs: sign-off lock, design and bench checks of both levels, the partition's flow through global placement, early constraint checks of both levels and the floorplan check |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make model` | The two Murphi models |
+| `scripts/xcheck.sh` | The four-state simulation after reset (Icarus); `--bad` shows it failing on a planted fault |
+| `make picture` | The README's picture, from the tile's placement database |
 | `make place` | Both levels to placement |
+| `make agg_part-gds` | The partition through clock tree, routing and finish to GDS |
 | `make signoff` | Every level and every check (not complete yet) |
 
 Layout: `rtl/` RTL, `tb/` testbench and macro models, `model/` reference model,
