@@ -10,7 +10,7 @@ agg_part_place_2    agg_part  placement      +92.1     0           -9.6       0.
 agg_part_place_3    agg_part  placement      +169.6    0           -8.5       0.77%     n/a  9,513
 agg_part_place_4    agg_part  placement      +193.9    0           -8.7       0.58%     n/a  9,526
 agg_part_route_1    agg_part  clock tree     +2.9      0           -18.0      n/a       n/a  n/a
-agg_part_route_2    agg_part  GDS            +43.4     0           +5.0       0         1    10,674
+agg_part_route_2    agg_part  GDS, sign-off  +131.1    0           +0.7       0         1    10,674
 agg_tile_place_1    agg_tile  placement      -4,767    -8,186,730  -4,888     1.93%     n/a  111,353
 agg_tile_place_2    agg_tile  placement      -83.5     -2,252      -6.0       1.00%     n/a  110,441
 agg_tile_place_3    agg_tile  placement      -338.7    -84,856     -5.6       1.61%     n/a  88,171
@@ -23,6 +23,6 @@ estimate, as a share of tiles. Area counts standard cells, SRAMs and, in the
 tile, the partitions. Timing through the SRAMs rests on typical-only views
 and is an estimate.
 
-The routed partition runs give the flow's own mode (``scan_en`` free) on
-propagated clocks, hold at the FF corner, and the final row on extracted
-parasitics; DRC counts the router's own checker.
+The routed partition's row gives the sign-off run's own figures (functional
+mode, its own extraction, setup at SS, hold at FF over every mode); DRC counts
+the router's markers. The clock-tree row is the flow's own mode.
