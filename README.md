@@ -21,7 +21,7 @@ beige, SRAMs in red, spine cells in blue.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 850 MHz (1.176 ns) at SS | +43.4 ps setup at SS, +5.0 ps hold at FF, extracted, flow's mode | run `agg_part_route_2` (partition RTL of commit 8fe2da9) |
+| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +131.1 ps setup at SS, +0.7 ps hold at FF, sign-off run on the routed partition | run `agg_part_route_2` (partition RTL of commit 8fe2da9) |
 | Core clock, tile | 850 MHz at SS | +5.9 ps setup, TNS 0, at placement with ideal clocks | run `agg_tile_place_4`, commit d287d68 |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 13.37 | bench run `workload`, commit d287d68 |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist`, commit d287d68 |
@@ -35,9 +35,10 @@ beige, SRAMs in red, spine cells in blue.
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
 | SLVT share | at most 32% | 12.3% (routed partition), 14.0% (placed tile) | runs `agg_part_route_2`, `agg_tile_place_4` |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 4 x 2,521 in the partition | run `agg_part_place_4` |
-| Static IR drop | 0.5% partition, 2.5% top | not measured | |
-| DRC | clean | partition: 1 router marker (M4 spacing between the stacked cache SRAMs) | run `agg_part_route_2` |
-| LVS, antennas, power, flat timing | sign-off | not run | |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.27%, tile not measured | run `agg_part_route_2` |
+| DRC, LVS | clean | partition: kit deck clean beyond stock markers, LVS clean, 1 router marker (M4 spacing between the stacked cache SRAMs) | run `agg_part_route_2` |
+| Partition sign-off | SIGNOFF PASS | FAIL on routing, electrical (scan_en slew), structure, rtl and gatesim | run `agg_part_route_2` |
+| Tile layout sign-off, flat timing | sign-off | not run | |
 
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
@@ -58,7 +59,7 @@ Open, each listed in `signoff/pending` with its figure:
   and staging registers), so the partition is 137 um square and the tile larger than
   planned.
 - The tile's clock tree, routing, GDS and hand-off views, and every layout and timing
-  sign-off check at the top. The partition's whole sign-off run is not yet recorded.
+  sign-off check at the top. The partition's whole sign-off run fails on five items, listed with their figures.
 - The crossings check, which will need a `qualified`
   entry for the configuration registers and a fix for the reset reaching clock-gate
   enables in the AXI manager (found by an early crossings run).
