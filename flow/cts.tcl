@@ -51,8 +51,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 set_propagated_clock [all_clocks]
 
 # Each SRAM takes a buffer of the leaf type, fed from the net that feeds the
-# leaf buffer of the nearest free-running flop. It then sees about the leaf
-# latency, and its 25 fF clock pin loads no leaf net.
+# leaf buffer of the nearest free-running flop, so that its 25 fF clock pin
+# loads no leaf net. It is then clocked somewhat after its own registers.
 proc distance {inst x y} {
   set box [$inst getBBox]
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
