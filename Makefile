@@ -2,6 +2,7 @@ NUM_CORES ?= 8
 MUTANTS ?= 0
 LEVELS := agg_part agg_tile
 RTL := $(wildcard rtl/*.sv)
+rtl_of = $(shell python3 -c "import json; print(*json.load(open('designs/$(1).json'))['files'])")
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -27,8 +28,24 @@ all: place
 # Every stage database is kept, so that a run restarts from the stage that changed.
 .SECONDARY:
 
+# CONTENT STAMPS
+# A stage depends on the checksums of its scripts and settings, not on their
+# dates, so a file that is touched or checked out again, unchanged, reruns
+# nothing. A new stamp takes its file's date.
+sum = $(patsubst %,build/.sums/%.md5,$(1))
+build/.sums/%.md5: FORCE
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ]; then md5sum $* > $@ && touch -r $* $@; \
+	elif ! md5sum $* | cmp -s - $@; then md5sum $* > $@; fi
+.PHONY: FORCE
+FORCE:
+
+settings = $(call sum,flow/open.tcl flow/$(1)/config.mk)
+
 # SYNTHESIS
-build/%/1_synth.v: flow/%/config.mk $(RTL)
+build/agg_part/1_synth.v: $(call sum,$(call rtl_of,agg_part))
+build/agg_tile/1_synth.v: $(call sum,$(call rtl_of,agg_tile))
+build/%/1_synth.v: $(call sum,flow/%/config.mk)
 	mkdir -p build/$*
 	$(call orfs,$*) $(CURDIR)/$(call results,$*)/1_2_yosys.v
 	cp -p $(call results,$*)/1_2_yosys.v $@
@@ -42,28 +59,28 @@ build/%/1_synth.odb: build/%/1_synth.v
 build/agg_tile/1_synth.v build/agg_tile/1_synth.odb: build/agg_part/agg_part.lef build/agg_part/agg_part.lib
 
 # OWN STAGES
-build/%/2_floorplan.odb: build/%/1_synth.odb flow/floorplan.tcl flow/open.tcl
+build/%/2_floorplan.odb: build/%/1_synth.odb $(call settings,%) $(call sum,flow/floorplan.tcl)
 	$(call stage,$*,flow/floorplan.tcl,2_floorplan)
 
-build/%/3_macros.odb: build/%/2_floorplan.odb flow/%/macros.tcl
+build/%/3_macros.odb: build/%/2_floorplan.odb $(call settings,%) $(call sum,flow/%/macros.tcl)
 	$(call stage,$*,flow/$*/macros.tcl,3_macros)
 
-build/%/4_pins.odb: build/%/3_macros.odb flow/pins.tcl flow/%/pins.tcl
+build/%/4_pins.odb: build/%/3_macros.odb $(call settings,%) $(call sum,flow/pins.tcl flow/%/pins.tcl)
 	$(call stage,$*,flow/$*/pins.tcl,4_pins)
 
-build/%/5_power.odb: build/%/4_pins.odb flow/power.tcl
+build/%/5_power.odb: build/%/4_pins.odb $(call settings,%) $(call sum,flow/power.tcl)
 	$(call stage,$*,flow/power.tcl,5_power)
 
-build/%/6_scan.odb: build/%/5_power.odb flow/scan.tcl
+build/%/6_scan.odb: build/%/5_power.odb $(call settings,%) $(call sum,flow/scan.tcl)
 	$(call stage,$*,flow/scan.tcl,6_scan)
 
-build/%/7_place.odb: build/%/6_scan.odb flow/place.tcl constraints/%.sdc
+build/%/7_place.odb: build/%/6_scan.odb $(call settings,%) $(call sum,flow/place.tcl constraints/%.sdc)
 	$(call stage,$*,flow/place.tcl,7_place)
 
-build/%/7_place_func.rpt: build/%/7_place.odb flow/report.tcl
+build/%/7_place_func.rpt: build/%/7_place.odb $(call sum,flow/report.tcl)
 	$(call stage,$*,flow/report.tcl,7_report)
 
-build/%/flow_checks.ok: build/%/7_place.odb flow/checks.tcl
+build/%/flow_checks.ok: build/%/7_place.odb $(call sum,flow/checks.tcl)
 	$(call stage,$*,flow/checks.tcl,7_checks)
 	touch $@
 
@@ -72,7 +89,7 @@ include flow/backend.mk
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the
 # tile can be floorplanned and placed before the partition is routed.
-build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb flow/views.tcl
+build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb $(call sum,flow/views.tcl)
 	$(call stage,agg_part,flow/views.tcl,8_views)
 
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/1_synth.v))

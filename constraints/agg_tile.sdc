@@ -82,6 +82,14 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 set enable_budget [expr {$mode eq "implement" ? 0 : $scan_budget}]
 set_input_delay {*}$core_reference -max $enable_budget [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+
+# In the flow's own mode scan_en keeps its hold repair but not its setup: its
+# tree into the four partitions takes about two functional periods, and only
+# shift, at ten times the period, raises it. The sign-off modes carry no such
+# exception and time this setup in shift.
+if {$mode eq "implement"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 

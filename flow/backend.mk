@@ -1,30 +1,50 @@
 # CLOCK TREE, ROUTING AND FINISH
 # From the clock tree on, setup is repaired at the slow corner and hold at the
-# fast one. The margins cover the step from estimated to extracted wires.
+# fast one. The margins cover the step from estimated to extracted wires, and
+# for hold also the partition's few picoseconds between timing alone and flat
+# in the tile: with 10 ps the routed partition kept only 0.7 ps at FF (run
+# agg_part_route_2).
+# A level with hardened blocks names their views for each corner in
+# SLOW_MACRO_LIBS and FAST_MACRO_LIBS.
 backend = CORNERS='slow fast' \
-  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(or $$(SLOW_MACRO_LIBS),$$(ADDITIONAL_LIBS))' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(or $$(FAST_MACRO_LIBS),$$(ADDITIONAL_LIBS))' \
   SETUP_SLACK_MARGIN=15 \
-  HOLD_SLACK_MARGIN=10 \
+  HOLD_SLACK_MARGIN=20 \
   GDS_ALLOW_EMPTY='fakeram.*'
 
-build/%/8_cts.odb: build/%/7_place.odb flow/cts.tcl
+build/%/8_cts.odb: build/%/7_place.odb $(call settings,%) $(call sum,flow/backend.mk flow/cts.tcl)
 	$(call stage,$*,flow/cts.tcl,8_cts) $(backend)
 
 # Global routing stops the run, before detailed routing, on any overflow or
 # on setup far from met.
-build/%/9_global_route.odb: build/%/8_cts.odb flow/route.tcl
+build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
 	$(call stage,$*,flow/route.tcl,9_global_route) $(backend) ROUTE_STEP=global
 
-build/%/10_route.odb: build/%/9_global_route.odb flow/route.tcl
+build/%/10_route.odb: build/%/9_global_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
 	$(call stage,$*,flow/route.tcl,10_route) $(backend) ROUTE_STEP=detailed
 
-build/%/final.odb build/%/final.gds: build/%/10_route.odb flow/finish.tcl
+build/%/final.odb build/%/final.gds: build/%/10_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/finish.tcl)
 	$(call stage,$*,flow/finish.tcl,11_finish) $(backend)
 
-# The tile's stream holds the partition's own.
+# The tile's stream holds the partition's own, and its tree and repairs
+# from the clock tree on time the routed partition's views.
 build/agg_tile/final.gds: build/agg_part/final.gds
+build/agg_tile/8_cts.odb: $(foreach corner,slow fast,build/agg_part/views/agg_part_$(corner).lib)
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-route $(level)-gds)
 $(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/10_route.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
+
+# VIEWS
+# Written from the final database, one corner a session, with the abstract
+# in the slow corner's session.
+define views
+build/$(1)/views/$(1)_%.lib: build/$(1)/final.odb $(call settings,$(1)) $(call sum,flow/abstract.tcl)
+	$$(call stage,$(1),flow/abstract.tcl,12_views_$$*) VIEW_CORNER=$$*
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib
+endef
+$(foreach level,$(LEVELS),$(eval $(call views,$(level))))
+view_files = $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).lib) build/$(1)/views/$(1).lef
+.PHONY: $(foreach level,$(LEVELS),$(level)-views)
+$(foreach level,$(LEVELS),$(eval $(level)-views: $(call view_files,$(level))))

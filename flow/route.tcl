@@ -34,7 +34,10 @@ if {$step eq "global"} {
   report_tns -max
 
   # REPAIR ON ROUTED WIRES
-  repair_design -verbose
+  # The margins cover the step to extracted wires: without them the scan_en
+  # tree came out 24 to 49 ps over the 320 ps slew limit at sign-off (run
+  # agg_part_route_2).
+  repair_design -slew_margin 25 -cap_margin 20 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion

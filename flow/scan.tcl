@@ -129,6 +129,37 @@ foreach order $chains {
 }
 set chains $ended
 
+# A net left without a port or a load loses its driver, back to the tie
+# cell, as long as each cell on the way drives nothing else.
+proc drop_constant {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      return
+    }
+  }
+  foreach iterm $drivers {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      drop_constant $input
+    } else {
+      error "scan_out net [$net getName] is driven by $master, not by a constant"
+    }
+  }
+  odb::dbNet_destroy $net
+  puts "dropped constant net and its cells"
+}
+
 # STITCH
 lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_cell buffer_in buffer_out
 set offset $::env(SCAN_PORT_OFFSET)
@@ -145,24 +176,16 @@ foreach order $chains {
     }
   }
 
-  # The scan output was tied low in the RTL: drop its tie cell and drive it
-  # from the last flop through a buffer.
+  # The scan output was tied low in the RTL: drop the constant's cells, a
+  # buffer and its tie cell in the synthesized netlist, and drive the port
+  # from the last flop through a buffer. Left in place, the old net kept the
+  # port's name and the netlist showed two drivers on it (run agg_part_route_2).
   set output [$block findBTerm "scan_out\[$port\]"]
   set tied [$output getNet]
   $output disconnect
+  drop_constant $tied
   set net [odb::dbNet_create $block "scan_out_$port"]
   $output connect $net
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
-  }
   set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "scan_out_buffer_$port"]
   [$buffer findITerm $buffer_in] connect $previous
   [$buffer findITerm $buffer_out] connect $net

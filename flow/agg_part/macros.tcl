@@ -8,12 +8,15 @@ set core_top [microns [$core yMax]]
 
 # CACHE SRAMS
 # Both sit on the west edge, stacked from the north, mirrored so that their
-# pins face the bank logic to the east.
+# pins face the bank logic to the east. A gap of one halo parts them: stacked
+# flush, the upper one's lowest pin lay over the lower one's obstruction and
+# its wire broke the M4 spacing rule (run agg_part_route_2).
 set top $core_top
 foreach macro [insts_of_master fakeram_256x64] {
   set height [microns [[$macro getMaster] getHeight]]
   set top [expr {$top - $height}]
   place_macro -macro_name [$macro getName] -location [list $core_left $top] -orientation MY
+  set top [expr {$top - $::env(MACRO_HALO)}]
 }
 
 # PARTIAL-ROW SRAM

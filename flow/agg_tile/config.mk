@@ -33,6 +33,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
   $(PROJECT_ROOT)/build/agg_part/agg_part.lib
 
+# From the clock tree on, the routed partition's views of each corner.
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_MACRO_LIBS = $(SRAM_LIBS) $(PROJECT_ROOT)/build/agg_part/views/agg_part_slow.lib
+export FAST_MACRO_LIBS = $(SRAM_LIBS) $(PROJECT_ROOT)/build/agg_part/views/agg_part_fast.lib
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
