@@ -58,6 +58,17 @@ module agg_row_close (
   output logic [1:0]       row_free_slot
 );
 
+`ifndef SYNTHESIS
+  // Assertions judge nothing until the reset has acted: from a random start
+  // rst_n can read high for the cycles before the reset pipeline clears.
+  logic checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+`endif
+
   typedef enum logic [2:0] {
     IDLE,
     GATHER,
@@ -697,12 +708,13 @@ module agg_row_close (
   end
 
   // OVERLAP CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(res_credit && result_credit));
       assert (!(part_out_credit && part_credit));
     end
-    if (rst_n && result_sending) begin
+    if (rst_n && checking && result_sending) begin
       assert (!result_start);
       assert (state == IDLE || state == SETTLE || (state == GATHER && !(issue && !issue_first)));
       assert (!(add_done & ~stream) || (result_count[3:2] < result_step[2:1]));
@@ -710,5 +722,6 @@ module agg_row_close (
       assert (!(state == GATHER && job_merge && close_rvalid && land_count == 5'd7));
     end
   end
+`endif
 
 endmodule
