@@ -83,6 +83,15 @@ module agg_axi_manager (
   output logic         m_axi_rready
 );
 
+  // Assertions judge nothing until the reset has acted: from a random start
+  // rst_n can read high for the cycles before the reset pipeline clears.
+  logic checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // FIXED FIELDS
   assign m_axi_awid = 6'd0;
   assign m_axi_awlen = 8'd1;
@@ -107,9 +116,12 @@ module agg_axi_manager (
   logic       bready_q;
   logic       rready_q;
 
-  // Handshakes use the forced pins, so nothing is taken that the router did not see.
-  assign r_push = m_axi_rvalid && m_axi_rready;
-  assign b_push = m_axi_bvalid && m_axi_bready;
+  // Handshakes use the port flops and never the forced pins, so the reset pin
+  // reaches no flop or clock-gate enable. A transfer that the pin blocks in the
+  // cycles before the engine reset may still be counted here, and the engine
+  // reset then clears it along with the router, which shares rst_core_n.
+  assign r_push = m_axi_rvalid && rready_q;
+  assign b_push = m_axi_bvalid && bready_q;
   assign read_error = r_push && (m_axi_rresp != 2'b00);
   assign write_error = b_push && (m_axi_bresp != 2'b00);
 
@@ -162,7 +174,7 @@ module agg_axi_manager (
   logic        ar_port_free;
 
   assign ar_open = !ar_skid_valid && !halted;
-  assign ar_sent = m_axi_arvalid && m_axi_arready;
+  assign ar_sent = ar_valid_q && m_axi_arready;
   assign ar_port_free = !ar_valid_q || ar_sent;
 
   always_ff @(posedge clk) begin
@@ -237,7 +249,7 @@ module agg_axi_manager (
       aw_valid_q <= 1'b0;
     end else if (aw_take) begin
       aw_valid_q <= 1'b1;
-    end else if (m_axi_awvalid && m_axi_awready) begin
+    end else if (aw_valid_q && m_axi_awready) begin
       aw_valid_q <= 1'b0;
     end
   end
@@ -273,7 +285,7 @@ module agg_axi_manager (
       w_valid_q <= 1'b0;
     end else if (w_take) begin
       w_valid_q <= 1'b1;
-    end else if (m_axi_wvalid && m_axi_wready) begin
+    end else if (w_valid_q && m_axi_wready) begin
       w_valid_q <= 1'b0;
     end
   end
@@ -312,7 +324,7 @@ module agg_axi_manager (
 
   // Every write uses AWID 0.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!b_push || (m_axi_bid == 6'd0));
     end
   end

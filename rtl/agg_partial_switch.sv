@@ -24,7 +24,6 @@ module agg_partial_switch (
   output logic [3:0][4:0]   part_in_chunk
 );
 
-`ifndef SYNTHESIS
   // Assertions judge nothing until the reset has acted: from a random start
   // rst_n can read high for the cycles before the reset pipeline clears.
   logic checking = 1'b0;
@@ -33,7 +32,6 @@ module agg_partial_switch (
       checking <= 1'b1;
     end
   end
-`endif
 
   // Each source owns one partial buffer of four beats, matching the one credit
   // its partition starts with. A partial is forwarded from the cycle after its
@@ -90,13 +88,11 @@ module agg_partial_switch (
       end
     end
 
-`ifndef SYNTHESIS
     always @(posedge clk) begin
       if (rst_n && checking) begin
         assert (!first_beat || !held);
       end
     end
-`endif
 
     assign head_ready[s] = held && !sending;
     assign head_home[s] = home;

@@ -58,7 +58,6 @@ module agg_row_close (
   output logic [1:0]       row_free_slot
 );
 
-`ifndef SYNTHESIS
   // Assertions judge nothing until the reset has acted: from a random start
   // rst_n can read high for the cycles before the reset pipeline clears.
   logic checking = 1'b0;
@@ -67,7 +66,6 @@ module agg_row_close (
       checking <= 1'b1;
     end
   end
-`endif
 
   typedef enum logic [2:0] {
     IDLE,
@@ -708,7 +706,6 @@ module agg_row_close (
   end
 
   // OVERLAP CHECKS
-`ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n && checking) begin
       assert (!(res_credit && result_credit));
@@ -722,6 +719,5 @@ module agg_row_close (
       assert (!(state == GATHER && job_merge && close_rvalid && land_count == 5'd7));
     end
   end
-`endif
 
 endmodule

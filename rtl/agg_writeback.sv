@@ -44,7 +44,6 @@ module agg_writeback (
   output logic              bist_fail
 );
 
-`ifndef SYNTHESIS
   // Assertions judge nothing until the reset has acted: from a random start
   // rst_n can read high for the cycles before the reset pipeline clears.
   logic checking = 1'b0;
@@ -53,7 +52,6 @@ module agg_writeback (
       checking <= 1'b1;
     end
   end
-`endif
 
   // Row buffer b holds data words {0, b, beat} and its row number in word 128 + b.
   // Writes go first, then reads for W, then row-number reads for AW.
@@ -166,13 +164,11 @@ module agg_writeback (
       send_data[s] <= take_row_q ? {32'd0, row_number} : fifo[read_ptr[2:0]];
     end
 
-`ifndef SYNTHESIS
     always @(posedge clk) begin
       if (rst_n && checking) begin
         assert (!res_valid[s] || (write_ptr != {~read_ptr[3], read_ptr[2:0]}));
       end
     end
-`endif
   end
 
   // WORDS WAITING PER SOURCE
@@ -249,13 +245,11 @@ module agg_writeback (
     end
   end
 
-`ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n && checking) begin
       assert (!alloc || (buffer_free != 16'd0));
     end
   end
-`endif
 
   // WRITE ARBITER
   // Round robin over the four partitions and the empty-row request. A source
@@ -735,13 +729,11 @@ module agg_writeback (
     assign assemble[k] = word;
   end
 
-`ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n && checking) begin
       assert (!wb_w_valid || wb_w_ready);
     end
   end
-`endif
 
   // CREDITS AND STATUS
   always_ff @(posedge clk) begin

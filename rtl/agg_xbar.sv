@@ -24,7 +24,6 @@ module agg_xbar (
   output logic [3:0][1:0]  xbar_in_word
 );
 
-`ifndef SYNTHESIS
   // Assertions judge nothing until the reset has acted: from a random start
   // rst_n can read high for the cycles before the reset pipeline clears.
   logic checking = 1'b0;
@@ -33,7 +32,6 @@ module agg_xbar (
       checking <= 1'b1;
     end
   end
-`endif
 
   // SOURCE STAGE
   // One register under each bank partition. Only the valid bit is reset, the
@@ -82,13 +80,11 @@ module agg_xbar (
     end
 
     // The gather queue's rotation gives every destination at most one bank a cycle.
-`ifndef SYNTHESIS
     always @(posedge clk) begin
       if (rst_n && checking) begin
         assert ((select[p] & (select[p] - 4'd1)) == 4'd0);
       end
     end
-`endif
 
     // AND-OR select, so an idle destination registers zero fields.
     always_comb begin
