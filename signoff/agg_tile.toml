@@ -94,13 +94,13 @@ reason = "in shift both domains run on clk_core and the resets are held off by t
 [[crossing]]
 scheme = "other"
 from = ["rst_fabric_n"]
-to = ["*u_ahb_regs*ready_q*", "*u_ahb_regs*irq_q*"]
-reason = "the fabric reset pin clears the hreadyout and irq port flops asynchronously, so both outputs fall at once; at release the synchronized fabric reset still holds their inputs low for at least three cycles, so a late release cannot change them"
+to = ["u_ahb_regs.ahb_hreadyout", "u_ahb_regs.irq"]
+reason = "the fabric reset pin clears the hreadyout and irq port flops asynchronously, so both outputs fall at once. At release the synchronized fabric reset still holds their inputs low for at least three cycles, so a late release cannot change them"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
-reason = "each reset pin reaches only its reset synchronizers and the asynchronous forcing of the AXI valids, irq and hreadyout"
+reason = "each reset pin reaches only its reset synchronizers, the asynchronous forcing of the AXI valids and readies after their port flops, and the hreadyout and irq port flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -113,6 +113,37 @@ scheme = "synchroniser"
 from = ["*done_toggle*", "*bist_done_toggle*", "*core_busy*", "*core_bist_busy*", "*cache_valid*"]
 to = ["*u_status_sync*stage1*"]
 reason = "run and BIST status from the core controller into the fabric registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.mode", "u_ahb_regs.num_rows", "u_ahb_regs.row_ptr_low", "u_ahb_regs.row_ptr_high",
+        "u_ahb_regs.edge_low", "u_ahb_regs.edge_high", "u_ahb_regs.feat_low", "u_ahb_regs.feat_high",
+        "u_ahb_regs.feat_stride_high", "u_ahb_regs.out_low", "u_ahb_regs.out_high", "u_ahb_regs.out_stride_high",
+        "u_ahb_regs.keep_cache"]
+to = ["u_core_ctrl.cfg_*", "u_core_ctrl.run_invalidate"]
+gated_by = ["u_core_ctrl.u_command_sync.data_out[1]"]
+reason = "the core copies the run configuration only when the synchronized start toggle changes. From the accepted start until the run's done toggle comes back, the fabric answers configuration writes with ERROR, and keep_cache changes only with the start toggle, so every bit is stable for at least two core cycles before the copy. A reset of either domain stops the core from taking a start before the fabric can change a register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.bist_macro"]
+to = ["u_core_ctrl.bist_select", "u_core_ctrl.cache_valid"]
+gated_by = ["u_core_ctrl.u_command_sync.data_out[0]"]
+reason = "the core reads the macro number only when the synchronized BIST toggle changes. The fabric writes it only with that toggle, and refuses another BIST start until the done toggle returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.run_error", "u_core_ctrl.run_cycles", "u_core_ctrl.run_macs"]
+to = ["u_ahb_regs.status_error", "u_ahb_regs.cycles_copy", "u_ahb_regs.macs_copy"]
+gated_by = ["u_ahb_regs.u_status_sync.data_out[4]"]
+reason = "the fabric copies the run results only when the synchronized done toggle changes. They take their last value in the cycle the toggle changes and hold it until the next start, which the fabric sends only after the copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.cycles"]
+to = ["u_ahb_regs.status_bist_fail", "u_ahb_regs.bist_cycles_copy"]
+gated_by = ["u_ahb_regs.u_status_sync.data_out[3]"]
+reason = "the fabric copies the BIST result only when the synchronized BIST done toggle changes. The result settles a cycle before the toggle changes and holds until the next BIST start, which the fabric sends only after the copy"
 
 # POWER
 # Bumps at a 50 um pitch for each rail, VDD and VSS staggered by 25 um, each
