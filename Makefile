@@ -45,10 +45,11 @@ settings = $(call sum,flow/open.tcl flow/$(1)/config.mk)
 # SYNTHESIS
 build/agg_part/1_synth.v: $(call sum,$(call rtl_of,agg_part))
 build/agg_tile/1_synth.v: $(call sum,$(call rtl_of,agg_tile))
+# A netlist equal to the last one is not copied, so the stages after it stand.
 build/%/1_synth.v: $(call sum,flow/%/config.mk)
 	mkdir -p build/$*
 	$(call orfs,$*) $(CURDIR)/$(call results,$*)/1_2_yosys.v
-	cp -p $(call results,$*)/1_2_yosys.v $@
+	cmp -s $(call results,$*)/1_2_yosys.v $@ || cp -p $(call results,$*)/1_2_yosys.v $@
 
 # The tile's database links the partition's abstract, so it waits for it.
 build/%/1_synth.odb: build/%/1_synth.v
@@ -125,11 +126,32 @@ ci:
 	$(MAKE) agg_part-early agg_tile-early
 	$(MAKE) check-floorplan
 
-signoff: $(foreach level,$(LEVELS),$(level)-gds)
+# SIGN-OFF
+# Each level's whole run, the partition first, since the tile's levels check
+# reads its verdict. The project's own checks follow on the final layouts.
+.PHONY: agg_part-signoff agg_tile-signoff own-checks handoff
+agg_part-signoff: agg_part-gds agg_part-views
 	signoff run signoff/agg_part.toml
+
+agg_tile-signoff: agg_part-signoff agg_tile-gds
 	signoff run signoff/agg_tile.toml
-	scripts/check_floorplan agg_part
-	scripts/check_floorplan agg_tile
+
+own-checks: agg_part-gds agg_tile-gds
+	scripts/check_floorplan agg_part flow/agg_part/config.mk build/agg_part/final.odb
+	scripts/check_floorplan agg_tile flow/agg_tile/config.mk build/agg_tile/final.odb
+
+signoff: agg_part-signoff agg_tile-signoff own-checks
+
+# HAND-OFF
+# Both levels' layouts, abstracts, views of each corner, netlists, parasitics,
+# pin orders and constraints, gathered in one folder.
+handoff: agg_part-views agg_tile-views
+	rm -rf build/handoff
+	for level in $(LEVELS); do \
+	  mkdir -p build/handoff/$$level && \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
+	    build/$$level/views/* constraints/$$level.sdc build/handoff/$$level/ ; \
+	done
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

@@ -45,6 +45,10 @@ Targets
      - Partitions M1 to M6, top M1 to M7, M8 and M9 for power only
    * - Threshold voltage
      - SLVT at most 32% of cells
+   * - Clock trees
+     - At SS, register clock arrivals within 100 ps of each other at each level and
+       insertion delay at most 450 ps; the tile's mean arrival at partition registers
+       within 60 ps of its mean arrival at spine registers
    * - Static IR drop
      - 0.5% in a partition and 2.5% at the top (3% in all)
 

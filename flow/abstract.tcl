@@ -31,3 +31,38 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
+
+# PIN ORDER
+# One line a signal port, edge by edge, west to east on the south and north edges and
+# south to north on the others, with the layer and the pin's centre in um.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distances [list [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north \
+          [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east]
+        set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+        set along [expr {$edge in {south north} ? $x : $y}]
+        lappend rows [list $edge $along [$bterm getName] [$bterm getIoType] \
+          [[$box getTechLayer] getName] [microns $x] [microns $y]]
+      }
+    }
+  }
+  set channel [open $views/$::env(DESIGN_NAME).pins w]
+  puts $channel "# edge port direction layer x_um y_um"
+  foreach edge {south west north east} {
+    foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+      lassign $row edge along name direction layer x y
+      puts $channel [format "%-5s %-28s %-6s %-3s %10.3f %10.3f" $edge $name $direction $layer $x $y]
+    }
+  }
+  close $channel
+}

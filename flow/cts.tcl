@@ -64,9 +64,11 @@ foreach sram $srams {
   set leaf_driver [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
   set feed [[$leaf_driver findITerm A] getNet]
   $pin connect $feed
+  # The new names hold no hierarchy divider, which the SPEF reader would split.
+  set name [string map {/ _ \\ {} \[ _ \] _} [$sram getName]]
   insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -net [$feed getName] \
     -load_pins [list [get_pins [$sram getName]/clk]] -location [list [microns $x] [microns $y]] \
-    -buffer_name [$sram getName]_clock_buffer -net_name [$sram getName]_clock
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
   puts "[$sram getName]: clocked through [[$leaf_driver getMaster] getName] from [$feed getName]"
 }
 estimate_parasitics -placement
