@@ -56,8 +56,10 @@ module agg_tile_tb;
   real    reset_length = 20.0;      // the specification's minimum for either reset
   logic   clk_core = 0;
   logic   clk_fabric = 0;
-  logic   rst_core_n = 0;
-  logic   rst_fabric_n = 0;
+  logic   test_mode = 0;
+  logic   ahb_clock;
+  logic   rst_core_n = 1;
+  logic   rst_fabric_n = 1;
   longint core_cycle = 0;
   longint fabric_cycle = 0;
 
@@ -165,7 +167,7 @@ module agg_tile_tb;
     .scan_in        (20'h0),
     .scan_out       (scan_out),
     .scan_en        (1'b0),
-    .test_mode      (1'b0)
+    .test_mode      (test_mode)
   );
 
   // BUS MODELS AND CHECKERS
@@ -231,8 +233,11 @@ module agg_tile_tb;
     .rready  (m_axi_rready)
   );
 
+  // The bridge follows the fabric domain onto clk_core in test mode.
+  assign ahb_clock = test_mode ? clk_core : clk_fabric;
+
   tb_ahb_manager u_ahb (
-    .clk    (clk_fabric),
+    .clk    (ahb_clock),
     .hsel   (ahb_hsel),
     .haddr  (ahb_haddr),
     .htrans (ahb_htrans),
@@ -245,7 +250,7 @@ module agg_tile_tb;
   );
 
   tb_ahb_checker u_ahb_checker (
-    .clk    (clk_fabric),
+    .clk    (ahb_clock),
     .rst_n  (rst_fabric_n),
     .hsel   (ahb_hsel),
     .haddr  (ahb_haddr),
@@ -570,6 +575,29 @@ module agg_tile_tb;
       fail($sformatf("job %0d: %0d result words wrong", job, wrong));
   endtask
 
+  // After an error, the rows that were written must be whole and right.
+  task automatic check_written_rows(int job);
+    int written = 0;
+    for (int row = 0; row < job_rows[job]; row++) begin
+      logic [39:0] address = job_out[job] + 40'(row) * 40'(job_out_stride[job]);
+      int low = u_memory.writes_of(address);
+      int high = u_memory.writes_of(address + 40'd32);
+      if (low == 0 && high == 0)
+        continue;
+      written++;
+      if (low != 1 || high != 1)
+        fail($sformatf("job %0d row %0d written %0d and %0d times before an error", job, row, low, high));
+      for (int feature = 0; feature < 16; feature++) begin
+        logic [31:0] expected = case_words[job_expected[job] + 16 * row + feature];
+        logic [31:0] actual = u_memory.read_word(address + 40'(4 * feature));
+        if (actual !== expected)
+          fail($sformatf("job %0d row %0d feature %0d written before an error: expected %h, got %h",
+                         job, row, feature, expected, actual));
+      end
+    end
+    $display("job %0d: %0d of %0d rows written before the error", job, written, job_rows[job]);
+  endtask
+
   // JOB SERVER
   // Whole runs, completions and result checks execute in this one process;
   // the tests post commands to it, which keeps the simulator's inlined code small.
@@ -648,6 +676,14 @@ module agg_tile_tb;
   endtask
 
   // RESETS
+  // Both pins fall 0.1 ns after time zero, so that flops cleared by a pin are
+  // cleared from any start state before the checkers judge an output.
+  initial begin
+    #0.1;
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+  end
+
   // The reset pins move 0.1 ns after the call, never on a clock edge, so the
   // checkers see a settled value at each edge.
   task automatic pulse_reset(bit core, bit fabric, real length);
@@ -832,6 +868,47 @@ module agg_tile_tb;
     if (irq)
       fail("irq high after DONE was cleared");
     check(1);
+
+    test_mode_access();
+    run(1, 0);
+  endtask
+
+  // TEST MODE
+  // The registers are reached on clk_core with test_mode high and the core
+  // held in reset. test_mode moves only while both domains are in reset,
+  // because the clock mux is not glitch free.
+  task automatic test_mode_access();
+    logic [31:0] value;
+    logic [31:0] pattern = next_random();
+    logic error;
+    #0.1;
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    #(reset_length);
+    test_mode = 1;
+    #(reset_length);
+    rst_fabric_n = 1;
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("test mode: ID reads %h", value));
+    read_status(value);
+    if (value[8:0] != 9'h080)
+      fail($sformatf("test mode: STATUS %h with the core in reset", value));
+    reg_write(REG_NUM_ROWS, pattern);
+    reg_read(REG_NUM_ROWS, value);
+    if (value != pattern)
+      fail($sformatf("test mode: NUM_ROWS reads %h after writing %h", value, pattern));
+    reg_write_response(REG_CTRL, 32'h1, error);
+    if (!error)
+      fail("test mode: START with the core in reset was not answered with ERROR");
+    #0.1;
+    rst_fabric_n = 0;
+    #(reset_length);
+    test_mode = 0;
+    #(reset_length);
+    rst_core_n = 1;
+    rst_fabric_n = 1;
+    settle("after test mode");
   endtask
 
   // AXI TIMING AND ERRORS
@@ -839,9 +916,11 @@ module agg_tile_tb;
     logic [31:0] status;
     int read_error;
     int write_error;
+    int edge_error;
     load_case("axi");
-    read_error = find_param(PARAM_READ_ERROR, -1);
+    read_error = find_param(PARAM_READ_ERROR, 0);
     write_error = find_param(PARAM_WRITE_ERROR, -1);
+    edge_error = find_param(PARAM_READ_ERROR, 1);
 
     u_memory.set_timing(20, 80, 60, 60, 1, 1);
     run(0, 0);
@@ -859,6 +938,7 @@ module agg_tile_tb;
       fail($sformatf("%0d rows written after the read error", u_memory.late_writes));
     if (irq_rises == 0)
       fail("no interrupt at the error");
+    check_written_rows(0);
     u_memory.clear_injection();
     expect_quiet(300, "after the read error");
 
@@ -873,8 +953,24 @@ module agg_tile_tb;
       fail("the write error was never returned");
     if (u_memory.late_writes != 0)
       fail($sformatf("%0d rows written after the write error", u_memory.late_writes));
+    check_written_rows(1);
     u_memory.clear_injection();
     expect_quiet(300, "after the write error");
+
+    // read error on an edge burst
+    u_memory.error_responses = 0;
+    u_memory.read_error[param_a[edge_error][39:5]] = 1;
+    program_job(1);
+    prepare_output(1);
+    start_job(1, 0);
+    finish(1, 1, 0);
+    if (u_memory.error_responses == 0)
+      fail("the edge read error was never returned");
+    if (u_memory.late_writes != 0)
+      fail($sformatf("%0d rows written after the edge read error", u_memory.late_writes));
+    check_written_rows(1);
+    u_memory.clear_injection();
+    expect_quiet(300, "after the edge read error");
 
     // recovery, keep-cache is refused since the error cleared CACHE_VALID
     read_status(status);
@@ -884,6 +980,9 @@ module agg_tile_tb;
     run(0, 1);
     if (u_memory.reads_of(param_a[read_error][39:0]) == 0)
       fail("the line that failed was not fetched again");
+
+    // AW held off for long stretches, so finished rows queue for the port
+    u_memory.aw_ready_percent = 2;
     run(1, 1);
   endtask
 
@@ -1196,6 +1295,8 @@ module agg_tile_tb;
     logic error;
     longint cycles;
     int copy;
+    int save;
+    int writes;
     load_case("bist_cache");
     u_memory.set_timing(10, 30, 100, 100, 1, 0);
     run(0, 0);
@@ -1246,9 +1347,27 @@ module agg_tile_tb;
     read_status(status);
     if (status[CACHE_VALID])
       fail("CACHE_VALID set after a core reset");
+    save = find_param(PARAM_COPY, 2);
+    u_memory.copy_region(param_a[save][39:0], param_b[save][39:0], param_c[save]);
     copy = find_param(PARAM_COPY, 1);
     u_memory.copy_region(param_a[copy][39:0], param_b[copy][39:0], param_c[copy]);
     run(1, 1);
+
+    // a run of no rows still invalidates, so the first features are read again
+    writes = u_memory.aw_count;
+    run(2, 0);
+    if (u_memory.aw_count != writes)
+      fail($sformatf("a run of no rows wrote %0d rows", u_memory.aw_count - writes));
+    u_memory.copy_region(param_b[save][39:0], param_a[save][39:0], param_c[save]);
+    run(0, 1);
+
+    // A run of no rows ends before its tag sweep does, so BIST of a tag macro
+    // can start while the sweep still runs. BIST must own the macro.
+    run(2, 0);
+    bist_macro(14, 0, cycles);
+    read_status(status);
+    if (status[CACHE_VALID])
+      fail("CACHE_VALID still set after BIST of a tag macro");
   endtask
 
   // RANDOM GRAPHS

@@ -421,6 +421,10 @@ def case_axi():
     node = graph.records[graph.pointers[14]][0]
     case.param(PARAM_READ_ERROR, 0, a=bases["feat"] + 96 * node)
     case.param(PARAM_WRITE_ERROR, 1, a=out + 128 * 20)
+
+    # read error on an edge burst in the middle of the run
+    middle = (graph.pointers[0] + graph.pointers[-1]) // 2
+    case.param(PARAM_READ_ERROR, 1, a=bases["edge"] + 8 * middle)
     return case
 
 
@@ -459,6 +463,13 @@ def case_bist_cache():
     case.place_features(other, alternate, 64)
     job, _ = case.job(changed, MODE_SUM, bases)
     case.param(PARAM_COPY, job, a=alternate, b=bases["feat"], c=64 * 512)
+
+    # A run of no rows must still invalidate the tags. The testbench saves the
+    # first feature table to a spare region and brings it back after that run.
+    empty = Graph(rng, [], {})
+    job, _ = case.job(empty, MODE_SUM, case.place_graph(empty, 64, feat_base=bases["feat"]))
+    spare = case.allocate(64 * 512, align=1 << 20)
+    case.param(PARAM_COPY, job, a=bases["feat"], b=spare, c=64 * 512)
     return case
 
 
