@@ -102,7 +102,8 @@ views: build/agg_part/agg_part.lef
 
 # CHECKS
 comma := ,
-ONLY := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+# Coverage runs from RTL freeze on.
+ONLY := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 bench:
 	signoff run signoff/agg_tile.toml --only design,bench
