@@ -287,15 +287,19 @@ Running
 
 Software writes the configuration registers, then CTRL with START. The start crosses
 to the core domain, which copies the configuration and sets BUSY. Unless KEEP_CACHE is
-written and CACHE_VALID is set, the engine first invalidates every cache tag (256
-cycles). At the end it sets DONE and clears BUSY, and ``irq`` rises if enabled. CYCLES
+written and CACHE_VALID is set, the engine first invalidates every cache tag (128
+cycles, both tag macros at once). At the end it sets DONE and clears BUSY, and ``irq`` rises if enabled. CYCLES
 then holds the run's length.
 
 KEEP_CACHE may be set only when the feature table, ``FEAT`` and ``FEAT_STRIDE`` are the
-same as in the previous run. CACHE_VALID is set when a run ends without error (its
-invalidation is then complete) and is cleared by a core reset, by BIST on a cache data or tag macro (numbers 3p, 3p + 1, 14,
+same as in the previous run. CACHE_VALID is set when a run ends without error and is cleared by a core reset, by BIST on a cache data or tag macro (numbers 3p, 3p + 1, 14,
 15) and by an AXI error. A start with KEEP_CACHE while CACHE_VALID is clear invalidates
 as if KEEP_CACHE were 0.
+
+A run ends only after its invalidation, except a run of zero rows, which sets DONE
+(and CACHE_VALID) after about 12 cycles while the 128-cycle tag sweep goes on. The
+sweep still holds off every lookup and fill of a following run, and a BIST run on a
+tag macro takes the macro from it, so no result depends on this.
 
 A memory BIST run is started by writing BIST_CTRL with the macro number and START. It
 runs March C- (10 operations a word) at the core clock on that one macro, then sets
