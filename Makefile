@@ -140,6 +140,8 @@ agg_tile-signoff: agg_part-signoff agg_tile-gds
 own-checks: agg_part-gds agg_tile-gds
 	scripts/check_floorplan agg_part flow/agg_part/config.mk build/agg_part/final.odb
 	scripts/check_floorplan agg_tile flow/agg_tile/config.mk build/agg_tile/final.odb
+	scripts/scan_shift
+	scripts/xcheck.sh
 
 signoff: agg_part-signoff agg_tile-signoff own-checks
 

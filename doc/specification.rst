@@ -504,3 +504,11 @@ The reference model (``model/agg_ref.py``) computes every result bit for bit fro
 arithmetic of the interface document. The self-checking testbench drives the tile
 through its AXI and AHB-Lite ports, and compares every result row with the model. Its
 runs are listed in the design review with the findings that they cover.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 67799ee, the RTL from which both levels are laid out.
+From then on, the sign-off coverage check runs in CI (90% of lines and of branches
+at each level), and an RTL change needs a reason from a report, a review or a
+failing test, recorded in ``runs/`` with the change.

@@ -1,16 +1,16 @@
 # CLOCK TREE, ROUTING AND FINISH
 # From the clock tree on, setup is repaired at the slow corner and hold at the
-# fast one. The margins cover the step from estimated to extracted wires, and
-# for hold also the partition's few picoseconds between timing alone and flat
-# in the tile: with 10 ps the routed partition kept only 0.7 ps at FF (run
-# agg_part_route_2).
+# fast one. The margins cover the step from estimated to extracted wires. A
+# hold margin of 20 ps ran out of buffers at the partition's tree (8,767, run
+# agg_part_route_3), since nearly every scan hop then needs one, where 10 ps
+# took 3,375 and left 0.7 ps at sign-off (run agg_part_route_2).
 # A level with hardened blocks names their views for each corner in
 # SLOW_MACRO_LIBS and FAST_MACRO_LIBS.
 backend = CORNERS='slow fast' \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(or $$(SLOW_MACRO_LIBS),$$(ADDITIONAL_LIBS))' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(or $$(FAST_MACRO_LIBS),$$(ADDITIONAL_LIBS))' \
   SETUP_SLACK_MARGIN=15 \
-  HOLD_SLACK_MARGIN=20 \
+  HOLD_SLACK_MARGIN=10 \
   GDS_ALLOW_EMPTY='fakeram.*'
 
 build/%/8_cts.odb: build/%/7_place.odb $(call settings,%) $(call sum,flow/backend.mk flow/cts.tcl)
