@@ -141,6 +141,7 @@ own-checks: agg_part-gds agg_tile-gds
 	scripts/check_floorplan agg_part flow/agg_part/config.mk build/agg_part/final.odb
 	scripts/check_floorplan agg_tile flow/agg_tile/config.mk build/agg_tile/final.odb
 	scripts/scan_shift
+	scripts/flat_timing
 	scripts/xcheck.sh
 
 signoff: agg_part-signoff agg_tile-signoff own-checks
