@@ -87,6 +87,11 @@ build/%/flow_checks.ok: build/%/7_place.odb $(call sum,flow/checks.tcl)
 
 include flow/backend.mk
 
+# The tile builds its tree with a script of its own, which gives the
+# partitions a trunk balanced to the spine's registers.
+build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/cts.tcl)
+	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend)
+
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the
 # tile can be floorplanned and placed before the partition is routed.
@@ -140,6 +145,8 @@ agg_tile-signoff: agg_part-signoff agg_tile-gds
 own-checks: agg_part-gds agg_tile-gds
 	scripts/check_floorplan agg_part flow/agg_part/config.mk build/agg_part/final.odb
 	scripts/check_floorplan agg_tile flow/agg_tile/config.mk build/agg_tile/final.odb
+	scripts/check_clocks agg_part
+	scripts/check_clocks agg_tile
 	scripts/scan_shift
 	scripts/flat_timing
 	scripts/xcheck.sh
@@ -166,4 +173,8 @@ runs/%_placed.png: build/%/7_place.odb scripts/layout_picture.tcl scripts/layout
 	ODB=build/$*/7_place.odb BOXES=build/$*/placed_boxes.txt openroad -no_init -exit scripts/layout_picture.tcl
 	python3 scripts/layout_picture.py build/$*/placed_boxes.txt $@ 900
 
-picture: runs/agg_tile_placed.png
+# The routed layouts, drawn from their GDS with KLayout's default colours.
+runs/%_layout.png: build/%/final.gds scripts/gds_picture.py
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py build/$*/final.gds $@ 1200
+
+picture: runs/agg_tile_placed.png runs/agg_part_layout.png runs/agg_tile_layout.png

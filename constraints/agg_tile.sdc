@@ -77,6 +77,14 @@ set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 
+# The spine chains start on fabric registers. Outside shift their scan input
+# is never selected and clk_fabric is asynchronous to the port's clock, so the
+# port has no path to them. In shift clk_fabric does not exist and the port
+# is timed against clk_core through the clock mux.
+if {$mode ne "shift"} {
+  set_false_path -from [get_ports scan_in*] -to [get_clocks clk_fabric]
+}
+
 # The flow times scan_en from the clock edge, because shift runs at a tenth of
 # the functional clock and only that period binds the flow.
 set enable_budget [expr {$mode eq "implement" ? 0 : $scan_budget}]
