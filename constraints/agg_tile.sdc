@@ -80,8 +80,9 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 # The spine chains start on fabric registers. Outside shift their scan input
 # is never selected and clk_fabric is asynchronous to the port's clock, so the
 # port has no path to them. In shift clk_fabric does not exist and the port
-# is timed against clk_core through the clock mux.
-if {$mode ne "shift"} {
+# is timed against clk_core through the clock mux. The synthesized netlist
+# has no scan flops yet, and so no such path.
+if {$mode ne "shift" && [llength [get_pins -quiet -hierarchical */SI]]} {
   set_false_path -from [get_ports scan_in*] -to [get_clocks clk_fabric]
 }
 
