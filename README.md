@@ -11,11 +11,12 @@ memory BIST and 20 scan chains.
 
 ![Placed tile](runs/agg_tile_placed.png)
 
-The design is **not signed off**. Both levels are synthesized, scan-stitched and
-placed on the designed floorplan, and the partition has had a first pass to GDS. The
-tile is not routed, so most of its sign-off checks have no database to judge and stand
-in `signoff/pending`. The picture is the placed tile (`make picture`): partitions in
-beige, SRAMs in red, spine cells in blue.
+The design is **not signed off**. The RTL is frozen at commit 67799ee. The partition
+is routed to GDS (run `agg_part_route_4`) and its whole sign-off run fails only on
+the `rtl` check (the reciprocal's phase register, see `signoff/pending`). The tile is
+placed and through its clock tree (run `agg_tile_route_1`); its routing, GDS, whole
+sign-off run and flat timing have not run yet, so most of its checks stand in
+`signoff/pending`. The picture is the placed tile (`make picture`).
 
 ## Targets and results
 
@@ -37,8 +38,9 @@ beige, SRAMs in red, spine cells in blue.
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 4 x 2,521 in the partition | run `agg_part_place_4` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.27%, tile not measured | run `agg_part_route_2` |
 | DRC, LVS | clean | partition: kit deck clean beyond stock markers, LVS clean, 1 router marker (M4 spacing between the stacked cache SRAMs) | run `agg_part_route_2` |
-| Partition sign-off | SIGNOFF PASS | FAIL on routing, electrical (scan_en slew), structure, rtl and gatesim | run `agg_part_route_2` |
-| Tile layout sign-off, flat timing | sign-off | not run | |
+| Partition sign-off | SIGNOFF PASS | FAIL on rtl alone (135 reciprocal registers); setup +90.1 ps at SS, hold +2.6 ps at FF, 0 routing markers, IR 0.27%, 31.6 mW | run `agg_part_route_4`, RTL 67799ee, flow c6d137f |
+| Tile clock tree | balanced to the partitions' registers | +12.3 ps setup, +9.7 ps hold in the flow's mode; partitions -22.9 ps (SS) and +24.0 ps (FF) from the spine's mean | run `agg_tile_route_1`, commit 5bee4d7 |
+| Tile layout sign-off, flat timing | sign-off | not run: the tile is not routed yet | |
 
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
