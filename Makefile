@@ -43,13 +43,21 @@ FORCE:
 settings = $(call sum,flow/open.tcl flow/$(1)/config.mk)
 
 # SYNTHESIS
-build/agg_part/1_synth.v: $(call sum,$(call rtl_of,agg_part))
-build/agg_tile/1_synth.v: $(call sum,$(call rtl_of,agg_tile))
-# A netlist equal to the last one is not copied, so the stages after it stand.
-build/%/1_synth.v: $(call sum,flow/%/config.mk)
+# The flow's own synthesis follows only the dates of the RTL and libraries, so
+# its results go whenever the marker rule runs (a stamp changed). A netlist
+# equal to the last one is not copied, so its date and the stages after it
+# stand; the marker records that synthesis ran on the present stamps.
+build/agg_part/.synth.done: $(call sum,$(call rtl_of,agg_part))
+build/agg_tile/.synth.done: $(call sum,$(call rtl_of,agg_tile))
+build/%/.synth.done: $(call sum,flow/%/config.mk flow/synth_canonicalize.tcl)
 	mkdir -p build/$*
+	rm -f $(call results,$*)/1_1_yosys_canonicalize.rtlil $(call results,$*)/1_2_yosys.v
 	$(call orfs,$*) $(CURDIR)/$(call results,$*)/1_2_yosys.v
-	cmp -s $(call results,$*)/1_2_yosys.v $@ || cp -p $(call results,$*)/1_2_yosys.v $@
+	cmp -s $(call results,$*)/1_2_yosys.v build/$*/1_synth.v || cp -p $(call results,$*)/1_2_yosys.v build/$*/1_synth.v
+	touch $@
+
+build/%/1_synth.v: build/%/.synth.done
+	test -f $@
 
 # The tile's database links the partition's abstract, so it waits for it.
 build/%/1_synth.odb: build/%/1_synth.v
@@ -57,7 +65,7 @@ build/%/1_synth.odb: build/%/1_synth.v
 	$(call orfs,$*) synth
 	cp $(call results,$*)/1_synth.odb $@
 
-build/agg_tile/1_synth.v build/agg_tile/1_synth.odb: build/agg_part/agg_part.lef build/agg_part/agg_part.lib
+build/agg_tile/.synth.done build/agg_tile/1_synth.odb: build/agg_part/agg_part.lef build/agg_part/agg_part.lib
 
 # OWN STAGES
 build/%/2_floorplan.odb: build/%/1_synth.odb $(call settings,%) $(call sum,flow/floorplan.tcl)

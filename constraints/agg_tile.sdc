@@ -78,12 +78,16 @@ set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 
 # The spine chains start on fabric registers. Outside shift their scan input
-# is never selected and clk_fabric is asynchronous to the port's clock, so the
-# port has no path to them. In shift clk_fabric does not exist and the port
-# is timed against clk_core through the clock mux. The synthesized netlist
-# has no scan flops yet, and so no such path.
+# is never selected, and clk_fabric is asynchronous to the port's clock, so
+# the port's paths to them are a crossing and keep a bound like the other
+# crossings below; a full false path left them unbounded, which the early
+# sign-off run on the placed tile failed (run agg_tile_route_2). In shift
+# clk_fabric does not exist and the port is timed against clk_core through
+# the clock mux. The synthesized netlist has no scan flops yet, and so no
+# such path.
 if {$mode ne "shift" && [llength [get_pins -quiet -hierarchical */SI]]} {
-  set_false_path -from [get_ports scan_in*] -to [get_clocks clk_fabric]
+  set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk_fabric]
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks clk_fabric]
 }
 
 # The flow times scan_en from the clock edge, because shift runs at a tenth of

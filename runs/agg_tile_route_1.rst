@@ -50,3 +50,38 @@ clocked at 544.5 ps, and the builder's own balancing of gated against free
 branches leaves the spread well over the specification's 100 ps. Not judged
 yet on a routed database: ``scripts/check_clocks agg_tile`` needs the final
 database and its SPEF.
+
+Global route
+------------
+
+The flow's global route of this database (``flow/route.tcl``, 30 congestion
+iterations) was still in its extra iterations after three hours: each round
+gave up the double-spacing rule of a few more clock nets (``GRT-0273``) and
+began again. It was stopped. A separate global route of the same database
+(6 threads, clock nets' rules taken off, ``-allow_congestion``, 3 extra
+iterations) took 2 min 23 s and shows where the overflow lies:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              932843        559810           60.01%             6 /  1 / 17476
+   M3             1227576        501643           40.86%             1 /  6 / 672
+   M4              937490        607350           64.78%             7 /  2 / 15784
+   M5              934688        221187           23.66%             2 /  3 / 116
+   M6              633722        392328           61.91%             5 /  0 / 8254
+   M7              615931          8048            1.31%             1 /  3 / 12
+   Total          5282250       2290366           43.36%            22 / 15 / 42314
+
+Of the 42,314 overflow, 41,514 is on the horizontal layers (M2, M4, M6) and
+only 800 on the vertical ones. Grouped by x, 19,083 lies between x = 250 and
+450 um, under the third partition and the write-back end of the spine, and
+about 8,000 more sits over the third partition itself, where the router had
+no capacity and put wires anyway. The spine is a strip 52 um high under 586 um
+of partitions: every east-west bus between the edge lists and tags at the
+west end, the partitions and the write-back SRAM at the east end runs in it,
+while M7 above the partitions is vertical and M8 and M9 carry power only.
+
+Fix for the next run: the spine's height goes from 52 to 72 um
+(``SPINE_HEIGHT``), 38% more horizontal tracks under the whole tile. The
+outline grows from 588.8 x 192.2 to 587.1 x 211.7 um, further from the
+specification's 486 x 167; that miss stands in ``signoff/pending``.

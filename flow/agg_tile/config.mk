@@ -45,12 +45,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # FLOORPLAN
 export TILE_WIDTH = 486
 export TILE_HEIGHT = 167
-export SPINE_HEIGHT = 52
+export SPINE_HEIGHT = 72
 export CHANNEL = 10
 export EDGE_SPACE = 4
 export CORE_MARGIN = 1.08
