@@ -74,28 +74,29 @@ set_output_delay {*}$core_reference -min 0 $axi_outputs
 
 # CLK_CORE: SCAN
 set scan_budget [expr {0.4 * $core_period}]
-# The spine's chains (16 to 19) start on fabric registers. In shift the clock
-# mux puts those on clk_core, and every scan input is timed against it.
-# Outside shift the spine's scan inputs are never selected, and clk_fabric is
-# asynchronous to clk_core, so those four inputs are asynchronous: they keep
-# no input delay and only a bound, like the crossings below. Timed from the
-# clk_core reference with a full false path to clk_fabric, they had no bound,
-# which the early sign-off run on the placed tile failed; with a bound but an
-# input delay at clk_core's mean arrival, the 1,176 ps left about 250 ps for
-# the wire from the west edge (run agg_tile_route_2). The synthesized
-# netlist has no scan flops yet, and so no such path.
-set spine_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-if {$mode eq "shift"} {
-  set timed_scan_in [get_ports scan_in*]
-} else {
-  set timed_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-  if {[llength [get_pins -quiet -hierarchical */SI]]} {
-    set_max_delay 1176 -ignore_clock_latency -from $spine_scan_in
-    set_false_path -hold -from $spine_scan_in
+# In shift every scan input is timed against clk_core; the clock mux puts
+# the fabric registers that start the spine's chains (16 to 19) on it.
+# Outside shift no scan input is ever selected, so the scan inputs are
+# asynchronous there: they keep no input delay and only a bound, like the
+# crossings below. Timed from the clk_core reference with a full false path
+# to clk_fabric, the spine's four had no bound, which the early sign-off run
+# on the placed tile failed; with a bound but an input delay at clk_core's
+# mean arrival, the 1,176 ps left about 250 ps for the wire from the west
+# edge, and the partitions' chains missed by 23 ps at global route (run
+# agg_tile_route_2). The synthesized netlist has no scan flops yet, and so no
+# such path into the spine.
+# The flow's own mode keeps the shift timing for hold repair, without setup
+# at the functional period, as for scan_en below.
+if {$mode in {shift implement}} {
+  set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_in*]
+  set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
+  if {$mode eq "implement"} {
+    set_false_path -setup -from [get_ports scan_in*]
   }
+} else {
+  set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
 }
-set_input_delay {*}$core_reference -max $scan_budget $timed_scan_in
-set_input_delay {*}$core_reference -min 0 $timed_scan_in
 
 # The flow times scan_en from the clock edge, because shift runs at a tenth of
 # the functional clock and only that period binds the flow.

@@ -24,8 +24,13 @@ build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow
 build/%/10_route.odb: build/%/9_global_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
 	$(call stage,$*,flow/route.tcl,10_route) $(backend) ROUTE_STEP=detailed
 
-build/%/final.odb build/%/final.gds: build/%/10_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/finish.tcl)
-	$(call stage,$*,flow/finish.tcl,11_finish) $(backend)
+# A hold ECO on the routed and extracted database, to a margin that covers
+# the few picoseconds by which flat timing reads a block's hold worse.
+build/%/10_eco.odb: build/%/10_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/eco.tcl)
+	$(call stage,$*,flow/eco.tcl,10_eco) $(backend) ECO_HOLD_MARGIN=6
+
+build/%/final.odb build/%/final.gds: build/%/10_eco.odb $(call settings,%) $(call sum,flow/backend.mk flow/finish.tcl)
+	$(call stage,$*,flow/finish.tcl,11_finish) $(backend) FINISH_INPUT=10_eco.odb
 
 # The tile's stream holds the partition's own, and its tree and repairs
 # from the clock tree on time the routed partition's views.

@@ -9,7 +9,8 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(BUILD_DIR)/10_route.odb
+# The routed database after the hold ECO (flow/eco.tcl).
+read_db $::env(BUILD_DIR)/$::env(FINISH_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -175,25 +175,32 @@ proc imbalance {} {
   puts "partition registers against spine registers: [join $report {, }]"
   return $worst
 }
-set register_root ""
+# The spine's side is every load of the clock port's net but the trunk: the
+# register tree's root and the root of the tree that the builder made for the
+# clock gates. A delay buffer on one root alone (the gates' tree, in the
+# first tree of run agg_tile_route_2) clocked the gated registers 183 ps
+# after the others and spread the spine's registers over 245 ps at SS.
+set spine_loads {}
 foreach iterm [$clock_net getITerms] {
-  if {[string match clkbuf_* [[$iterm getInst] getName]]} {
-    set register_root [[$iterm getInst] getName]
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_core_trunk_root"} {
+    lappend spine_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
 }
-if {$register_root eq ""} {
-  error "no root buffer of the register tree on the clock port's net"
+if {![llength $spine_loads]} {
+  error "no spine tree on the clock port's net"
 }
-set heads [dict create trunk clk_core_trunk_root registers $register_root]
+puts "spine clock roots: $spine_loads"
+set heads [dict create trunk [list clk_core_trunk_root/A] registers $spine_loads]
 set worst [imbalance]
 for {set step 0} {$step < 20} {incr step} {
   set side [expr {$worst < 0 ? "trunk" : "registers"}]
-  set head [dict get $heads $side]
-  insert_buffer -buffer_cell $trunk_cell -net clk_core -load_pins [list [get_pins $head/A]] \
+  set loads [dict get $heads $side]
+  insert_buffer -buffer_cell $trunk_cell -net clk_core -load_pins [get_pins $loads] \
     -location [list $port_x 6.0] -buffer_name clk_core_delay_$step
-  set inst [[[[$block findInst $head] findITerm A] getNet] getFirstOutput]
-  if {$inst eq "NULL" || [[set inst [$inst getInst]] getName] eq $head} {
-    error "no delay buffer ahead of $head"
+  set first [lindex [split [lindex $loads 0] /] 0]
+  set inst [[[[$block findInst $first] findITerm [lindex [split [lindex $loads 0] /] end]] getNet] getFirstOutput]
+  if {$inst eq "NULL" || [[set inst [$inst getInst]] getName] eq $first} {
+    error "no delay buffer ahead of $loads"
   }
   estimate_parasitics -placement
   set next [imbalance]
@@ -213,7 +220,7 @@ for {set step 0} {$step < 20} {incr step} {
     set worst [imbalance]
     break
   }
-  dict set heads $side [$inst getName]
+  dict set heads $side [list [$inst getName]/A]
   set worst $next
 }
 detailed_placement
