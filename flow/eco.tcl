@@ -101,6 +101,17 @@ dict for {name pins} $new_nets {
   }
 }
 global_route -end_incremental
+if {![llength $changed_insts]} {
+  # Nothing was inserted or resized: the routed database stands as it is.
+  puts "ECO: no hold path under $margin ps, nothing changed"
+  set channel [open $::env(BUILD_DIR)/10_eco.rpt w]
+  puts $channel $before
+  puts $channel "ECO: no hold path under $margin ps, nothing changed"
+  close $channel
+  file delete $spef
+  save_stage 10_eco.odb
+  return
+}
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -116,6 +127,15 @@ detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -drc_report_iter_ste
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_eco_antenna.rpt]
 puts "ECO detailed route: $violations violations, $antennas antenna nets"
+
+# The database is saved before extraction: extracted in the same session
+# first, the saved database came out with 13 router wires that the stream
+# then lacked, which sign-off's lvs failed (run agg_part_route_5).
+if {$violations || $antennas} {
+  save_stage 10_eco_failed.odb
+  error "the ECO's detailed route left $violations violations and $antennas antenna nets"
+}
+save_stage 10_eco.odb
 
 # REPORT
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -136,8 +156,3 @@ puts $channel "ECO detailed route: $violations violations, $antennas antenna net
 puts $channel $after
 close $channel
 file delete $spef
-if {$violations || $antennas} {
-  save_stage 10_eco_failed.odb
-  error "the ECO's detailed route left $violations violations and $antennas antenna nets"
-}
-save_stage 10_eco.odb

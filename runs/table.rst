@@ -13,6 +13,8 @@ agg_part_route_1    agg_part  clock tree     +2.9      0           -18.0      n/
 agg_part_route_2    agg_part  GDS, sign-off  +131.1    0           +0.7       0         1    10,674
 agg_part_route_3    agg_part  clock tree     n/a       n/a         n/a        n/a       n/a  n/a
 agg_part_route_4    agg_part  GDS, sign-off  +90.1     0           +2.6       0         0    10,618
+agg_part_route_5    agg_part  GDS, sign-off  +128.8    0           +5.4       0         0    10,688
+agg_tile_route_1    agg_tile  clock tree     +12.3     0           +9.7       42,314    n/a  89,557
 agg_tile_place_1    agg_tile  placement      -4,767    -8,186,730  -4,888     1.93%     n/a  111,353
 agg_tile_place_2    agg_tile  placement      -83.5     -2,252      -6.0       1.00%     n/a  110,441
 agg_tile_place_3    agg_tile  placement      -338.7    -84,856     -5.6       1.61%     n/a  88,171

@@ -1,0 +1,79 @@
+Partition third pass: state registers as written, hold ECO
+==========================================================
+
+The partition from synthesis to GDS with the RTL of commit 67799ee, the
+flow of commit cecd32c (``flow/synth_canonicalize.tcl``: FSM extraction off)
+and then the hold ECO stage of commit 0869e62 (``flow/eco.tcl``), 8 threads
+to detailed routing, 5 for the ECO, 4 for finish and views.
+
+Why: the rtl miss
+-----------------
+
+Run ``agg_part_route_4`` failed ``rtl`` on 135 registers of the reciprocal.
+``flow/scripts/synth.tcl`` of the flow runs, with hierarchical synthesis,
+``synth -run :fine`` without ``SYNTH_ARGS`` before the flattening pass, so
+``-nofsm`` never reached the first FSM pass. A Yosys run of the flow's
+canonical RTLIL with ``fsm_detect`` listed the state registers it would
+recode (``u_close.u_recip.phase``, ``u_close.state`` in the partition, eight
+in the spine); with ``fsm_encoding`` set to ``none`` on every wire it listed
+none. The new netlist holds ``phase[0]`` and ``phase[1]`` only.
+
+Flow
+----
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5600 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6005 hold buffers.
+   setup slack at slow 14.8 ps, hold slack at fast 9.8 ps, setup tns 0.0 ps
+   before repair: setup slack at slow -475.2 ps, hold slack at fast 2.2 ps
+   setup slack at slow 50.4 ps, hold slack at fast 10.0 ps, setup tns 0.0 ps
+   [INFO DRT-0199]   Number of violations = 15532.   (then 2025, 1169, 65, 2, 2, 0)
+   setup slack at slow 55.7 ps, hold slack at fast -0.1 ps, setup tns 0.0 ps
+
+First sign-off run (before the ECO)
+-----------------------------------
+
+``signoff run signoff/agg_part.toml --record``: SIGNOFF FAIL on ``slack``
+and on the stale pending row of ``rtl``, which now passes (10,115 of 10,127
+next states proved equal to the RTL, 12 compare points over 20,000 random
+cycles):
+
+.. code-block:: text
+
+   fail hold/func/FF: -6.8e-05 ns (at least 0), u_buffer/macro_we$_SDFF_PN0_/QN to u_buffer/u_sram/u_macro/we_in; 1 of 20631 endpoints miss
+   fail pending/*: nothing fails under the pending row agg_part:rtl: remove the row
+
+The SRAM's clock comes from a leaf-type buffer after the register tree's
+last level, about 38 ps after its write-enable register at FF, and the
+fakeram's 50 ps hold does the rest.
+
+Hold ECO
+--------
+
+``flow/eco.tcl`` extracts the routed database, repairs hold at FF to 6 ps
+with setup kept, and routes again. Its first form destroyed the wires of the
+changed nets only; the detailed router then routed every net again from the
+guides that the database keeps, over the standing wires, and reached
+998,175 violations at 70% of its first pass. It was stopped. The stage now
+destroys every signal wire and routes the design from its guides:
+
+.. code-block:: text
+
+   before the ECO: setup slack at slow 55.7 ps, hold slack at fast -0.1 ps
+   [INFO RSZ-0046] Found 12 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   ECO: 10 new or changed cells, 19 nets with new pins, 50961 nets routed again
+   Number of violations = 15570 (then 2131, 1168, 29, 5, 5, 0)
+   after the ECO: setup slack at slow 74.0 ps, hold slack at fast 5.4 ps
+
+The full route took 42 minutes on 5 threads. For a routed database with no
+hold path under the margin, the stage now saves it unchanged.
+
+Own checks on the final database
+--------------------------------
+
+``scripts/check_floorplan agg_part`` passed: utilization 58.5%, 136.7 x
+137.2 um, SLVT 12.2% of cells, four chains of 2,520. ``scripts/check_clocks
+agg_part`` passed: registers at SS 232.9 / 267.0 / 311.6 ps (min, mean,
+max), spread 78.7 ps, SRAM clock pins at 279.8 to 281.4 ps.
