@@ -67,8 +67,30 @@ destroys every signal wire and routes the design from its guides:
    Number of violations = 15570 (then 2131, 1168, 29, 5, 5, 0)
    after the ECO: setup slack at slow 74.0 ps, hold slack at fast 5.4 ps
 
-The full route took 42 minutes on 5 threads. For a routed database with no
-hold path under the margin, the stage now saves it unchanged.
+The full route took 1 h 37 min on 5 threads, sharing the machine with the
+tile's runs. For a routed database with no hold path under the margin, the
+stage now saves it unchanged.
+
+Second sign-off run (after the ECO)
+-----------------------------------
+
+Finish and the three views from the ECO's database, then
+``signoff run signoff/agg_part.toml --record``: SIGNOFF FAIL on ``lvs``,
+``drc`` and ``routing``; ``slack`` (54 of 54) and ``rtl`` pass:
+
+.. code-block:: text
+
+   setup_slack_ns=0.1239 hold_slack_ns=0.005355 power_mw=31.587 cell_area_um2=7822.6
+   fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS: on M2 at 87.774 3.123 um, ...
+   fail rule/V1.M2.EN.2: 10823 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+   fail rules/Corner_Spacing/M3: 3080 in .../routing/violations.txt ...
+
+The DEF written by finish held 858 ``RECT`` shapes, against 81,286 in the
+partition of run ``agg_part_route_4``: the router's patches were gone. The
+ECO stage had extracted the routed database in its own session and saved it
+afterwards, and finish's own comment already records that extraction drops
+the patches. The stage now saves the database before extracting (commit
+d08d6f7), and the ECO runs again from the routed database.
 
 Own checks on the final database
 --------------------------------
