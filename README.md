@@ -43,7 +43,7 @@ partition of run `agg_part_route_4` (`make runs/agg_part_layout.png`); `runs/agg
 | Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 78.7 ps, insertion 311.6 ps (`scripts/check_clocks`) | run `agg_part_route_5` |
 | Tile clock tree | balanced to the partitions' registers | partitions -17.1 ps (SS) and +27.1 ps (FF) from the spine's mean, estimated wires; tile spread and insertion not measured | run `agg_tile_route_2` |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 4 x 2,520 in the partition; 4 x 3,514 in the spine: 39% apart at the tile | runs `agg_part_route_5`, `agg_tile_route_2` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.37% (VDD), 0.27% (VSS); tile not measured, tile not measured | run `agg_part_route_5` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.37% (VDD), 0.27% (VSS); tile not measured | run `agg_part_route_5` |
 | DRC, LVS | clean | partition: fails on the ECO's lost patches (run `agg_part_route_5`); the run before the ECO passed drc and lvs | run `agg_part_route_5` |
 | Tile layout sign-off, flat timing, scan shift of the tile | sign-off | not run: the tile has no routed database | |
 
