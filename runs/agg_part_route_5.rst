@@ -99,3 +99,30 @@ Own checks on the final database
 137.2 um, SLVT 12.2% of cells, four chains of 2,520. ``scripts/check_clocks
 agg_part`` passed: registers at SS 232.9 / 267.0 / 311.6 ps (min, mean,
 max), spread 78.7 ps, SRAM clock pins at 279.8 to 281.4 ps.
+
+``scripts/scan_shift --level agg_part`` on the final netlist after the
+second ECO: all four chains shift 2,520 cycles, not inverting, 0 failed
+(67 s).
+
+Third sign-off run (after the fixed ECO)
+----------------------------------------
+
+The ECO again from ``10_route.odb`` with the database saved before
+extraction (10 hold buffers, every signal net routed again from its guides,
+violations 15570, 2131, 1168, 29, 5, 5, 0; after the ECO +74.0 ps setup,
++5.4 ps hold in the flow's extraction). The DEF now holds 81,436 ``RECT``
+shapes. ``signoff run signoff/agg_part.toml --record``:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row agg_part:lvs: remove the row
+   fail pending/*: nothing fails under the pending row agg_part:drc: remove the row
+   fail pending/*: nothing fails under the pending row agg_part:routing: remove the row
+   setup_slack_ns=0.1239 hold_slack_ns=0.005355 power_mw=31.587 cell_area_um2=7822.6
+   SIGNOFF FAIL agg_part (not signed off): 24 passed; failed: routing, drc, lvs
+
+Every check's own items pass (slack 54 of 54, rtl, lvs, drc on 40 of 196
+windows, routing, IR 0.37% VDD, gate-level simulation, mutants); the verdict
+is FAIL only because the three pending rows written after the second run
+had nothing left under them. The rows are removed. A run without them, which
+would give the verdict itself, has not run yet.

@@ -13,7 +13,7 @@ agg_part_route_1    agg_part  clock tree     +2.9      0           -18.0      n/
 agg_part_route_2    agg_part  GDS, sign-off  +131.1    0           +0.7       0         1    10,674
 agg_part_route_3    agg_part  clock tree     n/a       n/a         n/a        n/a       n/a  n/a
 agg_part_route_4    agg_part  GDS, sign-off  +90.1     0           +2.6       0         0    10,618
-agg_part_route_5    agg_part  GDS, sign-off  +128.8    0           +5.4       0         0    10,688
+agg_part_route_5    agg_part  GDS, sign-off  +123.9    0           +5.4       0         0    10,688
 agg_tile_route_1    agg_tile  clock tree     +12.3     0           +9.7       42,314    n/a  89,557
 agg_tile_route_2    agg_tile  global route   -59.5     -233.5      -9.2       0         n/a  89,842
 agg_tile_place_1    agg_tile  placement      -4,767    -8,186,730  -4,888     1.93%     n/a  111,353
