@@ -86,7 +86,8 @@ Open, each listed in `signoff/pending` with its figure:
 
 Weaknesses found and not yet fixed:
 - The hold ECO (`flow/eco.tcl`) routes the whole design again from its guides, which
-  took 42 minutes on the partition; a tile ECO will take about as long as its
+  took 1 h 37 min and 1 h 48 min on the partition (5 threads, shared cores); a tile
+  ECO will take about as long as its
   detailed route.
 - The partition's hold at FF has about 5 ps of margin after the ECO; flat timing is
   expected to read a block's hold a few picoseconds worse than the block alone, and
