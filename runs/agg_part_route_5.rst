@@ -126,3 +126,24 @@ windows, routing, IR 0.37% VDD, gate-level simulation, mutants); the verdict
 is FAIL only because the three pending rows written after the second run
 had nothing left under them. The rows are removed. A run without them, which
 would give the verdict itself, has not run yet.
+
+Fourth sign-off run: the verdict
+--------------------------------
+
+The same final database and views, with the three stale pending rows removed.
+``signoff run signoff/agg_part.toml -j 5 --record`` (26 min, sharing the
+machine with the tile's detailed route):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 538 s
+   PASS  lvs          7 of 7 items passed, 165 s
+   PASS  routing      6 of 6 items passed, 1224 s
+   PASS  rtl          7 of 7 items passed, 1235 s
+   PASS  gatesim      20 of 20 items passed, 1522 s
+   figures: ... power_mw=31.587 period_ns=1.176 setup_slack_ns=0.1239 hold_slack_ns=0.005355 ...
+   SIGNOFF PASS agg_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off at this run. Its figures in ``runs/signoff.csv``
+are unchanged from the third run. The drc check ran on 40 of the die's 196
+windows, as the command draws them.

@@ -11,24 +11,21 @@ memory BIST and 20 scan chains.
 
 ![Routed partition](runs/agg_part_layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 67799ee (no RTL
-change since). The partition is routed to GDS and its whole sign-off run is
-recorded in `runs/agg_part_route_5.rst`: after the hold ECO every check's own items
-pass, and the verdict was FAIL only because three pending rows (lvs, drc, routing,
-written when a first form of the ECO lost the router's patches) had nothing left
-under them. The rows are removed; a run that gives the verdict without them has
-not run yet. The tile
-is placed, through its clock tree and routed globally without overflow (run
-`agg_tile_route_2`); its detailed route was stopped in its second pass, so the tile
-has no routed database, GDS, hand-off views, whole sign-off run or flat timing yet,
-and its layout checks stand in `signoff/pending`. The picture is the routed
-partition of run `agg_part_route_5` (`make runs/agg_part_layout.png`); `runs/agg_tile_placed.png` is the placed tile.
+The design is **not signed off** as a whole. The RTL is frozen at commit 67799ee
+(no RTL change since). The partition `agg_part` is routed to GDS and signed off:
+its last whole sign-off run gave SIGNOFF PASS (run `agg_part_route_5`, fourth
+sign-off run, recorded in `runs/agg_part_route_5.rst`). The tile is placed, through
+its clock tree and routed globally without overflow (run `agg_tile_route_2`); the
+state of its detailed route, GDS, hand-off views, sign-off run and flat timing is
+given below and in `signoff/pending`. The picture is the routed partition of run
+`agg_part_route_5` (`make runs/agg_part_layout.png`); `runs/agg_tile_placed.png` is
+the placed tile.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | every check's items pass; verdict FAIL only on three stale pending rows, now removed (no rerun yet) | run `agg_part_route_5`, RTL 67799ee, flow of this commit |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | run `agg_part_route_5` (fourth sign-off run), RTL 67799ee, flow of commit 323717d |
 | Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +123.9 ps setup at SS, +5.4 ps hold at FF, every mode | run `agg_part_route_5` (sign-off's own extraction) |
 | Core clock, tile | 850 MHz at SS, hold at FF | -59.5 ps setup, -9.2 ps hold at global route in the flow's own mode; +15.0 / +8.9 ps after the tree | run `agg_tile_route_2` |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 13.37 | bench run `workload`, sign-off run `agg_part_route_5` |
