@@ -1,5 +1,8 @@
 include = "signoff/agg_tile.limits.toml"
 design = "designs/agg_tile.json"
+# The tile holds the spine and the layouts of four partitions: every tool
+# gets three times its default time-out.
+patience = 3
 
 [files]
 synth = "build/agg_tile/1_synth.v"
