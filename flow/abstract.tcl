@@ -7,7 +7,16 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set corner $::env(VIEW_CORNER)
 set kit [dict get {slow WC typical TC fast BC} $corner]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(${kit}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+# A hardened block's library in ADDITIONAL_LIBS (build/BLOCK/BLOCK.lib) gives
+# way to the block's own view of this corner (build/BLOCK/views/BLOCK_CORNER.lib).
+set libs {}
+foreach lib $::env(ADDITIONAL_LIBS) {
+  set name [file rootname [file tail $lib]]
+  set view [file join [file dirname $lib] views ${name}_$corner.lib]
+  lappend libs [expr {[file exists $view] ? $view : $lib}]
+}
+foreach lib [concat $::env(${kit}_NLDM_LIB_FILES) $libs] {
+  puts "view library: $lib"
   read_liberty $lib
 }
 read_db $::env(BUILD_DIR)/final.odb

@@ -17,6 +17,24 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# NAMES
+# Verilog keeps nets and instances in one name space. The tile's trunk
+# buffers share their names with the nets that they drive
+# (clk_core_trunk_east and _west, from flow/agg_tile/cts.tcl), which stopped
+# every reader of the tile's first final netlist (run agg_tile_route_3), so
+# such a net takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "cannot rename the net $name, which shares its name with an instance"
+    }
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # FILL
 # Every gap in every row is filled, decaps first. The taps stay in place.
 filler_placement $::env(FILL_CELLS)
