@@ -16,6 +16,7 @@ agg_part_route_4    agg_part  GDS, sign-off  +90.1     0           +2.6       0 
 agg_part_route_5    agg_part  GDS, sign-off  +123.9    0           +5.4       0         0    10,688
 agg_tile_route_1    agg_tile  clock tree     +12.3     0           +9.7       42,314    n/a  89,557
 agg_tile_route_2    agg_tile  global route   -59.5     -233.5      -9.2       0         n/a  89,842
+agg_tile_route_3    agg_tile  GDS, sign-off  -103.9    -3,404      -616.1     0         0    89,842
 agg_tile_place_1    agg_tile  placement      -4,767    -8,186,730  -4,888     1.93%     n/a  111,353
 agg_tile_place_2    agg_tile  placement      -83.5     -2,252      -6.0       1.00%     n/a  110,441
 agg_tile_place_3    agg_tile  placement      -338.7    -84,856     -5.6       1.61%     n/a  88,171
@@ -28,8 +29,11 @@ estimate, as a share of tiles. Area counts standard cells, SRAMs and, in the
 tile, the partitions. Timing through the SRAMs rests on typical-only views
 and is an estimate.
 
-The routed partition's row gives the sign-off run's own figures (functional
+The routed partition's and tile's rows give the sign-off run's own figures (functional
 mode, its own extraction, setup at SS, hold at FF over every mode); DRC counts
 the router's markers. The clock-tree and global-route rows are the flow's own
 mode with estimated wires; their overflow is the global router's (for
 ``agg_tile_route_1`` from a separate global route of its tree's database).
+
+For ``agg_tile_route_3`` the hold figure is the shift mode's at SS (core
+registers into fabric registers); in func and bist hold is -12.7 ps at FF.

@@ -87,7 +87,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every spine flop for its scan twin and stitches chains 16 to 19 by location after synthesis"
 
+# FIXED PORTS
+# The interface specification (section AXI4 manager) fixes these fields:
+# 32-byte beats (size 5), INCR bursts, cache 0011, protection 000, and every
+# write with ID 0, two beats (awlen 1) and every byte strobe set.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arcache", "m_axi_arprot", "m_axi_arsize",
+         "m_axi_awburst", "m_axi_awcache", "m_axi_awid", "m_axi_awlen", "m_axi_awprot",
+         "m_axi_awsize", "m_axi_wstrb"]
+reason = "the interface specification fixes the burst type, beat size, cache and protection attributes, the write ID, the write length and the byte strobes"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "ahb_htrans[0]"]
+reason = "every write uses ID 0, so the response ID carries nothing; the AHB-Lite subordinate takes a transfer on htrans[1] alone (NONSEQ and SEQ alike, IDLE and BUSY alike), as it has no burst state"
+
 # CROSSINGS
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "outside shift scan_en is 0, so the first flop of each partition chain takes its functional input and no partition register reads its scan_in pin; the partition's own sign-off run takes scan_in as unread there"
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
