@@ -180,3 +180,25 @@ Hand-off views
 ``_fast.lib`` (one corner a session, each with the partition's view of the
 same corner, after the change to ``flow/abstract.tcl``), ``agg_tile.lef``
 and ``agg_tile.pins``.
+
+Second sign-off run (whole): the verdict
+----------------------------------------
+
+The same layout, with the stale rows removed, the structure and crossing
+entries added and every open row carrying this run's figures.
+``signoff run signoff/agg_tile.toml -j 12 --record``, 45 min:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 888 s
+   PASS  gatesim      20 of 20 items passed, 1009 s
+   PASS  mutants      2 of 2 items passed, 1864 s
+   PASS  rtl          7 of 7 items passed, 2217 s
+   PASS  drc          3 of 3 items passed, 2306 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=170.35 period_ns=1.176 setup_slack_ns=-0.10393 hold_slack_ns=-0.61612 ...
+   SIGNOFF OPEN agg_tile (not signed off): 22 passed; open: size, macros, ir, slack, clocks, electrical, goals
+
+The open items are those of the first run, with the same figures; slack
+also holds one hold endpoint at TT in func and bist at -0.009 ps. The
+figures in ``runs/signoff.csv`` are this run's.
