@@ -169,9 +169,14 @@ write-back SRAM path); in func at SS the worst hold endpoint is a partition
 register at +9.9 ps. Setup reads 136 ps worse flat: the worst path,
 ``u_row_sched/zero_row[2]`` into ``u_part0/row_index_q[2]``, shows 861 ps
 on the first stage inside the partition (a hold buffer at the partition's
-input, 76 ps slew), after a BUFx5 driving 103.9 fF. Whether that is the
-stitch of the tile's and the partition's parasitics at the partition's pin
-or a real wire has not been examined; it is listed as a weakness.
+input, 76 ps slew), after a BUFx5 driving 103.9 fF. The top net (``net13634``,
+101.2 fF, 232 resistor segments, three partition pins) and the partition's
+own net behind ``row_index[2]`` (0.39 fF, 132 ohm) read normal in their
+SPEFs, and sign-off's view-based run gives the same endpoint +11.1 ps with
+no slew over the limit at the partition's pins. Whether the 861 ps comes
+from the stitch of the two SPEFs at the partition's pin in the flat session
+or from the views' model of the input has not been settled; it is listed as
+a weakness.
 
 Hand-off views
 --------------

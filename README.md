@@ -96,8 +96,9 @@ Open, each listed in `signoff/pending` with its figure (diagnosis in
 
 Weaknesses found and not yet fixed:
 - Flat timing reads setup 136 ps worse than sign-off's view-based timing. Its worst
-  path shows 861 ps on one stage at a partition's input; whether that is the stitch
-  of the two levels' parasitics or a real wire has not been examined.
+  path shows 861 ps on one stage at a partition's input, where sign-off gives the same
+  endpoint +11.1 ps; whether the flat session's stitch of the two levels' parasitics
+  or the views' model of the input is wrong has not been settled.
 - repair_timing named one cloned clock gate with a slash
   (`clone_1_u_gather_queue/u_fill_gate.u_cell`); SPEF readers take it as hierarchy,
   so its two nets have no parasitics in the flow's own sessions and in
