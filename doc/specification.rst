@@ -497,6 +497,109 @@ failed as follows:
 * A lookup that joins a fetch in its completion cycle, written as a waiter, never
   becomes a hit.
 
+Unit sizes
+----------
+
+The plan's first estimates and the first full synthesis differ by about twice. The
+synthesized figures are the flow's own synthesis of the frozen RTL (commit 67799ee),
+read from its statistics with the hierarchy kept: cells excluding submodules, and
+flops counted as the ``DFF*`` cells. Units that synthesis flattens into their parent
+are counted there. The partition's rows are for one instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - First estimate (cells)
+     - Synthesized cells
+     - Flops
+   * - ``agg_lane`` x4, with ``agg_fma_bf16``
+     - partition
+     - 14,000
+     - 22,047
+     - 6,472
+   * - ``agg_row_close`` with adder, multiplier and reciprocal
+     - partition
+     - 4,000
+     - 13,089
+     - 2,079
+   * - ``agg_partial_buffer``
+     - partition
+     - (in row close)
+     - 1,491
+     - 277
+   * - ``agg_bank``, port registers, BIST collar, control
+     - partition
+     - 3,300
+     - 2,843
+     - 1,252
+   * - ``agg_gather_queue`` with ``agg_tag_array``
+     - spine
+     - 5,100 (tags under the next rows)
+     - 16,524
+     - 3,124
+   * - ``agg_axi_manager``, ``agg_writeback``
+     - spine
+     - 2,900
+     - 14,088
+     - 4,429
+   * - ``agg_xbar``, ``agg_partial_switch``
+     - spine
+     - 2,200
+     - 12,599
+     - 3,404
+   * - ``agg_row_sched``, ``agg_edge_list``
+     - spine
+     - 2,700
+     - 16,117
+     - 2,304
+   * - ``agg_ahb_regs``, ``agg_core_ctrl``, ``agg_mbist``, top-level logic
+     - spine
+     - 2,500
+     - 4,656
+     - 806
+   * - Partition, total
+     - 
+     - 21,300
+     - 39,470
+     - 10,080
+   * - Spine, total
+     - 
+     - 15,400
+     - 63,984
+     - 14,067
+
+The reasons where a unit is more than half above its estimate are these.
+
+* Each lane keeps two contexts of 16 FP32 accumulators in flops (1,024 of its 1,321
+  flops), and its fused multiply-add is pipelined for 850 MHz (297 flops).
+* The row-close unit has a pipelined FP32 multiplier (3,760 cells) and adder (2,157)
+  and a sequential reciprocal (1,426), and holds the early partials' bookkeeping and
+  the four bank partials of a row (1,396 flops).
+* The gather queue holds 32 entries of 48 bits (slot, weight, index and a 23-bit
+  tag), compared in parallel for merging, plus the fetch table.
+* The write-back keeps an 8-word FIFO of 64 bits for each partition (2,048 flops) and
+  the AXI manager two 256-bit read entries (961 flops in all).
+* The partial-row switch buffers a 512-bit partial for each partition (2,048 flops)
+  with its head beats.
+* The edge list keeps a 512-bit free map of the list words, the 16 lists' head and
+  tail pointers, and an 8-record write buffer in flops (1,772).
+
+Area recovery after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These units hold in flops what an SRAM or a narrower structure could hold. We make no
+RTL change for area before the release; each is a candidate for a later one.
+
+* The write-back's four 8 x 64 FIFOs, as one small two-port register file.
+* The partial-row switch's four 512-bit partial buffers, as a register file.
+* The gather queue's entry payload (slot, weight and index, 25 of 48 bits an entry).
+  The tags must stay in flops for the parallel compare.
+* The edge list's 512-bit free map, as a free list held in the spare bits of the
+  list macros.
+* The lanes' accumulators (2 x 16 x 32 bits a lane), as a latch-based register file.
+
 Verification
 ------------
 
