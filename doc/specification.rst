@@ -317,8 +317,12 @@ Floorplan
     +------------------------- AXI pins ---------------------------------------+
     west: AHB-Lite, test pins, clk_fabric          south: AXI, clk_core
 
-* The tile is about 486 x 167 um. The partitions are near square at 52% utilization,
-  in one orientation, in a row along the north, 10 um apart.
+* The outline is frozen with the RTL. The tile is 587 x 212 um (at most 124,300 um2)
+  with a spine 72 um high, and the partitions are 137 um square (at most 18,760 um2),
+  sized at 52% utilization, in one orientation, in a row along the north, 10 um apart.
+  The plan's first outline, about 486 x 167 um, came from the first cell estimates
+  (section Unit sizes). A later RTL change keeps this outline and reports the
+  utilization.
 * A partition's south edge runs, west to east: ``fill_*``, ``cmd_*``, ``xbar_out_*``,
   the narrow ports, ``xbar_in_*``, ``row_*``, ``part_in_*``, ``part_out_*``, ``res_*``.
   The spine's logic under each partition follows the same order, so every net drops
