@@ -59,13 +59,16 @@ build/%/.synth.done: $(call sum,flow/%/config.mk flow/synth_canonicalize.tcl)
 build/%/1_synth.v: build/%/.synth.done
 	test -f $@
 
-# The tile's database links the partition's abstract, so it waits for it.
 build/%/1_synth.odb: build/%/1_synth.v
 	rm -f $(call results,$*)/1_synth.odb
 	$(call orfs,$*) synth
 	cp $(call results,$*)/1_synth.odb $@
 
-build/agg_tile/.synth.done build/agg_tile/1_synth.odb: build/agg_part/agg_part.lef build/agg_part/agg_part.lib
+# The tile's synthesis reads the partition's timing view from placement, and
+# its database links the routed partition's abstract, by content.
+build/agg_tile/.synth.done: build/agg_part/agg_part.lib
+build/.sums/build/agg_part/views/agg_part.lef.md5: build/agg_part/views/agg_part.lef
+build/agg_tile/1_synth.odb: $(call sum,build/agg_part/views/agg_part.lef)
 
 # OWN STAGES
 build/%/2_floorplan.odb: build/%/1_synth.odb $(call settings,%) $(call sum,flow/floorplan.tcl)
