@@ -185,7 +185,10 @@ runs/%_placed.png: build/%/7_place.odb scripts/layout_picture.tcl scripts/layout
 	python3 scripts/layout_picture.py build/$*/placed_boxes.txt $@ 900
 
 # The routed layouts, drawn from their GDS with KLayout's default colours.
+# The tile's picture leaves out wells, implants, threshold-voltage layers and
+# M3 up, so that the partitions, macros and spine cells show under the straps.
+hidden_layers_agg_tile := 1,2,7,88,97,98,100,30,35,40,45,50,55,60,65,70,75,80,85,90
 runs/%_layout.png: build/%/final.gds scripts/gds_picture.py
-	$${PYTHON_EXE:-python3} scripts/gds_picture.py build/$*/final.gds $@ 1200
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py build/$*/final.gds $@ 1200 $(hidden_layers_$*)
 
 picture: runs/agg_tile_placed.png runs/agg_part_layout.png runs/agg_tile_layout.png
