@@ -136,9 +136,16 @@ agg_tile-early: build/agg_tile/1_synth.v
 check-floorplan: build/agg_part/flow_checks.ok
 	scripts/check_floorplan agg_part
 
+# The two levels' checks run side by side, each with half the cores and its
+# own folder, and each level's output is printed whole when it ends.
+CHECK_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+
+.PHONY: $(addprefix ci-,$(LEVELS))
+$(addprefix ci-,$(LEVELS)): ci-%:
+	signoff run signoff/$*.toml --only $(ONLY) --out build/ci/$* -j $(CHECK_CORES)
+
 ci:
-	signoff run signoff/agg_part.toml --only $(ONLY)
-	signoff run signoff/agg_tile.toml --only $(ONLY)
+	$(MAKE) --no-print-directory --output-sync=target -j 2 $(addprefix ci-,$(LEVELS))
 	$(MAKE) agg_part-place
 	$(MAKE) agg_part-early agg_tile-early
 	$(MAKE) check-floorplan
