@@ -166,6 +166,7 @@ own-checks: agg_part-gds agg_tile-gds
 	scripts/check_clocks agg_part
 	scripts/check_clocks agg_tile
 	scripts/scan_shift
+	scripts/bist_paths
 	scripts/flat_timing
 	scripts/xcheck.sh
 
