@@ -173,15 +173,30 @@ own-checks: agg_part-gds agg_tile-gds
 signoff: agg_part-signoff agg_tile-signoff own-checks
 
 # HAND-OFF
-# Both levels' layouts, abstracts, views of each corner, netlists, parasitics,
-# pin orders and constraints, gathered in one folder.
-handoff: agg_part-views agg_tile-views
+# Both levels' layouts, abstracts, timing views of each corner, netlists with
+# and without supply pins, parasitics of each corner, the constraints of each
+# mode and the pin orders, gathered in one folder.
+MODES := func shift bist
+define handoff_views
+build/$(1)/views/$(1)_%.sdc: build/$(1)/final.odb $(call settings,$(1)) $(call sum,flow/handoff.tcl constraints/$(1).sdc)
+	$$(call stage,$(1),flow/handoff.tcl,13_handoff_$$*) $$(backend) HANDOFF_MODE=$$*
+build/$(1)/views/$(1)_supply.v: build/$(1)/final.odb $(call settings,$(1)) $(call sum,flow/handoff.tcl)
+	$$(call stage,$(1),flow/handoff.tcl,13_handoff) HANDOFF_MODE=
+$(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).spef): build/$(1)/views/$(1)_supply.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
+handoff_files = build/$(1)/final.gds build/$(1)/final.v $(call view_files,$(1)) build/$(1)/views/$(1).pins \
+  build/$(1)/views/$(1)_supply.v $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).spef) \
+  $(foreach mode,$(MODES),build/$(1)/views/$(1)_$(mode).sdc)
+
+build/%/views/%.pins: build/%/views/%.lef
+	test -s $@
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	rm -rf build/handoff
-	for level in $(LEVELS); do \
-	  mkdir -p build/handoff/$$level && \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
-	    build/$$level/views/* constraints/$$level.sdc build/handoff/$$level/ ; \
-	done
+	$(foreach level,$(LEVELS),mkdir -p build/handoff/$(level) && cp $(call handoff_files,$(level)) build/handoff/$(level)/ &&) true
+	cd build/handoff && for file in */*; do test -s $$file || { echo "empty: $$file"; exit 1; }; done
+	ls -l build/handoff/*
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

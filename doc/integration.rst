@@ -1,58 +1,152 @@
 Integration notes
 =================
 
-These notes are for placing ``agg_tile`` in the accelerator's tile grid. The ports
-and registers are described in the interface document.
+``agg_tile`` is one tile of the accelerator's grid: the spine logic placed flat along
+the south, with four copies of the hardened partition ``agg_part`` in a row along the
+north. Both levels are routed to GDS. The tile is not signed off, and its open items are
+listed at the end. The ports and registers are described in the interface document and
+the design in the specification.
 
-Clocks and resets
------------------
+Every figure quoted here from a layout stands in the table of section Figures, with the
+run that gave it. The layout will change (clock tree, power grid, chain balance), so the
+text below gives rules and the table gives numbers.
 
-* ``clk_core`` (850 MHz) enters at the centre of the south edge, next to the router.
-  ``clk_fabric`` (500 MHz) enters on the west edge. The two are asynchronous, and the
-  tile synchronizes everything that crosses between them.
-* The router shares ``rst_core_n`` with the tile. A core reset abandons every AXI
-  transfer in flight, so the router must be reset with it.
-* Each reset must be held low for at least 20 ns with both clocks running.
-* After ``rst_fabric_n`` rises, ``ahb_hreadyout`` stays low for up to 8 ``clk_fabric``
-  cycles. The bridge must accept wait states in that window.
+Outline and pins
+----------------
+
+* The tile is a rectangle on its own, with no pins on the north or east edge. The
+  router sits to the south.
+* The AXI channels leave the middle of the south edge on M5, in the order AW, W, B, AR,
+  R, each bus least significant bit first, matching the router's port list.
+* ``clk_core`` enters at the centre of the south edge, between the AXI groups.
+* The AHB-Lite port, ``irq``, ``clk_fabric``, both resets, ``scan_in``, ``scan_out``,
+  ``scan_en`` and ``test_mode`` are on the west edge on M4.
+* The partition has every pin on its south edge on M5, in the spine's order. Its pin
+  order file gives each pin's place.
 
 AXI4 port
 ---------
 
-* ``rst_core_n`` enters on the west edge.
-* The AXI channels leave the south edge in the middle, in the order AW, W, B, AR, R,
-  each bus least significant bit first, matching the router's port list.
-* The budget at the pins is 530 ps for inputs and outputs, counted from the mean
-  clock arrival at the tile's port registers.
+* The budget at the pins is 530 ps for inputs and outputs, counted from the mean clock
+  arrival at the tile's port registers.
 * Reads of different IDs may return out of order. Reads of one ID must return in
   order. The tile has at most 32 line fetches (IDs 32 to 63), one edge stream (ID 1)
   and one row-pointer stream (ID 0) outstanding.
+* The router shares ``rst_core_n`` with the tile. A core reset abandons every AXI
+  transfer in flight, so the router must be reset with it.
 
-AHB-Lite port and test pins
----------------------------
+AHB-Lite port
+-------------
 
-* The AHB-Lite port, ``irq``, ``scan_*``, ``scan_en`` and ``test_mode`` are on the west
-  edge. The AHB-Lite budget is 1.1 ns, for a distant bridge.
-* ``test_mode`` must be tied low in functional use. In test mode both clock domains
-  run on ``clk_core``. The 20 scan chains shift at up to 100 MHz.
+The AHB-Lite budget is 1.1 ns at the pins, for a distant bridge. After ``rst_fabric_n``
+rises, ``ahb_hreadyout`` stays low for up to 8 ``clk_fabric`` cycles, and the bridge
+must accept wait states in that window.
+
+Clocks
+------
+
+* ``clk_core`` (850 MHz) drives the spine and, through one trunk east and one west, the
+  ``clk_core`` pin of each partition. The trunk is balanced so that the mean arrival at
+  each partition's registers matches the mean arrival at the spine's registers. The
+  partition's own tree adds its insertion delay behind its pin, and the tile's tree
+  counts it from the partition's timing views.
+* ``clk_fabric`` (500 MHz) clocks only the AHB-Lite registers at the west end of the
+  spine. It is asynchronous to ``clk_core``, and the tile synchronizes everything that
+  crosses between them.
+* In test mode a clock mux moves the fabric domain onto ``clk_core``.
+* Port budgets count from the mean arrival at the port registers, so a new clock tree
+  moves the reference. The hand-off SDC files carry the reference pins of this layout.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through synchronizers inside the
+tile. The minimum length of each, 20 ns with both clocks running, is derived in the
+interface document (section Resets). ``rst_core_n`` reaches each partition through one
+register in the spine, which the partition registers again.
 
 Power
 -----
 
-* The partitions route signals on M1 to M6 and take power on M6. The tile routes
-  signals on M1 to M7. M8 and M9 carry power only, and the tile is fed on M9 at a
-  50 um bump pitch.
-* The static IR drop budget is 0.5% inside a partition and 2.5% at the top.
+* The tile is fed on M9 from bumps at a 50 um pitch on each rail, VDD and VSS staggered
+  by 25 um. M8 and M9 carry power only, and the top grid also uses M7.
+* A partition takes power on M6 pins from the top grid and routes its signals on M1 to
+  M6. The tile routes signals on M1 to M7.
+* The static IR drop budget of 3% is shared out as 0.5% inside a partition and 2.5% in
+  the top grid, since the two drops add.
+* Power and IR figures rest on the SRAM macros' typical-only models and on the
+  specification's macro power estimates, so they are estimates.
+
+Scan
+----
+
+* There are 20 chains. Chain ``4p + i`` is chain ``i`` of ``u_partp`` and chains 16 to
+  19 run through the spine.
+* ``test_mode`` must be tied low in functional use. With ``test_mode`` high the whole
+  tile runs on ``clk_core``, and ``scan_en`` selects shift.
+* The chains shift at up to 100 MHz, with a 4 ns budget on the scan pins. A load takes
+  as many cycles as the longest chain.
+
+Memory BIST
+-----------
+
+One controller in the spine runs March C- at 850 MHz on one macro at a time. Software
+starts it by writing BIST_CTRL with the macro number and START, waits for BIST_DONE
+(or ``irq`` with IRQ_EN bit 1), and reads BIST_FAIL in STATUS and the cycle count in
+BIST_CYCLES, all over AHB-Lite. The macro numbers are in the interface document. The 17
+macros one after another take under 50,000 cycles.
+
+The BIST mux sits ahead of the register that drives each macro pin, and each macro's
+read data drives only its functional capture register. ``scripts/bist_paths`` checks
+both on the final netlists of the two levels.
+
+Throughput
+----------
+
+Peak is 16 multiply-accumulates a cycle. The sustained figure is the bench's hit-only
+workload, measured on the RTL.
 
 Hand-off views
 --------------
 
-The hand-off views of ``agg_part`` and ``agg_tile`` are GDS, LEF, Liberty (one file
-for each corner, each written in its own session), the netlist, SPEF, SDC, the
-pin-order files and the partition's port budget. Neither level is routed yet, so the
-Makefile does not build them yet. The partition's LEF and Liberty written today come
-from the placed partition with a provisional clock tree, and serve only to place the
-tile.
+``make handoff`` builds every view from the final databases into ``build/handoff/``,
+one folder for each level, and checks that no file is empty. The timing views are
+written one corner to a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - Contents
+   * - ``final.gds``
+     - 
+     - Layout. The tile's stream holds the partition's. The SRAMs are empty cells
+   * - ``LEVEL.lef``
+     - 
+     - Abstract, with the obstructions of the final layout
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS, TT, FF
+     - Timing model
+   * - ``final.v``
+     - 
+     - Netlist without supply pins, physical cells left out
+   * - ``LEVEL_supply.v``
+     - 
+     - Netlist with supply pins, physical cells left out
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - SS, TT, FF
+     - Parasitics. The kit has one extraction rule set, so the three are the same
+       extraction
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
+     - func, shift, bist
+     - Constraints as read on the final layout, with the port budgets' reference pins
+       resolved
+   * - ``LEVEL.pins``
+     - 
+     - Pin order: edge, port, direction, layer and centre of each signal pin
+
+The partition's SDC holds its port budget, which serves all four instances.
 
 Partition port budget
 ---------------------
@@ -60,3 +154,89 @@ Partition port budget
 One budget serves all four partitions: 65% of the period outside (764.4 ps in the
 functional and BIST modes, 6,500 ps in shift) and 35% inside, both counted from the
 mean clock arrival at the partition's registers. The specification derives it.
+
+Figures
+-------
+
+The partition's figures come from run ``agg_part_route_5``, the tile's from run
+``agg_tile_route_3``, and the bench figures from the bench runs named. Clock figures
+are at SS. Timing, power and IR rest on the SRAM macros' typical-only models, and the
+tile's on the partition's timing views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - Figure
+     - ``agg_part``
+     - ``agg_tile``
+     - Source
+   * - Die
+     - 136.7 x 137.2 um
+     - 587.1 x 211.7 um, spine 72 um high, channels 10 um
+     - ``scripts/check_floorplan``
+   * - Signal pins
+     - 853, south edge
+     - 705 south, 132 west
+     - pin order files
+   * - ``clk_core`` register insertion, min / mean / max
+     - 232.9 / 267.0 / 311.6 ps
+     - spine 291.1 / 544.9 / 629.6 ps
+     - ``scripts/check_clocks``
+   * - Partition register mean against the spine's
+     - 
+     - +4.4, +3.2, -3.9, -19.3 ps (``u_part0`` to ``u_part3``)
+     - ``scripts/check_clocks``
+   * - ``clk_fabric`` register insertion, min / mean / max
+     - 
+     - 291.1 / 294.9 / 299.1 ps
+     - ``scripts/check_clocks``
+   * - Setup slack at SS, hold slack at FF
+     - +123.9 ps, +5.4 ps
+     - -103.9 ps, -12.7 ps (shift: -616.1 ps hold at SS)
+     - sign-off ``slack``
+   * - Power on the workload, TT
+     - 31.6 mW
+     - 170.4 mW
+     - sign-off ``power``
+   * - Static IR drop, VDD / VSS
+     - 0.37% / 0.27%
+     - 4.52% / 6.01%
+     - sign-off ``ir``
+   * - Scan chain lengths
+     - 4 x 2,520
+     - 3,514 to 3,515 in the spine
+     - ``scripts/check_floorplan``
+   * - March C- on all 17 macros
+     - 
+     - 41,429 cycles
+     - bench run ``bist``
+   * - Sustained throughput
+     - 
+     - 13.37 multiply-accumulates a cycle
+     - bench run ``workload``
+
+The hand-off views were built by ``make handoff`` from the final databases of these two
+runs (run ``handoff_1``).
+
+Limitations
+-----------
+
+These stand at the tile's last sign-off run, each with its figure in the table above or
+in the sign-off pending list.
+
+* Timing is not met at the tile: setup at SS in the functional and BIST modes, hold at
+  FF, and hold in shift between core and fabric registers, where the tree put delay
+  buffers on the test clock mux's ``clk_core`` leg.
+* The spine's clock insertion and spread exceed 450 ps and 100 ps at SS, clock slew
+  exceeds 60 ps at TT on a few pins, and port skew in shift exceeds 500 ps.
+* ``test_mode`` has no input buffer and its slew is far over the limit, with more pins
+  over 320 ps at SS.
+* The top grid's static IR drop exceeds its 2.5% share on both rails.
+* The tile was laid out with the partition's abstract from placement, whose
+  obstructions stop 11 nm short of the final abstract's. The pins are the same.
+* No hold ECO ran on the tile.
+* The spine's chains are about 40% longer than the partitions', against 10%.
+* The sustained throughput is below the 14 multiply-accumulates a cycle of the target.
+* The cells are about twice the plan's estimates, so the tile is larger than the grid's
+  first outline of about 486 x 167 um.
