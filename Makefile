@@ -136,19 +136,23 @@ agg_tile-early: build/agg_tile/1_synth.v
 check-floorplan: build/agg_part/flow_checks.ok
 	scripts/check_floorplan agg_part
 
-# The two levels' checks run side by side, each with half the cores and its
-# own folder, and each level's output is printed whole when it ends.
-CHECK_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+# The tile's checks take the longest, most of it in its mutants, so they run
+# with half the cores beside the partition's checks and then the flow, which
+# share the other half. Each part's output is printed whole when it ends.
+HALF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
-.PHONY: $(addprefix ci-,$(LEVELS))
+.PHONY: $(addprefix ci-,$(LEVELS)) ci-flow
 $(addprefix ci-,$(LEVELS)): ci-%:
-	signoff run signoff/$*.toml --only $(ONLY) --out build/ci/$* -j $(CHECK_CORES)
+	signoff run signoff/$*.toml --only $(ONLY) --out build/ci/$* -j $(HALF_CORES)
+
+ci-flow:
+	$(MAKE) ci-agg_part
+	$(MAKE) agg_part-place NUM_CORES=$(HALF_CORES)
+	$(MAKE) agg_part-early agg_tile-early NUM_CORES=$(HALF_CORES)
+	$(MAKE) check-floorplan
 
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j 2 $(addprefix ci-,$(LEVELS))
-	$(MAKE) agg_part-place
-	$(MAKE) agg_part-early agg_tile-early
-	$(MAKE) check-floorplan
+	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-agg_tile ci-flow
 
 # SIGN-OFF
 # Each level's whole run, the partition first, since the tile's levels check
