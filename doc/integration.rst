@@ -185,7 +185,8 @@ tile's on the partition's timing views, so they are estimates.
      - ``scripts/check_clocks``
    * - Partition register mean against the spine's
      - 
-     - +4.4, +3.2, -3.9, -19.3 ps (``u_part0`` to ``u_part3``)
+     - +4.4, +3.2, -3.9, -19.3 ps (``u_part0`` to ``u_part3``), latest partition
+       register 593.9 ps
      - ``scripts/check_clocks``
    * - ``clk_fabric`` register insertion, min / mean / max
      - 
@@ -211,6 +212,10 @@ tile's on the partition's timing views, so they are estimates.
      - 
      - 41,429 cycles
      - bench run ``bist``
+   * - Read data and pin registers of the 17 macros
+     - 3 macros pass
+     - 5 macros pass
+     - ``scripts/bist_paths`` (run ``handoff_1``)
    * - Sustained throughput
      - 
      - 13.37 multiply-accumulates a cycle
