@@ -187,14 +187,12 @@ build/$(1)/views/$(1)_%.sdc: build/$(1)/final.odb $(call settings,$(1)) $(call s
 build/$(1)/views/$(1)_supply.v: build/$(1)/final.odb $(call settings,$(1)) $(call sum,flow/handoff.tcl)
 	$$(call stage,$(1),flow/handoff.tcl,13_handoff) HANDOFF_MODE=
 $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).spef): build/$(1)/views/$(1)_supply.v
+build/$(1)/views/$(1).pins: build/$(1)/views/$(1).lef
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 handoff_files = build/$(1)/final.gds build/$(1)/final.v $(call view_files,$(1)) build/$(1)/views/$(1).pins \
   build/$(1)/views/$(1)_supply.v $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).spef) \
   $(foreach mode,$(MODES),build/$(1)/views/$(1)_$(mode).sdc)
-
-build/%/views/%.pins: build/%/views/%.lef
-	test -s $@
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	rm -rf build/handoff
