@@ -66,6 +66,134 @@ foreach flop $flops {
 }
 set ranked [lsort -integer -index 3 [lsort -integer -index 0 $ranked]]
 
+# A chain must not end on a synchronizer's first stage, whose only load must
+# be its second stage.
+proc first_stage {flop} {
+  foreach pattern $::env(SYNC_FIRST_STAGES) {
+    if {[string match $pattern [$flop getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# PARTITION SEGMENTS
+# At the tile, chain 4k + i runs through chain i of u_partk, whose length the
+# partition fixes. Each such chain starts with a segment of spine flops near
+# the partition's scan_in pin, sized so that every chain of the tile comes out
+# the same length. Segments take only flops clocked from the clock pin, like
+# the partition's own, and no synchronizer stage.
+proc segment_order {strip pin_x columns_width} {
+  set west [tcl::mathfunc::min {*}[lmap entry $strip {lindex $entry 0}]]
+  set east [tcl::mathfunc::max {*}[lmap entry $strip {lindex $entry 0}]]
+  set columns [expr {2 * round(([microns $east] - [microns $west]) / (2 * $columns_width)) + 1}]
+  set slots {}
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend slots $column
+  }
+  if {$pin_x - $west < $east - $pin_x} {
+    set slots [lreverse $slots]
+  }
+
+  # An odd number of columns, walked so that the last runs north and lies
+  # nearest the pin.
+  set order {}
+  set turn 0
+  foreach column $slots {
+    set members {}
+    foreach entry $strip {
+      set slot [expr {min($columns - 1, ($columns * ([lindex $entry 0] - $west)) / max(1, $east - $west + 1))}]
+      if {$slot == $column} {
+        lappend members $entry
+      }
+    }
+    if {$turn % 2} {
+      set members [lsort -integer -decreasing -index 1 $members]
+    } else {
+      set members [lsort -integer -index 1 $members]
+    }
+    foreach entry $members {
+      lappend order [lindex $entry 2]
+    }
+    incr turn
+  }
+  return $order
+}
+
+set partitions [insts_of_master agg_part]
+set segments {}
+if {[llength $partitions]} {
+  set partition_db [odb::dbDatabase_create]
+  odb::read_db $partition_db [file dirname $::env(BUILD_DIR)]/agg_part/7_place.odb
+  set partition_flops 0
+  foreach inst [[[$partition_db getChip] getBlock] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr partition_flops
+    }
+  }
+  odb::dbDatabase_destroy $partition_db
+  set inputs [lsearch -all -regexp [lmap mterm [[$db findMaster agg_part] getMTerms] {$mterm getName}] {^scan_in\[[0-9]+\]$}]
+  set partition_chain [expr {int(ceil(double($partition_flops) / [llength $inputs]))}]
+
+  # The partition cuts its flops into equal chains, so its longest chain
+  # sets the length that every tile chain aims at.
+  set through [expr {[llength $partitions] * [llength $inputs]}]
+  set length [expr {round(double([llength $ranked] + $through * $partition_chain) / ($through + $::env(SCAN_CHAINS)))}]
+  set segment [expr {max(0, $length - $partition_chain)}]
+  puts "partition chains of $partition_chain flops, segments of $segment spine flops, chains of about $length"
+
+  set claimed {}
+  foreach partition $partitions {
+    set pins {}
+    foreach iterm [$partition getITerms] {
+      if {[regexp {^scan_in\[[0-9]+\]$} [[$iterm getMTerm] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $x $y $iterm]
+      }
+    }
+    set pins [lsort -integer -index 0 $pins]
+    set centre_x [expr {round(double([::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]]) / [llength $pins])}]
+    set centre_y [lindex $pins 0 1]
+
+    # The flops nearest the partition's scan inputs, cut by x into one strip a pin
+    set near {}
+    foreach entry $ranked {
+      lassign $entry x y flop direct
+      if {$direct && ![first_stage $flop] && ![dict exists $claimed [$flop getName]]} {
+        lappend near [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $entry]
+      }
+    }
+    set near [lrange [lsort -integer -index 0 $near] 0 [expr {[llength $pins] * $segment - 1}]]
+    if {[llength $near] < [llength $pins] * $segment} {
+      error "[llength $near] flops left for the segments of [$partition getName]"
+    }
+    set group [lsort -integer -index 0 [lmap item $near {lindex $item 1}]]
+    foreach pin $pins {
+      set strip [lrange $group 0 $segment-1]
+      set group [lrange $group $segment end]
+      lassign $pin x y iterm
+      set net [$iterm getNet]
+      set ports {}
+      if {$net ne "NULL"} {
+        set ports [$net getBTerms]
+      }
+      if {[llength $ports] != 1 || ![regexp {^scan_in\[([0-9]+)\]$} [[lindex $ports 0] getName] -> port]} {
+        error "[$partition getName]/[[$iterm getMTerm] getName] is not wired to a scan_in port"
+      }
+      dict set segments $port [list $iterm [segment_order $strip $x $::env(SCAN_COLUMN_WIDTH)]]
+      foreach entry $strip {
+        dict set claimed [[lindex $entry 2] getName] 1
+      }
+    }
+  }
+  set ranked [lmap entry $ranked {
+    if {[dict exists $claimed [[lindex $entry 2] getName]]} {
+      continue
+    }
+    set entry
+  }]
+}
+
 proc snake {strip columns_width} {
   set west [tcl::mathfunc::min {*}[lmap entry $strip {lindex $entry 0}]]
   set east [tcl::mathfunc::max {*}[lmap entry $strip {lindex $entry 0}]]
@@ -108,16 +236,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
 }
 
 # CHAIN ENDS
-# A chain must not end on a synchronizer's first stage, whose only load must
-# be its second stage. Such a flop moves ahead of the nearest other flop.
-proc first_stage {flop} {
-  foreach pattern $::env(SYNC_FIRST_STAGES) {
-    if {[string match $pattern [$flop getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
+# A first stage at the end of a chain moves ahead of the nearest other flop.
 set ended {}
 foreach order $chains {
   set end [expr {[llength $order] - 1}]
@@ -161,20 +280,34 @@ proc drop_constant {net} {
 }
 
 # STITCH
+proc stitch {order previous} {
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+  return $previous
+}
+
+# A segment takes the scan_in port's net and hands its last flop's output to
+# the partition's pin.
+foreach port [lsort -integer [dict keys $segments]] {
+  lassign [dict get $segments $port] iterm order
+  set input [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [stitch $order $input]
+  puts "chain $port: [llength $order] flops ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+
 lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_cell buffer_in buffer_out
 set offset $::env(SCAN_PORT_OFFSET)
 set index 0
 foreach order $chains {
   set port [expr {$offset + $index}]
-  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
-  foreach flop $order {
-    [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
-      [$flop findITerm QN] connect $previous
-    }
-  }
+  set previous [stitch $order [[$block findBTerm "scan_in\[$port\]"] getNet]]
 
   # The scan output was tied low in the RTL: drop the constant's cells, a
   # buffer and its tie cell in the synthesized netlist, and drive the port
