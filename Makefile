@@ -20,7 +20,7 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
 results = build/$(1)/orfs/results/asap7/$(1)/base
 
-.PHONY: all synth place views ci bench model signoff clean picture \
+.PHONY: all synth place views ci bench model signoff clean picture pin-order \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-place $(level)-early)
 
 all: place
@@ -77,6 +77,9 @@ build/%/3_macros.odb: build/%/2_floorplan.odb $(call settings,%) $(call sum,flow
 build/%/4_pins.odb: build/%/3_macros.odb $(call settings,%) $(call sum,flow/pins.tcl flow/%/pins.tcl)
 	$(call stage,$*,flow/$*/pins.tcl,4_pins)
 
+build/agg_part/4_pins.odb: $(call sum,flow/agg_part/pin_order_south.txt)
+build/agg_tile/4_pins.odb: $(call sum,flow/agg_tile/pin_order_south.txt flow/agg_tile/pin_order_west.txt)
+
 build/%/5_power.odb: build/%/4_pins.odb $(call settings,%) $(call sum,flow/power.tcl)
 	$(call stage,$*,flow/power.tcl,5_power)
 
@@ -105,6 +108,12 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 # tile can be floorplanned and placed before the partition is routed.
 build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb $(call sum,flow/views.tcl)
 	$(call stage,agg_part,flow/views.tcl,8_views)
+
+# PIN ORDER
+# The pin-order files are generated from the RTL's port lists and committed,
+# since they are part of the hand-off.
+pin-order:
+	scripts/pin_order
 
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/1_synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/flow_checks.ok build/$(level)/7_place_func.rpt))
@@ -169,7 +178,7 @@ handoff: agg_part-views agg_tile-views
 	for level in $(LEVELS); do \
 	  mkdir -p build/handoff/$$level && \
 	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
-	    build/$$level/views/* constraints/$$level.sdc build/handoff/$$level/ ; \
+	    build/$$level/views/* constraints/$$level.sdc flow/$$level/pin_order_*.txt build/handoff/$$level/ ; \
 	done
 
 clean:

@@ -1,26 +1,21 @@
-proc ports_matching {patterns} {
-  set found {}
-  foreach pattern $patterns {
-    set group {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set name [$bterm getName]
-      if {[string match $pattern $name] && [lsearch -exact $found $name] < 0 && [lsearch -exact $group $name] < 0} {
-        lappend group $name
-      }
+# The level's pin-order file for one edge, which scripts/pin_order writes from
+# the RTL. Every name must be a port of the block.
+proc read_pin_order {edge} {
+  set path $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/pin_order_$edge.txt
+  set file [open $path]
+  set names {}
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
     }
-    lappend found {*}[lsort -command compare_bits $group]
+    if {[[ord::get_db_block] findBTerm $line] eq "NULL"} {
+      error "$path names $line, which is not a port"
+    }
+    lappend names $line
   }
-  return $found
-}
-
-# Bus bits go least significant first, buses in the order of their names.
-proc compare_bits {a b} {
-  regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $a -> a_base a_bit
-  regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $b -> b_base b_bit
-  if {$a_base ne $b_base} {
-    return [string compare $a_base $b_base]
-  }
-  return [expr {($a_bit eq "" ? 0 : $a_bit) - ($b_bit eq "" ? 0 : $b_bit)}]
+  close $file
+  return $names
 }
 
 # Spread the names evenly from one end of a span to the other, each on a track

@@ -5,11 +5,7 @@ open_stage 3_macros.odb
 # SOUTH EDGE
 # Every port leaves the south edge, west to east in the spine's order, so that
 # each net drops straight down to its spine port.
-set order [ports_matching {
-  fill_* cmd_* xbar_out_*
-  bist_* scan_in* scan_out* test_mode scan_en clk_core rst_core_n
-  xbar_in_* row_* part_in_* part_out_* res_*
-}]
+set order [read_pin_order south]
 set all [llength [[ord::get_db_block] getBTerms]]
 if {[llength $order] != $all} {
   error "pin order names [llength $order] of $all ports"
