@@ -143,6 +143,9 @@ if {[llength $partitions]} {
   puts "partition chains of $partition_chain flops, segments of $segment spine flops, chains of about $length"
 
   set claimed {}
+  if {$segment == 0} {
+    set partitions {}
+  }
   foreach partition $partitions {
     set pins {}
     foreach iterm [$partition getITerms] {
@@ -194,6 +197,7 @@ if {[llength $partitions]} {
   }]
 }
 
+# SPINE CHAINS
 proc snake {strip columns_width} {
   set west [tcl::mathfunc::min {*}[lmap entry $strip {lindex $entry 0}]]
   set east [tcl::mathfunc::max {*}[lmap entry $strip {lindex $entry 0}]]
