@@ -82,7 +82,7 @@ proc first_stage {flop} {
 # partition fixes. Each such chain starts with a segment of spine flops near
 # the partition's scan_in pin, sized so that every chain of the tile comes out
 # the same length. Segments take only flops clocked from the clock pin, like
-# the partition's own, and no synchronizer stage.
+# the partition's own, and no synchronizer's first stage.
 proc segment_order {strip pin_x columns_width} {
   set west [tcl::mathfunc::min {*}[lmap entry $strip {lindex $entry 0}]]
   set east [tcl::mathfunc::max {*}[lmap entry $strip {lindex $entry 0}]]
