@@ -101,6 +101,9 @@ Checks on the placed tile
   cycles in all. SCAN SHIFT PASS in 189 s. The script now also holds all 20
   chains within 10%, where it held only the spine's four.
 - ``flow/checks.tcl``: flow checks passed.
+- ``signoff run signoff/agg_tile.toml --early`` on the placed database, with
+  the routed partition's views (4 min): SIGNOFF PARTIAL, with sdc,
+  constrained, exceptions and the tap rule passing in every mode.
 
 .. code-block:: text
 
@@ -139,7 +142,9 @@ partition's placed database:
 Not run and open
 ----------------
 
-- Clock tree, routing and sign-off of the re-stitched tile were not run.
+- Clock tree, routing and sign-off of the re-stitched tile were not run,
+  nor the crossing check, whose entry for ``scan_in`` into the partitions'
+  ``scan_in`` pins no longer has a path under it.
   The 16 segment ends into the partitions get their hold repair from the
   clock tree stage on.
 - In the shift mode 7,642 SI pins and 488 D pins of the placed tile have no
