@@ -75,7 +75,8 @@ set_output_delay {*}$core_reference -min 0 $axi_outputs
 # CLK_CORE: SCAN
 set scan_budget [expr {0.4 * $core_period}]
 # In shift every scan input is timed against clk_core; the clock mux puts
-# the fabric registers that start the spine's chains (16 to 19) on it.
+# the fabric registers on it. Every scan input starts in spine flops: a
+# segment ahead of each partition chain, or chains 16 to 19.
 # Outside shift no scan input is ever selected, so the scan inputs are
 # asynchronous there: they keep no input delay and only a bound, like the
 # crossings below. Timed from the clk_core reference with a full false path

@@ -286,9 +286,11 @@ Clocks, resets and test
   alone does not disturb a run.
 * In ``test_mode``, ``agg_clock_mux`` clocks the fabric domain from ``clk_core``, and
   clock gates take ``scan_en`` on their test enable.
-* There are 20 chains. Chain ``4k + i`` is chain ``i`` of ``u_partk``, and chains 16 to
-  19 run through the spine. Each level's chains are within 10% of each other, and no
-  chain ends on a synchronizer's first stage.
+* There are 20 chains. Chain ``4k + i`` runs through a segment of 199 spine flops and
+  then chain ``i`` of ``u_partk``, and chains 16 to 19 run through the rest of the
+  spine. The segments bring all 20 to about 2,719 flops, so the tile's chains are
+  within 10% of each other as the partition's four are. No chain ends on a
+  synchronizer's first stage.
 
 Memory BIST
 -----------

@@ -85,7 +85,7 @@ driver = "BUFx4_ASAP7_75t_R"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every spine flop for its scan twin and stitches chains 16 to 19 by location after synthesis"
+reason = "the flow swaps every spine flop for its scan twin after synthesis and stitches by location a segment of spine flops ahead of each partition chain, and chains 16 to 19 through the rest"
 
 # FIXED PORTS
 # The interface specification (section AXI4 manager) fixes these fields:
@@ -105,12 +105,6 @@ reason = "every write uses ID 0, so the response ID carries nothing; the AHB-Lit
 
 # CROSSINGS
 
-[[crossing]]
-scheme = "other"
-modes = ["func", "bist"]
-from = ["scan_in"]
-to = ["u_part*.scan_in"]
-reason = "outside shift scan_en is 0, so the first flop of each partition chain takes its functional input and no partition register reads its scan_in pin; the partition's own sign-off run takes scan_in as unread there"
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
