@@ -109,7 +109,7 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the
 # tile can be floorplanned and placed before the partition is routed.
-build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb $(call sum,flow/views.tcl)
+build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb $(call sum,flow/views.tcl flow/view_limits.tcl)
 	$(call stage,agg_part,flow/views.tcl,8_views)
 
 # PIN ORDER

@@ -37,6 +37,9 @@ set views $::env(BUILD_DIR)/views
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
+
+source $::env(PROJECT_ROOT)/flow/view_limits.tcl
+limit_input_transition $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

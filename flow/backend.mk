@@ -45,7 +45,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
 # Written from the final database, one corner a session, with the abstract
 # in the slow corner's session.
 define views
-build/$(1)/views/$(1)_%.lib: build/$(1)/final.odb $(call settings,$(1)) $(call sum,flow/abstract.tcl)
+build/$(1)/views/$(1)_%.lib: build/$(1)/final.odb $(call settings,$(1)) $(call sum,flow/abstract.tcl flow/view_limits.tcl)
 	$$(call stage,$(1),flow/abstract.tcl,12_views_$$*) VIEW_CORNER=$$*
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib
 endef
