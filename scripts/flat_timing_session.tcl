@@ -141,6 +141,9 @@ step "connections checked"
 # PARASITICS
 # The tile's extraction ends at the partition pins, and each partition's
 # continues from its ports, so the timer joins the two at every boundary net.
+# The tile's SPEF must be read first. Read after the partitions', it replaces
+# the joined networks of the boundary nets, and their loads inside the
+# partitions lose their parasitics.
 set spef_warnings 0
 set text [captured {read_spef $::env(FLAT_TILE_SPEF)}]
 incr spef_warnings [warnings $text]
@@ -190,15 +193,13 @@ foreach line [split $text \n] {
     incr loadless
   }
 }
-# A few nets without parasitics are listed and pass. A SPEF written for
-# another netlist leaves thousands, which the limit catches.
 set unannotated [lsort -unique $unannotated]
 set channel [open $out/unannotated.txt w]
 puts $channel [join $unannotated \n]
 close $channel
 puts "flat_timing: [llength $unannotated] driven nets lack parasitics, $loadless drivers have no load"
-if {[llength $unannotated] > $::env(FLAT_UNANNOTATED_LIMIT)} {
-  problem "[llength $unannotated] driven nets lack parasitics (limit $::env(FLAT_UNANNOTATED_LIMIT)): [limited $unannotated]"
+if {[llength $unannotated]} {
+  problem "[llength $unannotated] driven nets lack parasitics: [limited $unannotated]"
 }
 step "annotation checked"
 
@@ -260,6 +261,173 @@ foreach {side check} {max setup min hold} {
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/$check.rpt
 }
 step "timed"
+
+# PARTITION PORT BUDGETS
+# Each port's worst path is split at the partition pin, against the mean
+# clock arrival at that instance's own registers. For an input the outside
+# runs to the first load inside, for an output the inside runs to the driver
+# inside, so the partition's short port nets count as outside.
+if {$::env(FLAT_BUDGETS) ne ""} {
+  set channel [open $::env(FLAT_BUDGETS)]
+  set group_lines [split [string trim [read $channel]] \n]
+  close $channel
+  set group_of {}
+  set budget_keys {}
+  foreach line $group_lines {
+    lassign [split $line \t] group direction share transition patterns
+    lappend budget_keys [list $group $direction]
+    dict set budget_share [list $group $direction] $share
+    dict set budget_transition [list $group $direction] $transition
+    foreach pattern $patterns {
+      dict set group_of [string map {{[*]} {}} $pattern] $group
+    }
+  }
+  if {![llength $budget_keys]} {
+    problem "the budget list $::env(FLAT_BUDGETS) is empty"
+  }
+
+  # Required times off the endpoints are only kept once asked for.
+  sta::find_requireds
+  set memories [lsort -unique [lmap cell [get_lib_cells */fakeram*] { get_name $cell }]]
+  set latencies [::clock_arrival::latencies $memories]
+  set period [get_property [get_clocks clk_core] period]
+  set budget_rows {}
+  set budget_misses {}
+  foreach name $partitions {
+    set instance [sta::find_instance $name]
+    if {$instance eq "NULL"} continue
+    set sum 0.0
+    set count 0
+    if {[dict exists $latencies clk_core]} {
+      dict for {pin corners} [dict get $latencies clk_core] {
+        if {[string match $name/* [get_full_name $pin]]} {
+          set sum [expr {$sum + [lindex $corners 1]}]
+          incr count
+        }
+      }
+    }
+    if {!$count} {
+      problem "no register of $name has a clk_core latency"
+      continue
+    }
+    set reference [expr {$sum / $count * 1e12}]
+
+    # worst paths through each group
+    set worst {}
+    foreach pin [all_of [$instance pin_iterator]] {
+      set direction [sta::pin_direction $pin]
+      set port [regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $name/] end] {}]
+      if {![dict exists $group_of $port]} continue
+      set key [list [dict get $group_of $port] $direction]
+      if {![dict exists $budget_share $key]} continue
+      foreach other [all_of [[$pin net] connected_pin_iterator]] {
+        if {![$other is_leaf] || ![string match $name/* [get_full_name $other]]} continue
+        if {$direction eq "input" && ![$other is_load] || $direction eq "output" && ![$other is_driver]} continue
+        if {$direction eq "input"} {
+          set slew [get_property $other slew_max]
+          if {![dict exists $worst $key slew] || $slew > [dict get $worst $key slew]} {
+            dict set worst $key slew $slew
+            dict set worst $key slew_pin [get_full_name $pin]
+          }
+        }
+        foreach vertex [$other vertices] {
+          foreach edge {rise fall} {
+            foreach side {max min} {
+              set paths [$vertex path_iterator $edge $side]
+              while {[$paths has_next]} {
+                set path [$paths next]
+                # Only data launched by clk_core counts. Inputs under a bare bound,
+                # such as the scan inputs outside shift, have no budget.
+                set tag [$path tag]
+                if {[lindex $tag 3] ne "clk_core" || [string match "*(clock*" $tag]} continue
+                set required [$path required]
+                if {abs($required) > 1e-3} continue
+                set slack [expr {($required - [$path arrival]) * ($side eq "max" ? 1 : -1)}]
+                if {![dict exists $worst $key $side] || $slack < [lindex [dict get $worst $key $side] 0]} {
+                  dict set worst $key $side [list $slack [expr {[$path arrival] * 1e12}] \
+                    [expr {$required * 1e12}] [get_full_name $pin]]
+                }
+              }
+              $paths finish
+            }
+          }
+        }
+      }
+    }
+
+    foreach key $budget_keys {
+      lassign $key group direction
+      # The scan pins carry no clk_core path outside shift.
+      if {![dict exists $worst $key max] && ![dict exists $worst $key min]} {
+        lappend budget_rows [list $group $direction $name - - - - - - - - - - untimed]
+        continue
+      }
+      set boundary [expr {$reference + [dict get $budget_share $key] * $period}]
+      if {$direction eq "output"} {
+        set boundary [expr {$reference + (1 - [dict get $budget_share $key]) * $period}]
+      }
+      set row [list $group $direction $name [format %.1f $reference]]
+      set held 1
+      foreach side {max min} {
+        if {![dict exists $worst $key $side]} {
+          lappend row - - - -
+          continue
+        }
+        lassign [dict get $worst $key $side] slack arrival required
+        # The minimum delays are 0 both ways, so hold splits at the reference itself.
+        set split [expr {$side eq "max" ? $boundary : $reference}]
+        if {$side eq "max"} {
+          set early [expr {$split - $arrival}]
+          set late [expr {$required - $split}]
+        } else {
+          set early [expr {$arrival - $split}]
+          set late [expr {$split - $required}]
+        }
+        lassign [expr {$direction eq "input" ? [list $early $late] : [list $late $early]}] outside inside
+        lappend row [format %.1f [expr {$slack * 1e12}]] [format %.1f $outside] [format %.1f $inside]
+        if {$outside < 0 || $inside < 0} {
+          set held 0
+        }
+        lappend row [lindex [dict get $worst $key $side] 3]
+      }
+      set limit [dict get $budget_transition $key]
+      if {[dict exists $worst $key slew]} {
+        set slew [dict get $worst $key slew]
+        lappend row [format %.1f $slew]
+        if {$limit ne "-" && $slew > $limit} {
+          set held 0
+        }
+      } else {
+        lappend row -
+      }
+      lappend row [expr {$held ? "held" : "missed"}]
+      lappend budget_rows $row
+      if {!$held} {
+        lappend budget_misses "$name [string map {" " _} $group] $direction"
+      }
+    }
+  }
+
+  set columns "%-36s %-6s %-7s %9s %8s %8s %8s %8s %8s %8s %7s %s"
+  set lines [list "Partition port budgets in flat timing, $mode at $corner, in ps" ""]
+  lappend lines [format $columns group dir instance reference setup outside inside hold outside inside slew budget]
+  foreach row $budget_rows {
+    lassign $row group direction name reference setup setup_outside setup_inside setup_pin \
+      hold hold_outside hold_inside hold_pin slew held
+    lappend lines [format $columns $group $direction $name $reference $setup $setup_outside \
+      $setup_inside $hold $hold_outside $hold_inside $slew $held]
+  }
+  lappend lines "" "Worst pins, setup then hold:"
+  foreach row $budget_rows {
+    lappend lines "[lindex $row 2] [lindex $row 0] [lindex $row 1]: [lindex $row 7], [lindex $row 11]"
+  }
+  set channel [open $out/budgets.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  set timed [lsearch -all -inline -not -index end $budget_rows untimed]
+  lappend result budget_groups [llength $timed] budget_misses $budget_misses
+  step "budgets reported"
+}
 
 lappend result problems $::problems seconds [expr {([clock milliseconds] - $::started) / 1000}]
 set channel [open $out/result.tcl w]
