@@ -418,11 +418,12 @@ Partition port budget
 ---------------------
 
 Every partition port is registered at the partition edge, inside. One budget serves all
-four instances. Of the 1.176 ns period, 35% (412 ps) is given to the inside, from the
-pin to the port register or from the output register to the pin, and 65% (764 ps) to
-the outside, which covers the spine's flop, its wire and the crossing to the partition.
-Both count from the mean clock arrival at the partition's registers. The top's clock
-tree is balanced to that mean arrival, which the partition's timing views give.
+four instances. Of the period, 35% is given to the inside, from the pin to the port
+register or from the output register to the pin, and 65% to the outside, which covers
+the spine's flop, its wire and the crossing to the partition. Both count from the mean
+clock arrival at the partition's own registers (SRAM clock pins left out) at the corner
+being timed. The top's clock tree is balanced to that mean arrival, which the
+partition's timing views give.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +448,253 @@ flop, while the inside holds only the port buffer and its wire to the port regis
 Every partition port is buffered at the pin so that hold repair can lengthen the net
 behind the buffer.
 
+The transition at every input pin must stay within 320 ps, the Liberty limit of the
+port buffers behind it. The partition's timing view has no limit on its input pins, and
+its setup and hold arcs are single values taken with an ideal input transition, so
+neither the tile's flow nor its view-based sign-off sees a slow pin. A transition of
+1.8 ns at a pin cost the port buffer about 230 ps more than the budget allows for (run
+``flat_timing_1``).
+
+The budget by port group is written by ``scripts/part_budget`` from the partition's port
+list into ``constraints/agg_part_budget.sdc``. Every group counts from the same mean
+arrival of ``clk_core``. ``test_mode`` has no budget, because it is a constant under
+case analysis in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 30 10 10 18
+
+   * - Group
+     - Dir
+     - Ports
+     - Outside
+     - Inside
+     - Driver or load
+   * - Reset
+     - in
+     - ``rst_core_n``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Scan
+     - in
+     - ``scan_en``, ``scan_in``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Scan
+     - out
+     - ``scan_out``
+     - 65%
+     - 35%
+     - 4 fF
+   * - Cache bank command
+     - in
+     - ``cmd_*``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Line fill
+     - in
+     - ``fill_*``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Word to the crossbar
+     - out
+     - ``xbar_out_*``
+     - 65%
+     - 35%
+     - 4 fF
+   * - Word from the crossbar
+     - in
+     - ``xbar_in_*``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Chunk descriptor
+     - in
+     - ``row_valid`` to ``row_index``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Context and slot release
+     - out
+     - ``row_ctx_free*``, ``row_free_*``
+     - 65%
+     - 35%
+     - 4 fF
+   * - Chunk partial to the home partition
+     - out
+     - ``part_out_*`` but the credit
+     - 65%
+     - 35%
+     - 4 fF
+   * - Chunk partial to the home partition
+     - in
+     - ``part_out_credit``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Chunk partial for a row homed here
+     - in
+     - ``part_in_*``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Finished row
+     - out
+     - ``res_valid``, ``res_beat``, ``res_data``, ``res_row``
+     - 65%
+     - 35%
+     - 4 fF
+   * - Finished row
+     - in
+     - ``res_credit``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Memory BIST
+     - in
+     - ``bist_*`` but the fail flag
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Memory BIST
+     - out
+     - ``bist_fail``
+     - 65%
+     - 35%
+     - 4 fF
+
+The partition was signed off with ``constraints/agg_part.sdc``, which sets this budget on
+every data port at once. Sourced in its place, the fragment gives exactly the same
+delays, drivers and loads on every port (compared by ``write_sdc`` in ``func``, run
+``flat_timing_1``), and adds
+only the transition limit on the inputs. The two differ in the flow's own mode, where
+``agg_part.sdc`` times ``scan_en`` from the clock edge. The signed-off SDC is left as it
+is.
+
+Flat timing of the final tile against the budget (run ``flat_timing_1``, ``func``) gives
+the worst slack of each group in each instance, setup at SS and then hold at FF, in ps.
+A group missed the budget where either side of its worst path took more than its share
+(outside, inside) or where a pin saw more than 320 ps (transition). ``bist`` gives the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 16 16 16 16
+
+   * - Group
+     - Dir
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+   * - Reset
+     - in
+     - 278.0 / 267.1, held
+     - 421.9 / 182.4, held
+     - 249.0 / 322.8, held
+     - 156.2 / 364.7, held
+   * - Scan
+     - in
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - Scan
+     - out
+     - 385.8 / 124.9, held
+     - 203.3 / 201.9, held
+     - 1.0 / 293.7, missed (outside)
+     - -3.5 / 322.1, missed (outside)
+   * - Cache bank command
+     - in
+     - 558.6 / 5.9, missed (outside, transition)
+     - 702.2 / 20.6, held
+     - 536.4 / 37.5, missed (transition)
+     - 77.9 / 235.1, missed (inside, transition)
+   * - Line fill
+     - in
+     - -138.7 / 18.6, missed (outside, inside, transition)
+     - -66.2 / 39.0, missed (outside, inside, transition)
+     - 44.2 / 49.8, missed (transition)
+     - -224.0 / 90.4, missed (outside, inside, transition)
+   * - Word to the crossbar
+     - out
+     - 734.3 / 41.7, held
+     - 866.1 / 34.5, held
+     - 730.4 / 40.5, held
+     - 601.2 / 43.0, held
+   * - Word from the crossbar
+     - in
+     - 494.5 / 5.7, missed (outside, transition)
+     - 694.4 / 3.8, missed (outside)
+     - 347.7 / 14.8, missed (outside, transition)
+     - 84.3 / 38.2, missed (inside, transition)
+   * - Chunk descriptor
+     - in
+     - -240.3 / 170.7, missed (outside, inside, transition)
+     - -183.0 / 34.7, missed (outside, inside, transition)
+     - 354.5 / 24.7, missed (outside, transition)
+     - 236.1 / 112.4, missed (transition)
+   * - Context and slot release
+     - out
+     - 188.7 / 172.3, missed (outside)
+     - 391.7 / 62.1, held
+     - 597.1 / 121.6, held
+     - 472.3 / 187.9, held
+   * - Chunk partial to the home partition
+     - out
+     - 166.3 / 101.2, missed (outside)
+     - 423.8 / 14.1, missed (outside)
+     - 548.0 / 26.5, missed (outside)
+     - 445.0 / 36.8, held
+   * - Chunk partial to the home partition
+     - in
+     - 411.7 / 275.9, missed (transition)
+     - 575.5 / 107.1, held
+     - 692.7 / 50.4, held
+     - 810.4 / 33.4, held
+   * - Chunk partial for a row homed here
+     - in
+     - 195.9 / 100.6, missed (transition)
+     - 424.9 / 17.1, missed (outside, transition)
+     - 586.5 / 6.6, missed (outside)
+     - 482.6 / 23.7, missed (outside, transition)
+   * - Finished row
+     - out
+     - 534.4 / 37.9, held
+     - 392.7 / 5.7, missed (outside)
+     - 487.1 / 24.6, missed (outside)
+     - 558.0 / 36.5, held
+   * - Finished row
+     - in
+     - 402.1 / 290.9, missed (transition)
+     - 566.7 / 153.4, missed (transition)
+     - 710.0 / 51.0, held
+     - 607.6 / 130.9, held
+   * - Memory BIST
+     - in
+     - 384.5 / 168.3, missed (transition)
+     - 514.3 / 59.5, missed (transition)
+     - 245.1 / 88.4, missed (transition)
+     - 101.7 / 234.9, missed (transition)
+   * - Memory BIST
+     - out
+     - 506.7 / 285.7, held
+     - 657.2 / 188.4, held
+     - 611.2 / 210.4, held
+     - 546.4 / 263.1, held
+
+The budget held in all four instances for the reset, ``xbar_out_*`` and ``bist_fail``
+only, and in 26 of the 60 timed group instances. 24 saw a pin over 320 ps. Every inside
+miss comes with a slow pin, and the inside never missed hold. The outside misses hold
+where the tile's capture register is clocked after the partition's mean arrival, which
+the tile's views cover with the partition's real clock-to-output delay. In ``shift`` the
+scan inputs meet the whole period, but ``scan_en`` reaches ``u_part2`` and ``u_part3``
+up to 2.0 ns after its 6,500 ps outside share.
 Protocol models
 ---------------
 

@@ -320,7 +320,9 @@ if {$::env(FLAT_BUDGETS) ne ""} {
       if {![dict exists $group_of $port]} continue
       set key [list [dict get $group_of $port] $direction]
       if {![dict exists $budget_share $key]} continue
-      foreach other [all_of [[$pin net] connected_pin_iterator]] {
+      set net [$pin net]
+      if {$net eq "NULL"} continue
+      foreach other [all_of [$net connected_pin_iterator]] {
         if {![$other is_leaf] || ![string match $name/* [get_full_name $other]]} continue
         if {$direction eq "input" && ![$other is_load] || $direction eq "output" && ![$other is_driver]} continue
         if {$direction eq "input"} {
