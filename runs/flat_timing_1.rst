@@ -90,7 +90,11 @@ Two fixes are open, neither made here. The view could carry a 320 ps
 ``max_transition`` on every input pin (a change to ``flow/abstract.tcl``, and
 so to the signed-off partition's views), or the tile's SDC could set that
 limit on the partition pins. Either lets the tile's repair buffer these nets
-and lets sign-off see them. The next tile layout needs one of them.
+and lets sign-off see them. The next tile layout needs one of them. Note that
+``write_timing_model`` does not carry a ``set_max_transition`` on the ports into
+the view. A partition-alone session with the budget fragment below wrote a view
+without any ``max_transition``, so the first fix means adding the attribute to
+the written Liberty.
 
 Changes to the script
 ---------------------
