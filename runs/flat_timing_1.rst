@@ -12,10 +12,10 @@ stitch of the two levels' parasitics, the partition's view and the net itself.
 The stage, three ways
 ---------------------
 
-Three sta sessions at SS in ``func``, each with ``report_net``, ``report_dcalc``
-and ``report_checks`` on the stage: the flat session as ``scripts/flat_timing``
-builds it, the tile alone with the partition's slow view (as sign-off reads it),
-and the partition alone with its own SDC.
+Three sta sessions at SS in ``func``, run by hand with ``report_net``,
+``report_dcalc`` and ``report_checks`` on the stage: the flat session as
+``scripts/flat_timing`` builds it, the tile alone with the partition's slow view
+(as sign-off reads it), and the partition alone with its own SDC.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,8 @@ Changes to the script
 
 * A driven net without parasitics now fails the run. The limit of 32 such
   nets is gone.
-* The session reads the tile's SPEF first and says why.
+* The session already read the tile's SPEF first. A comment now says why the
+  order matters.
 * A budget report (``-budgets 1``, the default) splits the worst path through
   each port group of each instance at the partition pin. It writes
   ``MODE/CORNER/budgets.txt`` and a summary line per session. The groups and
@@ -154,17 +155,17 @@ Two lines of the same run's budget report (``func/SS/budgets.txt``):
    line fill           input  u_part3     525.5   -224.0   -157.9    -66.2    235.9    123.2    112.6  1783.4 missed
 
 Taking setup at SS and hold at FF in ``func``, 26 of the 60 group instances
-that carry a clocked path held the
-budget. 24 saw a pin over 320 ps. Setup took more than the outside share at 9
+that carry a clocked path held the budget. 24 saw a pin over 320 ps. Setup took more than the outside share at 9
 and more than the inside share at 7, and each of those 7 has a slow pin. Hold
 took more than the outside share at 12, where the tile's capture registers are
 clocked after the partition's mean arrival, and never more than the inside
 share. Flat setup is negative for ``fill_*`` (``u_part0``, ``u_part1``,
 ``u_part3``), ``row_*`` (``u_part0``, ``u_part1``) and ``scan_out`` of
 ``u_part3`` (-3.5 ps, timed at the functional period). The scan inputs carry
-no clocked path outside shift. In ``shift`` they meet the whole period, but
+no clocked path outside shift. In ``shift`` their paths have slack, but
 ``scan_en`` arrives up to 2.0 ns after its outside share at ``u_part2`` and
-``u_part3``, because the tile already gives it a 4 ns input delay. The table by
+``u_part3``. The tile gives that port a 4 ns input delay of its own, and its
+tree into the partitions takes the rest. The table by
 group and instance is in the specification.
 
 Bad inputs
@@ -194,7 +195,7 @@ Not run or not checked
 * The hand-off views were not rewritten. The view fix above is proposed only.
 * The budget report takes a path's launch clock from its tag only. A path from
   ``clk_core`` into a crossing's bound at the far end would count against the
-  budget, and none was found by looking at the worst pins.
+  budget. The worst pins were not traced to their endpoints.
 * The equivalence of the fragment was checked in ``func`` only.
 * The budget report has no verdict of its own, and its splits were checked by
   hand for one path only (``u_part0/row_index[2]``).
