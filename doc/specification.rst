@@ -691,10 +691,12 @@ same figures.
 The budget held in all four instances for the reset, ``xbar_out_*`` and ``bist_fail``
 only, and in 26 of the 60 timed group instances. 24 saw a pin over 320 ps. Every inside
 miss comes with a slow pin, and the inside never missed hold. The outside misses hold
-where the tile's capture register is clocked after the partition's mean arrival, which
-the tile's views cover with the partition's real clock-to-output delay. In ``shift`` the
-scan inputs meet the whole period, but ``scan_en`` reaches ``u_part2`` and ``u_part3``
-up to 2.0 ns after its 6,500 ps outside share.
+where the tile's data reaches an input pin before the partition's mean clock arrival, or
+where a tile register that captures an output is clocked after it. The partition's own
+port delays cover both, but the budget does not count on them. In ``shift`` the
+scan inputs' paths have slack, but ``scan_en`` reaches ``u_part2`` and ``u_part3`` up to
+2.0 ns after its 6,500 ps outside share.
+
 Protocol models
 ---------------
 

@@ -157,9 +157,9 @@ Two lines of the same run's budget report (``func/SS/budgets.txt``):
 Taking setup at SS and hold at FF in ``func``, 26 of the 60 group instances
 that carry a clocked path held the budget. 24 saw a pin over 320 ps. Setup took more than the outside share at 9
 and more than the inside share at 7, and each of those 7 has a slow pin. Hold
-took more than the outside share at 12, where the tile's capture registers are
-clocked after the partition's mean arrival, and never more than the inside
-share. Flat setup is negative for ``fill_*`` (``u_part0``, ``u_part1``,
+missed on the outside at 12, where the tile's data reaches an input before
+the partition's mean clock arrival or a tile register that captures an output
+is clocked after it, and never on the inside. Flat setup is negative for ``fill_*`` (``u_part0``, ``u_part1``,
 ``u_part3``), ``row_*`` (``u_part0``, ``u_part1``) and ``scan_out`` of
 ``u_part3`` (-3.5 ps, timed at the functional period). The scan inputs carry
 no clocked path outside shift. In ``shift`` their paths have slack, but
