@@ -267,8 +267,8 @@ step "timed"
 # clock arrival at that instance's own registers. For an input the outside
 # runs to the first load inside, for an output the inside runs to the driver
 # inside, so the partition's short port nets count as outside.
-if {$::env(FLAT_BUDGETS) ne ""} {
-  set channel [open $::env(FLAT_BUDGETS)]
+if {$::env(FLAT_BUDGET_GROUPS) ne ""} {
+  set channel [open $::env(FLAT_BUDGET_GROUPS)]
   set group_lines [split [string trim [read $channel]] \n]
   close $channel
   set group_of {}
@@ -283,7 +283,7 @@ if {$::env(FLAT_BUDGETS) ne ""} {
     }
   }
   if {![llength $budget_keys]} {
-    problem "the budget list $::env(FLAT_BUDGETS) is empty"
+    problem "the budget list $::env(FLAT_BUDGET_GROUPS) is empty"
   }
 
   # Required times off the endpoints are only kept once asked for.
