@@ -125,6 +125,8 @@ Flat timing after the change
    bist   FF          136.3          0.0      0      -12.7       -269.8    119        0
    FLAT TIMING FAIL
 
+After a last rename in the script, a run of ``func`` at SS alone
+(``build/flat_check``, 203 s) gave the same line and the same budget report.
 The figures are those of run ``agg_tile_route_3``, since no figure was wrong.
 Setup at SS in ``func`` and ``bist`` is the tile's slow pins above, so it stays
 at -240.3 ps until the tile is laid out again. Hold at FF in ``func`` and
