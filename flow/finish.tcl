@@ -18,6 +18,49 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # NAMES
+# Repair names a clone after its original with a prefix, and so made a
+# slash that is no hierarchy (clone_1_u_gather_queue/u_fill_gate.u_cell, run
+# agg_tile_route_3), which readers of the SPEF take as a module instance.
+# Every unescaped slash after the longest leading path of a module instance
+# becomes an underscore, in instance and net names alike.
+set hierarchy {}
+foreach module_inst [$block getModInsts] {
+  dict set hierarchy [$module_inst getHierarchicalName] 1
+}
+proc flat_name {name hierarchy} {
+  set parts [regexp -all -inline {(?:[^/\\]|\\.)+} $name]
+  set kept 0
+  for {set count 1} {$count < [llength $parts]} {incr count} {
+    if {[dict exists $hierarchy [join [lrange $parts 0 [expr {$count - 1}]] /]]} {
+      set kept $count
+    }
+  }
+  if {$kept == [llength $parts] - 1} {
+    return $name
+  }
+  set head [join [lrange $parts 0 [expr {$kept - 1}]] /]
+  set tail [join [lrange $parts $kept end] _]
+  return [expr {$kept ? "$head/$tail" : $tail}]
+}
+set flattened 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first / $name] < 0} {
+    continue
+  }
+  set new_name [flat_name $name $hierarchy]
+  if {$new_name eq $name} {
+    continue
+  }
+  if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
+    error "cannot rename $name to $new_name, which is taken"
+  }
+  $object rename $new_name
+  puts "renamed $name to $new_name"
+  incr flattened
+}
+puts "names with a slash that is no hierarchy: $flattened"
+
 # Verilog keeps nets and instances in one name space. The tile's trunk
 # buffers share their names with the nets that they drive
 # (clk_core_trunk_east and _west, from flow/agg_tile/cts.tcl), which stopped
