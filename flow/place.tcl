@@ -6,6 +6,34 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# HELD INPUTS
+# The tree stage buffers every input port but those held by case analysis in
+# the flow's own mode, so test_mode crossed the tile unbuffered (2.75 ns of
+# slew at SS, run agg_tile_route_3). Such a port with more than one load takes
+# a buffer at its pin here. A port with one load keeps its net, which leaves
+# the signed-off partition as it was. insert_buffer crashed while naming the
+# new cell unless given its names.
+set block [ord::get_db_block]
+set held {}
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets [$net getName]]]
+  if {[sta::pin_sim_logic_value [lindex $loads 0]] ni {0 1}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -location $location \
+    -buffer_name [$net getName]_buffer -net_name [$net getName]_buffered
+  dict set held [get_name $port] [sta::pin_sim_logic_value [lindex $loads 0]]
+  puts "input [get_name $port] held at [dict get $held [get_name $port]] takes a buffer"
+}
+
 # REPAIR
 # Tie cells are split per load only now, so that each lands beside its load.
 foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
@@ -14,7 +42,18 @@ foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
   repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
 }
 estimate_parasitics -placement
+
+# Repair leaves a net held by case analysis as it is, so the held inputs are
+# freed while it runs. On a copy of the tile's clock-tree database, with
+# estimated wires, the buffer alone left 2.07 ns of slew at test_mode's loads
+# at SS, and the freed repair 72 ps.
+dict for {name value} $held {
+  unset_case_analysis [get_ports $name]
+}
 repair_design -slew_margin 20 -cap_margin 20
+dict for {name value} $held {
+  set_case_analysis $value [get_ports $name]
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
