@@ -3,23 +3,75 @@ set_thread_count $::env(NUM_CORES)
 set step $::env(ROUTE_STEP)
 set input [dict get {global 8_cts.odb detailed 9_global_route.odb} $step]
 
-# CORNERS
+# CORNERS AND MODES
+# With REPAIR_MODES set, global routing times every sign-off mode named there
+# at every corner, each pair a scene of its own, because the flow's own mode
+# can leave a mode's hold paths untimed. The tile's own mode takes clk_core
+# and clk_fabric as asynchronous, and in shift both run on the scan clock.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
+set modes {}
+if {$step eq "global" && [info exists ::env(REPAIR_MODES)]} {
+  set modes $::env(REPAIR_MODES)
+}
+if {[llength $modes]} {
+  set corners $::env(CORNERS)
+  if {[info exists ::env(TYPICAL_LIB_FILES)]} {
+    lappend corners typical
+  }
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty $lib
+    }
+  }
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+  }
+} else {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 read_db $::env(BUILD_DIR)/$input
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+if {[llength $modes]} {
+  # Each mode reads the SDC as sign-off does, under SIGNOFF_MODE. set_mode
+  # selects an existing mode only on its first call, so a scene of the mode
+  # selects it here. The port budgets' helper keeps one record of reference
+  # pins for the session, which is emptied for each mode, because a port has
+  # its own input delay in every mode. The helper also looks up the clocks of
+  # the modes already read by name, so a mode with fewer clocks comes first.
+  foreach mode $modes {
+    set ::env(SIGNOFF_MODE) $mode
+    if {[namespace exists ::clock_arrival]} {
+      set ::clock_arrival::referenced {}
+    }
+    sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+  }
+  unset ::env(SIGNOFF_MODE)
+} else {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+proc report_scenes {stage {channel stdout}} {
+  foreach scene [get_scenes] {
+    puts $channel [format "%s: %s setup slack %.1f ps, hold slack %.1f ps" $stage $scene \
+      [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+}
 
 if {$step eq "global"} {
   # GLOBAL ROUTE
@@ -29,8 +81,7 @@ if {$step eq "global"} {
   pin_access
   global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
   estimate_parasitics -global_routing
-  puts [format "before repair: setup slack at slow %.1f ps, hold slack at fast %.1f ps" \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+  report_scenes "before repair"
   report_tns -max
 
   # REPAIR ON ROUTED WIRES
@@ -52,18 +103,22 @@ if {$step eq "global"} {
 
   # REPORT
   estimate_parasitics -global_routing
+  report_scenes "after repair"
   set report $::env(BUILD_DIR)/9_global_route.rpt
-  set setup [sta::worst_slack -max -corner slow]
-  set summary [format "setup slack at slow %.1f ps, hold slack at fast %.1f ps, setup tns %.1f ps" \
-    $setup [sta::worst_slack -min -corner fast] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  set setup [sta::worst_slack -max]
+  set summary [format "setup slack %.1f ps, hold slack %.1f ps, setup tns %.1f ps" \
+    $setup [sta::worst_slack -min] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $summary
   report_design_area
-  report_checks -path_delay max -scenes slow -group_path_count 30 -unique_paths_to_endpoint \
+  set slow [get_scenes *slow]
+  set fast [get_scenes *fast]
+  report_checks -path_delay max -scenes $slow -group_path_count 30 -unique_paths_to_endpoint \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
-  report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
-  report_clock_skew -setup -scenes slow >> $report
-  report_clock_skew -hold -scenes fast >> $report
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+  report_clock_skew -setup -scenes $slow >> $report
+  report_clock_skew -hold -scenes $fast >> $report
   set channel [open $report a]
+  report_scenes "after repair" $channel
   puts $channel $summary
   close $channel
 
