@@ -106,12 +106,7 @@ include flow/backend.mk
 build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/cts.tcl)
 	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend)
 
-# The tile's own mode takes its two clocks as asynchronous, where in shift
-# both run on the scan clock, so its global route repairs hold in each
-# sign-off mode and at the typical corner too. Shift, with one clock, comes
-# first.
-build/agg_tile/9_global_route.odb: private backend += REPAIR_MODES='shift func bist' \
-  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(subst _slow.lib,_typical.lib,$$(SLOW_MACRO_LIBS))'
+# The tile's global route repairs hold at the typical corner too.
 build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
 
 # PARTITION VIEWS

@@ -74,3 +74,13 @@ export SYNC_FIRST_STAGES = *stage1* *sync\[0\]*
 export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# GLOBAL ROUTE
+# The tile's own mode takes its two clocks as asynchronous, where in shift
+# both run on the scan clock, so its global route repairs hold in each
+# sign-off mode and at the typical corner too. Shift, with one clock, comes
+# first. Memory BIST has the functional mode's constraints, so func stands
+# for both.
+export REPAIR_MODES = shift func
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) \
+  $(PROJECT_ROOT)/build/agg_part/views/agg_part_typical.lib
