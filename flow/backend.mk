@@ -24,10 +24,12 @@ build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow
 build/%/10_route.odb: build/%/9_global_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
 	$(call stage,$*,flow/route.tcl,10_route) $(backend) ROUTE_STEP=detailed
 
-# A hold ECO on the routed and extracted database, to a margin that covers
-# the few picoseconds by which flat timing reads a block's hold worse.
+# A hold ECO on the routed database. Its margin covers the few picoseconds by
+# which flat timing reads a block's hold worse than the block alone. The
+# routed wires are extracted in a session of their own first.
 build/%/10_eco.odb: build/%/10_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/eco.tcl)
-	$(call stage,$*,flow/eco.tcl,10_eco) $(backend) ECO_HOLD_MARGIN=6
+	$(call stage,$*,flow/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract
+	$(call stage,$*,flow/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_HOLD_MARGIN=10
 
 build/%/final.odb build/%/final.gds: build/%/10_eco.odb $(call settings,%) $(call sum,flow/backend.mk flow/finish.tcl)
 	$(call stage,$*,flow/finish.tcl,11_finish) $(backend) FINISH_INPUT=10_eco.odb

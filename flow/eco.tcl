@@ -2,14 +2,11 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set_thread_count $::env(NUM_CORES)
 
 # HOLD ECO ON THE ROUTED DATABASE
-# Repair at global route sees estimated wires. Once routed and extracted,
-# a few hold paths come out short: the partition's first routed database
-# with this flow missed hold by 0.07 ps at FF into an SRAM write enable
-# (run agg_part_route_5), and flat timing reads hold inside a block a few
-# picoseconds worse than the block alone. This stage extracts the routed
-# wires, repairs hold to ECO_HOLD_MARGIN at the fast corner without giving
-# up setup, and routes the design again from its guides. Cells that were
-# there before keep their places.
+# Repair at global route sees estimated wires, and once routed and extracted
+# a few hold paths come out short. This stage repairs hold at the fast corner
+# to ECO_HOLD_MARGIN without giving up setup, first by slower threshold
+# voltages of the same footprint and then by buffers, and routes only the
+# nets whose pins were added or moved. Every other wire stays as it is.
 
 # CORNERS
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -29,22 +26,42 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+set spef $::env(BUILD_DIR)/10_eco_before.spef
 
 # EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(BUILD_DIR)/10_eco_before.spef
-write_spef $spef
+# Extraction rewrites every wire of the database in its own order and drops
+# the router's patches (81,536 patch shapes in the partition's DEF before,
+# 858 after). The wires that stand must keep them, so the routed database is
+# extracted in a session of its own and the ECO reads its SPEF.
+if {$::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 set margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
 set before [format "before the ECO: setup slack at slow %.1f ps, hold slack at fast %.1f ps" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 puts $before
 
 # WHAT STANDS BEFORE
-# Each instance's master and place, and each net's pins.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] $shapes]
+}
+
 proc snapshot {} {
   set insts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -62,9 +79,114 @@ proc snapshot {} {
 }
 lassign [snapshot] old_insts old_nets
 
-# REPAIR
-# The cells that stand are locked through legalization, so only new and
-# resized cells move.
+# SLOWER THRESHOLD VOLTAGES
+# The kit draws its three threshold voltages on one footprint, with the same
+# pins, so a swap here moves no pin and needs no new wire. Along each hold path
+# under the margin, every driver is tried at the next slower voltage, and the
+# swap is kept where the endpoint gains and no pin of the cell loses setup
+# below SETUP_SLACK_MARGIN or hold below the margin.
+# replace_cell leaves the required times stale (the worst setup slack then
+# read -1239 ps at an input register whose path had +126 ps), so they are
+# found again before every reading.
+proc slower_cells {name} {
+  set found {}
+  foreach {from to} {_SL {_L _R} _L {_R}} {
+    if {[string match *$from $name]} {
+      set base [string range $name 0 end-[string length $from]]
+      foreach suffix $to {
+        if {[llength [get_lib_cells -quiet */$base$suffix]]} {
+          lappend found $base$suffix
+        }
+      }
+      break
+    }
+  }
+  return $found
+}
+
+proc pin_slacks {inst} {
+  sta::find_requireds
+  set slacks {}
+  foreach pin [get_pins -of_objects $inst] {
+    lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
+  }
+  return $slacks
+}
+
+proc swap_keeps_timing {before after hold_margin setup_margin} {
+  foreach {setup hold} $before {new_setup new_hold} $after {
+    if {$setup ne "" && $new_setup < min($setup, $setup_margin)} {
+      return 0
+    }
+    if {$hold ne "" && $new_hold < min($hold, $hold_margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set swapped {}
+set tried [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  puts "threshold voltage round $round: [llength $ends] hold endpoints under $margin ps"
+  if {![llength $ends]} {
+    break
+  }
+
+  # Path objects go stale at the first swap, so names are taken first.
+  set work {}
+  foreach end $ends {
+    set drivers {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+    lappend work [get_full_name [get_property $end endpoint]] $drivers
+  }
+
+  foreach {endpoint_name drivers} $work {
+    set endpoint [get_pins $endpoint_name]
+    foreach driver $drivers {
+      set inst [get_cells -quiet -of_objects [get_pins $driver]]
+      if {![llength $inst] || [dict exists $tried [get_full_name $inst]]} {
+        continue
+      }
+      sta::find_requireds
+      if {[get_property $endpoint slack_min] >= $margin} {
+        break
+      }
+      dict set tried [get_full_name $inst] 1
+      set master [get_property $inst ref_name]
+      foreach cell [slower_cells $master] {
+        set timing [pin_slacks $inst]
+        sta::find_requireds
+        set end_slack [get_property $endpoint slack_min]
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        sta::find_requireds
+        if {[get_property $endpoint slack_min] > $end_slack
+            && [swap_keeps_timing $timing [pin_slacks $inst] $margin $setup_margin]} {
+          set master $cell
+          lappend swapped [get_full_name $inst]
+        } else {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          break
+        }
+      }
+    }
+  }
+}
+sta::find_requireds
+puts [format "after %d threshold voltage swaps on %d cells: setup slack at slow %.1f ps, hold slack at fast %.1f ps" \
+  [llength $swapped] [llength [lsort -unique $swapped]] \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# HOLD BUFFERS
+# The cells that stand are locked through legalization, so only new cells
+# move.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -72,7 +194,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# The global router takes every net of a cell that it sees change as new and
+# destroys its wires at -end_incremental. The swaps above move no pin, so they
+# are made before it starts.
 global_route -start_incremental
+
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
 foreach inst $locked {
@@ -81,28 +208,57 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO REDO
-# The detailed router takes the guides that the database keeps for every
-# net and routes each net from them, over any wires that stand: run on a
-# database with its wires, it broke the rules a million times (first try of
-# this stage, run agg_part_route_5). So every signal wire goes, the guides
-# stay, and the whole design is routed again from them; the nets whose pins
-# changed get new guides from the incremental global route.
+# A net is routed again when its pins changed, or when one of its cells is
+# new, moved or has pins elsewhere than before.
 lassign [snapshot] new_insts new_nets
+set shapes [dict create]
 set changed_insts {}
+set moved_insts {}
 dict for {name state} $new_insts {
-  if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne $state} {
+  if {![dict exists $old_insts $name]} {
+    lappend changed_insts $name
+    lappend moved_insts $name
+    continue
+  }
+  lassign [dict get $old_insts $name] old_master old_location old_orient
+  lassign $state new_master new_location new_orient
+  if {$old_master ne $new_master} {
     lappend changed_insts $name
   }
+  foreach master [list $old_master $new_master] {
+    if {![dict exists $shapes $master]} {
+      dict set shapes $master [pin_shapes [[ord::get_db] findMaster $master]]
+    }
+  }
+  if {$old_location ne $new_location || $old_orient ne $new_orient
+      || [dict get $shapes $old_master] ne [dict get $shapes $new_master]} {
+    lappend moved_insts $name
+  }
 }
-set changed_nets 0
+set touched [dict create]
 dict for {name pins} $new_nets {
   if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
-    incr changed_nets
+    dict set touched $name 1
+  }
+}
+foreach name $moved_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+global_connect
+
 if {![llength $changed_insts]} {
-  # Nothing was inserted or resized: the routed database stands as it is.
   puts "ECO: no hold path under $margin ps, nothing changed"
   set channel [open $::env(BUILD_DIR)/10_eco.rpt w]
   puts $channel $before
@@ -110,27 +266,45 @@ if {![llength $changed_insts]} {
   close $channel
   file delete $spef
   save_stage 10_eco.odb
-  return
+  exit
 }
-set cleared 0
+
+# The detailed router routes every net that has guides, over any wires that
+# stand: with every guide kept it reached 998,175 violations (run
+# agg_part_route_5). So only the nets without wires keep their guides.
+set rerouted 0
+set unguided {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    continue
+  }
+  incr rerouted
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
   }
 }
-puts "ECO: [llength $changed_insts] new or changed cells, $changed_nets nets with new pins, $cleared nets routed again"
-global_connect
+if {[llength $unguided]} {
+  error "[llength $unguided] nets without wires have no guides: [lrange $unguided 0 9]"
+}
+set summary "ECO: [llength $swapped] threshold voltage swaps, [rsz::hold_buffer_count] hold buffers,\
+  [llength $changed_insts] new or changed cells, $rerouted nets routed again"
+puts $summary
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_eco_antenna.rpt]
+set violations 0
+set antennas 0
+if {$rerouted} {
+  detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_eco_antenna.rpt]
+}
 puts "ECO detailed route: $violations violations, $antennas antenna nets"
 
-# The database is saved before extraction: extracted in the same session
-# first, the saved database came out with 13 router wires that the stream
-# then lacked, which sign-off's lvs failed (run agg_part_route_5).
+# The database is saved before extraction, for the reason above.
 if {$violations || $antennas} {
   save_stage 10_eco_failed.odb
   error "the ECO's detailed route left $violations violations and $antennas antenna nets"
@@ -139,9 +313,10 @@ save_stage 10_eco.odb
 
 # REPORT
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+set routed_spef $::env(BUILD_DIR)/10_eco_after.spef
+write_spef $routed_spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $routed_spef
 }
 set after [format "after the ECO: setup slack at slow %.1f ps, hold slack at fast %.1f ps" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
@@ -151,8 +326,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
 set channel [open $report a]
 puts $channel $before
-puts $channel "ECO: [llength $changed_insts] new or changed cells, $changed_nets nets with new pins, $cleared nets routed again"
+puts $channel $summary
 puts $channel "ECO detailed route: $violations violations, $antennas antenna nets"
 puts $channel $after
 close $channel
-file delete $spef
+file delete $spef $routed_spef
