@@ -5,8 +5,8 @@ set_thread_count $::env(NUM_CORES)
 # Repair at global route sees estimated wires, and once routed and extracted
 # a few hold paths come out short. This stage repairs hold at the fast corner
 # to ECO_HOLD_MARGIN without giving up setup, first by slower threshold
-# voltages of the same footprint and then by buffers, and routes only the
-# nets whose pins were added or moved. Every other wire stays as it is.
+# voltages of the same footprint and then by buffers. Swaps move no pin and
+# leave the wires as they are, and buffers call for a new detailed route.
 
 # CORNERS
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -26,6 +26,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
+
+# NAMES
+# The tile's trunk buffers share their names with the nets that they drive,
+# and the SPEF's name map then mixes the two (the tile read -48.9 ps of hold
+# for -12.7). Such a net takes the suffix _net here, before extraction, as
+# it does at finish.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "cannot rename the net $name, which shares its name with an instance"
+    }
+  }
+}
 define_process_corner -ext_model_index 0 X
 set spef $::env(BUILD_DIR)/10_eco_before.spef
 
@@ -208,8 +222,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO REDO
-# A net is routed again when its pins changed, or when one of its cells is
-# new, moved or has pins elsewhere than before.
+# A net is touched when its pins changed, or when one of its cells is new,
+# moved or has pins elsewhere than before.
 lassign [snapshot] new_insts new_nets
 set shapes [dict create]
 set changed_insts {}
@@ -249,12 +263,6 @@ foreach name $moved_insts {
     }
   }
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 global_route -end_incremental
 global_connect
 
@@ -269,35 +277,30 @@ if {![llength $changed_insts]} {
   exit
 }
 
-# The detailed router routes every net that has guides, over any wires that
-# stand: with every guide kept it reached 998,175 violations (run
-# agg_part_route_5). So only the nets without wires keep their guides.
-set rerouted 0
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+# Routing only the touched nets, with the guides of all others cleared, was
+# tried (run eco_1). The router still went over the whole die in each of its
+# first passes (24.5 min on 4 threads for 4 nets), found 1,271 M1 and M2
+# spacing violations in wires that it had not been given, and its second
+# pass did not reduce them. So when any pin changed, every signal wire goes
+# and the design is routed again from its guides. Swaps alone need no route.
+set cleared 0
+if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    continue
-  }
-  incr rerouted
-  if {![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided]} {
-  error "[llength $unguided] nets without wires have no guides: [lrange $unguided 0 9]"
 }
 set summary "ECO: [llength $swapped] threshold voltage swaps, [rsz::hold_buffer_count] hold buffers,\
-  [llength $changed_insts] new or changed cells, $rerouted nets routed again"
+  [llength $changed_insts] new or changed cells, [dict size $touched] nets with new or moved pins,\
+  $cleared nets routed again"
 puts $summary
 
 # DETAILED ROUTE
 set violations 0
 set antennas 0
-if {$rerouted} {
+if {$cleared} {
   detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_eco_antenna.rpt]
