@@ -71,8 +71,8 @@ form                                                    result
 wires kept, all guides kept, no change                  stopped at 10% of the first pass, 12.9 GB on 2 threads
 17 nets cleared, the others' guides cleared             97 guides, 78 track wires; 1,120 violations at 80% of the
                                                         first pass after 35.6 min on 2 threads, 16.4 GB; stopped
-17 nets cleared, the others made special,               first pass 1 min 8 s, 0 violations, but 42 of the 58 new
-``-no_pin_access``                                      segments overlap other nets' wires, and the router deleted
+17 nets cleared, the others special, no pin access      first pass 1 min 8 s, 0 violations, but 42 of the 58 new
+                                                        segments overlap other nets' wires, and the router deleted
                                                         the wires of all 50,953 special nets
 the stage with guides only on nets without wires        see below (run ``eco_1``)
 ======================================================  ===========================================================
@@ -121,6 +121,52 @@ slack after routing. The hold of +10.0 ps after the buffers is the
 resizer's, on the SPEF from before the ECO with estimated wires for the
 two new nets.
 
+Partition: swaps alone, end to end
+----------------------------------
+
+The stage as committed, run whole on the partition's routed database with
+``ECO_HOLD_MARGIN=7`` in place of the rule's 10, on 4 threads, 2 min 54 s
+for both sessions:
+
+.. code-block:: text
+
+   before the ECO: setup slack at slow 55.7 ps, hold slack at fast -0.1 ps
+   threshold voltage round 1: 25 hold endpoints under 7 ps
+   after 18 threshold voltage swaps on 18 cells: setup slack at slow 55.8 ps, hold slack at fast 7.2 ps
+   [INFO RSZ-0033] No hold violations found.
+   ECO: 18 threshold voltage swaps, 0 hold buffers, 18 new or changed cells, 0 nets with new or moved pins, 0 nets routed again
+   after the ECO: setup slack at slow 55.8 ps, hold slack at fast 7.2 ps
+
+The slack after the ECO is the flow's own extraction of the saved database.
+Swaps reach 7.2 ps on the partition and no further: the last endpoints
+are scan hops whose only cell is the launching flop, already RVT. A margin
+of 10 ps takes the 2 buffers and the full reroute. Sign-off was not run on
+this database.
+
+Tile trial: repair without the route
+------------------------------------
+
+The stage as committed, on a copy of the tile's routed database
+(``agg_tile/10_route.odb`` of run ``agg_tile_route_3``), stopped before its
+detailed route, 4 threads, 7 min 34 s and 4.6 GB for the repair session:
+
+.. code-block:: text
+
+   before the ECO: setup slack at slow -76.0 ps, hold slack at fast -12.7 ps
+   threshold voltage round 1: 929 hold endpoints under 10 ps
+   after 901 threshold voltage swaps on 891 cells: setup slack at slow -75.9 ps, hold slack at fast 0.4 ps
+   [INFO RSZ-0032] Inserted 240 hold buffers.
+   ECO: 901 threshold voltage swaps, 240 hold buffers, 1131 new or changed cells, 480 nets with new or moved pins, 85173 nets routed again
+
+Before the nets were renamed apart from the trunk buffers, the same session
+read -48.9 ps of hold and 3,931 endpoints under the margin. With the names
+apart it reads -12.7 ps, the figure of sign-off's run.
+
+Swaps alone bring the tile's hold from -12.7 to +0.4 ps at FF without a
+route. The 10 ps margin then takes 240 buffers on 480 nets, and so a full
+reroute of 85,173 nets (about 2 h 15 min and 24 GB, as in run
+``agg_tile_route_3``). That route was not run.
+
 What this means
 ---------------
 
@@ -138,9 +184,10 @@ repair that needs only swaps now costs two sessions and no route.
 Not run or not checked
 ----------------------
 
-- The stage as committed was not run to its end on the partition. Its full
-  reroute is the form of run ``agg_part_route_5`` (1 h 37 min on 5
-  threads), now with 2 buffers in place of 10 and 191 swaps.
+- The stage as committed, at its margin of 10 ps, was not run to its end on
+  either level. Its full reroute is the form of run ``agg_part_route_5``
+  (1 h 37 min on 5 threads), now with 2 buffers in place of 10 and 191 swaps
+  on the partition, and 240 buffers and 901 swaps on the tile.
 - No sign-off run was made on any database from this work.
 - The swaps' effect at the tile's flat timing was not measured.
 - Leakage falls with the RVT flops, and the SLVT share does not rise. Neither
