@@ -24,10 +24,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# TILE MESH
+# M8 and M9 carry no signal, so each takes a strap of each rail every 5 um.
+# M9 puts a VDD strap on x = 8.48 + 50i and a VSS strap within 0.1 um of
+# x = 31.08 + 50i, under every bump. M7 in the spine stays at 10.8 um to leave
+# the spine's signals their tracks.
 if {$::env(DESIGN_NAME) eq "agg_tile"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.17 -starts_with POWER
+  add_pdn_stripe -grid core -layer M9 -width 1.4 -spacing 1.1 -pitch 5.0 -offset 2.4 -starts_with POWER
   # V6 cuts at the stock pitch break the kit's spacing rule, and so do V8 cuts.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
@@ -47,13 +52,26 @@ if {[llength $srams]} {
   define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams \
     -halo [lrepeat 4 $::env(MACRO_HALO)]
   add_pdn_connect -grid srams -layers {M4 M5}
+  # The tile's SRAMs take M5 at twice the core's density, so that no point of
+  # their M4 supply pins lies more than 1.35 um from a strap of its rail.
+  if {$::env(DESIGN_NAME) eq "agg_tile"} {
+    add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.6
+    add_pdn_connect -grid srams -layers {M5 M6}
+  }
 }
 
 # PARTITION GRID
+# The halo is the partition's core margin, not the macro halo. At 2.16 um the
+# via on the top spine row's VSS rail fell inside it, pdngen trimmed the M5
+# straps back to the row below, and that rail was fed only from the channels.
+# Over the partitions M7 doubles to one strap of each rail every 5.4 um, the
+# pitch of the partition's own M6 pins, since no tile signal runs there.
 if {[llength [masters_used agg_part]]} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells agg_part \
-    -halo [lrepeat 4 $::env(MACRO_HALO)]
+    -halo [lrepeat 4 1.08]
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid partitions -layers {M7 M8}
 }
 
 pdngen
