@@ -331,6 +331,196 @@ Floorplan
 * Partitions route on M1 to M6 and take power on M6 pins. The top routes signals on M1
   to M7 and power on M7, M8 and M9, fed on M9 at a 50 um bump pitch.
 
+Tile power grid
+~~~~~~~~~~~~~~~
+
+The tile is fed from bumps on M9, 50 um apart for each rail: VDD at
+(8.48 + 50i, 25 + 50j) and VSS at (31.08 + 50i, 50j), so 48 VDD and 36 VSS bumps on the
+587 x 212 um die. The top's grid may drop 2.5% of the supply on each rail (17.5 mV at
+the typical 0.7 V), since the partition keeps 0.5% inside. Both rails run on every
+layer of the mesh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - row rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, over the tile's SRAMs 2.7
+     - spine
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - spine
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8, over the partitions 5.4
+     - whole tile
+   * - M8
+     - horizontal
+     - 1.5
+     - 5.0
+     - whole tile
+   * - M9
+     - vertical
+     - 1.4
+     - 5.0
+     - whole tile
+
+* M8 and M9 carry no signal, so we fill 60% and 56% of them. Every bump sits on an
+  M9 strap of its rail (the VSS straps are centred 0.1 um west of the bump), and an M8
+  strap of the bump's rail passes 1.25 um from it. Straps stand 1.0 um apart, the
+  deck's spacing for edges longer than 1 um.
+* M7 keeps 10.8 um in the spine, where it costs the spine's signals 11% of the M7
+  tracks. Tile signals hardly cross the partitions (3 M7 segments above the spine in
+  run ``agg_tile_route_3``), so over the partitions M7 doubles to 5.4 um, the pitch of
+  the partition's own M6 pins.
+* The partition's grid keeps the core grid 1.08 um away, the partition's core margin,
+  rather than the 2.16 um macro halo. With the larger halo pdngen trims the M5 straps
+  back from the top spine row, and that row's VSS rail is then fed only from the
+  channels.
+* Each SRAM of the tile gets its own M5 straps at 2.7 um per rail, so that no point of
+  its M4 supply pins is more than 1.35 um from a strap of its rail.
+
+Current. At the sign-off power of run ``agg_tile_route_3`` (170.4 mW at 0.7 V, the
+typical corner), each rail carries 243 mA:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+   * - Partition, each of 4 (its own sign-off run)
+     - 31.6
+     - 45.1
+   * - SRAM 256x64, each of 3
+     - 4.4
+     - 6.3
+   * - SRAM 128x64, each of 2
+     - 3.6
+     - 5.2
+   * - Spine cells
+     - 23.4
+     - 33.4
+
+The SRAM figures add the specification's 2.0 and 1.2 mW to typical-only views, so they
+are estimates. A VDD bump carries 5.1 mA on average and a VSS bump 6.8 mA, since VSS
+has one bump row fewer. Over the partitions a VDD bump feeds 2,500 um2 (6.0 mA) and a
+VSS bump 3,430 um2 (8.2 mA).
+
+Resistance. The extraction rules give the resistance per square below (per micron at
+minimum width, times that width). The strap and sheet figures use the sign-off
+analysis' own values, which are 0.49 on M4, the rules' within 2% on M5 to M7, and 0.40
+on M8 and M9. The sheet resistance of a rail's mesh on one layer is the strap's
+resistance per micron times the pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rules (ohm/sq)
+     - Strap (ohm/um)
+     - Rail's sheet (ohm/sq)
+   * - M4 (SRAM pins, 0.096 um)
+     - 0.43
+     - 5.1
+     - n/a
+   * - M5
+     - 0.46
+     - 3.9
+     - 21 (spine)
+   * - M6
+     - 0.38
+     - 1.32
+     - 7.1 (spine)
+   * - M7
+     - 0.40
+     - 0.74
+     - 7.9, over the partitions 4.0
+   * - M8
+     - 0.34
+     - 0.27
+     - 1.34
+   * - M9
+     - 0.36
+     - 0.29
+     - 1.43
+
+Vias. Each crossing of two straps of a rail holds one array:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Cut pitch (um)
+     - Cuts
+     - Ohm per array
+     - Arrays per rail
+   * - V8, M8 to M9
+     - 0.114
+     - 13 x 12
+     - 0.040
+     - about 4,900
+   * - V7, M7 to M8
+     - 0.078
+     - 19 x 7
+     - 0.062
+     - about 3,650
+   * - V6, M6 to M7
+     - 0.078
+     - 4 x 7
+     - 0.29
+     - about 3,350 (625 on each partition)
+   * - V5, M5 to M6
+     - pdngen's
+     - 1 x 2
+     - 5.9
+     - about 1,600
+   * - V4, SRAM pin to M5
+     - pdngen's
+     - 1 x 2
+     - 5.9
+     - 330 on a 256x64, 168 on a 128x64
+
+Default V6 and V8 arrays break the deck's cut spacing (45 and 57 nm), hence the cut
+pitches. The cuts add little. The busiest V6 array, at the middle of a partition pin,
+carries 1.8 mA (0.5 mV), and with every V4 and V5 cut ideal the worst VSS drop falls
+by only 0.07%.
+
+Expected drop. The sign-off analysis puts each pin's share of a macro's current at the
+middle of the pin, so the run of pin to the nearest strap counts. We estimate the two
+worst places:
+
+* Partition. A bump feeds a mesh of sheet resistance Rs, which over a partition is
+  about 1.2 ohm a square (M8 against M9 and M7). Spreading from a feed point of
+  radius a = 0.8 um to the bump's share of radius b = p / sqrt(pi) costs about
+  I Rs / 2 pi x (ln(b / a) - 1/2): 3.5 mV (0.50%) for VDD and 5.0 mV (0.72%) for VSS.
+  An M6 pin of a partition takes 1.8 mA at its middle, and half of it runs up to
+  2.7 um to an M7 strap: at most 3.2 mV (0.46%). Expected 1.0% for VDD and 1.2% for
+  VSS.
+* South-west spine, VSS. The four west SRAMs and the cells around them (about 27 mA)
+  lie south of the first VSS bump row, up to 45 um from it, across about 100 um. M9,
+  M7 and M5 together give 1.15 ohm a square northward, so the far edge sits about
+  27 mA x 1.15 x 45 / (2 x 100) = 7.0 mV (1.0%) below the bump row. With the bump's
+  own spreading (0.72%) and an SRAM pin's run (0.1%), expected 1.8%.
+
+Run ``agg_tile_grid_1`` analysed this grid on the routed tile's layout with the bumps
+as sources: 1.28% on VDD (at ``u_part0``) and 1.85% on VSS (at the south tag SRAM),
+which leaves 0.65% of the 2.5% for changes in power and placement.
+
 Partition ports
 ---------------
 

@@ -1,0 +1,149 @@
+Tile power grid: static drop from 6.0% to 1.9%
+==============================================
+
+The routed tile of run ``agg_tile_route_3`` missed the top's 2.5% share of the
+static drop on both rails:
+
+.. code-block:: text
+
+   OPEN  ir  drop/VDD: 4.5231 % (at most 2.5), 31.7 mV at u_part0 (73.452, 140.217)
+             drop/VSS: 6.0086 % (at most 2.5), 42.1 mV at u_gather_queue/u_tags/g_macro[0].u_sram/u_macro (62.88, 11.52)
+
+Method
+------
+
+Each trial rebuilt the grid on a copy of that run's ``final.odb``: ``pdngen
+-ripup``, then the commands of ``flow/power.tcl``. ``analyze_power_grid``
+then solved each rail with every instance's power from the sign-off run of
+``agg_tile_route_3`` (170.4 mW, partitions at their own run's 31.6 mW), the
+sign-off analysis' resistance per square and per cut, and each bump of
+``[power] sources`` as a 1.6 um square on M9. On the unchanged layout this
+gave 4.52% and 6.01%, the sign-off figures to the digit. A trial took about
+five minutes a rail at one or two threads.
+
+Diagnosis
+---------
+
+The drop map of the sign-off run had its worst cells in the south-west corner
+of the spine, between the edge-list and tag SRAMs, and at the middle of each
+partition. We then made one group of layers ideal at a time (0.001 ohm a
+square or per cut):
+
+.. code-block:: text
+
+   ideal layers          VDD %   VSS %   worst VSS place
+   none                   4.52    6.01   tag SRAM (62.9, 11.5)
+   M8, M9, V7, V8         1.44    4.49   spine cells (368, 71)
+   M9, V8                   -     4.57   spine cells (368, 71)
+   M1 to M4, V1 to V3       -     4.51   partition, then SRAMs
+   M1 to M6, V1 to V6     1.89    1.90   partition
+
+Three causes followed:
+
+- M8 and M9 had one 1.6 um strap of each rail every 25 um (6.3 ohm a square
+  for a rail on each layer). The current of a bump, 5 to 7 mA, spread through
+  them from a 1.6 um feed point. This was most of the drop at the partitions
+  and at the SRAMs.
+- The top spine row's VSS rail (y = 71.28) had no vias to M5. Its via fell
+  inside the partitions' 2.16 um grid halo, so pdngen trimmed every M5 strap
+  back to the rail below, and that rail was fed only from the 10 um channels.
+  This showed as 5.8% under the middle of ``u_part2`` (cells at x = 368,
+  y = 71) once the mesh above was fixed.
+- The analysis places each M6 pin's share of a partition's current at the
+  middle of the pin. With M7 at 10.8 um per rail, that current ran up to
+  5.4 um along the pin to a strap of its rail.
+
+Trials
+------
+
+.. code-block:: text
+
+   trial  change                                                   VDD %   VSS %   worst VSS place
+   base   route_3 grid                                              4.52    6.01   tag SRAM
+   a      M8 2.0 um / 10 um, M9 1.6 um / 10 um per rail             2.05    4.78   top spine row (368, 71)
+   b      a, partition grid halo 1.08 um                            2.05    2.66   tag SRAM
+   c2     b, M8 1.5 um / 5 um, M9 1.4 um / 5 um per rail            1.74    1.99   tag SRAM
+   c      c2, M7 0.544 um / 5.4 um per rail over the partitions     1.28    1.99   tag SRAM
+   d      c, M5 0.12 um / 2.7 um per rail over the tile's SRAMs     1.28    1.85   tag SRAM
+
+``d`` is committed in ``flow/power.tcl``. Its worst points are ``u_part0`` on
+VDD (1.28%) and the south tag SRAM on VSS (1.85%), with spine cells at
+(47, 5) next at 1.74%. The specification's section Tile power grid derives the
+same two points by hand (1.0% and 1.8%). Three more sensitivities on ``c``
+and ``d`` set what was left:
+
+- M7 to M9 ideal took ``c``'s VSS to 0.59%, and M5, M6 and V5 ideal to
+  0.76%. The rest of the south-west corner is the distance from the first VSS
+  bump row (y = 50) down to the SRAMs, since the bump plan has no VSS row
+  below it.
+- V4 and V5 ideal took ``d``'s VSS only from 1.85% to 1.78%, so wider M5
+  straps over the SRAMs were not tried.
+- M7 in the spine was left at 10.8 um per rail. A denser spine M7 would cost
+  the spine's signals tracks for at most a few tenths of a percent.
+
+Before and after
+----------------
+
+.. code-block:: text
+
+                                   route_3 grid        new grid
+   static drop VDD (analysis)      4.52% at u_part0    1.28% at u_part0
+   static drop VSS (analysis)      6.01% at tag SRAM   1.85% at tag SRAM
+   M8 / M9 straps per rail          9 / 24             42 / 117
+   V8 cuts per rail                 42,336             about 766,000
+   V7 cuts per rail                 74,088             about 485,000
+   V6 arrays per rail (4 x 7 cuts)  about 2,060        about 3,360
+   PDN-0110 at SRAM edges           55                 0
+   global route, M7 demand          7,863 (0.98%)      10,704 (1.33%)
+   global route, total overflow     0 after 19 extra   0 after 11 extra iterations
+   placement stage worst slack      +3.36 ps           +4.41 ps
+
+The partition's grid is unchanged. Its power stage, run with the new script
+on the partition's own ``4_pins.odb``, gave exactly the 45,342 supply shapes,
+vias and pins of its signed-off ``5_power.odb``.
+
+Flow checks on the new grid:
+
+- ``flow/power.tcl``, ``flow/scan.tcl`` and ``flow/place.tcl`` ran from the
+  tile's ``4_pins.odb`` (2 threads, about 18 minutes). Both ``check_power_grid``
+  calls passed. The placer ended at a weighted congestion of 1.227, against
+  1.209 with the old grid, and the stage report gives ``worst slack max 4.41``
+  and ``Design area 87913 um^2 72% utilization``.
+- Global routing, as the route stage starts it (``pin_access``, then
+  ``global_route -congestion_iterations 30`` on M2 to M7 with the platform's
+  0.25 adjustment), ran on the tree-stage database of ``agg_tile_route_3``
+  with its grid rebuilt. It ended with no overflow on any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6              818514        350840           42.86%             0 /  0 /  0
+   M7              807013         10704            1.33%             0 /  0 /  0
+   Total          6956400       1985194           28.54%             0 /  0 /  0
+
+- The cut pitches meet the deck's rules by construction. V8 cuts at 0.114 um
+  stand 74 nm apart (57 nm needed) with 46 to 53 nm of M8 and M9 around them
+  (20 nm needed), and V6 and V7 cuts at 0.078 um stand 46 nm apart (45 nm
+  needed). M8 and M9 straps stand 1.0 um apart, which the deck asks of edges
+  longer than 1 um. The old grid's 0.8 um gaps gave the 9 M8.S.8 and 22 M9.S.8
+  markers among the stock classes of run ``agg_tile_route_3``.
+
+Not run, and open
+-----------------
+
+- The clock tree, detailed route and finish were not run with the new grid,
+  so no sign-off ``ir`` or ``drc`` run has judged it. The figures above are
+  the analysis on the routed layout of ``agg_tile_route_3`` with its grid
+  rebuilt, not on a layout routed with this grid. The KLayout deck has not
+  read the new grid.
+- SRAM power adds the specification's estimates to typical-only views, so
+  every figure here is an estimate.
+- The analysis lumps each macro pin's current at the pin's middle. The
+  partition's and the SRAMs' figures depend on where the straps cross their
+  pins, and would be lower with the current spread along the pins.
+- The bump plan gives VSS one row fewer than VDD and none south of y = 50, so
+  the south-west spine stays the worst VSS point whatever the mesh.
+- The VSS M9 strap at the east edge of the core is clipped to 0.73 um, and the
+  lowest VDD M8 strap (y = 0.5 to 2.0 um) lies below the core, inside the die.
+- The new grid holds about 1.5 million V8 cuts, which will lengthen the GDS
+  stream and the deck's run.
