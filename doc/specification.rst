@@ -381,8 +381,8 @@ layer of the mesh:
 
 * M8 and M9 carry no signal, so we fill 60% and 56% of them. Every bump sits on an
   M9 strap of its rail (the VSS straps are centred 0.1 um west of the bump), and an M8
-  strap of the bump's rail passes 1.25 um from it. Straps stand 1.0 um apart, the
-  deck's spacing for edges longer than 1 um.
+  strap of the bump's rail passes 1.25 um from it. Straps stand at least 1.0 um apart,
+  the deck's spacing for edges longer than 1 um.
 * M7 keeps 10.8 um in the spine, where it costs the spine's signals 11% of the M7
   tracks. Tile signals hardly cross the partitions (3 M7 segments above the spine in
   run ``agg_tile_route_3``), so over the partitions M7 doubles to 5.4 um, the pitch of
@@ -483,14 +483,14 @@ Vias. Each crossing of two straps of a rail holds one array:
      - 0.078
      - 4 x 7
      - 0.29
-     - about 3,350 (625 on each partition)
+     - about 3,350 (650 on each partition)
    * - V5, M5 to M6
-     - pdngen's
+     - default
      - 1 x 2
      - 5.9
      - about 1,600
    * - V4, SRAM pin to M5
-     - pdngen's
+     - default
      - 1 x 2
      - 5.9
      - 330 on a 256x64, 168 on a 128x64
@@ -505,21 +505,23 @@ middle of the pin, so the run of pin to the nearest strap counts. We estimate th
 worst places:
 
 * Partition. A bump feeds a mesh of sheet resistance Rs, which over a partition is
-  about 1.2 ohm a square (M8 against M9 and M7). Spreading from a feed point of
-  radius a = 0.8 um to the bump's share of radius b = p / sqrt(pi) costs about
-  I Rs / 2 pi x (ln(b / a) - 1/2): 3.5 mV (0.50%) for VDD and 5.0 mV (0.72%) for VSS.
-  An M6 pin of a partition takes 1.8 mA at its middle, and half of it runs up to
-  2.7 um to an M7 strap: at most 3.2 mV (0.46%). Expected 1.0% for VDD and 1.2% for
-  VSS.
+  about 1.2 ohm a square (M8 against M9 and M7). The analysis feeds a bump over a
+  square of the strap's width (1.4 um), taken as a circle of radius a = 0.7 um, and
+  the bump's share of the area as a circle of radius b (28 um for VDD, 33 um for VSS).
+  Spreading then costs about I Rs / 2 pi x (ln(b / a) - 1/2): 3.7 mV (0.52%) for VDD
+  and 5.3 mV (0.75%) for VSS. Each of a partition's 26 M6 pins of a rail takes 1.7 mA
+  at its middle, and half of it runs up to 2.7 um to an M7 strap: at most 3.1 mV
+  (0.44%). Expected 1.0% for VDD and 1.2% for VSS.
 * South-west spine, VSS. The four west SRAMs and the cells around them (about 27 mA)
   lie south of the first VSS bump row, up to 45 um from it, across about 100 um. M9,
   M7 and M5 together give 1.15 ohm a square northward, so the far edge sits about
   27 mA x 1.15 x 45 / (2 x 100) = 7.0 mV (1.0%) below the bump row. With the bump's
-  own spreading (0.72%) and an SRAM pin's run (0.1%), expected 1.8%.
+  own spreading (0.75%) and an SRAM pin's run (0.1%), expected 1.9%.
 
-Run ``agg_tile_grid_1`` analysed this grid on the routed tile's layout with the bumps
-as sources: 1.28% on VDD (at ``u_part0``) and 1.85% on VSS (at the south tag SRAM),
-which leaves 0.65% of the 2.5% for changes in power and placement.
+In run ``agg_tile_grid_1`` the sign-off ``ir`` check read this grid, rebuilt on the
+routed tile's layout of run ``agg_tile_route_3``, at 1.33% on VDD (at ``u_part0``) and
+1.91% on VSS (at the south tag SRAM). That leaves 0.6% of the 2.5% for changes in power
+and placement.
 
 Partition ports
 ---------------

@@ -69,7 +69,7 @@ Trials
 ``d`` is committed in ``flow/power.tcl``. Its worst points are ``u_part0`` on
 VDD (1.28%) and the south tag SRAM on VSS (1.85%), with spine cells at
 (47, 5) next at 1.74%. The specification's section Tile power grid derives the
-same two points by hand (1.0% and 1.8%). Three more sensitivities on ``c``
+same two points by hand (1.0% and 1.9%). Three more sensitivities on ``c``
 and ``d`` set what was left:
 
 - M7 to M9 ideal took ``c``'s VSS to 0.59%, and M5, M6 and V5 ideal to
@@ -81,14 +81,35 @@ and ``d`` set what was left:
 - M7 in the spine was left at 10.8 um per rail. A denser spine M7 would cost
   the spine's signals tracks for at most a few tenths of a percent.
 
+Sign-off check
+--------------
+
+``d``'s database was put in place of ``build/agg_tile/final.odb`` in a
+separate checkout, with the partition's ``final.gds`` and its sign-off
+``report.json`` copied beside it, and judged by
+``signoff run signoff/agg_tile.toml --only ir -j 2 --out build/signoff_ir``.
+The run simulated the workload on the layout's netlist for the power
+(170.3 mW) and then analysed both rails:
+
+.. code-block:: text
+
+   drop/VDD   pass  1.3253 % (at most 2.5), 9.28 mV at u_part0 (73.452, 140.217)
+   drop/VSS   pass  1.9056 % (at most 2.5), 13.3 mV at u_gather_queue/u_tags/g_macro[0].u_sram/u_macro (62.88, 11.52)
+   pending/*  fail  nothing fails under the pending row agg_tile:ir: remove the row
+
+The sign-off analysis feeds each bump over a square of the strap's width
+(1.4 um, against 1.6 um in the trials), which explains most of the 0.05%
+between its figures and the trials'. The pending row stays until a tile
+routed with this grid passes.
+
 Before and after
 ----------------
 
 .. code-block:: text
 
                                    route_3 grid        new grid
-   static drop VDD (analysis)      4.52% at u_part0    1.28% at u_part0
-   static drop VSS (analysis)      6.01% at tag SRAM   1.85% at tag SRAM
+   static drop VDD (sign-off)      4.52% at u_part0    1.33% at u_part0
+   static drop VSS (sign-off)      6.01% at tag SRAM   1.91% at tag SRAM
    M8 / M9 straps per rail          9 / 24             42 / 117
    V8 cuts per rail                 42,336             about 766,000
    V7 cuts per rail                 74,088             about 485,000
@@ -124,18 +145,30 @@ Flow checks on the new grid:
 - The cut pitches meet the deck's rules by construction. V8 cuts at 0.114 um
   stand 74 nm apart (57 nm needed) with 46 to 53 nm of M8 and M9 around them
   (20 nm needed), and V6 and V7 cuts at 0.078 um stand 46 nm apart (45 nm
-  needed). M8 and M9 straps stand 1.0 um apart, which the deck asks of edges
-  longer than 1 um. The old grid's 0.8 um gaps gave the 9 M8.S.8 and 22 M9.S.8
-  markers among the stock classes of run ``agg_tile_route_3``.
+  needed). M8 and M9 straps stand at least 1.0 um apart, which the deck asks
+  of edges longer than 1 um. The old grid's 0.8 um gaps gave the 9 M8.S.8 and
+  22 M9.S.8 markers among the stock classes of run ``agg_tile_route_3``.
+- The platform's KLayout deck (at one thread) read six windows of a GDS
+  streamed from ``d``'s database, and the same windows of the route_3 GDS:
+  a bump over ``u_part0``, the south-west SRAMs, the top spine row under
+  ``u_part2``, the east edge, the south edge and the channel between
+  ``u_part0`` and ``u_part1``. On M5 to M9 and V4 to V8 the new grid gave no
+  spacing, enclosure or width marker between supply shapes. The old windows
+  each had one or two M8.S.8 and M9.S.8 markers, the new ones none. The
+  stock AUX.2 classes of V4 to V7 appear in both. The other markers are of
+  the method: V6.W.1 and V7.W.1 where a window's edge cuts a via array, and
+  one M5.AUX.3 where a signal wire of the old routing runs into the end of a
+  new SRAM strap.
 
 Not run, and open
 -----------------
 
-- The clock tree, detailed route and finish were not run with the new grid,
-  so no sign-off ``ir`` or ``drc`` run has judged it. The figures above are
-  the analysis on the routed layout of ``agg_tile_route_3`` with its grid
-  rebuilt, not on a layout routed with this grid. The KLayout deck has not
-  read the new grid.
+- The clock tree, detailed route and finish were not run with the new grid.
+  The sign-off ``ir`` figures are on the routed layout of
+  ``agg_tile_route_3`` with its grid rebuilt, whose signal wires were routed
+  around the old grid, and the deck read six windows of it, not the whole
+  tile. The new straps over the SRAMs and under the partitions meet wires of
+  the old routing there, which only a new route settles.
 - SRAM power adds the specification's estimates to typical-only views, so
   every figure here is an estimate.
 - The analysis lumps each macro pin's current at the pin's middle. The
