@@ -84,9 +84,9 @@ and ``d`` set what was left:
 Sign-off check
 --------------
 
-``d``'s database was put in place of ``build/agg_tile/final.odb`` in a
-separate checkout, with the partition's ``final.gds`` and its sign-off
-``report.json`` copied beside it, and judged by
+``d``'s database was put in place of ``build/agg_tile/final.odb``, with the
+partition's ``final.gds`` and its sign-off ``report.json`` copied into the
+build folder, and judged by
 ``signoff run signoff/agg_tile.toml --only ir -j 2 --out build/signoff_ir``.
 The run simulated the workload on the layout's netlist for the power
 (170.3 mW) and then analysed both rails:
@@ -117,7 +117,8 @@ Before and after
    PDN-0110 at SRAM edges           55                 0
    global route, M7 demand          7,863 (0.98%)      10,704 (1.33%)
    global route, total overflow     0 after 19 extra   0 after 11 extra iterations
-   placement stage worst slack      +3.36 ps           +4.41 ps
+   placement, setup (ideal clocks)  +3.36 ps           +4.41 ps
+   placement, hold (ideal clocks)   -5.53 ps           -6.03 ps
 
 The partition's grid is unchanged. Its power stage, run with the new script
 on the partition's own ``4_pins.odb``, gave exactly the 45,342 supply shapes,
@@ -129,7 +130,8 @@ Flow checks on the new grid:
   tile's ``4_pins.odb`` (2 threads, about 18 minutes). Both ``check_power_grid``
   calls passed. The placer ended at a weighted congestion of 1.227, against
   1.209 with the old grid, and the stage report gives ``worst slack max 4.41``
-  and ``Design area 87913 um^2 72% utilization``.
+  and ``Design area 87913 um^2 72% utilization``. The placement report
+  (``flow/report.tcl``) ran on both placements for the table above.
 - Global routing, as the route stage starts it (``pin_access``, then
   ``global_route -congestion_iterations 30`` on M2 to M7 with the platform's
   0.25 adjustment), ran on the tree-stage database of ``agg_tile_route_3``
@@ -178,5 +180,8 @@ Not run, and open
   the south-west spine stays the worst VSS point whatever the mesh.
 - The VSS M9 strap at the east edge of the core is clipped to 0.73 um, and the
   lowest VDD M8 strap (y = 0.5 to 2.0 um) lies below the core, inside the die.
-- The new grid holds about 1.5 million V8 cuts, which will lengthen the GDS
-  stream and the deck's run.
+- The new grid holds about 1.5 million V8 cuts. The streamed GDS grew by
+  only 1.2 MB (233.6 against 232.4 MB), since each array is one reference,
+  but the deck's run on the whole tile was not timed.
+- The trials' regrid and analysis scripts were scratch files and are not
+  kept. The method above and ``flow/power.tcl`` repeat them.
