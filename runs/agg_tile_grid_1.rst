@@ -132,6 +132,10 @@ Flow checks on the new grid:
   1.209 with the old grid, and the stage report gives ``worst slack max 4.41``
   and ``Design area 87913 um^2 72% utilization``. The placement report
   (``flow/report.tcl``) ran on both placements for the table above.
+  ``scripts/check_floorplan`` on the new placement passed the top supply
+  layer (M9) and the macro keep-outs (2.16 um, no cell inside). Its other
+  failures were the outline, which stands as before, and the chain checks,
+  which need the partition's placement, not copied for this run.
 - Global routing, as the route stage starts it (``pin_access``, then
   ``global_route -congestion_iterations 30`` on M2 to M7 with the platform's
   0.25 adjustment), ran on the tree-stage database of ``agg_tile_route_3``
@@ -184,4 +188,4 @@ Not run, and open
   only 1.2 MB (233.6 against 232.4 MB), since each array is one reference,
   but the deck's run on the whole tile was not timed.
 - The trials' regrid and analysis scripts were scratch files and are not
-  kept. The method above and ``flow/power.tcl`` repeat them.
+  kept. The method above describes them.
