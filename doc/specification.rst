@@ -419,7 +419,9 @@ typical corner), each rail carries 243 mA:
 The SRAM figures add the specification's 2.0 and 1.2 mW to typical-only views, so they
 are estimates. A VDD bump carries 5.1 mA on average and a VSS bump 6.8 mA, since VSS
 has one bump row fewer. Over the partitions a VDD bump feeds 2,500 um2 (6.0 mA) and a
-VSS bump 3,430 um2 (8.2 mA).
+VSS bump 3,430 um2 (8.2 mA). In the analysis of run ``agg_tile_grid_1`` the busiest
+M9 strap, beside a VSS bump, carries 6.8 mA, the busiest M8 strap 4.2 mA and the
+busiest M7 strap 1.5 mA. A partition's 45 mA spreads over 25 M7 straps of each rail.
 
 Resistance. The extraction rules give the resistance per square below (per micron at
 minimum width, times that width). The strap and sheet figures use the sign-off
