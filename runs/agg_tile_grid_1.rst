@@ -160,11 +160,12 @@ Flow checks on the new grid:
   ``u_part2``, the east edge, the south edge and the channel between
   ``u_part0`` and ``u_part1``. On M5 to M9 and V4 to V8 the new grid gave no
   spacing, enclosure or width marker between supply shapes. The old windows
-  each had one or two M8.S.8 and M9.S.8 markers, the new ones none. The
-  stock AUX.2 classes of V4 to V7 appear in both. The other markers are of
-  the method: V6.W.1 and V7.W.1 where a window's edge cuts a via array, and
-  one M5.AUX.3 where a signal wire of the old routing runs into the end of a
-  new SRAM strap.
+  each had one to four M8.S.8 and M9.S.8 markers, the new ones none. The
+  stock AUX.2 classes of V4 to V7, and the M5.S.5 and M6.W.5 markers of the
+  south-west window, appear in both. The other new markers are of the
+  method: V6.W.1 and V7.W.1 where a window's edge cuts a via array, and one
+  M5.AUX.3 where a signal wire of the old routing runs into the end of a new
+  SRAM strap.
 
 Not run, and open
 -----------------
