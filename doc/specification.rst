@@ -387,10 +387,10 @@ layer of the mesh:
   tracks. Tile signals hardly cross the partitions (3 M7 segments above the spine in
   run ``agg_tile_route_3``), so over the partitions M7 doubles to 5.4 um, the pitch of
   the partition's own M6 pins.
-* The partition's grid keeps the core grid 1.08 um away, the partition's core margin,
-  rather than the 2.16 um macro halo. With the larger halo pdngen trims the M5 straps
-  back from the top spine row, and that row's VSS rail is then fed only from the
-  channels.
+* The partition's grid keeps the core grid 1.89 um away, one row less than the 2.16 um
+  macro halo. With the full halo pdngen trims the M5 straps back from the top spine
+  row, and that row's VSS rail is then fed only from the channels. Below 1.5 um an M6
+  strap would run along the partitions' pin edge.
 * Each SRAM of the tile gets its own M5 straps at 2.7 um per rail, so that no point of
   its M4 supply pins is more than 1.35 um from a strap of its rail.
 

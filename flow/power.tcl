@@ -61,14 +61,15 @@ if {[llength $srams]} {
 }
 
 # PARTITION GRID
-# The halo is the partition's core margin, not the macro halo. At 2.16 um the
-# via on the top spine row's VSS rail fell inside it, pdngen trimmed the M5
-# straps back to the row below, and that rail was fed only from the channels.
+# The halo is one row less than the macro halo. At 2.16 um the via on the top
+# spine row's VSS rail fell inside it, pdngen trimmed the M5 straps back to the
+# row below, and that rail was fed only from the channels. Below 1.5 um an M6
+# strap would run along the partitions' pin edge.
 # Over the partitions M7 doubles to one strap of each rail every 5.4 um, the
 # pitch of the partition's own M6 pins, since no tile signal runs there.
 if {[llength [masters_used agg_part]]} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells agg_part \
-    -halo [lrepeat 4 1.08]
+    -halo [lrepeat 4 1.89]
   add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid partitions -layers {M7 M8}

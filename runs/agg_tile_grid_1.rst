@@ -65,12 +65,17 @@ Trials
    c2     b, M8 1.5 um / 5 um, M9 1.4 um / 5 um per rail            1.74    1.99   tag SRAM
    c      c2, M7 0.544 um / 5.4 um per rail over the partitions     1.28    1.99   tag SRAM
    d      c, M5 0.12 um / 2.7 um per rail over the tile's SRAMs     1.28    1.85   tag SRAM
+   e      d, partition grid halo 1.89 um                            1.28    1.85   tag SRAM
 
-``d`` is committed in ``flow/power.tcl``. Its worst points are ``u_part0`` on
-VDD (1.28%) and the south tag SRAM on VSS (1.85%), with spine cells at
-(47, 5) next at 1.74%. The specification's section Tile power grid derives the
-same two points by hand (1.0% and 1.9%). Three more sensitivities on ``c``
-and ``d`` set what was left:
+``e`` is committed in ``flow/power.tcl``. The halo of 1.08 um in ``b`` to
+``d`` also put a VSS M6 strap along the whole spine at y = 71.65 to 71.94,
+1.5 um below the partitions' pin edge, which the deck window under
+``u_part2`` showed crossing the old routing there. At 1.89 um the top row's
+rails keep their vias and that strap is gone, for the same drop. The worst
+points are ``u_part0`` on VDD (1.28%) and the south tag SRAM on VSS (1.85%),
+with spine cells at (47, 5) next at 1.75%. The specification's section Tile
+power grid derives the same two points by hand (1.0% and 1.9%). Three more
+sensitivities on ``c`` and ``d`` set what was left:
 
 - M7 to M9 ideal took ``c``'s VSS to 0.59%, and M5, M6 and V5 ideal to
   0.76%. The rest of the south-west corner is the distance from the first VSS
@@ -124,7 +129,10 @@ The partition's grid is unchanged. Its power stage, run with the new script
 on the partition's own ``4_pins.odb``, gave exactly the 45,342 supply shapes,
 vias and pins of its signed-off ``5_power.odb``.
 
-Flow checks on the new grid:
+Flow checks on the new grid. The placement, global routing and deck
+windows below ran with ``d``, whose 1.08 um halo brings the core grid nearer
+the partitions than ``e`` does. The power stage alone ran again with ``e``,
+and both ``check_power_grid`` calls passed.
 
 - ``flow/power.tcl``, ``flow/scan.tcl`` and ``flow/place.tcl`` ran from the
   tile's ``4_pins.odb`` (2 threads, about 18 minutes). Both ``check_power_grid``
@@ -165,7 +173,11 @@ Flow checks on the new grid:
   south-west window, appear in both. The other new markers are of the
   method: V6.W.1 and V7.W.1 where a window's edge cuts a via array, and one
   M5.AUX.3 where a signal wire of the old routing runs into the end of a new
-  SRAM strap.
+  SRAM strap. Under ``u_part2`` the old routing met ``d``'s new shapes at
+  the top row: M4.S.1 at the new via stacks on the rail at y = 71.28,
+  M5.AUX.3 at the M5 straps' new ends (y = 71.94) and M6.S.1 along the new
+  M6 strap. That strap is what ``e`` removed. The window of the old GDS
+  there was stopped unfinished, and ``e`` was not streamed.
 
 Not run, and open
 -----------------
