@@ -521,7 +521,7 @@ worst places:
   own spreading (0.75%) and an SRAM pin's run (0.1%), expected 1.9%.
 
 In run ``agg_tile_grid_1`` the sign-off ``ir`` check read this grid, rebuilt on the
-routed tile's layout of run ``agg_tile_route_3``, at 1.33% on VDD (at ``u_part0``) and
+routed tile's layout of run ``agg_tile_route_3``, at 1.32% on VDD (at ``u_part0``) and
 1.91% on VSS (at the south tag SRAM). That leaves 0.6% of the 2.5% for changes in power
 and placement.
 

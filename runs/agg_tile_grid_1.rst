@@ -89,18 +89,20 @@ sensitivities on ``c`` and ``d`` set what was left:
 Sign-off check
 --------------
 
-``d``'s database was put in place of ``build/agg_tile/final.odb``, with the
+``e``'s database was put in place of ``build/agg_tile/final.odb``, with the
 partition's ``final.gds`` and its sign-off ``report.json`` copied into the
 build folder, and judged by
-``signoff run signoff/agg_tile.toml --only ir -j 2 --out build/signoff_ir``.
-The run simulated the workload on the layout's netlist for the power
-(170.3 mW) and then analysed both rails:
+``signoff run signoff/agg_tile.toml --only ir -j 2 --out build/signoff_ir``
+(734 s). The run simulated the workload on the layout's netlist for the
+power (170.3 mW) and then analysed both rails:
 
 .. code-block:: text
 
-   drop/VDD   pass  1.3253 % (at most 2.5), 9.28 mV at u_part0 (73.452, 140.217)
-   drop/VSS   pass  1.9056 % (at most 2.5), 13.3 mV at u_gather_queue/u_tags/g_macro[0].u_sram/u_macro (62.88, 11.52)
+   drop/VDD   pass  1.3246 % (at most 2.5), 9.27 mV at u_part0 (73.452, 140.217)
+   drop/VSS   pass  1.9061 % (at most 2.5), 13.3 mV at u_gather_queue/u_tags/g_macro[0].u_sram/u_macro (62.88, 11.52)
    pending/*  fail  nothing fails under the pending row agg_tile:ir: remove the row
+
+The same run on ``d`` had read 1.3253% and 1.9056%.
 
 The sign-off analysis feeds each bump over a square of the strap's width
 (1.4 um, against 1.6 um in the trials), which explains most of the 0.05%
@@ -113,7 +115,7 @@ Before and after
 .. code-block:: text
 
                                    route_3 grid        new grid
-   static drop VDD (sign-off)      4.52% at u_part0    1.33% at u_part0
+   static drop VDD (sign-off)      4.52% at u_part0    1.32% at u_part0
    static drop VSS (sign-off)      6.01% at tag SRAM   1.91% at tag SRAM
    M8 / M9 straps per rail          9 / 24             42 / 117
    V8 cuts per rail                 42,336             about 766,000
