@@ -41,6 +41,12 @@ violations at 30% and was stopped, as the first form of the stage had
 (998,175). The router does not take a routed net's standing wires as its
 own on this build, so the committed stage keeps its full reroute.
 
+A later reading of that run's log (run ``eco_1``) corrects this account: the
+guides were kept (``DRT-0157 Number of guides: 488321``), and both violation
+counts come from one run, at 30% and 60% of its first pass. The router
+routed every net with guides on top of the standing wires, and the
+extraction in the same session had already rewritten the kept wires.
+
 Finish
 ------
 

@@ -1,27 +1,31 @@
 Runs
 ====
 
-==================  ========  =============  ========  ==========  =========  ========  ===  ==========
-run                 level     stage reached  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area (um2)
-==================  ========  =============  ========  ==========  =========  ========  ===  ==========
-agg_part_synthesis  agg_part  synthesis      n/a       n/a         n/a        n/a       n/a  11,529
-agg_part_place_1    agg_part  placement      +70.9     0           -9.4       0.34%     n/a  12,474
-agg_part_place_2    agg_part  placement      +92.1     0           -9.6       0.63%     n/a  12,150
-agg_part_place_3    agg_part  placement      +169.6    0           -8.5       0.77%     n/a  9,513
-agg_part_place_4    agg_part  placement      +193.9    0           -8.7       0.58%     n/a  9,526
-agg_part_route_1    agg_part  clock tree     +2.9      0           -18.0      n/a       n/a  n/a
-agg_part_route_2    agg_part  GDS, sign-off  +131.1    0           +0.7       0         1    10,674
-agg_part_route_3    agg_part  clock tree     n/a       n/a         n/a        n/a       n/a  n/a
-agg_part_route_4    agg_part  GDS, sign-off  +90.1     0           +2.6       0         0    10,618
-agg_part_route_5    agg_part  GDS, sign-off  +123.9    0           +5.4       0         0    10,688
-agg_tile_route_1    agg_tile  clock tree     +12.3     0           +9.7       42,314    n/a  89,557
-agg_tile_route_2    agg_tile  global route   -59.5     -233.5      -9.2       0         n/a  89,842
-agg_tile_route_3    agg_tile  GDS, sign-off  -103.9    -3,404      -616.1     0         0    89,842
-agg_tile_place_1    agg_tile  placement      -4,767    -8,186,730  -4,888     1.93%     n/a  111,353
-agg_tile_place_2    agg_tile  placement      -83.5     -2,252      -6.0       1.00%     n/a  110,441
-agg_tile_place_3    agg_tile  placement      -338.7    -84,856     -5.6       1.61%     n/a  88,171
-agg_tile_place_4    agg_tile  placement      +5.9      0           +1.9       1.22%     n/a  88,337
-==================  ========  =============  ========  ==========  =========  ========  ===  ==========
+==================  ========  =============  ========  ==========  =========  ========  =====  ==========
+run                 level     stage reached  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC    area (um2)
+==================  ========  =============  ========  ==========  =========  ========  =====  ==========
+agg_part_synthesis  agg_part  synthesis      n/a       n/a         n/a        n/a       n/a    11,529
+agg_part_place_1    agg_part  placement      +70.9     0           -9.4       0.34%     n/a    12,474
+agg_part_place_2    agg_part  placement      +92.1     0           -9.6       0.63%     n/a    12,150
+agg_part_place_3    agg_part  placement      +169.6    0           -8.5       0.77%     n/a    9,513
+agg_part_place_4    agg_part  placement      +193.9    0           -8.7       0.58%     n/a    9,526
+agg_part_route_1    agg_part  clock tree     +2.9      0           -18.0      n/a       n/a    n/a
+agg_part_route_2    agg_part  GDS, sign-off  +131.1    0           +0.7       0         1      10,674
+agg_part_route_3    agg_part  clock tree     n/a       n/a         n/a        n/a       n/a    n/a
+agg_part_route_4    agg_part  GDS, sign-off  +90.1     0           +2.6       0         0      10,618
+agg_part_route_5    agg_part  GDS, sign-off  +123.9    0           +5.4       0         0      10,688
+agg_tile_route_1    agg_tile  clock tree     +12.3     0           +9.7       42,314    n/a    89,557
+agg_tile_route_2    agg_tile  global route   -59.5     -233.5      -9.2       0         n/a    89,842
+agg_tile_route_3    agg_tile  GDS, sign-off  -103.9    -3,404      -616.1     0         0      89,842
+agg_tile_place_1    agg_tile  placement      -4,767    -8,186,730  -4,888     1.93%     n/a    111,353
+agg_tile_place_2    agg_tile  placement      -83.5     -2,252      -6.0       1.00%     n/a    110,441
+agg_tile_place_3    agg_tile  placement      -338.7    -84,856     -5.6       1.61%     n/a    88,171
+agg_tile_place_4    agg_tile  placement      +5.9      0           +1.9       1.22%     n/a    88,337
+agg_tile_scan_1     agg_tile  placement      +20.4     0           -4.9       0.95%     n/a    87,925
+agg_tile_grid_1     agg_tile  placement      +4.4      0           -6.0       0         n/a    87,913
+agg_tile_hold_1     agg_tile  global route   -37.7     -402.3      -475.0     4 gcells  n/a    89,882
+eco_1               agg_part  ECO, stopped   +37.9     0           +10.0      n/a       1,271  n/a
+==================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
 OCV and the specification's uncertainty. Overflow is the placer's routing
@@ -37,3 +41,9 @@ mode with estimated wires; their overflow is the global router's (for
 
 For ``agg_tile_route_3`` the hold figure is the shift mode's at SS (core
 registers into fabric registers); in func and bist hold is -12.7 ps at FF.
+
+For ``agg_tile_grid_1`` the overflow is the global router's on the tree-stage
+database with the new grid. For ``agg_tile_hold_1`` the hold figure is the
+shift mode's at SS; func is -6.3 ps at FF. The figures of ``eco_1`` are the
+resizer's before routing, and its DRC count is the router's after its first
+pass, when the run was stopped.
