@@ -20,7 +20,7 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
 results = build/$(1)/orfs/results/asap7/$(1)/base
 
-.PHONY: all synth place views ci bench model signoff clean picture \
+.PHONY: all synth place views ci bench model signoff clean picture pin-order \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-place $(level)-early)
 
 all: place
@@ -80,6 +80,9 @@ build/%/3_macros.odb: build/%/2_floorplan.odb $(call settings,%) $(call sum,flow
 build/%/4_pins.odb: build/%/3_macros.odb $(call settings,%) $(call sum,flow/pins.tcl flow/%/pins.tcl)
 	$(call stage,$*,flow/$*/pins.tcl,4_pins)
 
+build/agg_part/4_pins.odb: $(call sum,flow/agg_part/pin_order_south.txt)
+build/agg_tile/4_pins.odb: $(call sum,flow/agg_tile/pin_order_south.txt flow/agg_tile/pin_order_west.txt)
+
 build/%/5_power.odb: build/%/4_pins.odb $(call settings,%) $(call sum,flow/power.tcl)
 	$(call stage,$*,flow/power.tcl,5_power)
 
@@ -103,11 +106,20 @@ include flow/backend.mk
 build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/cts.tcl)
 	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend)
 
+# The tile's global route repairs hold at the typical corner too.
+build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
+
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the
 # tile can be floorplanned and placed before the partition is routed.
-build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb $(call sum,flow/views.tcl)
+build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb $(call sum,flow/views.tcl flow/view_limits.tcl)
 	$(call stage,agg_part,flow/views.tcl,8_views)
+
+# PIN ORDER
+# The pin-order files are generated from the RTL's port lists and committed,
+# since they are part of the hand-off.
+pin-order:
+	scripts/pin_order
 
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/1_synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/flow_checks.ok build/$(level)/7_place_func.rpt))
@@ -179,7 +191,7 @@ signoff: agg_part-signoff agg_tile-signoff own-checks
 # HAND-OFF
 # Both levels' layouts, abstracts, timing views of each corner, netlists with
 # and without supply pins, parasitics of each corner, the constraints of each
-# mode and the pin orders, gathered in one folder.
+# mode, the pin orders and the partition's port budget, gathered in one folder.
 MODES := func shift bist
 define handoff_views
 build/$(1)/views/$(1)_%.sdc: build/$(1)/final.odb $(call settings,$(1)) $(call sum,flow/handoff.tcl constraints/$(1).sdc)
@@ -192,7 +204,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 handoff_files = build/$(1)/final.gds build/$(1)/final.v $(call view_files,$(1)) build/$(1)/views/$(1).pins \
   build/$(1)/views/$(1)_supply.v $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).spef) \
-  $(foreach mode,$(MODES),build/$(1)/views/$(1)_$(mode).sdc)
+  $(foreach mode,$(MODES),build/$(1)/views/$(1)_$(mode).sdc) \
+  $(wildcard flow/$(1)/pin_order_*.txt constraints/$(1)_budget.sdc)
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	rm -rf build/handoff

@@ -144,16 +144,23 @@ written one corner to a session.
        resolved
    * - ``LEVEL.pins``
      - 
-     - Pin order: edge, port, direction, layer and centre of each signal pin
-
-The partition's SDC holds its port budget, which serves all four instances.
+     - Pin order as laid out: edge, port, direction, layer and centre of each signal
+       pin
+   * - ``pin_order_south.txt``, ``pin_order_west.txt`` (tile)
+     - 
+     - Pin order of each edge as planned from the RTL's port lists, committed
+   * - ``agg_part_budget.sdc``
+     - 
+     - The partition's port budget by port group, committed
 
 Partition port budget
 ---------------------
 
 One budget serves all four partitions: 65% of the period outside (764.4 ps in the
 functional and BIST modes, 6,500 ps in shift) and 35% inside, both counted from the
-mean clock arrival at the partition's registers. The specification derives it.
+mean clock arrival at the partition's registers. Every partition input must also see a
+transition of at most 320 ps. The specification derives the budget and gives it by port
+group.
 
 Figures
 -------
@@ -233,6 +240,9 @@ in the sign-off pending list.
 * Timing is not met at the tile: setup at SS in the functional and BIST modes, hold at
   FF, and hold in shift between core and fabric registers, where the tree put delay
   buffers on the test clock mux's ``clk_core`` leg.
+* Flat timing across both levels fails too, and reads setup worse than the view-based
+  timing, because long spine wires drive many partition inputs over 320 ps, which the
+  partition's timing view did not show.
 * The spine's clock insertion and spread exceed 450 ps and 100 ps at SS, clock slew
   exceeds 60 ps at TT on a few pins, and port skew in shift exceeds 500 ps.
 * ``test_mode`` has no input buffer and its slew is far over the limit, with more pins

@@ -286,9 +286,11 @@ Clocks, resets and test
   alone does not disturb a run.
 * In ``test_mode``, ``agg_clock_mux`` clocks the fabric domain from ``clk_core``, and
   clock gates take ``scan_en`` on their test enable.
-* There are 20 chains. Chain ``4k + i`` is chain ``i`` of ``u_partk``, and chains 16 to
-  19 run through the spine. Each level's chains are within 10% of each other, and no
-  chain ends on a synchronizer's first stage.
+* There are 20 chains. Chain ``4k + i`` runs through a segment of 199 spine flops and
+  then chain ``i`` of ``u_partk``, and chains 16 to 19 run through the rest of the
+  spine. The segments bring all 20 to about 2,719 flops, so the tile's chains are
+  within 10% of each other as the partition's four are. No chain ends on a
+  synchronizer's first stage.
 
 Memory BIST
 -----------
@@ -334,6 +336,200 @@ Floorplan
   least significant bit first. ``clk_core`` enters at the centre of the south edge.
 * Partitions route on M1 to M6 and take power on M6 pins. The top routes signals on M1
   to M7 and power on M7, M8 and M9, fed on M9 at a 50 um bump pitch.
+
+Tile power grid
+~~~~~~~~~~~~~~~
+
+The tile is fed from bumps on M9, 50 um apart for each rail: VDD at
+(8.48 + 50i, 25 + 50j) and VSS at (31.08 + 50i, 50j), so 48 VDD and 36 VSS bumps on the
+587 x 212 um die. The top's grid may drop 2.5% of the supply on each rail (17.5 mV at
+the typical 0.7 V), since the partition keeps 0.5% inside. Both rails run on every
+layer of the mesh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - row rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, over the tile's SRAMs 2.7
+     - spine
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - spine
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8, over the partitions 5.4
+     - whole tile
+   * - M8
+     - horizontal
+     - 1.5
+     - 5.0
+     - whole tile
+   * - M9
+     - vertical
+     - 1.4
+     - 5.0
+     - whole tile
+
+* M8 and M9 carry no signal, so we fill 60% and 56% of them. Every bump sits on an
+  M9 strap of its rail (the VSS straps are centred 0.1 um west of the bump), and an M8
+  strap of the bump's rail passes 1.25 um from it. Straps stand at least 1.0 um apart,
+  the deck's spacing for edges longer than 1 um.
+* M7 keeps 10.8 um in the spine, where it costs the spine's signals 11% of the M7
+  tracks. Tile signals hardly cross the partitions (3 M7 segments above the spine in
+  run ``agg_tile_route_3``), so over the partitions M7 doubles to 5.4 um, the pitch of
+  the partition's own M6 pins.
+* The partition's grid keeps the core grid 1.89 um away, one row less than the 2.16 um
+  macro halo. With the full halo pdngen trims the M5 straps back from the top spine
+  row, and that row's VSS rail is then fed only from the channels. Below 1.5 um an M6
+  strap would run along the partitions' pin edge.
+* Each SRAM of the tile gets its own M5 straps at 2.7 um per rail, so that no point of
+  its M4 supply pins is more than 1.35 um from a strap of its rail.
+
+Current. At the sign-off power of run ``agg_tile_route_3`` (170.4 mW at 0.7 V, the
+typical corner), each rail carries 243 mA:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+   * - Partition, each of 4 (its own sign-off run)
+     - 31.6
+     - 45.1
+   * - SRAM 256x64, each of 3
+     - 4.4
+     - 6.3
+   * - SRAM 128x64, each of 2
+     - 3.6
+     - 5.2
+   * - Spine cells
+     - 23.4
+     - 33.4
+
+The SRAM figures add the specification's 2.0 and 1.2 mW to typical-only views, so they
+are estimates. A VDD bump carries 5.1 mA on average and a VSS bump 6.8 mA, since VSS
+has one bump row fewer. Over the partitions a VDD bump feeds 2,500 um2 (6.0 mA) and a
+VSS bump 3,430 um2 (8.2 mA). In the analysis of run ``agg_tile_grid_1`` the busiest
+M9 strap, beside a VSS bump, carries 6.8 mA, the busiest M8 strap 4.2 mA and the
+busiest M7 strap 1.5 mA. A partition's 45 mA spreads over 25 M7 straps of each rail.
+
+Resistance. The extraction rules give the resistance per square below (per micron at
+minimum width, times that width). The strap and sheet figures use the sign-off
+analysis' own values, which are 0.49 on M4, the rules' within 2% on M5 to M7, and 0.40
+on M8 and M9. The sheet resistance of a rail's mesh on one layer is the strap's
+resistance per micron times the pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rules (ohm/sq)
+     - Strap (ohm/um)
+     - Rail's sheet (ohm/sq)
+   * - M4 (SRAM pins, 0.096 um)
+     - 0.43
+     - 5.1
+     - n/a
+   * - M5
+     - 0.46
+     - 3.9
+     - 21 (spine)
+   * - M6
+     - 0.38
+     - 1.32
+     - 7.1 (spine)
+   * - M7
+     - 0.40
+     - 0.74
+     - 7.9, over the partitions 4.0
+   * - M8
+     - 0.34
+     - 0.27
+     - 1.34
+   * - M9
+     - 0.36
+     - 0.29
+     - 1.43
+
+Vias. Each crossing of two straps of a rail holds one array:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Cut pitch (um)
+     - Cuts
+     - Ohm per array
+     - Arrays per rail
+   * - V8, M8 to M9
+     - 0.114
+     - 13 x 12
+     - 0.040
+     - about 4,900
+   * - V7, M7 to M8
+     - 0.078
+     - 19 x 7
+     - 0.062
+     - about 3,650
+   * - V6, M6 to M7
+     - 0.078
+     - 4 x 7
+     - 0.29
+     - about 3,350 (650 on each partition)
+   * - V5, M5 to M6
+     - default
+     - 1 x 2
+     - 5.9
+     - about 1,600
+   * - V4, SRAM pin to M5
+     - default
+     - 1 x 2
+     - 5.9
+     - 330 on a 256x64, 168 on a 128x64
+
+Default V6 and V8 arrays break the deck's cut spacing (45 and 57 nm), hence the cut
+pitches. The cuts add little. The busiest V6 array, at the middle of a partition pin,
+carries 1.8 mA (0.5 mV), and with every V4 and V5 cut ideal the worst VSS drop falls
+by only 0.07%.
+
+Expected drop. The sign-off analysis puts each pin's share of a macro's current at the
+middle of the pin, so the run of pin to the nearest strap counts. We estimate the two
+worst places:
+
+* Partition. A bump feeds a mesh of sheet resistance Rs, which over a partition is
+  about 1.2 ohm a square (M8 against M9 and M7). The analysis feeds a bump over a
+  square of the strap's width (1.4 um), taken as a circle of radius a = 0.7 um, and
+  the bump's share of the area as a circle of radius b (28 um for VDD, 33 um for VSS).
+  Spreading then costs about I Rs / 2 pi x (ln(b / a) - 1/2): 3.7 mV (0.52%) for VDD
+  and 5.3 mV (0.75%) for VSS. Each of a partition's 26 M6 pins of a rail takes 1.7 mA
+  at its middle, and half of it runs up to 2.7 um to an M7 strap: at most 3.1 mV
+  (0.44%). Expected 1.0% for VDD and 1.2% for VSS.
+* South-west spine, VSS. The four west SRAMs and the cells around them (about 27 mA)
+  lie south of the first VSS bump row, up to 45 um from it, across about 100 um. M9,
+  M7 and M5 together give 1.15 ohm a square northward, so the far edge sits about
+  27 mA x 1.15 x 45 / (2 x 100) = 7.0 mV (1.0%) below the bump row. With the bump's
+  own spreading (0.75%) and an SRAM pin's run (0.1%), expected 1.9%.
+
+In run ``agg_tile_grid_1`` the sign-off ``ir`` check read this grid, rebuilt on the
+routed tile's layout of run ``agg_tile_route_3``, at 1.32% on VDD (at ``u_part0``) and
+1.91% on VSS (at the south tag SRAM). That leaves 0.6% of the 2.5% for changes in power
+and placement.
 
 Partition ports
 ---------------
@@ -422,11 +618,12 @@ Partition port budget
 ---------------------
 
 Every partition port is registered at the partition edge, inside. One budget serves all
-four instances. Of the 1.176 ns period, 35% (412 ps) is given to the inside, from the
-pin to the port register or from the output register to the pin, and 65% (764 ps) to
-the outside, which covers the spine's flop, its wire and the crossing to the partition.
-Both count from the mean clock arrival at the partition's registers. The top's clock
-tree is balanced to that mean arrival, which the partition's timing views give.
+four instances. Of the period, 35% is given to the inside, from the pin to the port
+register or from the output register to the pin, and 65% to the outside, which covers
+the spine's flop, its wire and the crossing to the partition. Both count from the mean
+clock arrival at the partition's own registers (SRAM clock pins left out) at the corner
+being timed. The top's clock tree is balanced to that mean arrival, which the
+partition's timing views give.
 
 .. list-table::
    :header-rows: 1
@@ -450,6 +647,255 @@ flop, up to about 140 um of wire to the spine's centre and, for the crossbar, a 
 flop, while the inside holds only the port buffer and its wire to the port register.
 Every partition port is buffered at the pin so that hold repair can lengthen the net
 behind the buffer.
+
+The transition at every input pin must stay within 320 ps, the Liberty limit of the
+port buffers behind it. The partition's timing view has no limit on its input pins, and
+its setup and hold arcs are single values taken with an ideal input transition, so
+neither the tile's flow nor its view-based sign-off sees a slow pin. A transition of
+1.8 ns at a pin cost the port buffer about 230 ps more than the budget allows for (run
+``flat_timing_1``).
+
+The budget by port group is written by ``scripts/part_budget`` from the partition's port
+list into ``constraints/agg_part_budget.sdc``. Every group counts from the same mean
+arrival of ``clk_core``. ``test_mode`` has no budget, because it is a constant under
+case analysis in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 30 10 10 18
+
+   * - Group
+     - Dir
+     - Ports
+     - Outside
+     - Inside
+     - Driver or load
+   * - Reset
+     - in
+     - ``rst_core_n``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Scan
+     - in
+     - ``scan_en``, ``scan_in``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Scan
+     - out
+     - ``scan_out``
+     - 65%
+     - 35%
+     - 4 fF
+   * - Cache bank command
+     - in
+     - ``cmd_*``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Line fill
+     - in
+     - ``fill_*``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Word to the crossbar
+     - out
+     - ``xbar_out_*``
+     - 65%
+     - 35%
+     - 4 fF
+   * - Word from the crossbar
+     - in
+     - ``xbar_in_*``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Chunk descriptor
+     - in
+     - ``row_valid`` to ``row_index``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Context and slot release
+     - out
+     - ``row_ctx_free*``, ``row_free_*``
+     - 65%
+     - 35%
+     - 4 fF
+   * - Chunk partial to the home partition
+     - out
+     - ``part_out_*`` but the credit
+     - 65%
+     - 35%
+     - 4 fF
+   * - Chunk partial to the home partition
+     - in
+     - ``part_out_credit``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Chunk partial for a row homed here
+     - in
+     - ``part_in_*``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Finished row
+     - out
+     - ``res_valid``, ``res_beat``, ``res_data``, ``res_row``
+     - 65%
+     - 35%
+     - 4 fF
+   * - Finished row
+     - in
+     - ``res_credit``
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Memory BIST
+     - in
+     - ``bist_*`` but the fail flag
+     - 65%
+     - 35%
+     - ``BUFx4_ASAP7_75t_R``
+   * - Memory BIST
+     - out
+     - ``bist_fail``
+     - 65%
+     - 35%
+     - 4 fF
+
+The partition was signed off with ``constraints/agg_part.sdc``, which sets this budget on
+every data port at once. Sourced in its place, the fragment gives exactly the same
+delays, drivers and loads on every port (compared by ``write_sdc`` in ``func``, run
+``flat_timing_1``), and adds
+only the transition limit on the inputs. The two differ in the flow's own mode, where
+``agg_part.sdc`` times ``scan_en`` from the clock edge. The signed-off SDC is left as it
+is.
+
+Flat timing of the final tile against the budget (run ``flat_timing_1``, ``func``) gives
+the worst slack of each group in each instance, setup at SS and then hold at FF, in ps.
+A group missed the budget where either side of its worst path took more than its share
+(outside, inside) or where a pin saw more than 320 ps (transition). ``bist`` gives the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 16 16 16 16
+
+   * - Group
+     - Dir
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+   * - Reset
+     - in
+     - 278.0 / 267.1, held
+     - 421.9 / 182.4, held
+     - 249.0 / 322.8, held
+     - 156.2 / 364.7, held
+   * - Scan
+     - in
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - Scan
+     - out
+     - 385.8 / 124.9, held
+     - 203.3 / 201.9, held
+     - 1.0 / 293.7, missed (outside)
+     - -3.5 / 322.1, missed (outside)
+   * - Cache bank command
+     - in
+     - 558.6 / 5.9, missed (outside, transition)
+     - 702.2 / 20.6, held
+     - 536.4 / 37.5, missed (transition)
+     - 77.9 / 235.1, missed (inside, transition)
+   * - Line fill
+     - in
+     - -138.7 / 18.6, missed (outside, inside, transition)
+     - -66.2 / 39.0, missed (outside, inside, transition)
+     - 44.2 / 49.8, missed (transition)
+     - -224.0 / 90.4, missed (outside, inside, transition)
+   * - Word to the crossbar
+     - out
+     - 734.3 / 41.7, held
+     - 866.1 / 34.5, held
+     - 730.4 / 40.5, held
+     - 601.2 / 43.0, held
+   * - Word from the crossbar
+     - in
+     - 494.5 / 5.7, missed (outside, transition)
+     - 694.4 / 3.8, missed (outside)
+     - 347.7 / 14.8, missed (outside, transition)
+     - 84.3 / 38.2, missed (inside, transition)
+   * - Chunk descriptor
+     - in
+     - -240.3 / 170.7, missed (outside, inside, transition)
+     - -183.0 / 34.7, missed (outside, inside, transition)
+     - 354.5 / 24.7, missed (outside, transition)
+     - 236.1 / 112.4, missed (transition)
+   * - Context and slot release
+     - out
+     - 188.7 / 172.3, missed (outside)
+     - 391.7 / 62.1, held
+     - 597.1 / 121.6, held
+     - 472.3 / 187.9, held
+   * - Chunk partial to the home partition
+     - out
+     - 166.3 / 101.2, missed (outside)
+     - 423.8 / 14.1, missed (outside)
+     - 548.0 / 26.5, missed (outside)
+     - 445.0 / 36.8, held
+   * - Chunk partial to the home partition
+     - in
+     - 411.7 / 275.9, missed (transition)
+     - 575.5 / 107.1, held
+     - 692.7 / 50.4, held
+     - 810.4 / 33.4, held
+   * - Chunk partial for a row homed here
+     - in
+     - 195.9 / 100.6, missed (transition)
+     - 424.9 / 17.1, missed (outside, transition)
+     - 586.5 / 6.6, missed (outside)
+     - 482.6 / 23.7, missed (outside, transition)
+   * - Finished row
+     - out
+     - 534.4 / 37.9, held
+     - 392.7 / 5.7, missed (outside)
+     - 487.1 / 24.6, missed (outside)
+     - 558.0 / 36.5, held
+   * - Finished row
+     - in
+     - 402.1 / 290.9, missed (transition)
+     - 566.7 / 153.4, missed (transition)
+     - 710.0 / 51.0, held
+     - 607.6 / 130.9, held
+   * - Memory BIST
+     - in
+     - 384.5 / 168.3, missed (transition)
+     - 514.3 / 59.5, missed (transition)
+     - 245.1 / 88.4, missed (transition)
+     - 101.7 / 234.9, missed (transition)
+   * - Memory BIST
+     - out
+     - 506.7 / 285.7, held
+     - 657.2 / 188.4, held
+     - 611.2 / 210.4, held
+     - 546.4 / 263.1, held
+
+The budget held in all four instances for the reset, ``xbar_out_*`` and ``bist_fail``
+only, and in 26 of the 60 timed group instances. 24 saw a pin over 320 ps. Every inside
+miss comes with a slow pin, and the inside never missed hold. The outside misses hold
+where the tile's data reaches an input pin before the partition's mean clock arrival, or
+where a tile register that captures an output is clocked after it. The partition's own
+port delays cover both, but the budget does not count on them. In ``shift`` the
+scan inputs' paths have slack, but ``scan_en`` reaches ``u_part2`` and ``u_part3`` up to
+2.0 ns after its 6,500 ps outside share.
 
 Protocol models
 ---------------
