@@ -14,8 +14,7 @@ text below gives rules and the table gives numbers.
 Outline and pins
 ----------------
 
-* The tile is a rectangle on its own, with no pins on the north or east edge. The
-  router sits to the south.
+* The tile has pins on its south and west edges only. The router sits to the south.
 * The AXI channels leave the middle of the south edge on M5, in the order AW, W, B, AR,
   R, each bus least significant bit first, matching the router's port list.
 * ``clk_core`` enters at the centre of the south edge, between the AXI groups.
@@ -49,10 +48,10 @@ Clocks
   ``clk_core`` pin of each partition. The trunk is balanced so that the mean arrival at
   each partition's registers matches the mean arrival at the spine's registers. The
   partition's own tree adds its insertion delay behind its pin, and the tile's tree
-  counts it from the partition's timing views.
-* ``clk_fabric`` (500 MHz) clocks only the AHB-Lite registers at the west end of the
-  spine. It is asynchronous to ``clk_core``, and the tile synchronizes everything that
-  crosses between them.
+  builder reads that delay from the partition's timing views.
+* ``clk_fabric`` (500 MHz) clocks only the AHB-Lite register block and its ends of the
+  synchronizers. It is asynchronous to ``clk_core``, and the tile synchronizes
+  everything that crosses between them.
 * In test mode a clock mux moves the fabric domain onto ``clk_core``.
 * Port budgets count from the mean arrival at the port registers, so a new clock tree
   moves the reference. The hand-off SDC files carry the reference pins of this layout.
@@ -185,7 +184,7 @@ tile's on the partition's timing views, so they are estimates.
    * - Signal pins
      - 853, south edge
      - 705 south, 132 west
-     - pin order files
+     - ``LEVEL.pins``
    * - ``clk_core`` register insertion, min / mean / max
      - 232.9 / 267.0 / 311.6 ps
      - spine 291.1 / 544.9 / 629.6 ps
@@ -203,6 +202,10 @@ tile's on the partition's timing views, so they are estimates.
      - +123.9 ps, +5.4 ps
      - -103.9 ps, -12.7 ps (shift: -616.1 ps hold at SS)
      - sign-off ``slack``
+   * - Flat timing of both levels, setup at SS, hold at FF
+     - 
+     - -240.3 ps, -12.7 ps (shift: -616.1 ps hold at SS)
+     - ``scripts/flat_timing``
    * - Power on the workload, TT
      - 31.6 mW
      - 170.4 mW
