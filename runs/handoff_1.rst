@@ -49,6 +49,12 @@ finish wrote, since ASAP7 has one extraction rule set. The func and bist SDC fil
 the same, as the committed constraints make them. The SDC files written by OpenSTA keep
 the exceptions but not the comments with their reasons, which stand in ``constraints/``.
 
+After main was merged (timing views with a 320 ps transition limit on every input,
+and the committed pin-order files and partition budget), ``make handoff`` ran again on
+the same databases (15 min, all 14 sessions) and gathered 16 files for the partition
+and 16 for the tile, none empty. The Liberty files now carry ``max_transition`` (533
+lines in the partition's slow view, 366 in the tile's). Every other view kept its size.
+
 In the tile's SDC sessions 28 STA-1648 and STA-1650 warnings name the two nets of the
 cloned clock gate ``clone_1_u_gather_queue/u_fill_gate.u_cell``, the weakness already
 listed. Their reference pins are chosen without those two nets' parasitics.
