@@ -290,6 +290,71 @@ Clocks, resets and test
   19 run through the spine. Each level's chains are within 10% of each other, and no
   chain ends on a synchronizer's first stage.
 
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the centre of the spine's south edge, and the spine is
+587 x 72 um. We build the tile's tree in ``flow/agg_tile/cts.tcl`` from these
+parts, all found by query in the placed database:
+
+* A root buffer (BUFx16f) beside the port drives two branches, the spine's and
+  the partitions'.
+* The spine branch is an H-tree of BUFx16f on the spine's middle line: one
+  buffer at the centre, then three binary levels, 147, 73 and 37 um apart,
+  ending in eight taps. Each tap serves one eighth of the spine's length, so
+  every tap is reached over the same 293 um of wire and five buffers.
+* Under each tap the tree builder makes the tree of that eighth's free-running
+  registers, and a tree behind every clock gate and behind the test clock mux.
+  It builds nothing above the taps.
+* The clock gates of each eighth hang on a gate buffer of their own, driven by
+  the tap. A gate and the tree behind it take two to three stages more than a
+  leaf buffer, so gates at the leaves of a tap's tree come 75 to 150 ps late.
+  After the tree is built a gate that is still late moves to the tap's net.
+* Each SRAM takes a BUFx8 beside its clock pin, fed from the level of the
+  nearest free register's branch whose arrival plus about 30 ps is closest to
+  the free registers' mean.
+* The clk_core leg of the test clock mux takes a BUFx8 beside the mux output
+  cell, fed from the trunk level that brings the fabric registers, in shift,
+  closest to the free registers' mean. The leg carries no delay buffers. The
+  leg's AND gate is moved next to the mux output, because the placer left it
+  by the test pins, 234 um away, and the clock then crossed that distance
+  unbuffered.
+* The partitions' clock pins lie on the spine's north edge, 147 um apart. One
+  SLVT BUFx16f above the spine's middle drives one SLVT BUFx16f between each
+  pair of pins.
+
+Wire sets the delays. With the estimate that the stage uses (M5, 19 ohm and
+0.17 fF per um), a BUFx16f driving 147 um of wire takes about 80 ps at SS and a
+BUFx8 stage of a leaf tree 35 to 40 ps. The expected arrivals at SS are:
+
+========================================  ==============
+Point                                      Arrival at SS
+========================================  ==============
+root output                                29 ps
+spine centre buffer output                 77 ps
+first level (147 um)                       158 ps
+second level (73 um)                       203 ps
+taps (37 um)                               232 to 240 ps
+free registers (three to four stages)      330 to 420 ps
+partition clock pins                       186 ps
+========================================  ==============
+
+The partitions set the spine's mean. The shortest wire from the port to the
+outer partition pins is 316 um, and the partition branch reaches its pins in
+186 ps at SS with SLVT buffers (204 ps with LVT). A partition's own registers
+are clocked 195 to 288 ps after its pin in the slow view (267 ps on average in
+the routed partition), so they sit at 453 ps on average. The spine's mean
+must then lie above 393 ps to stay within 60 ps of them, and the spine's
+latest register below 450 ps after routing. Routing added 8 to 12% to the
+tile's insertion (run agg_tile_route_3 against its tree stage), so at the tree
+stage the latest spine register must stay under about 410 ps, which leaves a
+window of about 35 ps for the spine's spread. The partitions' latest
+registers come at 186 + 288 = 474 ps, over the 450 ps insertion limit, for any
+tree on this floorplan and partition.
+
+Every figure above is an estimate from placement wires at the tree stage,
+and the SRAM figures rest on typical-only models.
+
 Memory BIST
 -----------
 

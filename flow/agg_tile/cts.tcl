@@ -17,28 +17,41 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set db [ord::get_db]
 
-# MACROS OFF THE CLOCK NET
-# The tree builder balances a partition's clock pin against the registers
-# with the insertion delay of its view, and overshot by 100 to 200 ps (run
-# agg_tile_cts_trial_2). The SRAMs and partitions leave the clock net here;
-# the SRAMs are hung on the register tree and the partitions get a trunk of
-# their own, whose delay is then set to the registers' mean arrival.
+# CLOCK SINKS
+# Only the registers stay on the port's net for now. Macros, partitions and
+# the test clock mux are hung on the tree once it is built, because the tree
+# builder balances them as sinks with their own insertion and overshot.
 set clock_net [[$block findBTerm clk_core] getNet]
-set srams [insts_of_master fakeram*]
-foreach sram $srams {
-  [$sram findITerm clk] disconnect
-}
-set partitions [insts_of_master agg_part]
-foreach partition $partitions {
-  [$partition findITerm clk_core] disconnect
-}
-set free_flops {}
+set registers {}
+set gates {}
+set srams {}
+set partitions {}
+set legs {}
 foreach iterm [$clock_net getITerms] {
-  if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-    lappend free_flops [$iterm getInst]
+  if {![$iterm isInputSignal]} {
+    continue
   }
+  set master [[$iterm getInst] getMaster]
+  if {[string match fakeram* [$master getName]]} {
+    lappend srams $iterm
+  } elseif {[$master isBlock]} {
+    lappend partitions $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $iterm
+  } elseif {[$master isSequential]} {
+    lappend registers $iterm
+  } else {
+    lappend legs $iterm
+  }
+}
+puts "clk_core sinks: [llength $registers] registers, [llength $gates] clock gates,\
+  [llength $srams] SRAMs, [llength $partitions] partitions, [llength $legs] mux legs"
+if {![llength $legs]} {
+  error "no clock mux leg on clk_core"
+}
+foreach iterm [concat $srams $partitions $legs] {
+  $iterm disconnect
 }
 
 # PORT BUFFERS
@@ -47,184 +60,384 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 
-# REGISTER TREE
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set_propagated_clock [all_clocks]
-
-# SRAM CLOCKS
-# Each SRAM takes a buffer of the leaf type, fed from the net that feeds the
-# leaf buffer of the nearest free-running flop.
-proc distance {inst x y} {
-  set box [$inst getBBox]
-  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+# SPINE OUTLINE
+set spine_top 1e9
+foreach iterm $partitions {
+  set spine_top [expr {min($spine_top, [microns [[[$iterm getInst] getBBox] yMin]])}]
 }
-foreach sram $srams {
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set nearest [lindex [lsort -integer -index 0 [lmap flop $free_flops {list [distance $flop $x $y] $flop}]] 0 1]
-  set leaf_driver [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
-  set feed [[$leaf_driver findITerm A] getNet]
-  $pin connect $feed
-  set name [string map {/ _ \\ {} \[ _ \] _} [$sram getName]]
-  insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -net [$feed getName] \
-    -load_pins [list [get_pins [$sram getName]/clk]] -location [list [microns $x] [microns $y]] \
-    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-}
+set core [$block getCoreArea]
+set spine_left [microns [$core xMin]]
+set spine_width [expr {[microns [$core xMax]] - $spine_left}]
+set spine_bottom [microns [$core yMin]]
+set trunk_y [expr {($spine_bottom + $spine_top) / 2}]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
-# PARTITION TRUNK
-# A root buffer beside the clock port feeds one buffer for each pair of
-# partitions, midway between their clock pins and just below the band.
-set trunk_cell BUFx12_ASAP7_75t_L
-proc place_buffer {name x y input output} {
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::trunk_cell] $name]
+proc place_buffer {name cell x y input} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] ${name}_buffer]
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   $buffer setLocation [dbu $x] [dbu $y]
   $buffer setPlacementStatus PLACED
-  return $buffer
+  return $output
 }
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
+
+# ROOT
+set trunk_cell BUFx16f_ASAP7_75t_L
+set root [place_buffer clk_core_root $trunk_cell $port_x [expr {$spine_bottom + 1}] $clock_net]
+
+# SPINE H-TREE
+# Three binary levels along the spine's middle line end in eight taps, one
+# for each eighth of the spine's length, so that every tap is reached over
+# the same wire length from the root.
+set trunk_levels {}
+set level [list [list [place_buffer clk_core_spine $trunk_cell $port_x $trunk_y $root] \
+  [expr {$spine_left + $spine_width / 2}]]]
+foreach depth {1 2 3} {
+  set step [expr {$spine_width / pow(2, $depth + 1)}]
+  set next {}
+  foreach branch $level {
+    lassign $branch net x
+    foreach child_x [list [expr {$x - $step}] [expr {$x + $step}]] {
+      lappend next [list [place_buffer clk_core_spine_${depth}_[llength $next] $trunk_cell $child_x $trunk_y $net] $child_x]
+    }
+  }
+  set level $next
+  lappend trunk_levels [lmap branch $level {lindex $branch 0}]
 }
-set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set port_x [microns [$port_box xMin]]
-set pins {}
-foreach partition $partitions {
-  lassign [[$partition findITerm clk_core] getAvgXY] found x y
-  lappend pins [list [microns $x] [microns $y] $partition]
+set taps [lmap branch $level {lindex $branch 0}]
+set tap_width [expr {$spine_width / [llength $taps]}]
+proc tap_index {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [expr {min([llength $::taps] - 1, max(0, int(([microns $x] - $::spine_left) / $::tap_width)))}]
 }
-set pins [lsort -real -index 0 $pins]
-set trunk_y [expr {[lindex $pins 0 1] - 12.0}]
-set root_net [clock_net clk_core_trunk]
-place_buffer clk_core_trunk_root $port_x 4.0 $clock_net $root_net
-foreach {left right} $pins side {west east} {
-  set net [clock_net clk_core_trunk_$side]
-  set x [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
-  place_buffer clk_core_trunk_$side $x $trunk_y $root_net $net
-  foreach pin [list $left $right] {
-    [[lindex $pin 2] findITerm clk_core] connect $net
+foreach iterm $registers {
+  set tap [lindex $taps [tap_index $iterm]]
+  $iterm disconnect
+  $iterm connect $tap
+}
+
+# GATE DRIVERS
+# The clock gates of each tap hang on one buffer of their own, beside the
+# tree that the builder makes for the tap's registers. A gate and the tree
+# behind it take two to three stages more than a leaf buffer, so the gates
+# must not sit at the leaves of the tap's tree.
+set gate_nets {}
+foreach iterm $gates {
+  dict lappend tap_gates [tap_index $iterm] $iterm
+}
+dict for {index members} $tap_gates {
+  set xs [lmap iterm $members {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $members {lindex [$iterm getAvgXY] 2}]
+  set x [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+  set y [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set net [place_buffer clk_core_gates_$index $trunk_cell $x $y [lindex $taps $index]]
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set gate_nets $index $net
+}
+
+# PARTITION TRUNK
+# One buffer above the spine's middle feeds one buffer between each pair of
+# partition clock pins. SLVT buffers, because this branch is wire-bound and
+# sets how early the partitions can be clocked.
+set partition_cell BUFx16f_ASAP7_75t_SL
+set pins [lsort -real -index 0 [lmap iterm $partitions {
+  lassign [$iterm getAvgXY] found x y
+  list [microns $x] $iterm
+}]]
+set partition_y [expr {$spine_top - 4}]
+set centre [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
+set partition_net [place_buffer clk_core_partitions $partition_cell $centre $partition_y $root]
+foreach {west east} $pins side {west east} {
+  set x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+  set net [place_buffer clk_core_partitions_$side $partition_cell $x $partition_y $partition_net]
+  [lindex $west 1] connect $net
+  [lindex $east 1] connect $net
+}
+detailed_placement
+
+# REGION TREES
+# The tree builder builds each tap's tree, and the trees behind every clock
+# gate and the test clock mux, but nothing above the taps.
+set leg_nets {}
+set leg_outputs {}
+foreach iterm $legs {
+  set net [[lindex [lmap pin [[$iterm getInst] getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+  while {[llength [set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] isSequential]} {
+      break
+    }
+    set net [[lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+  }
+  puts "mux leg [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reaches [$net getName]"
+  lappend leg_outputs [[$net getFirstOutput] getInst]
+  lappend leg_nets $net
+}
+set gated_nets [lmap iterm $gates {[[$iterm getInst] findITerm GCLK] getNet}]
+set tree_nets [lmap net [concat $taps $gated_nets $leg_nets] {$net getName}]
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -clk_nets [join $tree_nets " "] \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# The builder clones a clock gate of large fanout after it has chosen its
+# nets, and leaves the clone's registers unbuffered (128 on one net). A
+# second call of the builder stops with CTS-0065, so such a net is split
+# here into leaf buffers of 32 registers each, in order along the spine.
+foreach inst [insts_of_master ICG*] {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] <= 33} {
+    continue
+  }
+  set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm
+  }]]
+  puts "[$inst getName]: [llength $loads] registers split over leaf buffers"
+  for {set first 0} {$first < [llength $loads]} {incr first 32} {
+    set group [lrange $loads $first [expr {$first + 31}]]
+    set x [microns [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]]
+    set y [microns [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]]
+    set name [string map {/ _ \\ {} \[ _ \] _} [$net getName]]_leaf_[expr {$first / 32}]
+    set leaf [place_buffer $name BUFx8_ASAP7_75t_L $x $y $net]
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $leaf
+    }
   }
 }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# Every branch that the builder left apart is hung on the tree level whose
+# arrival, plus the branch's own delay, comes closest to the mean of the
+# free-running registers. Arrivals are read at the slow corner, which binds
+# the insertion limit.
+proc arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk_core slow]} {
+    error "no clk_core arrival at [get_full_name $pin]"
+  }
+  return [expr {1e12 * [dict get $times clk_core slow]}]
+}
+proc driver_arrival {net} {
+  return [arrival [$net getFirstOutput]]
+}
+proc register_arrivals {clock} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies {agg_part fakeram_256x64 fakeram7_128x64}] $clock] {
+    dict set found [sta::sta_to_db_pin $pin] [expr {1e12 * [dict get $corners slow]}]
+  }
+  return $found
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The nets from a clock pin's net up to, not including, the first stop net,
+# nearest first.
+proc ancestors {net stops} {
+  set found {}
+  while {$net ne "NULL" && $net ni $stops} {
+    lappend found $net
+    set inst [[$net getFirstOutput] getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+# The clock gate that a register's clock passes, or none.
+set gate_of_net {}
+proc gate_of {net} {
+  global gate_of_net
+  set path {}
+  set gate ""
+  while {$net ne "NULL" && $net ne $::clock_net} {
+    if {[dict exists $gate_of_net $net]} {
+      set gate [dict get $gate_of_net $net]
+      break
+    }
+    lappend path $net
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate $inst
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  foreach net $path {
+    dict set gate_of_net $net $gate
+  }
+  return $gate
+}
+
+proc centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+proc nearest {iterm places} {
+  lassign [centre $iterm] x y
+  set best ""
+  set best_distance 1e18
+  foreach {cx cy candidate} $places {
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The net among the candidates whose driver's arrival plus the branch delay
+# comes closest to the target.
+proc best_feed {candidates delay target} {
+  set best ""
+  set best_error 1e18
+  foreach net $candidates {
+    set error [expr {abs([driver_arrival $net] + $delay - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+set arrivals [register_arrivals clk_core]
+set free {}
+set gated {}
+dict for {iterm time} $arrivals {
+  set gate [gate_of [$iterm getNet]]
+  if {$gate eq ""} {
+    dict set free $iterm $time
+  } else {
+    dict lappend gated $gate $time
+  }
+}
+set target [mean [dict values $free]]
+set free_places [concat {*}[lmap iterm [dict keys $free] {list {*}[centre $iterm] $iterm}]]
+puts [format "free registers: %d, mean %.1f ps at SS" [dict size $free] $target]
+
+# CLOCK GATES
+# A late gate may move from its gate driver to its tap's net, one stage
+# earlier. Every gate's feed is chosen on the same timing, then all move.
+set gate_stops [concat $clock_net $root {*}$trunk_levels]
+set moves {}
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  if {![dict exists $gated $gate]} {
+    continue
+  }
+  set delay [expr {[mean [dict get $gated $gate]] - [arrival $iterm]}]
+  set candidates [list [$iterm getNet] [lindex $taps [tap_index $iterm]]]
+  lappend moves $iterm [best_feed $candidates $delay $target]
+}
+foreach {iterm feed} $moves {
+  if {$feed ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+}
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Each SRAM takes a buffer of its own beside its clock pin, so that its
+# 25 fF pin loads no tree net.
+set sram_buffer BUFx8_ASAP7_75t_L
+set sram_delay 30.0
+set sram_feeds {}
+foreach iterm $srams {
+  set reference [nearest $iterm $free_places]
+  lappend sram_feeds $iterm [best_feed [ancestors [$reference getNet] $gate_stops] $sram_delay $target]
+}
+foreach {iterm feed} $sram_feeds {
+  set name [string map {/ _ \\ {} \[ _ \] _} [[$iterm getInst] getName]]
+  lassign [centre $iterm] x y
+  $iterm connect [place_buffer ${name}_clock $sram_buffer [microns $x] [microns $y] $feed]
+}
+estimate_parasitics -placement
+
+# TEST CLOCK MUX
+# In shift the fabric registers take clk_core through the mux. The leg gets
+# a buffer beside the mux, which is timed with test_mode raised, first from
+# the nearest free register's leaf net, to find the leg's own delay.
+set fabric_registers [dict keys [register_arrivals clk_fabric]]
+set_case_analysis 1 [get_ports test_mode]
+foreach iterm $legs output $leg_outputs {
+  # The placer left the leg's gate beside the test pins, far from the mux
+  # output, and the clock then ran over that wire unbuffered. The gate moves
+  # to the mux output, so that only the static test_mode crosses the distance.
+  if {$output ne [$iterm getInst]} {
+    [$iterm getInst] setLocation {*}[$output getLocation]
+  }
+  set reference [nearest $iterm $free_places]
+  lassign [centre $iterm] x y
+  set leg_net [place_buffer clk_core_test_leg $sram_buffer [microns $x] [microns $y] [$reference getNet]]
+  $iterm connect $leg_net
+  set leg_input [[$block findInst clk_core_test_leg_buffer] findITerm A]
+  estimate_parasitics -placement
+  set shift [register_arrivals clk_core]
+  set delay [expr {[mean [lmap pin $fabric_registers {dict get $shift $pin}]] - [arrival $leg_input]}]
+  set feed [best_feed [ancestors [$reference getNet] [concat $clock_net $root [lindex $trunk_levels 0]]] $delay $target]
+  $leg_input disconnect
+  $leg_input connect $feed
+  puts [format "mux leg: %.1f ps behind its buffer, fed from %s" $delay [$feed getName]]
+}
+set_case_analysis 0 [get_ports test_mode]
+
+# Buffers left without loads by the moves above
+set removed 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [llength [[$output getNet] getITerms]] == 1} {
+    set net [$output getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "clock buffers without loads removed: $removed"
 detailed_placement
 estimate_parasitics -placement
 
-# TRUNK DELAY
-# The partitions' registers should be clocked at the mean arrival of the
-# spine's registers. Their own mean insertion is the midpoint of the
-# clock-tree paths in each corner's view. Delay buffers go ahead of the
-# trunk while that brings the two closer at the worse corner, or ahead of the
-# register tree when the partitions come late.
-proc view_insertion {corner} {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *agg_part_* [file tail $lib]]} {
-      set channel [open $lib]
-      set text [read $channel]
-      close $channel
-      set found {}
-      foreach kind {min max} {
-        set pattern "timing_type : ${kind}_clock_tree_path;"
-        append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}
-        if {![regexp $pattern $text -> value]} {
-          error "no ${kind}_clock_tree_path in $lib"
-        }
-        lappend found $value
-      }
-      return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+# TREE SUMMARY
+proc tree_summary {} {
+  set arrivals [register_arrivals clk_core]
+  set free {}
+  set gated {}
+  dict for {iterm time} $arrivals {
+    if {[gate_of [$iterm getNet]] eq ""} {
+      lappend free $time
+    } else {
+      lappend gated $time
     }
   }
-  error "no partition view among the $corner libraries"
-}
-set insertion {}
-foreach corner $::env(CORNERS) {
-  dict set insertion $corner [view_insertion $corner]
-}
-proc pin_latency {name corner} {
-  set vertex [lindex [[get_pins $name] vertices] 0]
-  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner]}]
-}
-proc spine_mean {corner} {
-  set total 0.0
-  set count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies {agg_part fakeram_256x64 fakeram7_128x64}] clk_core] {
-    set total [expr {$total + [dict get $corners $corner]}]
-    incr count
-  }
-  return [expr {1e12 * $total / $count}]
-}
-proc imbalance {} {
-  sta::worst_slack_cmd max
-  set worst 0.0
-  set report {}
-  foreach corner $::env(CORNERS) {
-    set partition 0.0
-    foreach instance $::partitions {
-      set partition [expr {$partition + [pin_latency [$instance getName]/clk_core $corner]}]
-    }
-    set partition [expr {$partition / [llength $::partitions] + [dict get $::insertion $corner]}]
-    set difference [expr {$partition - [spine_mean $corner]}]
-    lappend report [format "%s %+.1f ps" $corner $difference]
-    if {abs($difference) > abs($worst)} {
-      set worst $difference
-    }
-  }
-  puts "partition registers against spine registers: [join $report {, }]"
-  return $worst
-}
-# The spine's side is every load of the clock port's net but the trunk: the
-# register tree's root and the root of the tree that the builder made for the
-# clock gates. A delay buffer on one root alone (the gates' tree, in the
-# first tree of run agg_tile_route_2) clocked the gated registers 183 ps
-# after the others and spread the spine's registers over 245 ps at SS.
-set spine_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_core_trunk_root"} {
-    lappend spine_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set all [dict values $arrivals]
+  set spine [mean $all]
+  puts [format "spine registers at SS: free %.1f to %.1f, gated %.1f to %.1f, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] \
+    [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] $spine]
+  foreach iterm [concat $::srams $::partitions] {
+    puts [format "%s at SS: %.1f ps" [[$iterm getInst] getName] [arrival $iterm]]
   }
 }
-if {![llength $spine_loads]} {
-  error "no spine tree on the clock port's net"
-}
-puts "spine clock roots: $spine_loads"
-set heads [dict create trunk [list clk_core_trunk_root/A] registers $spine_loads]
-set worst [imbalance]
-for {set step 0} {$step < 20} {incr step} {
-  set side [expr {$worst < 0 ? "trunk" : "registers"}]
-  set loads [dict get $heads $side]
-  insert_buffer -buffer_cell $trunk_cell -net clk_core -load_pins [get_pins $loads] \
-    -location [list $port_x 6.0] -buffer_name clk_core_delay_$step
-  set first [lindex [split [lindex $loads 0] /] 0]
-  set inst [[[[$block findInst $first] findITerm [lindex [split [lindex $loads 0] /] end]] getNet] getFirstOutput]
-  if {$inst eq "NULL" || [[set inst [$inst getInst]] getName] eq $first} {
-    error "no delay buffer ahead of $loads"
-  }
-  estimate_parasitics -placement
-  set next [imbalance]
-  if {abs($next) >= abs($worst)} {
-    # The last buffer made it no better, so it comes out again.
-    set output [[$inst findITerm Y] getNet]
-    set input [[$inst findITerm A] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-    set worst [imbalance]
-    break
-  }
-  dict set heads $side [list [$inst getName]/A]
-  set worst $next
-}
-detailed_placement
-
+set gate_of_net {}
+tree_summary
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -249,7 +462,8 @@ set summary [format "setup slack at slow %.1f ps, hold slack at fast %.1f ps, se
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary
-imbalance
+set gate_of_net {}
+tree_summary
 report_design_area
 report_clock_skew -setup -scenes slow > $report
 report_clock_skew -hold -scenes fast >> $report
