@@ -306,10 +306,21 @@ parts, all found by query in the placed database:
 * Under each tap the tree builder makes the tree of that eighth's free-running
   registers, and a tree behind every clock gate and behind the test clock mux.
   It builds nothing above the taps.
-* The clock gates of each eighth hang on a gate buffer of their own, driven by
-  the tap. A gate and the tree behind it take two to three stages more than a
-  leaf buffer, so gates at the leaves of a tap's tree come 75 to 150 ps late.
-  After the tree is built a gate that is still late moves to the tap's net.
+* The builder's trees differ by one stage between eighths with few and many
+  registers. An eighth whose free registers come more than 20 ps before the
+  spine's mean gets a delay buffer ahead of its tap (up to two).
+* The clock gates of each eighth hang on a gate buffer driven by the tap, with
+  a tree of their own from the builder. A gate and the tree behind it take two
+  to three stages more than a leaf buffer (75 to 150 ps at SS), so gates at the
+  leaves of a tap's tree would come late. After the trees are built, a gate
+  that is still late moves up its gate tree, to its tap or to the net ahead of
+  the tap, where its own delay brings it closest to the free registers' mean.
+  A gate moves only to gain more than 20 ps, since every move loads one net
+  and unloads another.
+* The builder clones the fill gate of the gather queue (136 registers) after
+  it has chosen its nets, and leaves the clone's 128 registers without a
+  tree. A second call of the builder on that net stops (CTS-0065). The script splits them into four
+  leaf buffers of 32.
 * Each SRAM takes a BUFx8 beside its clock pin, fed from the level of the
   nearest free register's branch whose arrival plus about 30 ps is closest to
   the free registers' mean.
@@ -325,7 +336,8 @@ parts, all found by query in the placed database:
 
 Wire sets the delays. With the estimate that the stage uses (M5, 19 ohm and
 0.17 fF per um), a BUFx16f driving 147 um of wire takes about 80 ps at SS and a
-BUFx8 stage of a leaf tree 35 to 40 ps. The expected arrivals at SS are:
+BUFx8 stage of a leaf tree 35 to 40 ps. The arrivals at SS of run
+agg_tile_cts_3, at the tree stage, are:
 
 ========================================  ==============
 Point                                      Arrival at SS
@@ -335,8 +347,11 @@ spine centre buffer output                 77 ps
 first level (147 um)                       158 ps
 second level (73 um)                       203 ps
 taps (37 um)                               232 to 240 ps
-free registers (three to four stages)      330 to 420 ps
-partition clock pins                       186 ps
+free registers (three to four stages)      358 to 420 ps
+gated registers                            367 to 482 ps
+spine registers' mean                      411 ps
+SRAM clock pins                            420 to 429 ps
+partition clock pins                       186 to 188 ps
 ========================================  ==============
 
 The partitions set the spine's mean. The shortest wire from the port to the
@@ -348,9 +363,10 @@ must then lie above 393 ps to stay within 60 ps of them, and the spine's
 latest register below 450 ps after routing. Routing added 8 to 12% to the
 tile's insertion (run agg_tile_route_3 against its tree stage), so at the tree
 stage the latest spine register must stay under about 410 ps, which leaves a
-window of about 35 ps for the spine's spread. The partitions' latest
-registers come at 186 + 288 = 474 ps, over the 450 ps insertion limit, for any
-tree on this floorplan and partition.
+window of about 35 ps for the spine's spread. The present tree, with 124 ps of
+spread, does not fit that window: its gated registers come up to 70 ps after
+the free ones. The partitions' latest registers come at 186 + 288 = 474 ps,
+over the 450 ps insertion limit, for any tree on this floorplan and partition.
 
 Every figure above is an estimate from placement wires at the tree stage,
 and the SRAM figures rest on typical-only models.

@@ -120,12 +120,13 @@ foreach iterm $registers {
 }
 
 # GATE DRIVERS
-# The clock gates of each tap hang on one buffer of their own, beside the
-# tree that the builder makes for the tap's registers. A gate and the tree
-# behind it take two to three stages more than a leaf buffer, so the gates
-# must not sit at the leaves of the tap's tree.
+# The clock gates of each tap hang on a buffer and a tree of their own,
+# beside the tree that the builder makes for the tap's registers. A gate and
+# the tree behind it take two to three stages more than a leaf buffer, so the
+# gates must not sit at the leaves of the tap's tree.
 set gate_nets {}
 foreach iterm $gates {
+  dict set gate_tap $iterm [tap_index $iterm]
   dict lappend tap_gates [tap_index $iterm] $iterm
 }
 dict for {index members} $tap_gates {
@@ -180,7 +181,7 @@ foreach iterm $legs {
   lappend leg_nets $net
 }
 set gated_nets [lmap iterm $gates {[[$iterm getInst] findITerm GCLK] getNet}]
-set tree_nets [lmap net [concat $taps $gated_nets $leg_nets] {$net getName}]
+set tree_nets [lmap net [concat $taps [dict values $gate_nets] $gated_nets $leg_nets] {$net getName}]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
@@ -318,42 +319,99 @@ proc best_feed {candidates delay target} {
   return $best
 }
 
-set arrivals [register_arrivals clk_core]
-set free {}
-set gated {}
-dict for {iterm time} $arrivals {
-  set gate [gate_of [$iterm getNet]]
-  if {$gate eq ""} {
-    dict set free $iterm $time
-  } else {
-    dict lappend gated $gate $time
+proc classify {} {
+  global free gated target
+  set free {}
+  set gated {}
+  dict for {iterm time} [register_arrivals clk_core] {
+    set gate [gate_of [$iterm getNet]]
+    if {$gate eq ""} {
+      dict set free $iterm $time
+    } else {
+      dict lappend gated $gate $time
+    }
   }
+  set target [mean [dict values $free]]
 }
-set target [mean [dict values $free]]
+proc feed_net {net} {
+  return [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+}
+
+# TAP DELAYS
+# The builder's trees differ by a stage between eighths with few and many
+# registers. An eighth whose free registers come more than 20 ps before the
+# mean gets a delay buffer ahead of its tap, in up to two rounds.
+foreach round {1 2} {
+  classify
+  set times {}
+  dict for {iterm time} $free {
+    dict lappend times [tap_index $iterm] $time
+  }
+  set early {}
+  dict for {index values} $times {
+    set offset [expr {[mean $values] - $target}]
+    puts [format "tap %d: %d free registers, %+.1f ps from their mean %.1f ps" $index [llength $values] $offset $target]
+    if {$offset < -20} {
+      lappend early $index
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach index $early {
+    set tap_buffer [[[lindex $taps $index] getFirstOutput] getInst]
+    set input [$tap_buffer findITerm A]
+    lassign [centre $input] x y
+    set delayed [place_buffer clk_core_spine_delay_${index}_$round $trunk_cell [microns $x] [microns $y] [$input getNet]]
+    $input disconnect
+    $input connect $delayed
+  }
+  estimate_parasitics -placement
+}
+set gate_of_net {}
+classify
 set free_places [concat {*}[lmap iterm [dict keys $free] {list {*}[centre $iterm] $iterm}]]
 puts [format "free registers: %d, mean %.1f ps at SS" [dict size $free] $target]
 
 # CLOCK GATES
-# A late gate may move from its gate driver to its tap's net, one stage
-# earlier. Every gate's feed is chosen on the same timing, then all move.
+# A late gate may move up its gate tree, to its tap's net or to the net ahead
+# of the tap. Every gate's feed is chosen on the same timing, then all move,
+# in up to three rounds. A gate moves only to gain more than 20 ps, because
+# each move loads its new net and unloads the old.
 set gate_stops [concat $clock_net $root {*}$trunk_levels]
-set moves {}
-foreach iterm $gates {
-  set gate [$iterm getInst]
-  if {![dict exists $gated $gate]} {
-    continue
+foreach round {1 2 3} {
+  set moves {}
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    if {![dict exists $gated $gate]} {
+      continue
+    }
+    set delay [expr {[mean [dict get $gated $gate]] - [arrival $iterm]}]
+    set index [dict get $gate_tap $iterm]
+    set tap [lindex $taps $index]
+    set candidates [concat [ancestors [$iterm getNet] [concat $gate_stops [list $tap]]] [list $tap [feed_net $tap]]]
+    set feed [best_feed $candidates $delay $target]
+    set gain [expr {abs([driver_arrival [$iterm getNet]] + $delay - $target) - abs([driver_arrival $feed] + $delay - $target)}]
+    if {$gain > 20} {
+      lappend moves $iterm $feed
+    }
   }
-  set delay [expr {[mean [dict get $gated $gate]] - [arrival $iterm]}]
-  set candidates [list [$iterm getNet] [lindex $taps [tap_index $iterm]]]
-  lappend moves $iterm [best_feed $candidates $delay $target]
-}
-foreach {iterm feed} $moves {
-  if {$feed ne [$iterm getNet]} {
-    $iterm disconnect
-    $iterm connect $feed
+  set moved 0
+  foreach {iterm feed} $moves {
+    if {$feed ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $feed
+      incr moved
+    }
   }
+  puts "clock gates moved in round $round: $moved"
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+  set gate_of_net {}
+  classify
 }
-estimate_parasitics -placement
 
 # SRAM CLOCKS
 # Each SRAM takes a buffer of its own beside its clock pin, so that its

@@ -1,0 +1,99 @@
+Tile clock tree, third design: spine H-tree and hung branches
+=============================================================
+
+The tile's clock-tree stage alone, on the placed tile of run
+``agg_tile_route_2`` (``7_place.odb``, copied) and the routed partition's
+views of run ``agg_part_route_5``, 4 threads,
+``make build/agg_tile/8_cts.odb`` with the placement and the views held by
+``make -o``. Figures are from placement-estimated wires (M5) and are
+estimates. Nothing after the tree stage was run.
+
+Cause
+-----
+
+In run ``agg_tile_route_3`` the tree builder made one tree for the whole
+spine, balanced every clock gate and the test clock mux as sinks with delay
+buffers, and four more delay buffers stood ahead of the spine to meet the
+partitions. The routed tile read 629.6 ps of insertion and 338.5 ps of
+spread at SS (``scripts/check_clocks``), 120 ps of clock slew at TT, and the
+fabric registers came 0.6 ns late in shift, behind 17 delay buffers on the
+mux leg.
+
+Design
+------
+
+``flow/agg_tile/cts.tcl`` now places a root buffer at the port, an H-tree of
+BUFx16f along the spine's middle line to eight taps, and a two-level SLVT
+trunk to the partitions. The builder makes only the trees under the taps,
+behind the clock gates and behind the mux (``-clk_nets``). The gates of each
+eighth hang on a gate buffer driven by its tap. The SRAMs and the mux leg
+take a buffer each, fed from the tree level whose arrival suits them. The
+specification derives the levels in its section on the tile clock tree.
+
+Trials
+------
+
+Each trial ran the tree alone and read the arrivals at SS.
+
+1. Registers and gates on the taps, builder defaults. The builder put five
+   stages under each tap (leaves of 9 registers) and split each tap into a
+   register tree and a gate tree:
+
+   .. code-block:: text
+
+      free 6034 min 325.2 mean 405.0 max 428.2
+      gated 7646 min 368.4 mean 451.3 max 556.0
+      u_part0/clk_core 206.6 (LVT trunk)
+
+2. Sink clusters of 24 within 40 um, and every gate moved up the tree to the
+   level whose arrival suited it. The moved gates loaded the upper nets, and
+   the mux leg, fed from the root over 266 um of bare wire, slowed the root:
+   free 342.6 to 490.1, gated up to 614.4, partitions 234 ps. Moving gates
+   onto shared nets was dropped.
+
+3. A gate buffer for each tap, no moves. Gated 396.1 to 1033.2: the builder
+   had cloned the fill gate and left the clone's 128 registers without a
+   tree. A second builder call stops with CTS-0065, so the script splits such
+   a net into leaf buffers of 32.
+
+4. A gate buffer for each tap, with the clone split, the mux's AND gate
+   moved to the mux output (which cut the leg's own delay from 440 to
+   201 ps) and late gates moved to the tap's net. This was run as the whole
+   stage (12 min 31 s), with the repair:
+
+   .. code-block:: text
+
+      free registers: 6034, mean 384.1 ps at SS
+      mux leg: 201.1 ps behind its buffer, fed from clk_core_spine_2_1
+      spine registers at SS: free 333.1 to 419.1, gated 356.4 to 539.2, mean 400.6 ps
+      SRAM clock pins at SS: 400.9 to 409.8 ps
+      u_part0 .. u_part3 at SS: 185.9 to 187.7 ps
+
+      [INFO RSZ-0032] Inserted 13437 hold buffers.
+      setup slack at slow 3.8 ps, hold slack at fast 8.8 ps, setup tns 0.0 ps
+      Design area 89276 um^2 73% utilization.
+
+   ``scripts/check_clocks agg_tile flow/agg_tile/config.mk
+   build/agg_tile/8_cts.odb build/agg_part/final.odb`` (a copy of this
+   database, 7 min 24 s) failed 6 items:
+
+   .. code-block:: text
+
+      ok   TT clk_core register clock slew            58.2 ps at u_gather_queue/fill_out_half$_DFF_P_/CLK, at most 60 ps
+      FAIL SS clk_core register arrival spread        206.1 ps, at most 100 ps
+      FAIL SS clk_core register insertion             539.2 ps, at most 450 ps
+      --   SS clk_core SRAM offset                    +0.3 to +9.2 ps from the registers' mean
+      ok   SS fabric registers in shift               387 pins, 413.2 / 416.4 / 419.0 ps, core registers 333.1 to 539.2 ps
+      ok   SS u_part0 registers against the spine     187.7 + 267.0 ps against 400.6 ps, +54.1 ps, at most 60
+      FAIL SS u_part0 register insertion              499.3 ps, at most 450 ps
+
+   The free registers were close within each eighth (within 20 ps) but the
+   eighths with few registers (0, 6 and 7) came 40 to 60 ps early, and the
+   gates spread from 359 to 482 ps (the clone 533 ps), because a gate
+   buffer driving up to 40 gates over its eighth was slow.
+
+5. Delay buffers ahead of early taps, and a builder tree behind each gate
+   buffer (tree only): spine 358.0 to 481.5 ps, mean 410.0 ps; gates moved
+   103 and then 81 times in two rounds, each round undoing part of the last,
+   because every move loads the new net. Moves now need a gain of 20 ps.
+
