@@ -319,8 +319,10 @@ parts, all found by query in the placed database:
   and unloads another.
 * The builder clones the fill gate of the gather queue (136 registers) after
   it has chosen its nets, and leaves the clone's 128 registers without a
-  tree. A second call of the builder on that net stops (CTS-0065). The script splits them into four
-  leaf buffers of 32.
+  tree. A second call of the builder on that net stops (CTS-0065), so the
+  script splits them into four leaf buffers of 32. The builder also clones a
+  gate buffer and leaves the clone's input open. The script joins it to the
+  original's net.
 * Each SRAM takes a BUFx8 beside its clock pin, fed from the level of the
   nearest free register's branch whose arrival plus about 30 ps is closest to
   the free registers' mean.
@@ -348,8 +350,8 @@ first level (147 um)                       158 ps
 second level (73 um)                       203 ps
 taps (37 um)                               232 to 240 ps
 free registers (three to four stages)      358 to 420 ps
-gated registers                            367 to 482 ps
-spine registers' mean                      411 ps
+gated registers                            367 to 621 ps
+spine registers' mean                      413 ps
 SRAM clock pins                            420 to 429 ps
 partition clock pins                       186 to 188 ps
 ========================================  ==============
@@ -363,10 +365,12 @@ must then lie above 393 ps to stay within 60 ps of them, and the spine's
 latest register below 450 ps after routing. Routing added 8 to 12% to the
 tile's insertion (run agg_tile_route_3 against its tree stage), so at the tree
 stage the latest spine register must stay under about 410 ps, which leaves a
-window of about 35 ps for the spine's spread. The present tree, with 124 ps of
-spread, does not fit that window: its gated registers come up to 70 ps after
-the free ones. The partitions' latest registers come at 186 + 288 = 474 ps,
-over the 450 ps insertion limit, for any tree on this floorplan and partition.
+window of about 35 ps for the spine's spread. The present tree does not fit
+that window. Its free registers lie within 62 ps, but its gated registers
+come up to 60 ps after them, and the 128 registers of the cloned fill gate up
+to 200 ps after them, behind the builder's cloned gate buffer. The
+partitions' latest registers come at 186 + 288 = 474 ps, over the 450 ps
+insertion limit, for any tree on this floorplan and partition.
 
 Every figure above is an estimate from placement wires at the tree stage,
 and the SRAM figures rest on typical-only models.

@@ -97,3 +97,27 @@ Each trial ran the tree alone and read the arrivals at SS.
    103 and then 81 times in two rounds, each round undoing part of the last,
    because every move loads the new net. Moves now need a gain of 20 ps.
 
+6. The same with a gain of 20 ps for a move, run as the whole stage. Its
+   tree was that of trial 5:
+
+   .. code-block:: text
+
+      clock gates moved in round 1: 103
+      clock gates moved in round 2: 60
+      clock gates moved in round 3: 5
+      spine registers at SS: free 358.0 to 420.1, gated 366.9 to 481.5, mean 410.7 ps
+      setup slack at slow -100.7 ps, hold slack at fast -105.4 ps
+      final | 0 | 107 | 27 | 1 | 4 | +0.0% | 15.483 | -7240.9 | 0.0 | 0 | u_gather_queue/state\[30\]$_SDFF_PN0_/D
+      [INFO RSZ-0046] Found 7818 endpoints with hold violations.
+      4430 | 0 | 4599 | 0 | +0.4% | -91.386 | -32255.973 | u_gather_queue/g_record[24].slot[0]$_DFF_P_/SI
+
+   Hold repair stalled at -91.4 ps on scan inputs of the latest gated
+   registers and was stopped after 28 minutes, with no database saved. The
+   tree alone was saved and checked: ``scripts/check_clocks`` counted only
+   13,552 of the 13,680 spine registers. The builder had cloned the gate
+   buffer of the fourth eighth (``clone_1_clk_core_gates_2_buffer``) and
+   left the clone's input open, so the fill gate's 128 registers had no
+   clock. ``check_clocks`` does not compare the count with the netlist, so
+   it passed that item (a weakness). The script now joins every clone's
+   open inputs to its original's nets.
+

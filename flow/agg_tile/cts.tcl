@@ -188,6 +188,23 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# The builder clones a cell of large fanout in a tree (the gate buffer of the
+# eighth with the fill gate of the gather queue) and left the clone's input
+# unconnected, so that 128 registers had no clock. Each clone's open inputs
+# take the original's nets.
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> name] || [set original [$block findInst $name]] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set twin [$original findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [$twin getNet] ne "NULL"} {
+      $iterm connect [$twin getNet]
+      puts "[$inst getName]/[[$iterm getMTerm] getName] joined to [[$twin getNet] getName]"
+    }
+  }
+}
+
 # The builder clones a clock gate of large fanout after it has chosen its
 # nets, and leaves the clone's registers unbuffered (128 on one net). A
 # second call of the builder stops with CTS-0065, so such a net is split
