@@ -121,3 +121,68 @@ Each trial ran the tree alone and read the arrivals at SS.
    it passed that item (a weakness). The script now joins every clone's
    open inputs to its original's nets.
 
+7. The committed script, tree only (4 min 21 s), then
+   ``scripts/check_clocks agg_tile flow/agg_tile/config.mk
+   build/agg_tile/8_cts.odb build/agg_part/final.odb`` on it (5 min 54 s),
+   exit 1 with 6 failed:
+
+   .. code-block:: text
+
+      clone_1_clk_core_gates_2_buffer/A joined to clknet_1_0__leaf_clk_core_spine_3_2
+      ok   TT clk_core register clock slew            58.2 ps at u_gather_queue/fill_out_half$_DFF_P_/CLK, at most 60 ps
+      --   SS setup and hold slack (func)             -100.7 ps setup, -270.1 ps hold
+      ok   SS clk_core registers                      13680 pins, 358.0 / 412.6 / 620.7 ps min / mean / max, 0 on the falling edge
+      FAIL SS clk_core register arrival spread        262.7 ps, at most 100 ps
+      FAIL SS clk_core register insertion             620.7 ps, at most 450 ps
+      --   SS clk_core SRAM offset                    +7.0 to +15.9 ps from the registers' mean
+      ok   SS fabric registers in shift               387 pins, 413.2 / 416.4 / 419.0 ps, core registers 358.0 to 620.7 ps
+      ok   SS u_part0 registers against the spine     187.7 + 267.0 ps against 412.6 ps, +42.1 ps, at most 60
+      FAIL SS u_part0 register insertion              499.3 ps, at most 450 ps
+
+   With its clock restored, the clone's 128 registers come at about 620 ps,
+   200 ps after the free registers: the clone's input now hangs on a leaf
+   net of the tap's own tree, below the place that the gate moves assume.
+   The slack lines are before any repair.
+
+Results
+-------
+
+Arrivals at SS in ps. Run ``agg_tile_route_3`` is the routed tile with
+extracted wires; the others are tree-stage estimates.
+
+========================================  ================  ================  ================
+Figure                                    route_3           trial 4           trial 7
+========================================  ================  ================  ================
+spine registers, min to max               291.1 to 629.6    333.1 to 539.2    358.0 to 620.7
+spine spread                              338.5             206.1             262.7
+spine mean                                544.9             400.6             412.6
+SRAM clock pins                           541.9 to 574.9    400.9 to 409.8    419.6 to 428.5
+partition registers against the spine     -19.3 to +4.4     +52.3 to +54.1    +40.3 to +42.1
+partition registers, latest               593.9             499.3             499.3
+fabric registers in shift                 about 1,210       413.2 to 419.0    413.2 to 419.0
+clock slew at TT, worst                   120.4             58.2              58.2
+========================================  ================  ================  ================
+
+The route_3 spine figures count the 387 fabric registers under clk_core (the
+old ``check_clocks`` read every register that clk_core reaches), so their
+minimum is a fabric register's. After its repair, trial 4 read 3.8 ps of setup
+slack at SS and 8.8 ps of hold slack at FF, 13,437 hold buffers and
+89,276 um2 (73%).
+
+What failed or was not checked
+------------------------------
+
+- The spine's spread and insertion miss their limits in every trial. The
+  free registers meet them (358 to 420 ps in trial 7); the gated branches
+  do not, and the builder's clones upset the hung branches.
+- The partitions' registers cannot meet the 450 ps insertion limit on this
+  floorplan: the partition branch, wire-bound over 316 um, reaches the pins
+  at 186 ps and the partition adds up to 312 ps (its own routed maximum).
+- The committed script's whole stage (trial 6, without the clone fix) was
+  stopped in hold repair. The committed script was not run through its
+  repair, global route, routing or sign-off. No figure here comes from
+  extracted wires, and the slew after routing is unknown (58.2 ps at TT at
+  the tree stage leaves 1.8 ps).
+- ``check_clocks`` does not compare its register count with the netlist, and
+  takes the partitions' mean from ``build/agg_part/final.odb`` with its SPEF.
+- Shift hold across the domains was not repaired or timed in this stage.
