@@ -292,6 +292,91 @@ Clocks, resets and test
   within 10% of each other as the partition's four are. No chain ends on a
   synchronizer's first stage.
 
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the centre of the spine's south edge, and the spine is
+587 x 72 um. We build the tile's tree in ``flow/agg_tile/cts.tcl`` from these
+parts, all found by query in the placed database:
+
+* A root buffer (BUFx16f) beside the port drives two branches, the spine's and
+  the partitions'.
+* The spine branch is an H-tree of BUFx16f on the spine's middle line: one
+  buffer at the centre, then three binary levels, 147, 73 and 37 um apart,
+  ending in eight taps. Each tap serves one eighth of the spine's length, so
+  every tap is reached over the same 293 um of wire and five buffers.
+* Under each tap the tree builder makes the tree of that eighth's free-running
+  registers, and a tree behind every clock gate and behind the test clock mux.
+  It builds nothing above the taps.
+* The builder's trees differ by one stage between eighths with few and many
+  registers. An eighth whose free registers come more than 20 ps before the
+  spine's mean gets a delay buffer ahead of its tap (up to two).
+* The clock gates of each eighth hang on a gate buffer driven by the tap, with
+  a tree of their own from the builder. A gate and the tree behind it take two
+  to three stages more than a leaf buffer (75 to 150 ps at SS), so gates at the
+  leaves of a tap's tree would come late. After the trees are built, a gate
+  that is still late moves up its gate tree, to its tap or to the net ahead of
+  the tap, where its own delay brings it closest to the free registers' mean.
+  A gate moves only to gain more than 20 ps, since every move loads one net
+  and unloads another.
+* The builder clones the fill gate of the gather queue (136 registers) after
+  it has chosen its nets, and leaves the clone's 128 registers without a
+  tree. A second call of the builder on that net stops (CTS-0065), so the
+  script splits them into four leaf buffers of 32. The builder also clones a
+  gate buffer and leaves the clone's input open. The script joins it to the
+  original's net.
+* Each SRAM takes a BUFx8 beside its clock pin, fed from the level of the
+  nearest free register's branch whose arrival plus about 30 ps is closest to
+  the free registers' mean.
+* The clk_core leg of the test clock mux takes a BUFx8 beside the mux output
+  cell, fed from the trunk level that brings the fabric registers, in shift,
+  closest to the free registers' mean. The leg carries no delay buffers. The
+  leg's AND gate is moved next to the mux output, because the placer left it
+  by the test pins, 234 um away, and the clock then crossed that distance
+  unbuffered.
+* The partitions' clock pins lie on the spine's north edge, 147 um apart. One
+  SLVT BUFx16f above the spine's middle drives one SLVT BUFx16f between each
+  pair of pins.
+
+Wire sets the delays. With the estimate that the stage uses (M5, 19 ohm and
+0.17 fF per um), a BUFx16f driving 147 um of wire takes about 80 ps at SS and a
+BUFx8 stage of a leaf tree 35 to 40 ps. The arrivals at SS of run
+agg_tile_cts_3, at the tree stage, are:
+
+========================================  ==============
+Point                                      Arrival at SS
+========================================  ==============
+root output                                29 ps
+spine centre buffer output                 77 ps
+first level (147 um)                       158 ps
+second level (73 um)                       203 ps
+taps (37 um)                               232 to 240 ps
+free registers (three to four stages)      358 to 420 ps
+gated registers                            367 to 621 ps
+spine registers' mean                      413 ps
+SRAM clock pins                            420 to 429 ps
+partition clock pins                       186 to 188 ps
+========================================  ==============
+
+The partitions set the spine's mean. The shortest wire from the port to the
+outer partition pins is 316 um, and the partition branch reaches its pins in
+186 ps at SS with SLVT buffers (204 ps with LVT). A partition's own registers
+are clocked 195 to 288 ps after its pin in the slow view (267 ps on average in
+the routed partition), so they sit at 453 ps on average. The spine's mean
+must then lie above 393 ps to stay within 60 ps of them, and the spine's
+latest register below 450 ps after routing. Routing added 8 to 12% to the
+tile's insertion (run agg_tile_route_3 against its tree stage), so at the tree
+stage the latest spine register must stay under about 410 ps, which leaves a
+window of about 35 ps for the spine's spread. The present tree does not fit
+that window. Its free registers lie within 62 ps, but its gated registers
+come up to 60 ps after them, and the 128 registers of the cloned fill gate up
+to 200 ps after them, behind the builder's cloned gate buffer. The
+partitions' latest registers come at 186 + 288 = 474 ps, over the 450 ps
+insertion limit, for any tree on this floorplan and partition.
+
+Every figure above is an estimate from placement wires at the tree stage,
+and the SRAM figures rest on typical-only models.
+
 Memory BIST
 -----------
 
