@@ -44,9 +44,9 @@ must accept wait states in that window.
 Clocks
 ------
 
-* ``clk_core`` (850 MHz) drives the spine and, through one trunk east and one west, the
-  ``clk_core`` pin of each partition. The trunk is balanced so that the mean arrival at
-  each partition's registers matches the mean arrival at the spine's registers. The
+* ``clk_core`` (850 MHz) drives the spine and the ``clk_core`` pin of each partition.
+  The tile's tree is balanced so that the mean arrival at each partition's registers
+  matches the mean arrival at the spine's registers. The
   partition's own tree adds its insertion delay behind its pin, and the tile's tree
   builder reads that delay from the partition's timing views.
 * ``clk_fabric`` (500 MHz) clocks only the AHB-Lite register block and its ends of the
