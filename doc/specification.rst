@@ -65,7 +65,9 @@ by address, so that any stride spreads nodes over all banks:
 
 Each bank holds 128 lines, so the cache holds 512 lines (16 KB).
 
-1. The row scheduler reads row pointers (AXI ID 0) and walks the rows. A row of more
+1. The row scheduler reads row pointers (AXI ID 0) and walks the rows. It requests the
+   next beat of eight pointers as soon as the current one arrives, because a pointer beat
+   returns behind every edge burst requested before it. A row of more
    than 64 edges is cut into chunks of at most 64. Each chunk goes to the lowest
    partition that has a free chunk slot (four slots a partition) and room in its edge
    lists. The partition of chunk 0 is the row's home. A row with no edges goes straight
@@ -81,12 +83,14 @@ Each bank holds 128 lines, so the cache holds 512 lines (16 KB).
 4. The crossbar is a fixed rotation. In cycle ``t``, bank ``q`` reads one 64-bit word
    for partition ``(q + t) mod 4``. The gather queue issues the head entry of list
    ``(p, q)`` in the cycles that meet that slot, one word a slot, four words an edge.
-   A close record takes one slot and reads nothing.
+   A close record takes one slot and reads nothing, and a close folded into an edge
+   takes none.
 5. Lane ``j`` of partition ``p`` takes the words from every bank ``q`` with
    ``q mod LANES = j``. A word holds four features, and the lane handles one feature a
    cycle, so an edge takes 16 cycles. It adds ``w * x`` into FP32 accumulator ``f`` of
    the chunk's context for that bank, with one rounding. A lane keeps two contexts of
-   16 accumulators for each bank it serves. At the close record it writes that bank's
+   16 accumulators for each bank it serves. At the close, which comes either alone or
+   with the last word of the bank's last edge in the chunk, it writes that bank's
    partial to the partial-row buffer and frees the context at once.
 6. Once the four bank partials of a chunk are in, the row-close unit combines them in
    bank order. A chunk that is the whole row is scaled for mean and sent to
@@ -169,6 +173,10 @@ before writing its RTL (section Protocol models). Its rules are these.
   16 lists (32 in all). The first entry that misses on a line owns its fetch (AXI ID
   32 plus the entry), and later misses on the line wait on that owner. One fetch for a
   given bank and index is in flight at a time.
+* A hit leaves its entry when its first word issues, and the list's issue register sends
+  the other three words before the list's next entry may issue. The issue registers
+  hold every hit in flight, which a waiting fill must let finish. The entry is free for
+  the list's next record twelve cycles sooner than if it stayed for all four words.
 * A miss looks its line up again after a fill of its tag macro completes. A lookup that
   matches a fetch in flight joins it, and one that matches in the fetch's completion
   cycle counts as a hit.
@@ -187,8 +195,9 @@ of its words are free. When the chunk's last beat arrives, the latest record of 
 list that is still in the write buffer takes the close flag (bit 58), and only a list
 with no such record gets a close record of its own. About three quarters of the close
 records are folded so, and the unused reservations return to the free count. The
-gather queue turns a flagged edge into the close marker after its fourth word, so the
-lanes see the same sequence either way.
+gather queue sends the fourth word of a flagged edge with ``cmd_close`` set, and the
+lane closes the context with that word's last product, so a folded close costs no word
+slot.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +224,10 @@ macro then read as empty, so the gather queue pops from the other macro. The hin
 registered a cycle ahead for each of the three possible reads (none, macro A, macro
 B), and the actual read selects one, to keep it off the pop path. A hint that misses
 a newly arrived record only delays a pop. The gather queue writes the chosen context
-in the cycle after the pop, since the record returns three cycles later anyway. At 14 multiply-accumulates a cycle the two macros see 1.75
-accesses a cycle out of 2.
+in the cycle after the pop, since the record returns three cycles later anyway. At the
+measured 14.17 multiply-accumulates a cycle the two macros see 1.81 accesses a cycle out
+of 2 (run ``agg_tile_throughput``), so the writer is the part of the edge path with the
+least room left.
 
 Partial-row buffer and row close
 --------------------------------
@@ -258,10 +269,44 @@ the accumulate loop spans the whole pipeline without forwarding. A new context s
 from the mode's initial value through per-feature fresh bits rather than a clearing
 pass. The accumulators are clock gated by context.
 
+Each product carries a tag through the multiply-add pipeline: update, close, context and
+feature. A close marker enters as a close with no update. A word sent with
+``cmd_close`` gives its fourth product both, so the accumulator write and the start of
+the partial come out of the pipeline together, and the partial's first column read is
+a cycle later.
+
 ``LANES`` is a parameter of ``agg_part`` (default 4, range 2 to 4), set in the shared
 package and never overridden from the top. With fewer than four lanes, a lane serves
 two banks and the gather queue issues at most one word to it every four cycles. The
 results are the same for any ``LANES``.
+
+Sustained throughput
+--------------------
+
+The bench run ``workload`` (512 rows of 16 to 64 edges over the 512 cached lines, the
+keep-cache run, measured from the start write to ``irq``) gives 14.17 multiply-accumulates
+a cycle (run ``agg_tile_throughput``). Every lane cycle of that run is accounted for in
+the run's record. The products a cycle that are lost go mostly to the edge path, where
+the writer shares the two edge-list macros with the reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane cycles
+     - MAC a cycle
+   * - Product issued
+     - 14.17
+   * - Waiting for an edge record (queued behind other bursts, read, arbitration)
+     - 1.01
+   * - Start, tail and drain of the run
+     - 0.52
+   * - Tag lookup of a new head
+     - 0.17
+   * - Close markers, chunk slots and contexts
+     - 0.13
+
+Three parts of the design serve this figure: the read-ahead of row pointers, the issue
+register of each list, and the close folded into the last word of an edge.
 
 Clocks, resets and test
 -----------------------
@@ -356,26 +401,27 @@ comes straight from a register. The test pins (``scan_en``, ``test_mode``,
      - 1, 1, 4, 4
      - Scan chains 0 to 3 of the partition
    * - ``cmd_valid``, ``cmd_read``, ``cmd_index``, ``cmd_word``, ``cmd_dest``,
-       ``cmd_weight``, ``cmd_slot``, ``cmd_ctx``
+       ``cmd_weight``, ``cmd_slot``, ``cmd_ctx``, ``cmd_close``
      - in
-     - 1, 1, 7, 2, 2, 16, 2, 1
+     - 1, 1, 7, 2, 2, 16, 2, 1, 1
      - One word slot of this bank: read word ``cmd_word`` of line ``cmd_index`` for
        partition ``cmd_dest`` (``cmd_read`` 1), or pass a close marker (0), with the
-       edge's weight, chunk slot and lane context
+       edge's weight, chunk slot and lane context. ``cmd_close`` with word 3 closes the
+       context after it
    * - ``fill_valid``, ``fill_index``, ``fill_half``, ``fill_data``
      - in
      - 1, 7, 1, 128
      - Fill beat ``h``: words ``2h`` (macro A) and ``2h + 1`` (macro B) of a line
    * - ``xbar_out_*``
      - out
-     - 1, 1, 64, 2, 16, 2, 1, 2
-     - ``valid``, ``read``, ``data``, ``dest``, ``weight``, ``slot``, ``ctx``, ``word``:
-       the word read for ``cmd_*``, five cycles after it
+     - 1, 1, 64, 2, 16, 2, 1, 1, 2
+     - ``valid``, ``read``, ``data``, ``dest``, ``weight``, ``slot``, ``ctx``, ``close``,
+       ``word``: the word read for ``cmd_*``, five cycles after it
    * - ``xbar_in_*``
      - in
-     - 1, 1, 64, 2, 16, 2, 1, 2
-     - ``valid``, ``read``, ``data``, ``bank``, ``weight``, ``slot``, ``ctx``, ``word``:
-       a word for this partition's lane ``bank mod LANES``
+     - 1, 1, 64, 2, 16, 2, 1, 1, 2
+     - ``valid``, ``read``, ``data``, ``bank``, ``weight``, ``slot``, ``ctx``, ``close``,
+       ``word``: a word for this partition's lane ``bank mod LANES``
    * - ``row_valid``, ``row_slot``, ``row_chunk``, ``row_home``, ``row_home_part``,
        ``row_home_slot``, ``row_mode``, ``row_degree``, ``row_index``
      - in
@@ -466,8 +512,9 @@ most each).
        one-edge chunks a list with their close records, a 3-entry queue, two contexts,
        the single R channel shared by edge beats and fills, out-of-order and error
        responses, pins, evictions, merges, and the four word reads of a hit as four
-       steps
-     - 3,482,751
+       steps, the first from the queue entry and the other three from the list's issue
+       register
+     - 6,299,664
      - No error, no deadlock, a new run always reachable
    * - ``gather_tags``
      - One tag word holding banks 0 and 1, cycle by cycle: address register, macro,
@@ -478,15 +525,18 @@ most each).
 
 The message model leaves out the rotation timing (any interleaving is allowed, which
 covers it), fewer than four lanes, chunk slots, row close (a context returns in one
-step), row-pointer reads and chunks of more than one edge. Liveness is checked as "a
+step), row-pointer reads and chunks of more than one edge. A close folded into an
+edge's last word is the close marker issued right after that word, which the model
+allows among its interleavings. Liveness is checked as "a
 new run can always be reached", not under fairness. The tag model leaves out more than
 one word index, the invalidation at start, BIST, errors and issue timing.
 
 Each rule was also shown to matter by changing it in a copy of a model. Each copy
 failed as follows:
 
-* A fill that waits only until the pinned head issues lets a lane read words of two
-  lines.
+* A fill that waits only until the pinned head issues, and not for the words left in
+  the issue register, lets the issuing hit's line leave the bank
+  (``sed -f tests/cases/gather_issue_bad.sed`` on the message model).
 * Holding pinned heads back while a fill waits deadlocks.
 * Pinning every queued hit on the index, not only list heads, deadlocks (the plan's
   first review finding in another form).
@@ -512,3 +562,9 @@ The RTL is frozen at commit 67799ee, the RTL from which both levels are laid out
 From then on, the sign-off coverage check runs in CI (90% of lines and of branches
 at each level), and an RTL change needs a reason from a report, a review or a
 failing test, recorded in ``runs/`` with the change.
+
+The one change since is for throughput (run ``agg_tile_throughput``): the workload gave
+13.37 multiply-accumulates a cycle against the goal of 14. It adds the read-ahead of
+row pointers and the issue registers in the spine, and the folded close, which adds
+``cmd_close``, ``xbar_out_close`` and ``xbar_in_close`` to the partition, so both
+levels must be laid out again.

@@ -40,7 +40,7 @@ type
     state: EntryState;
     fetch: Fetch;           -- while WAIT
     pinned: boolean;
-    words: WordCount;       -- words issued
+    words: WordCount;       -- words issued, in the issue register
   end;
 
   FetchState: enum { FREE, OUT, ON_R, BUFFER };
@@ -78,6 +78,8 @@ var
   queue: array [List] of array [QueuePos] of Entry;
   queue_count: array [List] of QueueCount;
   owner: array [List] of array [Ctx] of Chunk;   -- undefined = free
+  issuing: array [List] of Entry;                -- hit whose first word has issued
+  issuing_valid: array [List] of boolean;
   fetch: array [Fetch] of FetchEntry;
 
   -- bank: tags, data words and fill buffer
@@ -137,8 +139,7 @@ end;
 function in_flight(i: Index): boolean;
 begin
   return exists l: List do
-    queue_count[l] > 0 & !queue[l][0].close & queue[l][0].words > 0 &
-    index_of(queue[l][0].line) = i
+    issuing_valid[l] & index_of(issuing[l].line) = i
   end;
 end;
 
@@ -167,6 +168,8 @@ begin
     undefine queue[l];
     queue_count[l] := 0;
     undefine owner[l];
+    undefine issuing[l];
+    issuing_valid[l] := false;
     for c: Ctx do
       lane[l][c].state := IDLE;
       undefine lane[l][c].chunk;
@@ -218,7 +221,7 @@ function run_done(): boolean;
 begin
   return forall l: List do
       requested[l] = CHUNKS & delivered[l] = CHUNKS & list_count[l] = 0 &
-      queue_count[l] = 0 &
+      queue_count[l] = 0 & !issuing_valid[l] &
       (forall c: Ctx do lane[l][c].state = IDLE & isundefined(owner[l][c]) end)
     end
     & !fetch_busy() & !fill_valid & r.kind = NONE & !error_mode;
@@ -508,37 +511,53 @@ end;
 
 -- ISSUE
 
--- One word a step. A waiting fill stops unpinned hits on the index from starting.
+-- One word a step. A waiting fill stops unpinned hits on the index from starting. A
+-- hit leaves the queue with its first word, and its list's issue register sends the
+-- other three before the list's next entry may issue.
 ruleset l: List do
-  rule "issue word of head hit"
-    !error_mode & queue_count[l] > 0 & !queue[l][0].close & queue[l][0].state = HIT &
-    (queue[l][0].words > 0 | queue[l][0].pinned | !fill_valid |
-     fill_index() != index_of(queue[l][0].line))
+  rule "issue first word of head hit"
+    !error_mode & !issuing_valid[l] & queue_count[l] > 0 & !queue[l][0].close &
+    queue[l][0].state = HIT &
+    (queue[l][0].pinned | !fill_valid | fill_index() != index_of(queue[l][0].line))
   ==>
-  var word: Word;
   begin
     alias e: queue[l][0] do alias lc: lane[l][e.ctx] do
-      word := e.words;
-
-      -- the lane receives the word read now
       if lc.state = IDLE then
         lc.state := BUSY;
         lc.chunk := e.chunk;
         lc.next_word := 0;
       end;
       assert lc.state = BUSY & lc.chunk = e.chunk "word for a context not owned";
-      assert lc.next_word = word "word out of order";
+      assert lc.next_word = 0 "word out of order";
       assert lane_seq[l] = e.seq "entries of a list out of order";
-      if word = 0 then lc.line := data[index_of(e.line)][0]; end;
+      lc.line := data[index_of(e.line)][0];
+      assert data[index_of(e.line)][0] = e.line "lane read the wrong line";
+      lc.next_word := 1;
+      issuing[l] := e;
+      issuing[l].pinned := false;
+      issuing[l].words := 1;
+      issuing_valid[l] := true;
+    end; end;
+    dequeue(l);
+  end;
+
+  rule "issue word of issue register"
+    !error_mode & issuing_valid[l]
+  ==>
+  var word: Word;
+  begin
+    alias e: issuing[l] do alias lc: lane[l][e.ctx] do
+      word := e.words;
+      assert lc.state = BUSY & lc.chunk = e.chunk "word for a context not owned";
+      assert lc.next_word = word "word out of order";
       assert data[index_of(e.line)][word] = lc.line "lane mixed words of two lines";
       assert data[index_of(e.line)][word] = e.line "lane read the wrong line";
-
-      e.pinned := false;
       if word = 3 then
         lc.next_word := 0;
         undefine lc.line;
         lane_seq[l] := lane_seq[l] + 1;
-        dequeue(l);
+        undefine issuing[l];
+        issuing_valid[l] := false;
       else
         lc.next_word := word + 1;
         e.words := word + 1;
@@ -547,7 +566,7 @@ ruleset l: List do
   end;
 
   rule "issue close marker"
-    !error_mode & queue_count[l] > 0 & queue[l][0].close
+    !error_mode & !issuing_valid[l] & queue_count[l] > 0 & queue[l][0].close
   ==>
   begin
     alias e: queue[l][0] do alias lc: lane[l][e.ctx] do
@@ -579,6 +598,7 @@ ruleset l: List; c: Ctx do
     assert forall p: QueuePos do
       p >= queue_count[l] | queue[l][p].ctx != c | queue[l][p].chunk != owner[l][c]
     end "context freed with entries queued";
+    assert !issuing_valid[l] | issuing[l].ctx != c "context freed with words to issue";
     undefine owner[l][c];
     lane[l][c].state := IDLE;
     undefine lane[l][c].chunk;
@@ -628,6 +648,17 @@ invariant "hit entry sees its line resident"
     tag[index_of(queue[l][p].line)] = queue[l][p].line
   end end;
 
+invariant "issuing hit sees its line resident"
+  forall l: List do
+    !issuing_valid[l] | data[index_of(issuing[l].line)][issuing[l].words] = issuing[l].line
+  end;
+
+invariant "issuing hit holds its context"
+  error_mode | forall l: List do
+    !issuing_valid[l] |
+    (!isundefined(owner[l][issuing[l].ctx]) & owner[l][issuing[l].ctx] = issuing[l].chunk)
+  end;
+
 liveness "every run can finish"
   at_start();
 
@@ -645,6 +676,9 @@ cover "fill waits on a pinned head"
 
 cover "fill waits on an issued hit"
   fill_valid & fill_beats = 0 & in_flight(fill_index());
+
+cover "issue register and two entries of one list"
+  exists l: List do issuing_valid[l] & queue_count[l] = 2 end;
 
 cover "R held by a waiting fill"
   r.kind = FILL & fill_valid;

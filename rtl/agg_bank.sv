@@ -12,6 +12,7 @@ module agg_bank (
   input  logic [15:0]  cmd_weight,
   input  logic [1:0]   cmd_slot,
   input  logic         cmd_ctx,
+  input  logic         cmd_close,
 
   // fill beat from the fill port register
   input  logic         fill_valid,
@@ -36,6 +37,7 @@ module agg_bank (
   output logic [15:0]  xbar_out_weight,
   output logic [1:0]   xbar_out_slot,
   output logic         xbar_out_ctx,
+  output logic         xbar_out_close,
   output logic [1:0]   xbar_out_word
 );
 
@@ -98,6 +100,7 @@ module agg_bank (
   logic [15:0] issue_weight;
   logic [1:0]  issue_slot;
   logic        issue_ctx;
+  logic        issue_close;
   logic [1:0]  issue_word;
 
   logic        access_valid;
@@ -106,6 +109,7 @@ module agg_bank (
   logic [15:0] access_weight;
   logic [1:0]  access_slot;
   logic        access_ctx;
+  logic        access_close;
   logic [1:0]  access_word;
 
   logic        capture_valid;
@@ -114,6 +118,7 @@ module agg_bank (
   logic [15:0] capture_weight;
   logic [1:0]  capture_slot;
   logic        capture_ctx;
+  logic        capture_close;
   logic [1:0]  capture_word;
 
   always_ff @(posedge clk) begin
@@ -134,6 +139,7 @@ module agg_bank (
     issue_weight <= cmd_weight;
     issue_slot <= cmd_slot;
     issue_ctx <= cmd_ctx;
+    issue_close <= cmd_close;
     issue_word <= cmd_word;
 
     access_read <= issue_read;
@@ -141,6 +147,7 @@ module agg_bank (
     access_weight <= issue_weight;
     access_slot <= issue_slot;
     access_ctx <= issue_ctx;
+    access_close <= issue_close;
     access_word <= issue_word;
 
     capture_read <= access_read;
@@ -148,6 +155,7 @@ module agg_bank (
     capture_weight <= access_weight;
     capture_slot <= access_slot;
     capture_ctx <= access_ctx;
+    capture_close <= access_close;
     capture_word <= access_word;
   end
 
@@ -168,6 +176,7 @@ module agg_bank (
     xbar_out_weight <= capture_weight;
     xbar_out_slot <= capture_slot;
     xbar_out_ctx <= capture_ctx;
+    xbar_out_close <= capture_close;
     xbar_out_word <= capture_word;
   end
 

@@ -43,6 +43,7 @@ module agg_gather_queue (
   output logic [3:0][15:0]   cmd_weight,
   output logic [3:0][1:0]    cmd_slot,
   output logic [3:0]         cmd_ctx,
+  output logic [3:0]         cmd_close,          // the context closes after this word
   output logic [3:0]         fill_valid,
   output logic [3:0][6:0]    fill_index,         // same register for all four
   output logic [3:0]         fill_half,          // same register for all four
@@ -90,7 +91,6 @@ module agg_gather_queue (
   logic   [ENTRIES-1:0]       need_address;     // owner whose read is not yet requested
   logic   [ENTRIES-1:0][2:0]  fetch_owner;      // owner within the bank, while WAIT
   logic   [ENTRIES-1:0]       pinned;
-  logic   [ENTRIES-1:0][1:0]  words;            // words issued
   logic   [ENTRIES-1:0]       entry_ctx;
   logic   [ENTRIES-1:0]       closing;          // the list's close follows the edge
   logic   [1:0]               entry_slot [ENTRIES];
@@ -284,6 +284,17 @@ module agg_gather_queue (
   assign record_entry = {el_rec_list, (state[{el_rec_list, 1'b1}] == RESERVED)};
   assign record_macro = el_rec_list[1];
 
+  // ISSUE REGISTERS
+  // A hit leaves its entry with its first word, and the list's issue register sends
+  // the other three, so the entry can take the list's next record twelve cycles sooner.
+  logic [15:0]       run_valid;
+  logic [15:0][1:0]  run_word;                 // next word to send
+  logic [15:0][6:0]  run_index;
+  logic [15:0][15:0] run_weight;
+  logic [15:0][1:0]  run_slot;
+  logic [15:0]       run_ctx;
+  logic [15:0]       run_closing;
+
   // FILL ENGINE
   // One R beat at a time. The beat stays on R until its second half has gone out.
   fill_state_t fill_state;
@@ -308,12 +319,16 @@ module agg_gather_queue (
     end
   end
 
+  // Hits in flight on the fill's line are those in the issue registers.
   always_comb begin
     fill_in_flight = 1'b0;
     fill_pinned = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      fill_in_flight |= fill_match[e] & (words[e] != 2'd0);
       fill_pinned |= fill_match[e] & pinned[e];
+    end
+    for (int list = 0; list < 16; list++) begin
+      fill_in_flight |= (fill_state == FILL_WAIT) & run_valid[list] & (2'(list) == fill_bank) &
+                        (run_index[list] == fill_line_index);
     end
   end
 
@@ -568,6 +583,8 @@ module agg_gather_queue (
   // ISSUE
   // Bank q serves partition (q + rotation) mod 4 this cycle. A fill beat takes the slot.
   logic [3:0]       issue_go;
+  logic [3:0]       issue_run;              // the word comes from the issue register
+  logic [3:0][3:0]  issue_list;
   logic [3:0][4:0]  issue_entry;
   logic [3:0][1:0]  issue_dest;
   logic [3:0]       lane_busy;
@@ -611,11 +628,13 @@ module agg_gather_queue (
       logic       fill_slot;
       list = {issue_dest[q], 2'(q)};
       e = {list, head[list]};
+      issue_list[q] = list;
       issue_entry[q] = e;
+      issue_run[q] = run_valid[list];
       fill_slot = (fill_commit | (fill_state == FILL_BEAT1)) & (fill_bank == 2'(q));
       issue_go[q] = ~fill_slot & ~lane_busy[q] &
-                    ((state[e] == CLOSE) |
-                     ((state[e] == HIT) & ((words[e] != 2'd0) | pinned[e] | ~fill_match[e])));
+                    (run_valid[list] | (state[e] == CLOSE) |
+                     ((state[e] == HIT) & (pinned[e] | ~fill_match[e])));
     end
   end
 
@@ -630,13 +649,62 @@ module agg_gather_queue (
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      cmd_read[q] <= (state[issue_entry[q]] == HIT);
-      cmd_index[q] <= entry_index[issue_entry[q]];
-      cmd_word[q] <= words[issue_entry[q]];
+      logic [3:0] list;
+      logic [4:0] e;
+      list = issue_list[q];
+      e = issue_entry[q];
       cmd_dest[q] <= issue_dest[q];
-      cmd_weight[q] <= entry_weight[issue_entry[q]];
-      cmd_slot[q] <= entry_slot[issue_entry[q]];
-      cmd_ctx[q] <= entry_ctx[issue_entry[q]];
+      if (issue_run[q]) begin
+        cmd_read[q] <= 1'b1;
+        cmd_index[q] <= run_index[list];
+        cmd_word[q] <= run_word[list];
+        cmd_weight[q] <= run_weight[list];
+        cmd_slot[q] <= run_slot[list];
+        cmd_ctx[q] <= run_ctx[list];
+        cmd_close[q] <= run_closing[list] & (run_word[list] == 2'd3);
+      end else begin
+        cmd_read[q] <= (state[e] == HIT);
+        cmd_index[q] <= entry_index[e];
+        cmd_word[q] <= 2'd0;
+        cmd_weight[q] <= entry_weight[e];
+        cmd_slot[q] <= entry_slot[e];
+        cmd_ctx[q] <= entry_ctx[e];
+        cmd_close[q] <= 1'b0;
+      end
+    end
+  end
+
+  // issue register update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_valid <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (issue_go[q] & issue_run[q] & (run_word[issue_list[q]] == 2'd3)) begin
+          run_valid[issue_list[q]] <= 1'b0;
+        end else if (issue_go[q] & ~issue_run[q] & (state[issue_entry[q]] == HIT)) begin
+          run_valid[issue_list[q]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      logic [3:0] list;
+      logic [4:0] e;
+      list = issue_list[q];
+      e = issue_entry[q];
+      if (issue_go[q] & issue_run[q]) begin
+        run_word[list] <= run_word[list] + 2'd1;
+      end else if (issue_go[q]) begin
+        run_word[list] <= 2'd1;
+        run_index[list] <= entry_index[e];
+        run_weight[list] <= entry_weight[e];
+        run_slot[list] <= entry_slot[e];
+        run_ctx[list] <= entry_ctx[e];
+        run_closing[list] <= closing[e];
+      end
     end
   end
 
@@ -647,7 +715,6 @@ module agg_gather_queue (
       owner <= '0;
       need_address <= '0;
       pinned <= '0;
-      words <= '0;
       head <= '0;
     end else begin
       // retries after a fill of the macro completes
@@ -677,14 +744,14 @@ module agg_gather_queue (
       // pins are taken once, in the first cycle of the fill's wait
       if (fill_fresh) begin
         for (int e = 0; e < ENTRIES; e++) begin
-          pinned[e] <= fill_match[e] & (words[e] == 2'd0) & (e[0] == head[e[4:1]]);
+          pinned[e] <= fill_match[e] & (e[0] == head[e[4:1]]);
         end
       end
 
       // commit: unissued hits on the old line become misses
       if (fill_commit) begin
         for (int e = 0; e < ENTRIES; e++) begin
-          if (fill_match[e] && words[e] == 2'd0) begin
+          if (fill_match[e]) begin
             state[e] <= MISS;
           end
         end
@@ -725,22 +792,14 @@ module agg_gather_queue (
         state[{gq_pop_list, popped_position}] <= RESERVED;
       end
 
-      // issue
+      // issue of a close marker or of a hit's first word frees the head entry
       for (int q = 0; q < 4; q++) begin
-        if (issue_go[q]) begin
+        if (issue_go[q] & ~issue_run[q]) begin
           logic [4:0] e;
           e = issue_entry[q];
           pinned[e] <= 1'b0;
-          if (state[e] == HIT && words[e] == 2'd3 && closing[e]) begin
-            state[e] <= CLOSE;
-            words[e] <= 2'd0;
-          end else if (state[e] == CLOSE || words[e] == 2'd3) begin
-            state[e] <= FREE;
-            words[e] <= 2'd0;
-            head[e[4:1]] <= ~head[e[4:1]];
-          end else begin
-            words[e] <= words[e] + 2'd1;
-          end
+          state[e] <= FREE;
+          head[e[4:1]] <= ~head[e[4:1]];
         end
       end
     end
@@ -792,7 +851,7 @@ module agg_gather_queue (
 
   // IDLE
   always_comb begin
-    gq_idle = (fill_state == FILL_IDLE) & address_idle & ~tag_busy & ~gq_pop_valid;
+    gq_idle = (fill_state == FILL_IDLE) & address_idle & ~tag_busy & ~gq_pop_valid & (run_valid == 16'd0);
     for (int e = 0; e < ENTRIES; e++) begin
       gq_idle &= (state[e] == FREE);
     end

@@ -13,6 +13,7 @@ module agg_lane #(
   input  logic [15:0]  word_weight,
   input  logic [1:0]   word_slot,
   input  logic         word_ctx,
+  input  logic         word_close,      // the context closes after this word
   input  logic [1:0]   word_index,
   input  logic [1:0]   word_mode,
   output logic         partial_req,
@@ -29,7 +30,7 @@ module agg_lane #(
   localparam int CONTEXT_WIDTH = $clog2(CONTEXTS);
   localparam int ENTRIES = 4 * CONTEXTS;          // feature groups of every context
   localparam int ENTRY_WIDTH = CONTEXT_WIDTH + 2;
-  localparam int TAG_WIDTH = 1 + CONTEXT_WIDTH + 4;
+  localparam int TAG_WIDTH = 2 + CONTEXT_WIDTH + 4;
 
   localparam logic [31:0] MINUS_INF = 32'hFF80_0000;
 
@@ -43,6 +44,7 @@ module agg_lane #(
   logic                     held_active;
   logic [1:0]               held_feature;  // feature of the word issued this cycle
   logic                     held_read;
+  logic                     held_close;
   logic [63:0]              held_data;     // issued feature in the low bits
   logic [CONTEXT_WIDTH-1:0] held_context;
   logic [15:0]              held_weight;
@@ -73,6 +75,7 @@ module agg_lane #(
 
   always_ff @(posedge word_clk) begin
     held_read <= word_read;
+    held_close <= word_close;
     held_context <= word_context;
     held_weight <= word_weight;
     held_index <= word_index;
@@ -92,7 +95,7 @@ module agg_lane #(
   logic [CONTEXTS-1:0] close_max;
 
   always_ff @(posedge clk) begin
-    if (word_valid && !word_read) begin
+    if (word_valid && (!word_read || word_close)) begin
       close_slot[word_context] <= word_slot;
       close_bank[word_context] <= word_bank;
       close_max[word_context] <= word_max;
@@ -106,7 +109,8 @@ module agg_lane #(
 
   assign issue_feature = {held_index, held_feature};
   assign issue_update = held_active & held_read;
-  assign issue_close = held_active & !held_read & (held_feature == 2'd0);
+  // A closing word carries the close with its last product, a marker alone with its first cycle.
+  assign issue_close = held_active & (held_read ? (held_close & (held_feature == 2'd3)) : (held_feature == 2'd0));
 
   // next update, known a cycle ahead
   logic                     next_update;
@@ -186,6 +190,7 @@ module agg_lane #(
   logic                     fma_valid;
   logic [31:0]              fma_result;
   logic [TAG_WIDTH-1:0]     fma_tag;
+  logic                     done_update;
   logic                     done_close;
   logic [CONTEXT_WIDTH-1:0] done_context;
   logic [3:0]               done_feature;
@@ -208,13 +213,13 @@ module agg_lane #(
     .weight   (held_weight),
     .feature  (held_data[15:0]),
     .acc      (issue_acc),
-    .in_tag   ({issue_close, held_context, issue_feature}),
+    .in_tag   ({issue_update, issue_close, held_context, issue_feature}),
     .out_valid(fma_valid),
     .result   (fma_result),
     .out_tag  (fma_tag)
   );
 
-  assign {done_close, done_context, done_feature} = fma_tag;
+  assign {done_update, done_close, done_context, done_feature} = fma_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -338,7 +343,7 @@ module agg_lane #(
       logic        gated_clk;
       logic [31:0] value;
 
-      assign write = fma_valid & !done_close & (done_context == c) & (done_feature == f);
+      assign write = fma_valid & done_update & (done_context == c) & (done_feature == f);
 
       agg_clock_gate u_gate (
         .clk    (clk),

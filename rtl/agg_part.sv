@@ -18,6 +18,7 @@ module agg_part #(
   input  logic [15:0]  cmd_weight,
   input  logic [1:0]   cmd_slot,
   input  logic         cmd_ctx,
+  input  logic         cmd_close,
 
   // line fill
   input  logic         fill_valid,
@@ -33,6 +34,7 @@ module agg_part #(
   output logic [15:0]  xbar_out_weight,
   output logic [1:0]   xbar_out_slot,
   output logic         xbar_out_ctx,
+  output logic         xbar_out_close,
   output logic [1:0]   xbar_out_word,
 
   // word from the crossbar
@@ -43,6 +45,7 @@ module agg_part #(
   input  logic [15:0]  xbar_in_weight,
   input  logic [1:0]   xbar_in_slot,
   input  logic         xbar_in_ctx,
+  input  logic         xbar_in_close,
   input  logic [1:0]   xbar_in_word,
 
   // chunk descriptor
@@ -124,6 +127,7 @@ module agg_part #(
   logic [15:0]  cmd_weight_q;
   logic [1:0]   cmd_slot_q;
   logic         cmd_ctx_q;
+  logic         cmd_close_q;
 
   logic         fill_valid_q;
   logic [6:0]   fill_index_q;
@@ -137,6 +141,7 @@ module agg_part #(
   logic [15:0]  xbar_in_weight_q;
   logic [1:0]   xbar_in_slot_q;
   logic         xbar_in_ctx_q;
+  logic         xbar_in_close_q;
   logic [1:0]   xbar_in_word_q;
 
   logic         row_valid_q;
@@ -204,6 +209,7 @@ module agg_part #(
     cmd_weight_q <= cmd_weight;
     cmd_slot_q <= cmd_slot;
     cmd_ctx_q <= cmd_ctx;
+    cmd_close_q <= cmd_close;
 
     fill_index_q <= fill_index;
     fill_half_q <= fill_half;
@@ -215,6 +221,7 @@ module agg_part #(
     xbar_in_weight_q <= xbar_in_weight;
     xbar_in_slot_q <= xbar_in_slot;
     xbar_in_ctx_q <= xbar_in_ctx;
+    xbar_in_close_q <= xbar_in_close;
     xbar_in_word_q <= xbar_in_word;
 
     row_slot_q <= row_slot;
@@ -303,6 +310,7 @@ module agg_part #(
     .cmd_weight      (cmd_weight_q),
     .cmd_slot        (cmd_slot_q),
     .cmd_ctx         (cmd_ctx_q),
+    .cmd_close       (cmd_close_q),
     .fill_valid      (fill_valid_q),
     .fill_index      (fill_index_q),
     .fill_half       (fill_half_q),
@@ -321,6 +329,7 @@ module agg_part #(
     .xbar_out_weight (xbar_out_weight),
     .xbar_out_slot   (xbar_out_slot),
     .xbar_out_ctx    (xbar_out_ctx),
+    .xbar_out_close  (xbar_out_close),
     .xbar_out_word   (xbar_out_word)
   );
 
@@ -359,6 +368,7 @@ module agg_part #(
       .word_weight   (xbar_in_weight_q),
       .word_slot     (xbar_in_slot_q),
       .word_ctx      (xbar_in_ctx_q),
+      .word_close    (xbar_in_close_q),
       .word_index    (xbar_in_word_q),
       .word_mode     (word_mode),
       .partial_req   (lane_req[j]),

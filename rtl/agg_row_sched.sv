@@ -70,7 +70,9 @@ module agg_row_sched (
     STATE_ZERO,
     STATE_NEXT,
     STATE_CHECK,
-    STATE_DRAIN
+    STATE_DRAIN,
+    STATE_PREFETCH,
+    STATE_AHEAD
   } state_t;
 
   localparam logic [7:0] CHUNK_WORDS = 8'd68;            // 64 edges and 4 close records
@@ -78,6 +80,9 @@ module agg_row_sched (
   state_t           state;
   logic             halted;
   logic [7:0][31:0] pointers;                          // one beat of row pointers
+  logic [7:0][31:0] ahead;                             // the next beat, read ahead
+  logic             ahead_valid;
+  logic [28:0]      ahead_beat;                        // next beat to read ahead
   logic [31:0]      row;
   logic [31:0]      degree;
   logic [31:0]      edge_next;                         // first edge of the next chunk
@@ -148,6 +153,18 @@ module agg_row_sched (
   assign first_edges = split ? block_room : chunk_edges;
   assign first_len = 4'(7'(first_edges + {5'd0, chunk_addr[4:3]} - 7'd1) >> 2);
 
+  // POINTER READ-AHEAD
+  // The next beat of row pointers is requested as soon as the current one arrives,
+  // because it returns behind every edge burst requested before it. A beat is read
+  // only if it holds a pointer that a row needs.
+  logic ahead_arrives;
+  logic ahead_taken;
+  logic ahead_needed;
+
+  assign ahead_arrives = rs_r_valid & ~rs_r_err;
+  assign ahead_taken = (state == STATE_AHEAD) & (ahead_valid | ahead_arrives);
+  assign ahead_needed = ({ahead_beat, 3'd0} <= cfg_num_rows);
+
   // WALK
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,7 +194,24 @@ module agg_row_sched (
             end
           end
           STATE_POINTER_DATA: begin
-            if (rs_r_valid & ~rs_r_err) begin
+            if (ahead_arrives & ahead_needed) begin
+              rs_ar_valid <= 1'b1;
+              state <= STATE_PREFETCH;
+            end else if (ahead_arrives) begin
+              state <= STATE_ROW;
+            end
+          end
+          STATE_PREFETCH: begin
+            if (rs_ar_ready) begin
+              rs_ar_valid <= 1'b0;
+              state <= STATE_ROW;
+            end
+          end
+          STATE_AHEAD: begin
+            if (ahead_taken & ahead_needed) begin
+              rs_ar_valid <= 1'b1;
+              state <= STATE_PREFETCH;
+            end else if (ahead_taken) begin
               state <= STATE_ROW;
             end
           end
@@ -217,8 +251,7 @@ module agg_row_sched (
             if (row == cfg_num_rows) begin
               state <= STATE_DRAIN;
             end else if (row[2:0] == 3'd7) begin
-              rs_ar_valid <= 1'b1;
-              state <= STATE_POINTER_REQUEST;
+              state <= STATE_AHEAD;
             end else begin
               state <= STATE_ROW;
             end
@@ -247,6 +280,11 @@ module agg_row_sched (
         if (row == 32'd0) begin
           edge_next <= rs_r_data[31:0];
         end
+      end else if (rs_r_valid) begin
+        ahead <= rs_r_data;
+      end
+      if (ahead_taken) begin
+        pointers <= ahead_valid ? ahead : rs_r_data;
       end
       if (state == STATE_ROW) begin
         degree <= pointers[row[2:0] + 3'd1] - edge_next;
@@ -281,6 +319,24 @@ module agg_row_sched (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+    end else if (ahead_taken) begin
+      ahead_valid <= 1'b0;
+    end else if ((state != STATE_POINTER_DATA) & ahead_arrives) begin
+      ahead_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == STATE_IDLE) & run_start) begin
+      ahead_beat <= 29'd1;
+    end else if ((state == STATE_PREFETCH) & rs_ar_ready) begin
+      ahead_beat <= ahead_beat + 29'd1;
+    end
+  end
+
   // READ REQUESTS
   always_ff @(posedge clk) begin
     if (!halted) begin
@@ -289,9 +345,9 @@ module agg_row_sched (
         rs_ar_addr <= cfg_row_ptr_base;
         rs_ar_len <= 8'd0;
       end
-      if (state == STATE_CHECK) begin
+      if ((state == STATE_POINTER_DATA) | (state == STATE_AHEAD)) begin
         rs_ar_id <= 1'b0;
-        rs_ar_addr <= {cfg_row_ptr_base[39:5] + {6'd0, row[31:3]} + 35'd1, 5'd0};
+        rs_ar_addr <= {cfg_row_ptr_base[39:5] + {6'd0, ahead_beat}, 5'd0};
         rs_ar_len <= 8'd0;
       end
       if (state == STATE_BURST) begin

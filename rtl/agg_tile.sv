@@ -280,6 +280,7 @@ module agg_tile (
   logic [3:0][15:0]  cmd_weight;
   logic [3:0][1:0]   cmd_slot;
   logic [3:0]        cmd_ctx;
+  logic [3:0]        cmd_close;
   logic [3:0]        fill_valid;
   logic [3:0][6:0]   fill_index;
   logic [3:0]        fill_half;
@@ -291,6 +292,7 @@ module agg_tile (
   logic [3:0][15:0]  xbar_out_weight;
   logic [3:0][1:0]   xbar_out_slot;
   logic [3:0]        xbar_out_ctx;
+  logic [3:0]        xbar_out_close;
   logic [3:0][1:0]   xbar_out_word;
   logic [3:0]        xbar_in_valid;
   logic [3:0]        xbar_in_read;
@@ -299,6 +301,7 @@ module agg_tile (
   logic [3:0][15:0]  xbar_in_weight;
   logic [3:0][1:0]   xbar_in_slot;
   logic [3:0]        xbar_in_ctx;
+  logic [3:0]        xbar_in_close;
   logic [3:0][1:0]   xbar_in_word;
   logic [3:0]        row_valid;
   logic [3:0][1:0]   row_slot;
@@ -338,7 +341,10 @@ module agg_tile (
   assign issue_read = cmd_valid & cmd_read;
 
   // The tags report no end of invalidation, so a clean end of the run stands for it.
-  // No lookup, and so no end of a run, can come before the invalidation completes.
+  // A run with no edges makes no lookup and can end while the sweep still runs (zero
+  // rows end after about 12 cycles), so DONE and CACHE_VALID may come before the tags
+  // are clear. The sweep goes on and holds off every lookup and fill of the next run,
+  // and BIST on a tag macro takes the macro from it.
   assign invalidate_done = run_done;
 
   // PARTITIONS
@@ -357,6 +363,7 @@ module agg_tile (
     .cmd_weight        (cmd_weight[0]),
     .cmd_slot          (cmd_slot[0]),
     .cmd_ctx           (cmd_ctx[0]),
+    .cmd_close         (cmd_close[0]),
     .fill_valid        (fill_valid[0]),
     .fill_index        (fill_index[0]),
     .fill_half         (fill_half[0]),
@@ -368,6 +375,7 @@ module agg_tile (
     .xbar_out_weight   (xbar_out_weight[0]),
     .xbar_out_slot     (xbar_out_slot[0]),
     .xbar_out_ctx      (xbar_out_ctx[0]),
+    .xbar_out_close    (xbar_out_close[0]),
     .xbar_out_word     (xbar_out_word[0]),
     .xbar_in_valid     (xbar_in_valid[0]),
     .xbar_in_read      (xbar_in_read[0]),
@@ -376,6 +384,7 @@ module agg_tile (
     .xbar_in_weight    (xbar_in_weight[0]),
     .xbar_in_slot      (xbar_in_slot[0]),
     .xbar_in_ctx       (xbar_in_ctx[0]),
+    .xbar_in_close     (xbar_in_close[0]),
     .xbar_in_word      (xbar_in_word[0]),
     .row_valid         (row_valid[0]),
     .row_slot          (row_slot[0]),
@@ -436,6 +445,7 @@ module agg_tile (
     .cmd_weight        (cmd_weight[1]),
     .cmd_slot          (cmd_slot[1]),
     .cmd_ctx           (cmd_ctx[1]),
+    .cmd_close         (cmd_close[1]),
     .fill_valid        (fill_valid[1]),
     .fill_index        (fill_index[1]),
     .fill_half         (fill_half[1]),
@@ -447,6 +457,7 @@ module agg_tile (
     .xbar_out_weight   (xbar_out_weight[1]),
     .xbar_out_slot     (xbar_out_slot[1]),
     .xbar_out_ctx      (xbar_out_ctx[1]),
+    .xbar_out_close    (xbar_out_close[1]),
     .xbar_out_word     (xbar_out_word[1]),
     .xbar_in_valid     (xbar_in_valid[1]),
     .xbar_in_read      (xbar_in_read[1]),
@@ -455,6 +466,7 @@ module agg_tile (
     .xbar_in_weight    (xbar_in_weight[1]),
     .xbar_in_slot      (xbar_in_slot[1]),
     .xbar_in_ctx       (xbar_in_ctx[1]),
+    .xbar_in_close     (xbar_in_close[1]),
     .xbar_in_word      (xbar_in_word[1]),
     .row_valid         (row_valid[1]),
     .row_slot          (row_slot[1]),
@@ -515,6 +527,7 @@ module agg_tile (
     .cmd_weight        (cmd_weight[2]),
     .cmd_slot          (cmd_slot[2]),
     .cmd_ctx           (cmd_ctx[2]),
+    .cmd_close         (cmd_close[2]),
     .fill_valid        (fill_valid[2]),
     .fill_index        (fill_index[2]),
     .fill_half         (fill_half[2]),
@@ -526,6 +539,7 @@ module agg_tile (
     .xbar_out_weight   (xbar_out_weight[2]),
     .xbar_out_slot     (xbar_out_slot[2]),
     .xbar_out_ctx      (xbar_out_ctx[2]),
+    .xbar_out_close    (xbar_out_close[2]),
     .xbar_out_word     (xbar_out_word[2]),
     .xbar_in_valid     (xbar_in_valid[2]),
     .xbar_in_read      (xbar_in_read[2]),
@@ -534,6 +548,7 @@ module agg_tile (
     .xbar_in_weight    (xbar_in_weight[2]),
     .xbar_in_slot      (xbar_in_slot[2]),
     .xbar_in_ctx       (xbar_in_ctx[2]),
+    .xbar_in_close     (xbar_in_close[2]),
     .xbar_in_word      (xbar_in_word[2]),
     .row_valid         (row_valid[2]),
     .row_slot          (row_slot[2]),
@@ -594,6 +609,7 @@ module agg_tile (
     .cmd_weight        (cmd_weight[3]),
     .cmd_slot          (cmd_slot[3]),
     .cmd_ctx           (cmd_ctx[3]),
+    .cmd_close         (cmd_close[3]),
     .fill_valid        (fill_valid[3]),
     .fill_index        (fill_index[3]),
     .fill_half         (fill_half[3]),
@@ -605,6 +621,7 @@ module agg_tile (
     .xbar_out_weight   (xbar_out_weight[3]),
     .xbar_out_slot     (xbar_out_slot[3]),
     .xbar_out_ctx      (xbar_out_ctx[3]),
+    .xbar_out_close    (xbar_out_close[3]),
     .xbar_out_word     (xbar_out_word[3]),
     .xbar_in_valid     (xbar_in_valid[3]),
     .xbar_in_read      (xbar_in_read[3]),
@@ -613,6 +630,7 @@ module agg_tile (
     .xbar_in_weight    (xbar_in_weight[3]),
     .xbar_in_slot      (xbar_in_slot[3]),
     .xbar_in_ctx       (xbar_in_ctx[3]),
+    .xbar_in_close     (xbar_in_close[3]),
     .xbar_in_word      (xbar_in_word[3]),
     .row_valid         (row_valid[3]),
     .row_slot          (row_slot[3]),
@@ -829,6 +847,7 @@ module agg_tile (
     .cmd_weight     (cmd_weight),
     .cmd_slot       (cmd_slot),
     .cmd_ctx        (cmd_ctx),
+    .cmd_close      (cmd_close),
     .fill_valid     (fill_valid),
     .fill_index     (fill_index),
     .fill_half      (fill_half),
@@ -858,6 +877,7 @@ module agg_tile (
     .xbar_out_weight(xbar_out_weight),
     .xbar_out_slot  (xbar_out_slot),
     .xbar_out_ctx   (xbar_out_ctx),
+    .xbar_out_close (xbar_out_close),
     .xbar_out_word  (xbar_out_word),
     .xbar_in_valid  (xbar_in_valid),
     .xbar_in_read   (xbar_in_read),
@@ -866,6 +886,7 @@ module agg_tile (
     .xbar_in_weight (xbar_in_weight),
     .xbar_in_slot   (xbar_in_slot),
     .xbar_in_ctx    (xbar_in_ctx),
+    .xbar_in_close  (xbar_in_close),
     .xbar_in_word   (xbar_in_word)
   );
 

@@ -11,6 +11,7 @@ module agg_xbar (
   input  logic [3:0][15:0] xbar_out_weight,
   input  logic [3:0][1:0]  xbar_out_slot,
   input  logic [3:0]       xbar_out_ctx,
+  input  logic [3:0]       xbar_out_close,
   input  logic [3:0][1:0]  xbar_out_word,
 
   // to partition p (xbar_in port registers)
@@ -21,6 +22,7 @@ module agg_xbar (
   output logic [3:0][15:0] xbar_in_weight,
   output logic [3:0][1:0]  xbar_in_slot,
   output logic [3:0]       xbar_in_ctx,
+  output logic [3:0]       xbar_in_close,
   output logic [3:0][1:0]  xbar_in_word
 );
 
@@ -43,6 +45,7 @@ module agg_xbar (
   logic [3:0][15:0] source_weight;
   logic [3:0][1:0]  source_slot;
   logic [3:0]       source_ctx;
+  logic [3:0]       source_close;
   logic [3:0][1:0]  source_word;
 
   always_ff @(posedge clk) begin
@@ -60,6 +63,7 @@ module agg_xbar (
     source_weight <= xbar_out_weight;
     source_slot <= xbar_out_slot;
     source_ctx <= xbar_out_ctx;
+    source_close <= xbar_out_close;
     source_word <= xbar_out_word;
   end
 
@@ -72,6 +76,7 @@ module agg_xbar (
   logic [3:0][15:0] route_weight;
   logic [3:0][1:0]  route_slot;
   logic [3:0]       route_ctx;
+  logic [3:0]       route_close;
   logic [3:0][1:0]  route_word;
 
   for (genvar p = 0; p < 4; p++) begin : g_destination
@@ -94,6 +99,7 @@ module agg_xbar (
       route_weight[p] = '0;
       route_slot[p] = '0;
       route_ctx[p] = 1'b0;
+      route_close[p] = 1'b0;
       route_word[p] = '0;
       for (int q = 0; q < 4; q++) begin
         route_read[p] |= select[p][q] & source_read[q];
@@ -102,6 +108,7 @@ module agg_xbar (
         route_weight[p] |= {16{select[p][q]}} & source_weight[q];
         route_slot[p] |= {2{select[p][q]}} & source_slot[q];
         route_ctx[p] |= select[p][q] & source_ctx[q];
+        route_close[p] |= select[p][q] & source_close[q];
         route_word[p] |= {2{select[p][q]}} & source_word[q];
       end
     end
@@ -125,6 +132,7 @@ module agg_xbar (
     xbar_in_weight <= route_weight;
     xbar_in_slot <= route_slot;
     xbar_in_ctx <= route_ctx;
+    xbar_in_close <= route_close;
     xbar_in_word <= route_word;
   end
 

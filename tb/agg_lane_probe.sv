@@ -69,7 +69,7 @@ module agg_lane_probe;
     state = int'(agg_tile_tb.dut.u_gather_queue.state[entry]);
 
     if (agg_tile_tb.dut.u_gather_queue.issue_go[q])
-      return (state == 7) ? CLOSE : BUSY;
+      return (state == 7 && !agg_tile_tb.dut.u_gather_queue.issue_run[q]) ? CLOSE : BUSY;
     if ((agg_tile_tb.dut.u_gather_queue.fill_commit | (agg_tile_tb.dut.u_gather_queue.fill_state == 2))
         && agg_tile_tb.dut.u_gather_queue.fill_bank == 2'(q))
       return FILL;
@@ -179,6 +179,12 @@ module agg_lane_probe;
   longint  context_frees;
   longint  fetch_split [4];
   longint  edge_beats_held;
+  longint  writer_idle [4];
+  longint  refill_after [CATEGORIES];
+  longint  pop_waiting;
+  longint  pop_wait_dry;
+  longint  pop_requests_hist [17];
+  int      previous_slot [16];
   longint  scheduler_states [16];
 
   task automatic open_window();
@@ -193,6 +199,14 @@ module agg_lane_probe;
     for (int k = 0; k < 16; k++)
       scheduler_states[k] = 0;
     edge_beats_held = 0;
+    for (int k = 0; k < 4; k++)
+      writer_idle[k] = 0;
+    for (int c = 0; c < CATEGORIES; c++)
+      refill_after[c] = 0;
+    pop_waiting = 0;
+    pop_wait_dry = 0;
+    for (int k = 0; k < 17; k++)
+      pop_requests_hist[k] = 0;
     for (int d = 0; d < DEPTH; d++)
       mismatch[d] = 0;
     for (int lane = 0; lane < 16; lane++) begin
@@ -240,6 +254,17 @@ module agg_lane_probe;
     for (int k = 0; k < 11; k++)
       $write(" %0d", scheduler_states[k]);
     $write("\n");
+    $display("LANE PROBE run %0d: writer idle with records blocked %0d, empty with an edge beat on R %0d, empty with another beat on R %0d, empty with R idle %0d",
+             run, writer_idle[0], writer_idle[1], writer_idle[2], writer_idle[3]);
+    $write("LANE PROBE run %0d: pop wait %0d list cycles (%0d with the list dry), requests a cycle", run, pop_waiting, pop_wait_dry);
+    for (int k = 0; k < 17; k++)
+      $write(" %0d", pop_requests_hist[k]);
+    $write("\n");
+    $write("LANE PROBE run %0d: refills after", run);
+    for (int c = 0; c < CATEGORIES; c++)
+      if (refill_after[c] != 0)
+        $write(" %s %0d,", label[c], refill_after[c]);
+    $write("\n");
     $write("LANE PROBE lane");
     for (int c = 0; c < CATEGORIES; c++)
       $write(",%s", label[c]);
@@ -279,6 +304,10 @@ module agg_lane_probe;
       part = 2'(q) + agg_tile_tb.dut.u_gather_queue.rotation;
       fetch_detail = -1;
       held[4*int'(part) + q] = slot_category(q);
+      if (in_window && (held[4*int'(part) + q] == RECORD_READ || held[4*int'(part) + q] == LOOKUP)
+          && previous_slot[4*int'(part) + q] != RECORD_READ && previous_slot[4*int'(part) + q] != LOOKUP)
+        refill_after[previous_slot[4*int'(part) + q]]++;
+      previous_slot[4*int'(part) + q] = held[4*int'(part) + q];
       fetch_held[4*int'(part) + q] = fetch_detail;
     end
     for (int d = DEPTH - 1; d > 0; d--)
@@ -323,6 +352,30 @@ module agg_lane_probe;
       if (agg_tile_tb.dut.m_axi_rvalid && !agg_tile_tb.dut.m_axi_rready && agg_tile_tb.dut.m_axi_rid == 6'd1)
         edge_beats_held++;
       scheduler_states[int'(agg_tile_tb.dut.u_row_sched.state)]++;
+      begin
+        int requests;
+        requests = 0;
+        for (int list = 0; list < 16; list++)
+          if (agg_tile_tb.dut.u_gather_queue.pop_request[list]) begin
+            requests++;
+            if (!(agg_tile_tb.dut.u_gather_queue.pop_go && agg_tile_tb.dut.u_gather_queue.pop_list == 4'(list))) begin
+              pop_waiting++;
+              if (agg_tile_tb.dut.u_gather_queue.state[2*list] == 0 && agg_tile_tb.dut.u_gather_queue.state[2*list+1] == 0)
+                pop_wait_dry++;
+            end
+          end
+        pop_requests_hist[requests]++;
+      end
+      if (!agg_tile_tb.dut.u_edge_list.write_go) begin
+        if (agg_tile_tb.dut.u_edge_list.buffer_pending != 8'd0)
+          writer_idle[0]++;
+        else if (agg_tile_tb.dut.m_axi_rvalid && agg_tile_tb.dut.m_axi_rid == 6'd1)
+          writer_idle[1]++;
+        else if (agg_tile_tb.dut.m_axi_rvalid)
+          writer_idle[2]++;
+        else
+          writer_idle[3]++;
+      end
       for (int p = 0; p < 4; p++)
         for (int q = 0; q < 4; q++)
           if (agg_tile_tb.dut.row_ctx_free[p][q])
