@@ -66,12 +66,14 @@ by address, so that any stride spreads nodes over all banks:
 Each bank holds 128 lines, so the cache holds 512 lines (16 KB).
 
 1. The row scheduler reads row pointers (AXI ID 0) and walks the rows. It requests the
-   next beat of eight pointers as soon as the current one arrives, because a pointer beat
-   returns behind every edge burst requested before it. A row of more
-   than 64 edges is cut into chunks of at most 64. Each chunk goes to the lowest
-   partition that has a free chunk slot (four slots a partition) and room in its edge
-   lists. The partition of chunk 0 is the row's home. A row with no edges goes straight
-   to write-back as a zero row.
+   next beat of eight pointers as soon as it takes the current one, because a pointer
+   beat returns behind every edge burst requested before it, and it reads only the
+   beats that its rows need. A row of more than 64 edges is cut into chunks of at most
+   64. Each chunk goes to a partition that has a free chunk slot (four slots a
+   partition) and room in its edge lists, the one with the most free list words (the
+   lowest on a tie), since its lists are the nearest to running dry and the bursts
+   return in the order they were requested. The partition of chunk 0 is the row's
+   home. A row with no edges goes straight to write-back as a zero row.
 2. The scheduler then reads the chunk's 64-bit edge records (ID 1). The edge writer
    appends each edge to one of the partition's four lists, the one of the neighbor's
    bank, and after the chunk's last edge appends a close record to each of the four.
@@ -155,11 +157,16 @@ before writing its RTL (section Protocol models). Its rules are these.
   one edge time.
 * A fill completes into its bank and does not wait for queued hits. At its first beat,
   the queued hits on the line that it replaces become misses and are fetched again.
-* When a fill is ready, the list heads that are unissued hits on its index are pinned.
-  The fill writes only when every pinned head has issued and every hit already issued
-  on that index has read its fourth word. Meanwhile no unpinned hit on that index
-  starts. The wait is at most about two edge times. Pinned heads must stay free to
-  issue, or the fill and the head wait for each other.
+* When a fill is ready, the list heads that are unissued hits on its index are pinned,
+  except a head whose list's issue register still holds a hit, which would keep the
+  fill for three more words. The fill writes only when every pinned head has issued
+  and every hit already issued on that index has read its fourth word. Meanwhile no
+  unpinned hit on that index starts, and those left become misses at the commit. With
+  four lanes the fill waits at most 18 cycles (its first beat is held on R for 19),
+  which an assertion in the gather queue checks. With fewer lanes, a list that the
+  fill waits for takes the lane ahead of the lane's other list, and two such lists on
+  one lane take turns, so the wait is at most about two edge times. Pinned heads must
+  stay free to issue, or the fill and the head wait for each other.
 * The fill's R beat stays on R until its second half has been written into the bank.
   There is no separate fill buffer. Edge beats and other fills wait behind it, which
   the message model allows because the wait never depends on R.
@@ -225,7 +232,7 @@ registered a cycle ahead for each of the three possible reads (none, macro A, ma
 B), and the actual read selects one, to keep it off the pop path. A hint that misses
 a newly arrived record only delays a pop. The gather queue writes the chosen context
 in the cycle after the pop, since the record returns three cycles later anyway. At the
-measured 14.17 multiply-accumulates a cycle the two macros see 1.81 accesses a cycle out
+measured 14.26 multiply-accumulates a cycle the two macros see 1.82 accesses a cycle out
 of 2 (run ``agg_tile_throughput``), so the writer is the part of the edge path with the
 least room left.
 
@@ -284,10 +291,11 @@ Sustained throughput
 --------------------
 
 The bench run ``workload`` (512 rows of 16 to 64 edges over the 512 cached lines, the
-keep-cache run, measured from the start write to ``irq``) gives 14.17 multiply-accumulates
-a cycle (run ``agg_tile_throughput``). Every lane cycle of that run is accounted for in
-the run's record. The products a cycle that are lost go mostly to the edge path, where
-the writer shares the two edge-list macros with the reads:
+keep-cache run, measured from the start write to ``irq``) gives 14.26 multiply-accumulates
+a cycle (run ``agg_tile_throughput``), and 14.22 to 14.35 with the bench's seeds 2 to 6.
+Every lane cycle of that run is accounted for in the run's record. The products a cycle
+that are lost go mostly to the edge path, where the writer shares the two edge-list
+macros with the reads:
 
 .. list-table::
    :header-rows: 1
@@ -295,18 +303,19 @@ the writer shares the two edge-list macros with the reads:
    * - Lane cycles
      - MAC a cycle
    * - Product issued
-     - 14.17
+     - 14.263
    * - Waiting for an edge record (queued behind other bursts, read, arbitration)
-     - 1.01
+     - 1.103
    * - Start, tail and drain of the run
-     - 0.52
+     - 0.323
    * - Tag lookup of a new head
-     - 0.17
+     - 0.189
    * - Close markers, chunk slots and contexts
-     - 0.13
+     - 0.123
 
-Three parts of the design serve this figure: the read-ahead of row pointers, the issue
-register of each list, and the close folded into the last word of an edge.
+Four parts of the design serve this figure: the read-ahead of row pointers, the choice
+of the partition with the most free list words, the issue register of each list, and
+the close folded into the last word of an edge.
 
 Clocks, resets and test
 -----------------------
@@ -513,8 +522,9 @@ most each).
        the single R channel shared by edge beats and fills, out-of-order and error
        responses, pins, evictions, merges, and the four word reads of a hit as four
        steps, the first from the queue entry and the other three from the list's issue
-       register
-     - 6,299,664
+       register. Each run either folds every close into its edge (two chunks a list)
+       or folds none (three chunks a list)
+     - 7,082,599
      - No error, no deadlock, a new run always reachable
    * - ``gather_tags``
      - One tag word holding banks 0 and 1, cycle by cycle: address register, macro,
@@ -525,9 +535,10 @@ most each).
 
 The message model leaves out the rotation timing (any interleaving is allowed, which
 covers it), fewer than four lanes, chunk slots, row close (a context returns in one
-step), row-pointer reads and chunks of more than one edge. A close folded into an
-edge's last word is the close marker issued right after that word, which the model
-allows among its interleavings. Liveness is checked as "a
+step), row-pointer reads, chunks of more than one edge, and runs in which some closes
+are folded and others are not. The runs with folded closes take two chunks a list,
+which keeps the model within five minutes, and are the ones in which a hit can wait
+directly behind its list's issuing hit. Liveness is checked as "a
 new run can always be reached", not under fairness. The tag model leaves out more than
 one word index, the invalidation at start, BIST, errors and issue timing.
 
@@ -537,6 +548,8 @@ failed as follows:
 * A fill that waits only until the pinned head issues, and not for the words left in
   the issue register, lets the issuing hit's line leave the bank
   (``sed -f tests/cases/gather_issue_bad.sed`` on the message model).
+* A head that issues while its list's issue register still has words puts the list's
+  entries out of order (``tests/cases/gather_order_bad.sed``).
 * Holding pinned heads back while a fill waits deadlocks.
 * Pinning every queued hit on the index, not only list heads, deadlocks (the plan's
   first review finding in another form).
@@ -565,6 +578,7 @@ failing test, recorded in ``runs/`` with the change.
 
 The one change since is for throughput (run ``agg_tile_throughput``): the workload gave
 13.37 multiply-accumulates a cycle against the goal of 14. It adds the read-ahead of
-row pointers and the issue registers in the spine, and the folded close, which adds
+row pointers, the choice of the partition with the most free list words and the issue
+registers in the spine, and the folded close, which adds
 ``cmd_close``, ``xbar_out_close`` and ``xbar_in_close`` to the partition, so both
 levels must be laid out again.

@@ -25,6 +25,7 @@ type
 
   EdgeRecord: record
     close: boolean;
+    fold: boolean;          -- the chunk's close travels with this edge
     line: Line;
     chunk: Chunk;
     seq: Seq;
@@ -33,6 +34,7 @@ type
   EntryState: enum { HIT, MISS, WAIT };
   Entry: record
     close: boolean;
+    fold: boolean;
     line: Line;
     chunk: Chunk;
     seq: Seq;
@@ -92,6 +94,7 @@ var
   -- R channel, one beat presented at a time
   r: Beat;
   error_mode: boolean;
+  fold_closes: boolean;     -- fixed from the start: every close folded, or none
 
   -- lanes
   lane: array [List] of array [Ctx] of LaneCtx;
@@ -105,6 +108,12 @@ begin
   n := 0;
   for l: List do n := n + queue_count[l]; end;
   return n;
+end;
+
+-- Runs with folded closes take two chunks a list, to stay within five minutes.
+function chunks_per_list(): ChunkCount;
+begin
+  return (fold_closes ? 2 : CHUNKS);
 end;
 
 function index_of(line: Line): Index;
@@ -207,10 +216,11 @@ begin
   queue_count[l] := queue_count[l] - 1;
 end;
 
-procedure append_record(l: List; close: boolean; line: Line; chunk: Chunk);
+procedure append_record(l: List; close: boolean; fold: boolean; line: Line; chunk: Chunk);
 begin
   assert list_count[l] < LIST_WORDS "edge beat without room";
   list_words[l][list_count[l]].close := close;
+  list_words[l][list_count[l]].fold := fold;
   list_words[l][list_count[l]].line := line;
   list_words[l][list_count[l]].chunk := chunk;
   list_words[l][list_count[l]].seq := chunk * (EDGES + 1) + (close ? EDGES : 0);
@@ -220,7 +230,7 @@ end;
 function run_done(): boolean;
 begin
   return forall l: List do
-      requested[l] = CHUNKS & delivered[l] = CHUNKS & list_count[l] = 0 &
+      requested[l] = chunks_per_list() & delivered[l] = chunks_per_list() & list_count[l] = 0 &
       queue_count[l] = 0 & !issuing_valid[l] &
       (forall c: Ctx do lane[l][c].state = IDLE & isundefined(owner[l][c]) end)
     end
@@ -234,9 +244,10 @@ end;
 
 -- START
 
-ruleset resident: 0..2 do
+ruleset resident: 0..2; fold: boolean do
   startstate "cache holds a line or nothing"
   begin
+    fold_closes := fold;
     reset_engine(false);
     tag[0] := resident;
     for w: Word do data[0][w] := resident; end;
@@ -248,7 +259,7 @@ end;
 -- A chunk's edges are requested only when its list has room for them and the close.
 ruleset l: List do
   rule "request chunk edges"
-    !error_mode & requested[l] < CHUNKS &
+    !error_mode & requested[l] < chunks_per_list() &
     list_count[l] + reserved[l] + EDGES + 1 <= LIST_WORDS
   ==>
   begin
@@ -285,14 +296,17 @@ end;
 
 -- R CONSUMERS
 
+-- The writer folds the close into the edge, or writes a close record of its own.
 rule "edge beat into edge list"
   r.kind = EDGE & !error_mode
 ==>
 var l: List;
 begin
   l := r.list;
-  append_record(l, false, r.line, delivered[l]);
-  append_record(l, true, 0, delivered[l]);
+  append_record(l, false, fold_closes, r.line, delivered[l]);
+  if !fold_closes then
+    append_record(l, true, false, 0, delivered[l]);
+  end;
   reserved[l] := reserved[l] - EDGES - 1;
   delivered[l] := delivered[l] + 1;
   r.kind := NONE;
@@ -301,7 +315,8 @@ begin
 end;
 
 -- The fill is taken when the previous one has completed. Its arrival pins every list
--- head that is an unissued hit on the index.
+-- head that is an unissued hit on the index, unless the head waits behind its list's
+-- issue register; such a head becomes a miss at the commit.
 rule "fill beat into fill buffer"
   r.kind = FILL & !error_mode & !fill_valid
 ==>
@@ -316,7 +331,7 @@ begin
   for l: List do
     if queue_count[l] > 0 then
       alias h: queue[l][0] do
-        if !h.close & h.state = HIT & h.words = 0 & index_of(h.line) = index_of(fetch[f].line) then
+        if !h.close & h.state = HIT & !issuing_valid[l] & index_of(h.line) = index_of(fetch[f].line) then
           h.pinned := true;
         end;
       end;
@@ -393,8 +408,9 @@ ruleset l: List do
         end;
       end;
       assert rec.seq = popped[l] "edge list out of order";
-      popped[l] := popped[l] + 1;
+      popped[l] := popped[l] + (rec.fold ? 2 : 1);
       e.close := rec.close;
+      e.fold := rec.fold;
       e.chunk := rec.chunk;
       e.seq := rec.seq;
       e.ctx := ctx;
@@ -552,7 +568,15 @@ ruleset l: List do
       assert lc.next_word = word "word out of order";
       assert data[index_of(e.line)][word] = lc.line "lane mixed words of two lines";
       assert data[index_of(e.line)][word] = e.line "lane read the wrong line";
-      if word = 3 then
+      if word = 3 & e.fold then
+        -- the close comes with the last word
+        lc.state := CLOSING;
+        undefine lc.next_word;
+        undefine lc.line;
+        lane_seq[l] := lane_seq[l] + 2;
+        undefine issuing[l];
+        issuing_valid[l] := false;
+      elsif word = 3 then
         lc.next_word := 0;
         undefine lc.line;
         lane_seq[l] := lane_seq[l] + 1;
@@ -679,6 +703,13 @@ cover "fill waits on an issued hit"
 
 cover "issue register and two entries of one list"
   exists l: List do issuing_valid[l] & queue_count[l] = 2 end;
+
+cover "fill waits while a hit on its index is queued behind an issue register"
+  fill_valid & fill_beats = 0 &
+  (exists l: List do
+     issuing_valid[l] & queue_count[l] > 0 & !queue[l][0].close & queue[l][0].state = HIT &
+     index_of(queue[l][0].line) = fill_index() & index_of(issuing[l].line) != fill_index()
+   end);
 
 cover "R held by a waiting fill"
   r.kind = FILL & fill_valid;

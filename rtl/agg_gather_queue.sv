@@ -294,6 +294,7 @@ module agg_gather_queue (
   logic [15:0][1:0]  run_slot;
   logic [15:0]       run_ctx;
   logic [15:0]       run_closing;
+  logic [15:0]       run_match;                // reads the waiting fill's bank and index
 
   // FILL ENGINE
   // One R beat at a time. The beat stays on R until its second half has gone out.
@@ -319,18 +320,15 @@ module agg_gather_queue (
     end
   end
 
-  // Hits in flight on the fill's line are those in the issue registers.
   always_comb begin
-    fill_in_flight = 1'b0;
     fill_pinned = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       fill_pinned |= fill_match[e] & pinned[e];
     end
-    for (int list = 0; list < 16; list++) begin
-      fill_in_flight |= (fill_state == FILL_WAIT) & run_valid[list] & (2'(list) == fill_bank) &
-                        (run_index[list] == fill_line_index);
-    end
   end
+
+  // Hits in flight on the fill's line are those in the issue registers.
+  assign fill_in_flight = (fill_state == FILL_WAIT) & (|(run_valid & run_match));
 
   assign fill_capture = (fill_state == FILL_IDLE) & gq_r_valid & ~gq_r_err;
   assign fill_commit = (fill_state == FILL_WAIT) & ~fill_fresh & ~fill_in_flight &
@@ -594,11 +592,32 @@ module agg_gather_queue (
   end
 
   if (LANES < 4) begin : g_lane_rule
-    // A lane takes at most one word in four cycles.
+    // A lane takes at most one word in four cycles. While a fill waits, a list that
+    // it waits for (a pinned head, or a hit in flight on its line) takes the lane
+    // first, since a list that issued in every slot would otherwise keep it out.
     logic [3:0][LANES-1:0][2:0] recent;
+    logic [15:0]                urgent;
+
+    for (genvar list = 0; list < 16; list++) begin : g_urgent
+      assign urgent[list] = run_valid[list] ? ((fill_state == FILL_WAIT) & run_match[list]) : pinned[{4'(list), head[list]}];
+    end
 
     for (genvar q = 0; q < 4; q++) begin : g_bank
-      assign lane_busy[q] = |recent[issue_dest[q]][q % LANES];
+      logic [3:0] list;
+      logic       other_urgent;
+
+      assign list = {issue_dest[q], 2'(q)};
+
+      always_comb begin
+        other_urgent = 1'b0;
+        for (int other = 0; other < 4; other++) begin
+          if ((other != q) && (other % LANES == q % LANES)) begin
+            other_urgent |= urgent[{issue_dest[q], 2'(other)}];
+          end
+        end
+      end
+
+      assign lane_busy[q] = (|recent[issue_dest[q]][q % LANES]) | (other_urgent & ~urgent[list]);
     end
 
     always_ff @(posedge clk) begin
@@ -708,6 +727,28 @@ module agg_gather_queue (
     end
   end
 
+  // RUN MATCH
+  // Each issue register's match with the waiting fill is registered when the fill is
+  // taken or the register loads, which keeps sixteen compares off the commit path.
+  logic [6:0] match_index;
+  logic [1:0] match_bank;
+
+  assign match_index = fill_capture ? read_index : fill_line_index;
+  assign match_bank = fill_capture ? gq_r_entry[2:1] : fill_bank;
+
+  always_ff @(posedge clk) begin
+    for (int list = 0; list < 16; list++) begin
+      if (fill_capture) begin
+        run_match[list] <= (2'(list) == match_bank) & (run_index[list] == match_index);
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (issue_go[q] & ~issue_run[q]) begin
+        run_match[issue_list[q]] <= (2'(q) == match_bank) & (entry_index[issue_entry[q]] == match_index);
+      end
+    end
+  end
+
   // ENTRY UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -741,10 +782,12 @@ module agg_gather_queue (
         end
       end
 
-      // pins are taken once, in the first cycle of the fill's wait
+      // Pins are taken once, in the first cycle of the fill's wait. A head behind its
+      // list's issue register is not pinned, because it would hold the fill for three
+      // more words. It becomes a miss at the commit, as a second entry does.
       if (fill_fresh) begin
         for (int e = 0; e < ENTRIES; e++) begin
-          pinned[e] <= fill_match[e] & (e[0] == head[e[4:1]]);
+          pinned[e] <= fill_match[e] & (e[0] == head[e[4:1]]) & ~run_valid[e[4:1]];
         end
       end
 
@@ -847,6 +890,29 @@ module agg_gather_queue (
     assign entry_weight[e] = weight;
     assign entry_index[e] = index;
     assign entry_tag[e] = tag;
+  end
+
+  // FILL WAIT CHECK
+  // A pinned head issues its first word within four cycles of the pin and its last
+  // twelve cycles later, and a hit in flight finishes sooner, so with four lanes a fill
+  // waits at most 18 cycles. With fewer lanes, two such lists of one lane take turns.
+  logic       checking = 1'b0;
+  logic [5:0] fill_wait;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+      fill_wait <= '0;
+    end else begin
+      if (fill_state != FILL_WAIT) begin
+        fill_wait <= '0;
+      end else if (fill_wait != 6'd63) begin
+        fill_wait <= fill_wait + 6'd1;
+      end
+      if (checking) begin
+        assert (fill_wait <= ((LANES == 4) ? 6'd18 : 6'd40));
+      end
+    end
   end
 
   // IDLE

@@ -71,8 +71,7 @@ module agg_row_sched (
     STATE_NEXT,
     STATE_CHECK,
     STATE_DRAIN,
-    STATE_PREFETCH,
-    STATE_AHEAD
+    STATE_PREFETCH
   } state_t;
 
   localparam logic [7:0] CHUNK_WORDS = 8'd68;            // 64 edges and 4 close records
@@ -80,9 +79,9 @@ module agg_row_sched (
   state_t           state;
   logic             halted;
   logic [7:0][31:0] pointers;                          // one beat of row pointers
-  logic [7:0][31:0] ahead;                             // the next beat, read ahead
+  logic [7:0][31:0] ahead;                             // every pointer beat lands here first
   logic             ahead_valid;
-  logic [28:0]      ahead_beat;                        // next beat to read ahead
+  logic [29:0]      ahead_beat;                        // next beat to read ahead
   logic [31:0]      row;
   logic [31:0]      degree;
   logic [31:0]      edge_next;                         // first edge of the next chunk
@@ -100,20 +99,25 @@ module agg_row_sched (
   logic [4:0]       credits;
 
   // SLOT CHOICE
-  // lowest partition with a free slot and room for a full chunk, then its lowest slot
+  // Of the partitions with a free slot and room for a full chunk, the one with the most
+  // free list words (the lowest on a tie), then its lowest slot. The emptiest lists
+  // are the nearest to running dry, and the edge bursts return in dispatch order.
   logic [3:0] part_open;
   logic [1:0] pick_part;
   logic [1:0] pick_slot;
   logic [3:0] pick_busy;
+  logic [7:0] pick_free;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       part_open[p] = ~(&busy[4*p +: 4]) & (el_free_words[p] >= CHUNK_WORDS);
     end
     pick_part = 2'd0;
-    for (int p = 3; p >= 0; p--) begin
-      if (part_open[p]) begin
+    pick_free = 8'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (part_open[p] & (el_free_words[p] > pick_free)) begin
         pick_part = 2'(p);
+        pick_free = el_free_words[p];
       end
     end
     pick_busy = busy[4*pick_part +: 4];
@@ -154,16 +158,18 @@ module agg_row_sched (
   assign first_len = 4'(7'(first_edges + {5'd0, chunk_addr[4:3]} - 7'd1) >> 2);
 
   // POINTER READ-AHEAD
-  // The next beat of row pointers is requested as soon as the current one arrives,
+  // The next beat of row pointers is requested as soon as the current one is taken,
   // because it returns behind every edge burst requested before it. A beat is read
-  // only if it holds a pointer that a row needs.
+  // only if it holds a pointer that a row needs, so none is left in flight at the end.
+  // The beat number has a bit more than a row number over 8, so the compare stays exact
+  // when NUM_ROWS is near 2^32.
   logic ahead_arrives;
   logic ahead_taken;
   logic ahead_needed;
 
   assign ahead_arrives = rs_r_valid & ~rs_r_err;
-  assign ahead_taken = (state == STATE_AHEAD) & (ahead_valid | ahead_arrives);
-  assign ahead_needed = ({ahead_beat, 3'd0} <= cfg_num_rows);
+  assign ahead_taken = (state == STATE_POINTER_DATA) & ahead_valid;
+  assign ahead_needed = (ahead_beat <= {1'b0, cfg_num_rows[31:3]});
 
   // WALK
   always_ff @(posedge clk) begin
@@ -194,24 +200,16 @@ module agg_row_sched (
             end
           end
           STATE_POINTER_DATA: begin
-            if (ahead_arrives & ahead_needed) begin
+            if (ahead_taken & ahead_needed) begin
               rs_ar_valid <= 1'b1;
               state <= STATE_PREFETCH;
-            end else if (ahead_arrives) begin
+            end else if (ahead_taken) begin
               state <= STATE_ROW;
             end
           end
           STATE_PREFETCH: begin
             if (rs_ar_ready) begin
               rs_ar_valid <= 1'b0;
-              state <= STATE_ROW;
-            end
-          end
-          STATE_AHEAD: begin
-            if (ahead_taken & ahead_needed) begin
-              rs_ar_valid <= 1'b1;
-              state <= STATE_PREFETCH;
-            end else if (ahead_taken) begin
               state <= STATE_ROW;
             end
           end
@@ -251,7 +249,7 @@ module agg_row_sched (
             if (row == cfg_num_rows) begin
               state <= STATE_DRAIN;
             end else if (row[2:0] == 3'd7) begin
-              state <= STATE_AHEAD;
+              state <= STATE_POINTER_DATA;
             end else begin
               state <= STATE_ROW;
             end
@@ -275,16 +273,14 @@ module agg_row_sched (
       if ((state == STATE_IDLE) & run_start) begin
         row <= 32'd0;
       end
-      if ((state == STATE_POINTER_DATA) & rs_r_valid) begin
-        pointers <= rs_r_data;
-        if (row == 32'd0) begin
-          edge_next <= rs_r_data[31:0];
-        end
-      end else if (rs_r_valid) begin
+      if (rs_r_valid) begin
         ahead <= rs_r_data;
       end
       if (ahead_taken) begin
-        pointers <= ahead_valid ? ahead : rs_r_data;
+        pointers <= ahead;
+        if (row == 32'd0) begin
+          edge_next <= ahead[0];
+        end
       end
       if (state == STATE_ROW) begin
         degree <= pointers[row[2:0] + 3'd1] - edge_next;
@@ -324,16 +320,16 @@ module agg_row_sched (
       ahead_valid <= 1'b0;
     end else if (ahead_taken) begin
       ahead_valid <= 1'b0;
-    end else if ((state != STATE_POINTER_DATA) & ahead_arrives) begin
+    end else if (ahead_arrives) begin
       ahead_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if ((state == STATE_IDLE) & run_start) begin
-      ahead_beat <= 29'd1;
+      ahead_beat <= 30'd1;
     end else if ((state == STATE_PREFETCH) & rs_ar_ready) begin
-      ahead_beat <= ahead_beat + 29'd1;
+      ahead_beat <= ahead_beat + 30'd1;
     end
   end
 
@@ -345,9 +341,9 @@ module agg_row_sched (
         rs_ar_addr <= cfg_row_ptr_base;
         rs_ar_len <= 8'd0;
       end
-      if ((state == STATE_POINTER_DATA) | (state == STATE_AHEAD)) begin
+      if (state == STATE_POINTER_DATA) begin
         rs_ar_id <= 1'b0;
-        rs_ar_addr <= {cfg_row_ptr_base[39:5] + {6'd0, ahead_beat}, 5'd0};
+        rs_ar_addr <= {cfg_row_ptr_base[39:5] + {5'd0, ahead_beat}, 5'd0};
         rs_ar_len <= 8'd0;
       end
       if (state == STATE_BURST) begin
@@ -448,5 +444,26 @@ module agg_row_sched (
   end
 
   assign zero_row = row;
+
+  // READ-AHEAD CHECK
+  // Assertions judge nothing until the reset has acted.
+  logic checking = 1'b0;
+  logic ahead_requested;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+      ahead_requested <= 1'b0;
+    end else begin
+      if ((state == STATE_PREFETCH) & rs_ar_ready) begin
+        ahead_requested <= 1'b1;
+      end else if (ahead_arrives) begin
+        ahead_requested <= 1'b0;
+      end
+      if (checking) begin
+        assert (!(rs_done & (ahead_requested | ahead_valid)));
+      end
+    end
+  end
 
 endmodule
