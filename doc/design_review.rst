@@ -164,3 +164,59 @@ These change sizes that the plan gave. They have not had a review of their own y
      - A burst buffer would cost 4 Kbit of flops. Two beats cover the writer's wait for
        a free macro
      - ``workload``, ``misses``
+
+Throughput change
+-----------------
+
+The throughput change (run ``agg_tile_throughput``: read-ahead of row pointers, issue
+registers in the gather queue, close folded into the last word) was reviewed in the
+same way before it landed, against the frozen RTL and a scratch copy of the change.
+The choice of the partition with the most free list words was added after the review,
+to widen the margin over the goal, and has not had a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - With NUM_ROWS of at least 0xFFFFFFF8, the read-ahead's beat compare overflowed
+       and requested a beat beyond the row pointers, which could be left in flight at
+       DONE and taken by the next run
+     - low
+     - The beat number has 30 bits and is compared with NUM_ROWS / 8, so no beat beyond
+       the rows is read. An assertion checks that no read-ahead is in flight or unused
+       when the run ends
+     - Assertion in ``agg_row_sched``, seen to fail on
+       ``tests/cases/read_ahead_bad.patch``. No bench run reaches 2^32 rows, and no
+       proof was run
+   * - T2
+     - A head pinned behind its list's issue register waited for that register's three
+       words on another index, so a fill held R for 30 cycles instead of 19
+     - low
+     - A head behind an issue register is not pinned and becomes a miss at the commit.
+       With four lanes a fill waits at most 18 cycles, which an assertion in
+       ``agg_gather_queue`` checks
+     - ``misses``, ``random`` (18 cycles); the assertion fails on
+       ``tests/cases/fill_wait_bad.patch``; message model cover of a hit queued behind
+       an issuing hit
+   * - T3
+     - With LANES of 2 or 3, a list that issued in every slot kept the other list of
+       its lane out, so a pinned head held a fill, and R, for up to 785 cycles. The
+       frozen RTL has the same fault
+     - medium
+     - While a fill waits, a list that it waits for (pinned head, or a hit in flight on
+       its line) takes the lane ahead of the lane's other list. The assertion's bound
+       is 40 cycles below four lanes
+     - ``misses`` and ``random`` built at LANES 2 and 3 outside the bench: 20 to 22
+       cycles. The bench runs at LANES 4 only
+   * - T4
+     - The change adds cells and flops to a spine that already fails its size check,
+       and to scan chains that are already 39.5% apart
+     - low
+     - Recorded as worsened misses with the flow's own synthesis figures
+     - ORFS synthesis of both levels, run ``agg_tile_throughput``

@@ -902,16 +902,13 @@ module agg_gather_queue (
   always @(posedge clk) begin
     if (!rst_n) begin
       checking <= 1'b1;
-      fill_wait <= '0;
-    end else begin
-      if (fill_state != FILL_WAIT) begin
-        fill_wait <= '0;
-      end else if (fill_wait != 6'd63) begin
-        fill_wait <= fill_wait + 6'd1;
-      end
-      if (checking) begin
-        assert (fill_wait <= ((LANES == 4) ? 6'd18 : 6'd40));
-      end
+    end
+    fill_wait <= (fill_state == FILL_WAIT) ? fill_wait + 6'd1 : 6'd0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
+      assert (fill_wait <= ((LANES == 4) ? 6'd18 : 6'd40));
     end
   end
 

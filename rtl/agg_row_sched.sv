@@ -453,16 +453,13 @@ module agg_row_sched (
   always @(posedge clk) begin
     if (!rst_n) begin
       checking <= 1'b1;
-      ahead_requested <= 1'b0;
-    end else begin
-      if ((state == STATE_PREFETCH) & rs_ar_ready) begin
-        ahead_requested <= 1'b1;
-      end else if (ahead_arrives) begin
-        ahead_requested <= 1'b0;
-      end
-      if (checking) begin
-        assert (!(rs_done & (ahead_requested | ahead_valid)));
-      end
+    end
+    ahead_requested <= rst_n & (((state == STATE_PREFETCH) & rs_ar_ready) | (ahead_requested & ~ahead_arrives));
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
+      assert (!(rs_done & (ahead_requested | ahead_valid)));
     end
   end
 

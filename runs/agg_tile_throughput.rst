@@ -98,207 +98,28 @@ pop to other list, writer hint, record unwritten, edge fetch, list room and
 scheduler, and the feature-data column is the tag lookup (no miss, pin or fill
 in the keep-cache run).
 
-.. list-table:: Lane cycles of the measured run
-   :header-rows: 1
-
-   * - Lane
-     - busy
-     - edge record
-     - feature data
-     - free context
-     - close marker
-     - chunk slots busy
-     - run start
-     - run tail
-     - drain
-     - sum
-   * - 0.0
-     - 21,616
-     - 1,856
-     - 376
-     - 0
-     - 512
-     - 4
-     - 99
-     - 0
-     - 149
-     - 24,612
-   * - 0.1
-     - 22,048
-     - 1,012
-     - 368
-     - 0
-     - 512
-     - 0
-     - 106
-     - 417
-     - 149
-     - 24,612
-   * - 0.2
-     - 21,168
-     - 1,880
-     - 380
-     - 0
-     - 512
-     - 28
-     - 101
-     - 394
-     - 149
-     - 24,612
-   * - 0.3
-     - 21,328
-     - 1,796
-     - 392
-     - 0
-     - 512
-     - 0
-     - 104
-     - 331
-     - 149
-     - 24,612
-   * - 1.0
-     - 20,144
-     - 2,832
-     - 460
-     - 16
-     - 524
-     - 12
-     - 176
-     - 299
-     - 149
-     - 24,612
-   * - 1.1
-     - 20,992
-     - 2,104
-     - 340
-     - 8
-     - 524
-     - 44
-     - 171
-     - 280
-     - 149
-     - 24,612
-   * - 1.2
-     - 21,328
-     - 1,756
-     - 428
-     - 0
-     - 524
-     - 0
-     - 174
-     - 253
-     - 149
-     - 24,612
-   * - 1.3
-     - 21,120
-     - 1,816
-     - 400
-     - 0
-     - 524
-     - 60
-     - 169
-     - 374
-     - 149
-     - 24,612
-   * - 2.0
-     - 20,080
-     - 2,824
-     - 432
-     - 0
-     - 492
-     - 12
-     - 257
-     - 366
-     - 149
-     - 24,612
-   * - 2.1
-     - 20,624
-     - 2,412
-     - 428
-     - 0
-     - 492
-     - 52
-     - 252
-     - 203
-     - 149
-     - 24,612
-   * - 2.2
-     - 20,752
-     - 2,112
-     - 420
-     - 8
-     - 492
-     - 4
-     - 255
-     - 420
-     - 149
-     - 24,612
-   * - 2.3
-     - 20,112
-     - 2,916
-     - 424
-     - 0
-     - 492
-     - 20
-     - 274
-     - 225
-     - 149
-     - 24,612
-   * - 3.0
-     - 19,232
-     - 3,568
-     - 428
-     - 0
-     - 520
-     - 0
-     - 382
-     - 333
-     - 149
-     - 24,612
-   * - 3.1
-     - 19,904
-     - 2,768
-     - 432
-     - 0
-     - 520
-     - 8
-     - 381
-     - 450
-     - 149
-     - 24,612
-   * - 3.2
-     - 18,880
-     - 3,720
-     - 464
-     - 4
-     - 520
-     - 76
-     - 384
-     - 415
-     - 149
-     - 24,612
-   * - 3.3
-     - 19,696
-     - 3,036
-     - 380
-     - 0
-     - 520
-     - 0
-     - 391
-     - 440
-     - 149
-     - 24,612
-   * - All, MAC a cycle
-     - 13.368
-     - 1.561
-     - 0.266
-     - 0.001
-     - 0.333
-     - 0.013
-     - 0.149
-     - 0.211
-     - 0.097
-     - 16.000
+===========  ======  ===========  ============  ============  ============  ================  =========  ========  =====  ======
+Lane         busy    edge record  feature data  free context  close marker  chunk slots busy  run start  run tail  drain  sum
+===========  ======  ===========  ============  ============  ============  ================  =========  ========  =====  ======
+0.0          21,616  1,856        376           0             512           4                 99         0         149    24,612
+0.1          22,048  1,012        368           0             512           0                 106        417       149    24,612
+0.2          21,168  1,880        380           0             512           28                101        394       149    24,612
+0.3          21,328  1,796        392           0             512           0                 104        331       149    24,612
+1.0          20,144  2,832        460           16            524           12                176        299       149    24,612
+1.1          20,992  2,104        340           8             524           44                171        280       149    24,612
+1.2          21,328  1,756        428           0             524           0                 174        253       149    24,612
+1.3          21,120  1,816        400           0             524           60                169        374       149    24,612
+2.0          20,080  2,824        432           0             492           12                257        366       149    24,612
+2.1          20,624  2,412        428           0             492           52                252        203       149    24,612
+2.2          20,752  2,112        420           8             492           4                 255        420       149    24,612
+2.3          20,112  2,916        424           0             492           20                274        225       149    24,612
+3.0          19,232  3,568        428           0             520           0                 382        333       149    24,612
+3.1          19,904  2,768        432           0             520           8                 381        450       149    24,612
+3.2          18,880  3,720        464           4             520           76                384        415       149    24,612
+3.3          19,696  3,036        380           0             520           0                 391        440       149    24,612
+-----------  ------  -----------  ------------  ------------  ------------  ----------------  ---------  --------  -----  ------
+MAC a cycle  13.368  1.561        0.266         0.001         0.333         0.013             0.149      0.211     0.097  16.000
+===========  ======  ===========  ============  ============  ============  ================  =========  ========  =====  ======
 
 The last row divides the sum over the lanes by the 24,612 cycles, so it gives
 products a cycle issued (busy) or lost (every other column). The edge-record
@@ -339,7 +160,189 @@ lane runs empty waits for the bursts of the others ahead of its own.
 The close marker takes one word slot of each bank list for every chunk, 4 of
 each lane's roughly 164 cycles a chunk (0.333). Record read and tag lookup
 (0.54 together) are the 9 to 10 cycles that a list needs to bring a new head
-from the macro and through the tag lookup when both its entries are empty,
-which happens after it has run dry. Run start, run tail and drain (0.46) are
-the ends of the run: partition 3 gets its first chunk last, since chunks go to
-the lowest partition that can take one.
+from the macro and through the tag lookup when both its entries are empty. A
+list runs so low after it has run dry, but also in steady flow: the head entry
+stays allocated for all four of its words, so the list's next record can be
+popped only after the head's fourth word, and the pop (one a cycle for all 16
+lists, busy 85% of cycles), the macro read and the lookup must then fit in the
+other entry's 16 cycles. With the pointer read-ahead alone, 1,129 refills came
+right after a busy slot. Run start, run tail and drain (0.46) are the ends of
+the run: partition 3 gets its first chunk last, since chunks go to the lowest
+partition that can take one.
+
+Change
+------
+
+The change has four parts, each aimed at one of these causes.
+
+* Row-pointer read-ahead (``agg_row_sched``). Every pointer beat lands in a
+  second 256-bit register. When the scheduler takes a beat it at once requests
+  the next one, if a row needs it, so the beat is there when the last row of the
+  current one is reached.
+* Dispatch to the partition with the most free list words (``agg_row_sched``),
+  instead of the lowest one that can take the chunk. The bursts return in the
+  order they were requested, so the emptiest lists should be served first.
+* Issue registers (``agg_gather_queue``). A hit leaves its entry with its first
+  word, and one register for each of the 16 lists sends its other three words.
+  The entry takes the list's next record twelve cycles sooner. A waiting fill
+  looks in the issue registers for hits in flight on its line.
+* Folded close (``agg_gather_queue``, ``agg_bank``, ``agg_xbar``,
+  ``agg_lane``). The fourth word of an edge that carries the folded close goes
+  out with ``cmd_close``, which travels with the word to the lane, and the lane
+  closes the context with that word's last product. A close record of its own
+  still takes a slot. The partition gains three ports.
+
+The parts were first tried on a scratch copy of the RTL, with the bench passing
+bit for bit. The last two rows are the RTL as committed, the second after the
+review's fixes:
+
+==============================================  ========  ============================
+RTL (bench run ``workload``)                    seed 1    seeds 2 to 6
+==============================================  ========  ============================
+frozen, 67799ee                                 13.37     13.35, 13.35, 13.29
+read-ahead                                      13.78
+read-ahead, folded close                        13.99
+read-ahead, issue registers                     14.04
+read-ahead, issue registers, folded close       14.17     14.22, 14.20, 14.19
+same, after the review's fixes                  14.29     13.97, 14.26, 14.30, 14.23, 14.23
+all four parts (this change)                    14.26     14.35, 14.29, 14.22, 14.26, 14.33
+==============================================  ========  ============================
+
+The figure moves by up to 0.3 with the bench's seed and with one cycle more or
+less in the read-ahead, because the order in which chunks reach the partitions
+changes. The dispatch rule was added for that reason: with it the lowest figure
+over seeds 1 to 6 is 14.22, against 13.97 without it.
+
+We also tried, and dropped: reserving a chunk's own size in the lists instead
+of 68 words (13.28 alone, 14.08 to 14.20 with the other parts, as more bursts
+queue on R), and holding a close marker back until its list has an idle slot
+instead of folding it (13.03 with read-ahead and issue registers, because
+contexts and chunk slots stay held longer). A bypass of the macros for records
+that enter an empty list would reach only 547 of 20,970 records.
+
+Review
+------
+
+The review of the change (Design review, section Throughput change, rows T1
+to T4) found four faults, which the second commit fixes:
+
+* The read-ahead compare overflowed for NUM_ROWS near 2^32. It now compares a
+  30-bit beat number with NUM_ROWS / 8, and an assertion checks that no
+  read-ahead is in flight or unused when the run ends.
+* A head pinned behind its list's issue register made a fill hold R for 30
+  cycles. Such a head is no longer pinned. The fill waits at most 18 cycles
+  again, which an assertion in the gather queue checks.
+* With LANES of 2 or 3, a fill could hold R for hundreds of cycles, in the
+  frozen RTL too. A list that the fill waits for now takes the lane first.
+* The size figures below.
+
+Longest wait of a fill (``gq_r_valid`` high and ``gq_r_ready`` low), from a
+bound monitor outside the bench, seed 1:
+
+==================  =======  ========  =====  ======
+RTL                 misses   random    axi    split
+==================  =======  ========  =====  ======
+frozen              19       19        16     5
+first commit        30       30        23     30
+this change         19       17        10     5
+LANES 2, frozen     279      382
+LANES 2, change     20       21        18
+LANES 3, change     22       21        17
+==================  =======  ========  =====  ======
+
+The first commit's and the frozen LANES 2 figures are the review's. Each new
+assertion was seen to fail on its planted fault
+(``tests/cases/read_ahead_bad.patch`` in ``workload`` and ``split``,
+``tests/cases/fill_wait_bad.patch`` in ``misses`` and ``random``).
+
+Result
+------
+
+The bench run ``workload`` now gives 14.26 (23,070 cycles, the CYCLES register
+23,061). The probe counts 23,069 clock edges in the same window, one fewer than
+the bench, which rounds the time down, and every lane's classes add up to them.
+
+===========  ======  ===========  ============  ============  ============  ================  =========  ========  =====  ======
+Lane         busy    edge record  feature data  free context  close marker  chunk slots busy  run start  run tail  drain  sum
+===========  ======  ===========  ============  ============  ============  ================  =========  ========  =====  ======
+0.0          20,640  1,748        268           0             84            4                 92         82        151    23,069
+0.1          21,104  984          236           0             48            44                103        399       151    23,069
+0.2          20,000  1,832        328           4             120           168               94         372       151    23,069
+0.3          20,128  1,792        232           0             88            216               101        361       151    23,069
+1.0          20,400  1,900        268           0             132           76                121        21        151    23,069
+1.1          21,248  1,140        248           0             68            36                124        54        151    23,069
+1.2          20,224  1,984        340           0             80            24                127        139       151    23,069
+1.3          20,720  1,500        276           0             112           20                122        168       151    23,069
+2.0          20,624  1,500        312           8             140           164               170        0         151    23,069
+2.1          20,192  1,832        240           16            88            164               169        217       151    23,069
+2.2          21,440  752          216           8             84            96                164        158       151    23,069
+2.3          21,008  1,268        224           0             108           72                167        71        151    23,069
+3.0          19,408  2,608        348           8             128           4                 227        187       151    23,069
+3.1          21,024  1,240        236           8             88            4                 230        88        151    23,069
+3.2          20,464  1,612        292           8             104           52                225        161       151    23,069
+3.3          20,400  1,752        296           0             132           16                220        102       151    23,069
+-----------  ------  -----------  ------------  ------------  ------------  ----------------  ---------  --------  -----  ------
+MAC a cycle  14.263  1.103        0.189         0.003         0.070         0.050             0.106      0.112     0.105  16.000
+===========  ======  ===========  ============  ============  ============  ================  =========  ========  =====  ======
+
+The close marker now costs 0.070 (separate close records only), the run's
+start and tail 0.22 together, and record read and tag lookup 0.42. The edge
+fetch (0.515) is what remains: the edge-list macros are busy 1.82 accesses a
+cycle of 2 (20,965 writes and as many reads), and the writer was idle in only
+2,104 cycles, 1,122 of them with no edge beat on R, mostly at the ends of the
+run. More would need fewer list accesses for each edge.
+
+Cost
+----
+
+ORFS synthesis of both levels (``make build/agg_part/1_synth.v`` and
+``make build/agg_tile/1_synth.v``, one thread), on this change and on the
+frozen RTL with the same flow (commit 21c9bc6), from ``synth_stat.txt``. The
+tile's synthesis reads the partition as a black box from its Liberty view; the
+changed partition has no view yet, so it used the last routed partition's view
+with the three new pins copied in, which changes no spine cell.
+
+==================  ================  ================  ==========
+Level               frozen            this change       change
+==================  ================  ================  ==========
+agg_part cells      39,473            39,592            +119
+agg_part flops      10,080            10,110            +30
+agg_tile cells      63,989            67,819            +3,830
+agg_tile flops      14,067            14,798            +731
+==================  ================  ================  ==========
+
+In the tile, the gather queue grows by 2,624 cells (436 flops: the sixteen
+issue registers less the entries' word counters) and the row scheduler by
+1,133 (287 flops, most of them the 256-bit pointer beat). The other modules
+move by less than 200 cells either way, which is synthesis noise. The spine
+already fails its size check (57,077 cells counted at sign-off against
+48,000), and this adds about 6%. Its four scan chains grow from about 3,515 to
+about 3,700 flops against 2,528 in the partition, 46% apart against 10%
+(39.5% before).
+
+No layout was run. A timing read of the two synthesized tile netlists in
+OpenSTA, at SS with ideal clocks and no wires (``func`` mode), found no
+failing path in either. The worst clk_core path, from the pop register through
+the edge list's hint to the pop arbiter, has +60.3 ps against +111.0 ps on the
+frozen RTL: the path's logic did not change, and the two netlists differ in
+buffering. The paths into the new registers have at least +212 ps (issue
+registers +398 ps, read-ahead +312 ps, entry states +212 ps against +245 ps).
+Only a placed and routed run can tell whether the tile, which already fails
+setup by 103.9 ps after routing, loses more.
+
+What was run
+------------
+
+* ``signoff run signoff/agg_tile.toml --only design,bench`` and the same for
+  ``agg_part``: every run passes, ``bench_macs_per_cycle`` 14.26.
+* Coverage at both levels (``--only coverage``), mutants at both levels
+  (``--only mutants``), ``scripts/xcheck.sh``: figures in the change's commit
+  and in the report of this work.
+* ``make model`` (both Murphi models, three threads): both pass, the message
+  model in 264 s.
+* The lane probe on the final RTL, seed 1, and the workload with seeds 2 to 6.
+
+Not run: the partition's and the tile's layout, and so their timing, sign-off,
+IR drop and scan checks; gate-level simulation; the bench at LANES 2 and 3
+beyond the runs in the table above; a proof of the read-ahead bound for
+NUM_ROWS near 2^32.

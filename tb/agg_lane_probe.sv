@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// Compiled only with +define+LANE_PROBE, beside the bench (see the throughput run
-// record for the command). The signed-off bench never reads window_now the design.
+// Bound into the bench only with +define+LANE_PROBE, because the signed-off bench
+// never reads inside the design.
 module agg_lane_probe;
 
   // CATEGORIES
