@@ -538,8 +538,8 @@ covers it), fewer than four lanes, chunk slots, row close (a context returns in 
 step), row-pointer reads, chunks of more than one edge, and runs in which some closes
 are folded and others are not. The runs with folded closes take two chunks a list,
 which keeps the model within five minutes, and are the ones in which a hit can wait
-directly behind its list's issuing hit. Liveness is checked as "a
-new run can always be reached", not under fairness. The tag model leaves out more than
+directly behind its list's issuing hit. Liveness is checked as "a new run can always
+be reached", not under fairness. The tag model leaves out more than
 one word index, the invalidation at start, BIST, errors and issue timing.
 
 Each rule was also shown to matter by changing it in a copy of a model. Each copy
@@ -576,9 +576,9 @@ From then on, the sign-off coverage check runs in CI (90% of lines and of branch
 at each level), and an RTL change needs a reason from a report, a review or a
 failing test, recorded in ``runs/`` with the change.
 
-The one change since is for throughput (run ``agg_tile_throughput``): the workload gave
-13.37 multiply-accumulates a cycle against the goal of 14. It adds the read-ahead of
-row pointers, the choice of the partition with the most free list words and the issue
-registers in the spine, and the folded close, which adds
-``cmd_close``, ``xbar_out_close`` and ``xbar_in_close`` to the partition, so both
-levels must be laid out again.
+The one change since is for throughput (run ``agg_tile_throughput``), because the
+workload gave 13.37 multiply-accumulates a cycle against the goal of 14. In the spine
+it adds the read-ahead of row pointers, the choice of the partition with the most free
+list words and the issue registers. The folded close adds ``cmd_close``,
+``xbar_out_close`` and ``xbar_in_close`` to the partition, so both levels must be laid
+out again.
