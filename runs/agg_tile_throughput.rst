@@ -335,9 +335,27 @@ What was run
 
 * ``signoff run signoff/agg_tile.toml --only design,bench`` and the same for
   ``agg_part``: every run passes, ``bench_macs_per_cycle`` 14.26.
-* Coverage at both levels (``--only coverage``), mutants at both levels
-  (``--only mutants``), ``scripts/xcheck.sh``: figures in the change's commit
-  and in the report of this work.
+* ``scripts/xcheck.sh``: passes.
+* Coverage and mutants at both levels (``--only coverage``, ``--only mutants``),
+  against the last figures on the frozen RTL:
+
+  ================================  ================  ================
+  Check                             frozen            this change
+  ================================  ================  ================
+  tile lines, branches              99.85%, 99.72%    99.86%, 99.63%
+  partition lines, branches         99.77%, 99.40%    99.77%, 99.40%
+  tile mutants, all and control     27/30, 18/20      28/30, 18/20
+  partition mutants, all, control   29/30, 18/20      28/30, 17/20
+  ================================  ================  ================
+
+  The tile's one new uncovered branch is the read-ahead waiting for the AR
+  channel (``agg_row_sched.sv``, state PREFETCH with ``rs_ar_ready`` low): no
+  bench run stalls AR while a pointer beat is requested ahead. The tile's
+  survivors are the frozen run's less the pin mutant in the changed line. In
+  the partition, the edits moved the draw, and two mutants drawn for the first
+  time survive, in modules that did not change: ``u_recip.done`` stuck at 1
+  (``agg_fp32_recip.sv``, line 36) and the inverted update of
+  ``result_credit`` (``agg_row_close.sv``, line 554). They need better tests.
 * ``make model`` (both Murphi models, three threads): both pass, the message
   model in 264 s.
 * The lane probe on the final RTL, seed 1, and the workload with seeds 2 to 6.
