@@ -212,7 +212,7 @@ to widen the margin over the goal, and has not had a review of its own.
      - While a fill waits, a list that it waits for (pinned head, or a hit in flight on
        its line) takes the lane ahead of the lane's other list. The assertion's bound
        is 40 cycles below four lanes
-     - ``misses`` and ``random`` built at LANES 2 and 3 outside the bench: 20 to 22
+     - ``misses`` and ``random`` built at LANES 2 and 3 outside the bench: 21 to 22
        cycles. The bench runs at LANES 4 only
    * - T4
      - The change adds cells and flops to a spine that already fails its size check,

@@ -728,23 +728,18 @@ module agg_gather_queue (
   end
 
   // RUN MATCH
-  // Each issue register's match with the waiting fill is registered when the fill is
-  // taken or the register loads, which keeps sixteen compares off the commit path.
-  logic [6:0] match_index;
-  logic [1:0] match_bank;
-
-  assign match_index = fill_capture ? read_index : fill_line_index;
-  assign match_bank = fill_capture ? gq_r_entry[2:1] : fill_bank;
-
+  // Each issue register's match with the waiting fill is registered in the first cycle
+  // of the wait, when the fill cannot commit yet, and when the register loads. This
+  // keeps sixteen compares off the commit path and the fill's index off the R port.
   always_ff @(posedge clk) begin
     for (int list = 0; list < 16; list++) begin
-      if (fill_capture) begin
-        run_match[list] <= (2'(list) == match_bank) & (run_index[list] == match_index);
+      if (fill_fresh) begin
+        run_match[list] <= (2'(list) == fill_bank) & (run_index[list] == fill_line_index);
       end
     end
     for (int q = 0; q < 4; q++) begin
       if (issue_go[q] & ~issue_run[q]) begin
-        run_match[issue_list[q]] <= (2'(q) == match_bank) & (entry_index[issue_entry[q]] == match_index);
+        run_match[issue_list[q]] <= (2'(q) == fill_bank) & (entry_index[issue_entry[q]] == fill_line_index);
       end
     end
   end

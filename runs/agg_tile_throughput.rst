@@ -246,8 +246,8 @@ frozen              19       19        16     5
 first commit        30       30        23     30
 this change         19       17        10     5
 LANES 2, frozen     279      382
-LANES 2, change     20       21        18
-LANES 3, change     22       21        17
+LANES 2, change     21       21        18
+LANES 3, change     21       22        19
 ==================  =======  ========  =====  ======
 
 The first commit's and the frozen LANES 2 figures are the review's. Each new
