@@ -296,39 +296,57 @@ Cost
 ----
 
 ORFS synthesis of both levels (``make build/agg_part/1_synth.v`` and
-``make build/agg_tile/1_synth.v``, one thread), on this change and on the
-frozen RTL with the same flow (commit 21c9bc6), from ``synth_stat.txt``. The
-tile's synthesis reads the partition as a black box from its Liberty view; the
-changed partition has no view yet, so it used the last routed partition's view
-with the three new pins copied in, which changes no spine cell.
+``make build/agg_tile/1_synth.v``), on this change and on the frozen RTL with
+the same flow (commit 21c9bc6), from ``synth_stat.txt``. The tile's figure is
+from the synthesis that read the changed partition's own view, written from its
+placement.
 
 ==================  ================  ================  ==========
 Level               frozen            this change       change
 ==================  ================  ================  ==========
 agg_part cells      39,473            39,592            +119
 agg_part flops      10,080            10,110            +30
-agg_tile cells      63,989            67,819            +3,830
+agg_tile cells      63,989            68,415            +4,426
 agg_tile flops      14,067            14,798            +731
 ==================  ================  ================  ==========
 
-In the tile, the gather queue grows by 2,624 cells (436 flops: the sixteen
+In the tile, the gather queue grows by 3,169 cells (436 flops: the sixteen
 issue registers less the entries' word counters) and the row scheduler by
-1,133 (287 flops, most of them the 256-bit pointer beat). The other modules
-move by less than 200 cells either way, which is synthesis noise. The spine
-already fails its size check (57,077 cells counted at sign-off against
-48,000), and this adds about 6%. Its four scan chains grow from about 3,515 to
-about 3,700 flops against 2,528 in the partition, 46% apart against 10%
-(39.5% before).
+1,133 (287 flops, most of them the 256-bit pointer beat). Three syntheses of
+nearly the same gather queue gave 16,340, 16,747 and 17,292 cells, so these
+figures move by a few hundred cells with small edits. The spine already fails
+its size check (57,077 cells counted at sign-off against 48,000), and this adds
+about 7%. Its four scan chains grow from 3,514 and 3,515 flops to 3,697 each
+(``6_scan``), against 2,527 and 2,528 in the partition: 46.3% apart against
+10% (39.5% before).
 
-No layout was run. A timing read of the two synthesized tile netlists in
-OpenSTA, at SS with ideal clocks and no wires (``func`` mode), found no
-failing path in either. The worst clk_core path, from the pop register through
-the edge list's hint to the pop arbiter, has +60.3 ps against +111.0 ps on the
-frozen RTL: the path's logic did not change, and the two netlists differ in
-buffering. The paths into the new registers have at least +212 ps (issue
-registers +398 ps, read-ahead +312 ps, entry states +212 ps against +245 ps).
-Only a placed and routed run can tell whether the tile, which already fails
-setup by 103.9 ps after routing, loses more.
+Placement
+---------
+
+Both levels were taken through placement in this worktree (``make
+build/agg_part/7_place_func.rpt`` and the same for ``agg_tile``, one or two
+threads), the tile against the changed partition's placed view. Figures at SS
+with ideal clocks, ``func`` mode:
+
+=================================  =====================  ==================
+Level                              frozen                 this change
+=================================  =====================  ==================
+partition setup, TNS               +193.9 ps, 0           +184.7 ps, 0
+partition setup, flow mode         +0.4 ps                +0.3 ps
+partition hold                     -8.7 ps                -8.3 ps
+tile setup, TNS                    +5.9 ps, 0             +25.9 ps, 0
+tile hold                          +1.9 ps                -5.7 ps (5 ports)
+=================================  =====================  ==================
+
+The frozen figures are those of runs ``agg_part_place_4`` and
+``agg_tile_place_4``. The tile's worst setup paths run, as before, from the
+waiting fill's index through the lookup compare into ``owner`` and
+``need_address``. A first placement gave +5.8 ps, with the second worst path
+(+6.1 ps) from the AXI R buffer's read pointer into the new match registers;
+the last commit takes that match one cycle later and removes the path. The
+five hold failures are ``m_axi_rdata`` inputs straight into the R buffer, which
+the flow repairs after the clock tree. No clock tree, routing or sign-off run
+was made, so the routed timing of either level is not known.
 
 What was run
 ------------
@@ -360,7 +378,10 @@ What was run
   model in 264 s.
 * The lane probe on the final RTL, seed 1, and the workload with seeds 2 to 6.
 
-Not run: the partition's and the tile's layout, and so their timing, sign-off,
-IR drop and scan checks; gate-level simulation; the bench at LANES 2 and 3
-beyond the runs in the table above; a proof of the read-ahead bound for
-NUM_ROWS near 2^32.
+* Placement of both levels (above).
+
+Not run: the clock tree, routing and sign-off of either level, and so their
+routed timing, IR drop, DRC, LVS and scan shift; gate-level simulation; the
+bench at LANES 2 and 3 beyond the runs in the table above; a proof of the
+read-ahead bound for NUM_ROWS near 2^32. The partition's sign-off run
+(``agg_part_route_5``) no longer holds for this RTL.
