@@ -193,11 +193,12 @@ The change has four parts, each aimed at one of these causes.
   still takes a slot. The partition gains three ports.
 
 The parts were first tried on a scratch copy of the RTL, with the bench passing
-bit for bit. The last two rows are the RTL as committed, the second after the
-review's fixes:
+bit for bit. The fifth row is the first commit, the sixth is that RTL with the
+review's fixes and without the dispatch rule (never committed), and the last is
+the change as committed:
 
 ==============================================  ========  ============================
-RTL (bench run ``workload``)                    seed 1    seeds 2 to 6
+RTL (bench run ``workload``)                    seed 1    seeds from 2 on
 ==============================================  ========  ============================
 frozen, 67799ee                                 13.37     13.35, 13.35, 13.29
 read-ahead                                      13.78
