@@ -165,7 +165,10 @@ Figures
 -------
 
 The partition's figures come from run ``agg_part_route_5``, the tile's from run
-``agg_tile_route_3``, and the bench figures from the bench runs named. Clock figures
+``agg_tile_route_3``, and the bench figures from the bench runs named. Both layouts
+are of the RTL at commit 67799ee. The throughput change that followed (run
+``agg_tile_throughput``) adds three partition ports, so both levels must be laid out
+again before the hand-off views match the RTL. Clock figures
 are at SS. Timing, power and IR rest on the SRAM macros' typical-only models, and the
 tile's on the partition's timing views, so they are estimates.
 
@@ -228,8 +231,8 @@ tile's on the partition's timing views, so they are estimates.
      - ``scripts/bist_paths`` (run ``handoff_1``)
    * - Sustained throughput
      - 
-     - 13.37 multiply-accumulates a cycle
-     - bench run ``workload``
+     - 14.26 multiply-accumulates a cycle (13.37 at 67799ee)
+     - bench run ``workload`` on the present RTL
 
 The hand-off views were built by ``make handoff`` from the final databases of these two
 runs (run ``handoff_1``).
@@ -255,6 +258,7 @@ in the sign-off pending list.
   obstructions stop 11 nm short of the final abstract's. The pins are the same.
 * No hold ECO ran on the tile.
 * The spine's chains are about 40% longer than the partitions', against 10%.
-* The sustained throughput is below the 14 multiply-accumulates a cycle of the target.
+* The layouts and views are of the RTL before the throughput change, whose partition
+  has three ports fewer.
 * The cells are about twice the plan's estimates, so the tile is larger than the grid's
   first outline of about 486 x 167 um.
