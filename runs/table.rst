@@ -25,6 +25,8 @@ agg_tile_scan_1     agg_tile  placement      +20.4     0           -4.9       0.
 agg_tile_grid_1     agg_tile  placement      +4.4      0           -6.0       0         n/a    87,913
 agg_tile_hold_1     agg_tile  global route   -37.7     -402.3      -475.0     4 gcells  n/a    89,882
 eco_1               agg_part  ECO, stopped   +37.9     0           +10.0      n/a       1,271  n/a
+agg_tile_cts_3      agg_tile  clock tree     +3.8      0           +8.8       n/a       n/a    89,276
+agg_part_route_6    agg_part  routed         +35.8     0           +0.6       0         0      10,702
 ==================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -47,3 +49,8 @@ database with the new grid. For ``agg_tile_hold_1`` the hold figure is the
 shift mode's at SS; func is -6.3 ps at FF. The figures of ``eco_1`` are the
 resizer's before routing, and its DRC count is the router's after its first
 pass, when the run was stopped.
+
+For ``agg_tile_cts_3`` the row is its fourth trial, the whole tree stage; the
+committed tree is the seventh, whose stage ran in ``agg_tile_route_4``. The row
+of ``agg_part_route_6`` is the flow's own extraction at finish, before any ECO,
+on the present RTL.
