@@ -37,3 +37,28 @@ partition's SDC with a 400 ps source latency on clk_core), exit 1:
 runs belong to an earlier pass and were not repeated here. On the real
 layouts ``check_floorplan`` and ``check_clocks`` also fail the tile, and
 ``flat_timing`` fails it (run ``agg_tile_route_3``).
+
+Later checks and bad inputs
+---------------------------
+
+The frozen outline and the pin-order files joined ``scripts/check_floorplan``
+(run ``agg_tile_scan_1``). Each fails on its planted input:
+
+.. code-block:: text
+
+   scripts/check_floorplan agg_part tests/cases/pin_order_bad.mk build/agg_part/7_place.odb
+   FAIL south edge as pin_order_south_swapped.txt {xbar_in_data[31] out of order}
+   check_floorplan agg_part: 1 failed
+   scripts/check_floorplan agg_part tests/cases/outline_bad.mk build/agg_part/7_place.odb
+   FAIL frozen outline                     136.7 x 137.2 um, 18754 um2, at most 18000 in tests/cases/outline_bad.toml
+   check_floorplan agg_part: 1 failed
+
+``scripts/flat_timing`` now fails on any driven net without parasitics, and
+fails on ``tests/cases/flat_missing_net.awk`` (one partition net dropped from
+its SPEF: "2 driven nets lack parasitics"), run ``flat_timing_1``.
+``scripts/bist_paths --bad`` fails on the three faults planted by
+``tests/cases/bist_paths_bad.sed`` (run ``handoff_1``). ``scripts/check_clocks``
+still fails on ``tests/cases/clocks_bad.mk`` after it learned to read a
+tree-stage database (run ``agg_tile_cts_3``). The throughput change's two new
+bench assertions fail on the faults planted by ``tests/cases/read_ahead_bad.patch``
+and ``tests/cases/fill_wait_bad.patch`` (run ``agg_tile_throughput``).
