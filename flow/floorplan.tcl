@@ -28,9 +28,13 @@ set site_width 0.054
 set row_height 0.27
 set margin $::env(CORE_MARGIN)
 if {$::env(DESIGN_NAME) eq "agg_part"} {
-  set side [expr {sqrt(($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0))}]
-  set core_width [expr {ceil($side / (4 * $site_width)) * 4 * $site_width}]
-  set core_height [expr {ceil($side / (4 * $row_height)) * 4 * $row_height}]
+  # The partition's core is frozen with the RTL, sized then at its target
+  # utilization. A later RTL keeps the outline and reports its utilization.
+  set core_width $::env(FROZEN_CORE_WIDTH)
+  set core_height $::env(FROZEN_CORE_HEIGHT)
+  puts [format "utilization %.1f%% of the frozen core (target %s%%)" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $::env(CORE_UTILIZATION)]
 } else {
   set part [[ord::get_db] findMaster agg_part]
   set part_width [microns [$part getWidth]]

@@ -35,6 +35,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52
+# The core frozen at RTL freeze: 52% of the scan netlist of commit 67799ee,
+# a die of 136.728 x 137.160 um within the die-area goal of 18,760 um2.
+export FROZEN_CORE_WIDTH = 134.568
+export FROZEN_CORE_HEIGHT = 135.0
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.16
 export MIN_ROUTING_LAYER = M2
