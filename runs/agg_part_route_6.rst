@@ -13,6 +13,20 @@ or sign-off run followed, so the partition is not signed off on this RTL.
 The pin stage placed the three new ports by the pin-order file of the
 present port list (856 pins on the south edge, 853 before).
 
+The floorplan still sized the core from the cells at 52% utilization, so
+the larger netlist gave a die of 136.944 x 137.160 um (18,783 um2) against
+the frozen 136.728 x 137.160 um and the die-area goal of 18,760 um2. The
+floorplan check of a CI run on the present RTL failed on it:
+
+.. code-block:: text
+
+   FAIL frozen outline                     136.9 x 137.2 um, 18783 um2, at most 18760 in signoff/agg_part.limits.toml
+
+The flow now holds the frozen core (``FROZEN_CORE_WIDTH`` and
+``FROZEN_CORE_HEIGHT``) and reports the utilization, 51.95% for this
+netlist. This run's layout is therefore 0.216 um wider than the one the
+flow now builds.
+
 Figures
 -------
 
