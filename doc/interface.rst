@@ -296,8 +296,9 @@ same as in the previous run. CACHE_VALID is set when a run ends without error an
 15) and by an AXI error. A start with KEEP_CACHE while CACHE_VALID is clear invalidates
 as if KEEP_CACHE were 0.
 
-A run ends only after its invalidation, except a run of zero rows, which sets DONE
-(and CACHE_VALID) after about 12 cycles while the 128-cycle tag sweep goes on. The
+A run that makes any lookup ends only after its invalidation. A run that makes none
+(zero rows, or rows with no edges) can set DONE and CACHE_VALID while the 128-cycle tag
+sweep goes on; a run of zero rows ends after about 12 cycles. The
 sweep still holds off every lookup and fill of a following run, and a BIST run on a
 tag macro takes the macro from it, so no result depends on this.
 
