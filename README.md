@@ -38,7 +38,7 @@ Figures from layouts are of the RTL at 67799ee unless the source names the prese
 | Core clock, tile | 850 MHz at SS, hold at FF | setup -103.9 ps at SS (163 endpoints); hold -12.7 ps at FF in func and bist, -616.1 ps at SS in shift | run `agg_tile_route_3` (sign-off's own extraction) |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 on the present RTL (13.37 at 67799ee) | bench run `workload`, run `agg_tile_throughput` |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` on the present RTL |
-| Bench, bit exact against the reference model | every run passes | 13 of 13 at each level on the present RTL, and every gate-level run of the partition at 67799ee | CI of this commit, sign-off run `agg_part_route_5` |
+| Bench, bit exact against the reference model | every run passes | every item passes on the present RTL (13 at the partition, 14 at the tile), and every gate-level run of the partition at 67799ee | CI of commit 3881e52, sign-off run `agg_part_route_5` |
 | Coverage from RTL freeze | 90% of lines and branches, in CI | partition 99.77% / 99.40%, tile 99.86% / 99.63% | run `agg_tile_throughput` |
 | Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | run `agg_tile_throughput` |
 | Partition size | at most 44,000 cells | 39,592 synthesized on the present RTL (39,473 at 67799ee) | runs `agg_part_route_6`, `agg_part_synthesis` |
@@ -53,7 +53,7 @@ Figures from layouts are of the RTL at 67799ee unless the source names the prese
 | DRC, LVS | clean | both levels: lvs, drc (partition 40 of 196 windows, tile 260 of 1,298) and routing pass | runs `agg_part_route_5`, `agg_tile_route_3` |
 | Flat timing, both levels, three modes | met in every mode | setup -240.3 ps at SS (func, bist), hold -12.7 ps at FF, hold -616.1 ps at SS in shift: FLAT TIMING FAIL | run `flat_timing_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `handoff_1` |
-| CI time | about 20 minutes | 30 min 29 s on 4 cores in a clean clone | run `handoff_1` |
+| CI time | about 20 minutes | 17 min 11 s on 6 cores in a clean clone with an empty HOME (commit 3881e52, beside a tile run); 30 min 29 s on 4 cores | this pass; run `handoff_1` |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
