@@ -30,16 +30,16 @@ flow now builds.
 Figures
 -------
 
-=============  ==========================  ===========================
-Stage          This run                    At 67799ee
-=============  ==========================  ===========================
-Synthesis      39,592 cells, 10,110 flops  39,473 cells, 10,080 flops
-Placement      +184.7 ps, hold -8.3 ps     +193.9 ps, hold -8.7 ps
-Clock tree     +1.8 ps, hold +9.9 ps       n/a
-Global route   +22.3 ps, hold +9.8 ps      n/a
-Detailed route 0 violations, 1 h 16 min    0 violations
-Finish         +35.8 ps, hold +0.6 ps      +55.7 ps, hold -0.1 ps
-=============  ==========================  ===========================
+===============  ==========================  ===========================
+Stage            This run                    At 67799ee
+===============  ==========================  ===========================
+Synthesis        39,592 cells, 10,110 flops  39,473 cells, 10,080 flops
+Placement        +184.7 ps, hold -8.3 ps     +193.9 ps, hold -8.7 ps
+Clock tree       +1.8 ps, hold +9.9 ps       n/a
+Global route     +22.3 ps, hold +9.8 ps      n/a
+Detailed route   0 violations, 1 h 16 min    0 violations
+Finish           +35.8 ps, hold +0.6 ps      +55.7 ps, hold -0.1 ps
+===============  ==========================  ===========================
 
 Placement is the functional mode at SS with ideal clocks. From the clock
 tree on, the figures are the flow's own: setup at SS and hold at FF, with

@@ -106,14 +106,33 @@ To read the repair's reach, the stage ran again with ``-allow_congestion``
 on its two incremental routes (a change to a scratch copy only; the
 committed stage still stops on any overflow).
 
-RESULT_B
+The first route and the slew repair repeated the first run exactly (946
+buffers on 638 nets). The incremental route then left the same kind of
+overflow (GRT-0115 with six gcells in its report), and setup repair began
+over all six scenes:
+
+.. code-block:: text
+
+      Iter | ... |    WNS    |  StTNS   |   EnTNS   | Viol | Worst
+        0* | ... | -1482.955 | -25056.6 | -121562.6 |  801 | u_part3/scan_en
+      1170*| ... |   -35.357 | -10782.3 |   -2553.9 |  801 | u_gather_queue/state[17]/D
+      1680*| ... |   -32.588 |  -9787.7 |   -1389.9 |  801 | scan_out[13]
+
+The shift mode's setup miss at SS was ``scan_en`` into ``u_part3``: a long
+wire to a partition pin under the new input limit, which resizing took from
+-1,483 to under -40 ps in its first few hundred moves. After that the repair
+ground on: about 1,700 iterations in 30 minutes for 3 ps, with all 801
+endpoints still failing. It was stopped there, before hold repair began,
+because the session's time ran out. The stage therefore gives no hold
+figure after repair and no saved database.
 
 Next
 ----
 
 - The tree: balance the gated branches to the free registers' 47 ps band
   before anything else; the hold repair follows from it.
-- The shift-mode setup miss at SS before repair (-1,482.8 ps) was not read
-  out in this pass.
+- Setup repair over six scenes is slow once the large misses are gone; the
+  801 endpoints left near -33 ps should be read path by path after the new
+  tree, before the next global route.
 - The six overflowing gcells sit where the write-back's gated clock nets
   cross the spine's middle.

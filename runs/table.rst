@@ -27,6 +27,7 @@ agg_tile_hold_1     agg_tile  global route   -37.7     -402.3      -475.0     4 
 eco_1               agg_part  ECO, stopped   +37.9     0           +10.0      n/a       1,271  n/a
 agg_tile_cts_3      agg_tile  clock tree     +3.8      0           +8.8       n/a       n/a    89,276
 agg_part_route_6    agg_part  routed         +35.8     0           +0.6       0         0      10,702
+agg_tile_route_4    agg_tile  global route   -32.6     -9,787.7    -72.3      6 gcells  n/a    89,343
 ==================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -54,3 +55,7 @@ For ``agg_tile_cts_3`` the row is its fourth trial, the whole tree stage; the
 committed tree is the seventh, whose stage ran in ``agg_tile_route_4``. The row
 of ``agg_part_route_6`` is the flow's own extraction at finish, before any ECO,
 on the present RTL.
+
+The row of ``agg_tile_route_4`` was stopped in setup repair at global route:
+setup is the worst over its six scenes there, hold the tree stage's at FF,
+and area the tree stage's.

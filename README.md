@@ -93,8 +93,10 @@ Open, each listed in `signoff/pending` with its figure:
 - Tile IR drop: the new grid meets 2.5% on the old layout; no tile has been routed
   with it.
 - Flat timing: its setup miss is real and comes from the slow partition inputs above.
-- The tile's global route with every fix stopped on a few overflowing gcells after
-  the slew repair (run `agg_tile_route_4`).
+- The tile's global route with every fix stopped on six gcells over by one track
+  after the slew repair; run again with the overflow allowed, its setup repair over
+  six scenes reached -32.6 ps and was stopped before hold repair
+  (run `agg_tile_route_4`).
 - The ECO stage fixes hold by threshold-voltage swaps without routing; when it must add
   buffers it routes the whole design again, since the detailed router on this build
   spends a full first pass on an ECO of any size (run `eco_1`).
