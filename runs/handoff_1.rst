@@ -112,7 +112,7 @@ predicts. SCAN SHIFT PASS.
 CI time
 -------
 
-Each trial cloned ``/work/main`` at branch ``handoff`` into a scratch folder and ran
+Each trial cloned the repository at a commit of this pass into a scratch folder and ran
 ``.ci/run`` there with an empty ``HOME``, ``NUM_CORES=4`` and ``MUTANTS=1``, on a
 machine shared with other work (load average about 15 on 15 cores). The lock check
 reads N/A in such a clone, which has no locked files beside it.
