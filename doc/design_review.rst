@@ -172,7 +172,7 @@ The throughput change (run ``agg_tile_throughput``: read-ahead of row pointers, 
 registers in the gather queue, close folded into the last word) was reviewed in the
 same way before it landed, against the frozen RTL and a scratch copy of the change.
 The choice of the partition with the most free list words was added after the review,
-to widen the margin over the goal, and has not had a review of its own.
+to widen the margin over the goal. It was then reviewed on its own (rows T5 to T13).
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +220,127 @@ to widen the margin over the goal, and has not had a review of its own.
      - low
      - Recorded as worsened misses with the flow's own synthesis figures
      - ORFS synthesis of both levels, run ``agg_tile_throughput``
+   * - T5
+     - Ties. At a run's start every partition has 124 free words, so chunk 0 goes to
+       ``u_part0``. A 64-edge chunk leaves it 56, so the next three chunks go to
+       ``u_part1``, ``u_part2`` and ``u_part3`` in turn. The RTL scans upward with a
+       strict compare, which keeps the lowest partition on a tie as the specification
+       states. No fault
+     - none
+     - None needed
+     - Dispatch check, which compares every dispatch with the rule worked from the
+       slots and counts: 19,767 chunks at ``LANES`` 4, 3,102 of them on a tie and 4,873
+       placed where the lowest-partition rule would differ, no error. Fails on
+       ``tests/cases/dispatch_rule_bad.patch`` (``workload``, core cycle 148)
+   * - T6
+     - Free words at the next dispatch. A chunk dispatched in cycle D reserves its words
+       with ``el_chunk_valid`` in D + 2, and ``el_free_words`` shows them in D + 3, the
+       first cycle in which the next dispatch can happen. The count is exact with no
+       cycle to spare. A stale count would admit a 68-word chunk to a partition with
+       fewer words, and the writer would then hold R (R2). ``part_open`` is the same as
+       in the earlier rule. No fault
+     - none
+     - None needed. A register stage added on ``el_chunk_valid`` or on the count must
+       add a cycle to the dispatch loop
+     - Dispatch check: the count never above 124 (an over-commit wraps it), and 124 in
+       every partition with no slot busy at each of 942 run starts. Fails on
+       ``tests/cases/dispatch_words_bad.patch`` (112 words at the second run start of
+       ``misses``, 255 in ``workload``)
+   * - T7
+     - One partition stalled. In ``split``, chunk 0 of the 2,560-edge row waits 4,000
+       cycles for line 777 (bank 1). The other three lists of ``u_part0`` drain, so it
+       reopens at 68 words and takes chunks 5, 7 and 10 into its other slots (seed 1,
+       core cycles 45,828 to 49,589), each queued behind the miss in list (0, 1). The
+       count does not see a blocked list, so the reason given for the rule (the emptiest
+       lists run dry first) fails for such a partition. It was the only open partition
+       each time, so the earlier rule would have done the same. At most four chunks
+       wait so, the partition's other lanes work on them, and the row's merges wait for
+       chunk 0 in any case. No fault
+     - none
+     - None needed. The cost is throughput only and bounded by the four slots
+     - ``split`` with the dispatch trace (``+dispatch_trace``): every result bit exact,
+       longest wait for a partition 2,524 cycles over seeds 1 to 6
+   * - T8
+     - Which partition takes which chunk. Every partition combines its bank partials as
+       ``((b0 + b1) + b2) + b3`` with the same adder, and the home merges in chunk
+       order, so the result cannot depend on the placement. A later chunk placed in its
+       own home partition leaves through ``part_out`` and comes back through the switch.
+       Its early entry is ``(home, slot)``, apart from the running result at word
+       ``64 + 4 * home_slot``. At most 15 later chunks of a row are unmerged, so the
+       5-bit chunk number cannot alias. No fault
+     - none
+     - None needed
+     - Dispatch check, which keeps each slot's row and whole chunk number and checks
+       every merge against them: 2,430 merges, 252 chunks in their own home partition,
+       no error. ``random`` holds rows whose partials climb about 2^70 a step, so any
+       other order changes bits. Fails on ``tests/cases/dispatch_merge_bad.patch``
+       (``split``, chunk 11 merged where chunk 3 is next), where the bench's own
+       comparison also fails
+   * - T9
+     - Slots, credits and closes. All 16 slots can be held by one row (its home and 15
+       later chunks) or by earlier rows. A chunk finishes without any later chunk or
+       row, since its records come before the next chunk's in every list, and the home
+       frees slots in chunk order, so a slot always comes free. Only homes hold
+       credits, at most 16, and write-back returns them without the scheduler. A zero
+       row takes a credit and no slot. No fault
+     - none
+     - None needed
+     - Every run ends. In ``workload`` the scheduler waited 45,907 cycles over its two
+       runs (seed 1), 12,065 of them with a partition open and no write-back credit
+   * - T10
+     - Reset, AXI error and BIST in a run. The engine reset clears the slots, the
+       credits and the edge list's counts in the same cycle. An AXI error halts the
+       scheduler until the flush. BIST cannot start while BUSY. No fault
+     - none
+     - None needed
+     - Dispatch check at each run start: ``resets`` (102 run starts a seed), ``axi``
+       after its error flushes and ``bist_cache``, seeds 1 to 6, no error
+   * - T11
+     - ``LANES`` of 2 and 3. The rule reads only slots and list words, which do not
+       depend on ``LANES``. No fault. Note that at ``LANES`` 3 lane 0 serves banks 0
+       and 3, half of a uniform workload's edges, so the sustained rate stays under 8
+       whatever the dispatch
+     - none
+     - None needed for the rule
+     - The eight runs built at ``LANES`` 2 and 3 outside the bench, seeds 1 to 3, with
+       the dispatch check: all pass. ``workload`` gives 7.70, 7.70, 7.67 (``LANES`` 2)
+       and 7.91, 7.89, 7.85 (``LANES`` 3)
+   * - T12
+     - The bench cannot see the rule. Results do not depend on the placement and the
+       ``workload`` run has no bar on its rate, so a fault in the choice (the earlier
+       rule, or a mutant of its compare) passes every bench run. The gain rests on
+       seeds. Seeds 7 to 12 give 14.29, 14.23, 14.24, 14.20, 14.28 and 14.10 with the
+       rule, and 13.96, 14.16, 14.15, 14.21, 14.19 and 14.27 without it. Over seeds 1
+       to 12 the mean is 14.25 against 14.19 and the lowest 14.10 against 13.96, so
+       the gain holds, but 14.22 to 14.35 (seeds 2 to 6) is not a bound
+     - low
+     - None in the RTL. A mutant drawn in the choice will survive the signed-off bench
+       and needs a test of its own, such as a rate bar on a case that the earlier rule
+       misses at every seed
+     - ``workload`` seeds 1 to 12, on the RTL and with
+       ``tests/cases/dispatch_rule_bad.patch``
+   * - T13
+     - The choice lies on the dispatch path. Three 8-bit compares with a running
+       maximum now sit between ``el_free_words`` and the slot choice, ahead of
+       ``busy``, the descriptor and the chunk registers. A Yosys and ABC mapping of
+       ``agg_row_sched`` alone (RVT, SS, unsized, unplaced, 80 ps input delay) takes
+       1,388 ps to a ``busy`` flop through 29 cells, against 835 ps with the earlier
+       rule. That mapping leaves fanout unbuffered (its worst path, 256 loads, takes
+       2,662 ps in both), so it overstates. The change's tile placement gave +25.9 ps
+       with the worst paths elsewhere. Not shown to fail
+     - low
+     - If the routed tile shows this path, keep ``part_open`` exact and rank the four
+       counts a cycle ahead, and say in the specification that the ranking is a cycle
+       old
+     - Standalone synthesis and OpenSTA outside the flow. Run
+       ``agg_tile_throughput`` (placement). No routed timing of the change exists yet
+
+Rows T5 to T13 rest on a dispatch check (``tb/agg_dispatch_check.sv``), which is
+bound into the bench only with ``+define+DISPATCH_CHECK`` and built as the lane probe
+is (run ``agg_tile_throughput``), because the signed-off bench never reads inside the
+design. It checks every dispatch against the rule, every merge at a home against its
+own record of each slot's row and whole chunk number, and the list words, slots and
+credits at each run start. We ran ``workload``, ``misses``, ``split``, ``modes``,
+``axi``, ``resets``, ``random`` and ``bist_cache`` with seeds 1 to 6 at ``LANES`` 4
+and seeds 1 to 3 at ``LANES`` 2 and 3, and the signed-off bench once (14.26). The two
+BIST runs make no dispatch and were not run with the check. No proof covers the rule.
