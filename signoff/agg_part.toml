@@ -15,6 +15,14 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# PARTITION BENCH
+# Drives the partition's own ports, so that it can hold back the result and partial
+# credits and time the mean scaling, which the tile's bench cannot see.
+[[extra_bench]]
+top = "agg_part_tb"
+files = ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/agg_part_tb.sv"]
+plusargs = ["+test=credits", "+test=mean"]
+
 # MODES
 [[mode]]
 name = "func"
