@@ -193,8 +193,8 @@ module agg_part_tb;
   endfunction
 
   // LANE WORDS
-  // The crossbar gives each source bank one slot in four cycles, so a lane never gets two
-  // words closer than its four-cycle word time.
+  // Each lane gets one word slot in four cycles, the crossbar's rate, and takes it for the
+  // first of its banks that has a word waiting.
   typedef struct packed {
     logic        read;
     logic [63:0] data;
@@ -205,26 +205,31 @@ module agg_part_tb;
     logic [1:0]  index;
   } word_t;
 
+  localparam int LANES = agg_pkg::LANES;
+
   word_t lane_words [4][$];
   int    rotation = 0;
 
   always @(posedge clk) begin
     word_t word;
-    int bank;
-    bank = rotation;
+    int lane;
+    lane = rotation;
     rotation = (rotation + 1) % 4;
     xbar_in_valid <= 1'b0;
-    if (lane_words[bank].size() > 0) begin
-      word = lane_words[bank].pop_front();
-      xbar_in_valid <= 1'b1;
-      xbar_in_read <= word.read;
-      xbar_in_data <= word.data;
-      xbar_in_bank <= 2'(bank);
-      xbar_in_weight <= word.weight;
-      xbar_in_slot <= word.slot;
-      xbar_in_ctx <= word.ctx;
-      xbar_in_close <= word.close;
-      xbar_in_word <= word.index;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (lane < LANES && bank % LANES == lane && lane_words[bank].size() > 0) begin
+        word = lane_words[bank].pop_front();
+        xbar_in_valid <= 1'b1;
+        xbar_in_read <= word.read;
+        xbar_in_data <= word.data;
+        xbar_in_bank <= 2'(bank);
+        xbar_in_weight <= word.weight;
+        xbar_in_slot <= word.slot;
+        xbar_in_ctx <= word.ctx;
+        xbar_in_close <= word.close;
+        xbar_in_word <= word.index;
+        lane = 4;
+      end
     end
   end
 
