@@ -374,7 +374,11 @@ What was run
   the partition, the edits moved the draw, and two mutants drawn for the first
   time survive, in modules that did not change: ``u_recip.done`` stuck at 1
   (``agg_fp32_recip.sv``, line 36) and the inverted update of
-  ``result_credit`` (``agg_row_close.sv``, line 554). They need better tests.
+  ``result_credit`` (``agg_row_close.sv``, line 554). A testbench of the
+  partition now catches both, with the result credit held back and the mean
+  scaling of a split row timed, and the partition scores 29 of 30 and 19 of
+  20 with it (``signoff run signoff/agg_part.toml --only
+  design,bench,coverage,mutants``, run ``agg_part_bench_1``).
 * ``make model`` (both Murphi models, three threads): both pass, the message
   model in 264 s.
 * The lane probe on the final RTL, seed 1, and the workload with seeds 2 to 6.
