@@ -203,12 +203,30 @@ foreach inst [$block getInsts] {
       puts "[$inst getName]/[[$iterm getMTerm] getName] joined to [[$twin getNet] getName]"
     }
   }
+  # A cloned gate is balanced with its original's eighth.
+  set clock_pin [$original findITerm CLK]
+  if {$clock_pin ne "NULL" && [dict exists $gate_tap $clock_pin]} {
+    set clone_pin [$inst findITerm CLK]
+    lappend gates $clone_pin
+    dict set gate_tap $clone_pin [dict get $gate_tap $clock_pin]
+    dict lappend tap_gates [dict get $gate_tap $clock_pin] $clone_pin
+  }
 }
 
 # The builder clones a clock gate of large fanout after it has chosen its
 # nets, and leaves the clone's registers unbuffered (128 on one net). A
 # second call of the builder stops with CTS-0065, so such a net is split
-# here into leaf buffers of 32 registers each, in order along the spine.
+# here into leaf buffers of 16 registers each, in order along the spine,
+# behind one buffer beside the gate, which is a weak cell (ICGx1). Leaves of
+# 32 straight on the gate had read 121.6 ps of clock slew at TT (run
+# agg_tile_route_4), and a buffer at the registers' centre took 102 ps from
+# the gate at FF.
+proc centroid {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+}
 foreach inst [insts_of_master ICG*] {
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] <= 33} {
@@ -219,14 +237,18 @@ foreach inst [insts_of_master ICG*] {
     list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm
   }]]
   puts "[$inst getName]: [llength $loads] registers split over leaf buffers"
-  for {set first 0} {$first < [llength $loads]} {incr first 32} {
-    set group [lrange $loads $first [expr {$first + 31}]]
-    set x [microns [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]]
-    set y [microns [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]]
-    set name [string map {/ _ \\ {} \[ _ \] _} [$net getName]]_leaf_[expr {$first / 32}]
-    set leaf [place_buffer $name BUFx8_ASAP7_75t_L $x $y $net]
+  set name [string map {/ _ \\ {} \[ _ \] _} [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+    }
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set trunk [place_buffer ${name}_trunk $trunk_cell [microns $gate_x] [microns $gate_y] $net]
+  for {set first 0} {$first < [llength $loads]} {incr first 16} {
+    set group [lrange $loads $first [expr {$first + 15}]]
+    set leaf [place_buffer ${name}_leaf_[expr {$first / 16}] BUFx8_ASAP7_75t_L {*}[centroid $group] $trunk]
     foreach load $group {
-      [lindex $load 2] disconnect
       [lindex $load 2] connect $leaf
     }
   }
@@ -357,78 +379,164 @@ proc feed_net {net} {
 # TAP DELAYS
 # The builder's trees differ by a stage between eighths with few and many
 # registers. An eighth whose free registers come more than 20 ps before the
-# mean gets a delay buffer ahead of its tap, in up to two rounds.
-foreach round {1 2} {
-  classify
-  set times {}
-  dict for {iterm time} $free {
-    dict lappend times [tap_index $iterm] $time
-  }
-  set early {}
-  dict for {index values} $times {
-    set offset [expr {[mean $values] - $target}]
-    puts [format "tap %d: %d free registers, %+.1f ps from their mean %.1f ps" $index [llength $values] $offset $target]
-    if {$offset < -20} {
-      lappend early $index
+# mean gets a delay buffer ahead of its tap.
+proc delay_early_taps {rounds} {
+  global free target taps trunk_cell gate_of_net
+  set added 0
+  foreach round $rounds {
+    set gate_of_net {}
+    classify
+    set times {}
+    dict for {iterm time} $free {
+      dict lappend times [tap_index $iterm] $time
     }
+    set early {}
+    dict for {index values} $times {
+      set offset [expr {[mean $values] - $target}]
+      puts [format "tap %d: %d free registers, %+.1f ps from their mean %.1f ps" $index [llength $values] $offset $target]
+      if {$offset < -20} {
+        lappend early $index
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    incr added [llength $early]
+    foreach index $early {
+      set tap_buffer [[[lindex $taps $index] getFirstOutput] getInst]
+      set input [$tap_buffer findITerm A]
+      lassign [centre $input] x y
+      set delayed [place_buffer clk_core_spine_delay_${index}_$round $trunk_cell [microns $x] [microns $y] [$input getNet]]
+      $input disconnect
+      $input connect $delayed
+    }
+    estimate_parasitics -placement
   }
-  if {![llength $early]} {
-    break
-  }
-  foreach index $early {
-    set tap_buffer [[[lindex $taps $index] getFirstOutput] getInst]
-    set input [$tap_buffer findITerm A]
-    lassign [centre $input] x y
-    set delayed [place_buffer clk_core_spine_delay_${index}_$round $trunk_cell [microns $x] [microns $y] [$input getNet]]
-    $input disconnect
-    $input connect $delayed
-  }
-  estimate_parasitics -placement
+  return $added
 }
-set gate_of_net {}
-classify
-set free_places [concat {*}[lmap iterm [dict keys $free] {list {*}[centre $iterm] $iterm}]]
-puts [format "free registers: %d, mean %.1f ps at SS" [dict size $free] $target]
 
 # CLOCK GATES
-# A late gate may move up its gate tree, to its tap's net or to the net ahead
-# of the tap. Every gate's feed is chosen on the same timing, then all move,
-# in up to three rounds. A gate moves only to gain more than 20 ps, because
-# each move loads its new net and unloads the old.
-set gate_stops [concat $clock_net $root {*}$trunk_levels]
-foreach round {1 2 3} {
+# A gated register comes two or three stages after a free one of the same
+# eighth (the gate buffer's tree, the gate and the tree behind it), so each
+# eighth's gate buffer moves up the spine's H-tree as a group, to the net
+# whose arrival plus the group's own delay comes closest to the free
+# registers' mean. Moving gates one by one onto one tree net had loaded it
+# with 40 gates and slowed it by 150 ps (run agg_tile_route_4). The H-tree's
+# levels lie 45 to 80 ps apart at SS, so a group takes delay buffers behind
+# the level that makes it early, and an early group takes one more.
+proc group_times {index} {
+  global gated tap_gates
+  set times {}
+  foreach iterm [dict get $tap_gates $index] {
+    if {[dict exists $gated [$iterm getInst]]} {
+      lappend times {*}[dict get $gated [$iterm getInst]]
+    }
+  }
+  return $times
+}
+proc move_gate_groups {round} {
+  global gate_nets clock_net root target trunk_cell
+  set moved 0
+  dict for {index net} $gate_nets {
+    set times [group_times $index]
+    if {![llength $times]} {
+      continue
+    }
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    set delay [expr {[mean $times] - [arrival $input]}]
+    set offset [expr {[mean $times] - $target}]
+    puts [format "gate group %d: %d registers, %+.1f ps from the mean, fed from %s" \
+      $index [llength $times] $offset [[$input getNet] getName]]
+
+    # A late group moves to the latest net up the H-tree that makes it early,
+    # and takes back the difference in delay buffers of about 20 ps each.
+    if {$offset > 15} {
+      set feed ""
+      foreach net [ancestors [$input getNet] [list $clock_net $root]] {
+        set early [expr {[driver_arrival $net] + $delay - $target}]
+        if {$early <= 0} {
+          set feed $net
+          break
+        }
+      }
+      if {$feed eq ""} {
+        continue
+      }
+      set count [expr {min(4, int(round(-$early / 20.0)))}]
+      $input disconnect
+      lassign [centre $input] x y
+      for {set step 1} {$step <= $count} {incr step} {
+        set feed [place_buffer clk_core_gates_delay_${index}_${round}_$step $trunk_cell [microns $x] [microns $y] $feed]
+      }
+      $input connect $feed
+      puts [format "gate group %d: fed %+.1f ps early, with %d delay buffers" $index $early $count]
+      incr moved
+    } elseif {$offset < -20} {
+      lassign [centre $input] x y
+      set delayed [place_buffer clk_core_gates_delay_${index}_$round $trunk_cell [microns $x] [microns $y] [$input getNet]]
+      $input disconnect
+      $input connect $delayed
+      incr moved
+    }
+  }
+  puts "gate groups moved in round $round: $moved"
+  return $moved
+}
+
+# A gate whose own registers are still late by more than 20 ps moves up its
+# group's tree, or on up the H-tree, at most four gates onto any one net.
+proc move_late_gates {round} {
+  global gates gated target clock_net root
   set moves {}
+  set added {}
   foreach iterm $gates {
     set gate [$iterm getInst]
     if {![dict exists $gated $gate]} {
       continue
     }
     set delay [expr {[mean [dict get $gated $gate]] - [arrival $iterm]}]
-    set index [dict get $gate_tap $iterm]
-    set tap [lindex $taps $index]
-    set candidates [concat [ancestors [$iterm getNet] [concat $gate_stops [list $tap]]] [list $tap [feed_net $tap]]]
+    if {[driver_arrival [$iterm getNet]] + $delay - $target <= 20} {
+      continue
+    }
+    set candidates [ancestors [$iterm getNet] [list $clock_net $root]]
+    set candidates [lmap net $candidates {
+      expr {[dict exists $added $net] && [dict get $added $net] >= 4 ? [continue] : $net}
+    }]
     set feed [best_feed $candidates $delay $target]
-    set gain [expr {abs([driver_arrival [$iterm getNet]] + $delay - $target) - abs([driver_arrival $feed] + $delay - $target)}]
-    if {$gain > 20} {
+    if {$feed ne "" && $feed ne [$iterm getNet]} {
       lappend moves $iterm $feed
+      dict incr added $feed
     }
   }
-  set moved 0
   foreach {iterm feed} $moves {
-    if {$feed ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $feed
-      incr moved
-    }
+    $iterm disconnect
+    $iterm connect $feed
   }
-  puts "clock gates moved in round $round: $moved"
-  if {!$moved} {
-    break
-  }
+  puts "clock gates moved in round $round: [expr {[llength $moves] / 2}]"
+  return [expr {[llength $moves] / 2}]
+}
+
+# BALANCING PASSES
+# Each move loads or unloads the H-tree's nets and so shifts the free
+# registers' mean, so the three steps repeat until a pass moves nothing.
+foreach pass {1 2 3 4} {
+  set moved [delay_early_taps $pass]
+  set gate_of_net {}
+  classify
+  incr moved [move_gate_groups $pass]
   estimate_parasitics -placement
   set gate_of_net {}
   classify
+  incr moved [move_late_gates $pass]
+  estimate_parasitics -placement
+  set gate_of_net {}
+  classify
+  puts [format "balancing pass %d: %d moves, free registers' mean %.1f ps at SS" $pass $moved $target]
+  if {!$moved} {
+    break
+  }
 }
+set free_places [concat {*}[lmap iterm [dict keys $free] {list {*}[centre $iterm] $iterm}]]
 
 # SRAM CLOCKS
 # Each SRAM takes a buffer of its own beside its clock pin, so that its
@@ -436,6 +544,7 @@ foreach round {1 2 3} {
 set sram_buffer BUFx8_ASAP7_75t_L
 set sram_delay 30.0
 set sram_feeds {}
+set gate_stops [concat $clock_net $root {*}$trunk_levels]
 foreach iterm $srams {
   set reference [nearest $iterm $free_places]
   lappend sram_feeds $iterm [best_feed [ancestors [$reference getNet] $gate_stops] $sram_delay $target]
@@ -477,13 +586,19 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Buffers left without loads by the moves above
 set removed 0
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [llength [[$output getNet] getITerms]] == 1} {
-    set net [$output getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {([string match clkbuf* [$inst getName]] || [string match clk_core_gates_delay_* [$inst getName]])
+        && $output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] == 1} {
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      incr found
+    }
   }
 }
 puts "clock buffers without loads removed: $removed"
