@@ -362,22 +362,31 @@ parts, all found by query in the placed database:
 * Under each tap the tree builder makes the tree of that eighth's free-running
   registers, and a tree behind every clock gate and behind the test clock mux.
   It builds nothing above the taps.
-* The builder's trees differ by one stage between eighths with few and many
-  registers. An eighth whose free registers come more than 20 ps before the
-  spine's mean gets a delay buffer ahead of its tap (up to two).
-* The clock gates of each eighth hang on a gate buffer driven by the tap, with
-  a tree of their own from the builder. A gate and the tree behind it take two
-  to three stages more than a leaf buffer (75 to 150 ps at SS), so gates at the
-  leaves of a tap's tree would come late. After the trees are built, a gate
-  that is still late moves up its gate tree, to its tap or to the net ahead of
-  the tap, where its own delay brings it closest to the free registers' mean.
-  A gate moves only to gain more than 20 ps, since every move loads one net
-  and unloads another.
+* The clock gates of each eighth hang on a gate buffer, with a tree of their
+  own from the builder. A gate and the tree behind it take two to three stages
+  more than a leaf buffer (75 to 150 ps at SS), so a group fed from its tap
+  comes about 100 ps late. Once the trees are built, each group's gate buffer
+  moves up the H-tree to the latest level that brings its registers before
+  the free registers' mean, and takes back the difference in BUFx16f delay
+  buffers of about 20 ps each. The levels lie 45 to 80 ps apart at SS, too
+  coarse to balance a group by its feed alone.
+* A gate whose own registers are still more than 20 ps late moves up its
+  group's tree or the H-tree, at most four gates onto any one net. Moving
+  gates one by one without that limit had put 40 gates on one net and slowed
+  it by 150 ps (run agg_tile_route_4).
+* An eighth whose free registers come more than 20 ps before the mean gets a
+  delay buffer ahead of its tap. Every move loads or unloads the H-tree's nets
+  and so shifts the free registers' mean, so the three steps repeat until a
+  pass moves nothing, at most four passes (run agg_tile_route_5 used all
+  four, the last moving four gates).
 * The builder clones the fill gate of the gather queue (136 registers) after
   it has chosen its nets, and leaves the clone's 128 registers without a
   tree. A second call of the builder on that net stops (CTS-0065), so the
-  script splits them into four leaf buffers of 32. The builder also clones a
-  gate buffer and leaves the clone's input open. The script joins it to the
+  script puts a BUFx16f beside the gate and eight leaf buffers of 16 behind
+  it. The gate is an ICGx1: a buffer at the registers' centre took 102 ps from
+  the gate at FF, and leaves of 32 straight on the gate read 121.6 ps of clock
+  slew at TT. The clone is balanced with its original's group. The builder
+  also leaves the clone's clock input open, and the script joins it to the
   original's net.
 * Each SRAM takes a BUFx8 beside its clock pin, fed from the level of the
   nearest free register's branch whose arrival plus about 30 ps is closest to
