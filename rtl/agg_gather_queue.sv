@@ -891,6 +891,8 @@ module agg_gather_queue (
   // A pinned head issues its first word within four cycles of the pin and its last
   // twelve cycles later, and a hit in flight finishes sooner, so with four lanes a fill
   // waits at most 18 cycles. With fewer lanes, two such lists of one lane take turns.
+  // The count clears in reset, because gate-level runs start every register at random
+  // and a reset that has acted for one cycle must leave no stale count behind.
   logic       checking = 1'b0;
   logic [5:0] fill_wait;
 
@@ -898,7 +900,7 @@ module agg_gather_queue (
     if (!rst_n) begin
       checking <= 1'b1;
     end
-    fill_wait <= (fill_state == FILL_WAIT) ? fill_wait + 6'd1 : 6'd0;
+    fill_wait <= (rst_n && fill_state == FILL_WAIT) ? fill_wait + 6'd1 : 6'd0;
   end
 
   always @(posedge clk) begin
