@@ -106,8 +106,13 @@ include flow/backend.mk
 build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/cts.tcl)
 	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend)
 
-# The tile's global route repairs hold at the typical corner too.
+# The tile's global route repairs hold at the typical corner too, and ends
+# with a step of its own for the scan inputs that hold repair leaves.
 build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
+build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/agg_tile/hold.tcl)
+	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) ROUTE_STEP=global
+	mv build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_repaired.odb
+	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend)
 
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the

@@ -1,0 +1,97 @@
+source $::env(PROJECT_ROOT)/flow/open.tcl
+set_thread_count $::env(NUM_CORES)
+
+# CORNERS AND MODES
+# Every sign-off mode named in REPAIR_MODES at every corner, as the global
+# route repaired them.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set corners [concat $::env(CORNERS) typical]
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+foreach mode $::env(REPAIR_MODES) {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+  }
+}
+read_db $::env(BUILD_DIR)/9_global_route_repaired.odb
+set ::clock_tree_built 1
+foreach mode $::env(REPAIR_MODES) {
+  set ::env(SIGNOFF_MODE) $mode
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+unset ::env(SIGNOFF_MODE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+estimate_parasitics -global_routing
+puts [format "before: setup slack %.1f ps, hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# SCAN INPUTS THAT REPAIR LEFT
+# repair_timing leaves a hold endpoint whose driver also feeds a path with
+# little setup slack, although the endpoint's own path has slack to spare:
+# a scan input behind a late gated branch stayed at -56 ps through 2,300
+# iterations (run agg_tile_route_5). Each scan input still under the margin
+# takes buffers on its own pin, about 12 ps each at FF, while its own setup
+# slack allows. The paths are read in full before any other query, since a
+# new timing update frees them.
+set picoseconds [sta::time_sta_ui 1e-12]
+set margin $::env(HOLD_SLACK_MARGIN)
+set found {}
+foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max [expr {$margin * $picoseconds}]] {
+  set pin [$path_end pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+    lappend found [get_full_name $pin] [expr {[sta::time_sta_ui [$path_end slack]] / $picoseconds}]
+  }
+}
+
+# The placer's grid is built by a first legalization, which moves nothing
+# here; insert_buffer legalizes each new cell on it and crashed without it.
+global_route -start_incremental
+detailed_placement
+set added 0
+foreach {name hold} $found {
+  set setup [expr {[get_property [get_pins $name] slack_max] / $picoseconds}]
+  set count [expr {int(ceil(($margin - $hold) / 12.0))}]
+  if {($setup - 100) / 40.0 < $count} {
+    set count [expr {max(0, int(($setup - 100) / 40.0))}]
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    set tag hold_si_[incr added]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${tag}_buffer -net_name ${tag}_net
+  }
+  puts [format "%s: hold %.1f ps, setup %.1f ps, %d buffers" $name $hold $setup $count]
+}
+puts "buffers on scan inputs that repair left: $added"
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt
+check_placement -verbose
+global_connect
+
+# REPORT
+estimate_parasitics -global_routing
+set report $::env(BUILD_DIR)/9_global_route.rpt
+set channel [open $report a]
+foreach scene [get_scenes] {
+  set line [format "after the scan-input buffers: %s setup slack %.1f ps, hold slack %.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  puts $line
+  puts $channel $line
+}
+close $channel
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+
+save_stage 9_global_route.odb
