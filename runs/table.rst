@@ -28,6 +28,7 @@ eco_1               agg_part  ECO, stopped   +37.9     0           +10.0      n/
 agg_tile_cts_3      agg_tile  clock tree     +3.8      0           +8.8       n/a       n/a    89,276
 agg_part_route_6    agg_part  routed         +35.8     0           +0.6       0         0      10,702
 agg_tile_route_4    agg_tile  global route   -32.6     -9,787.7    -72.3      6 gcells  n/a    89,343
+agg_part_route_7    agg_part  GDS, sign-off  +95.4     0           +4.8       0         0      10,690
 ==================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
