@@ -107,7 +107,8 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend)
 
 # The tile's global route repairs hold at the typical corner too, and ends
-# with a step of its own for the scan inputs that hold repair leaves.
+# with a step of its own: buffers on the scan inputs that hold repair leaves,
+# and setup repaired once more after the last incremental route.
 build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
 build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/agg_tile/hold.tcl)
 	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) ROUTE_STEP=global

@@ -76,6 +76,13 @@ foreach {name hold} $found {
   puts [format "%s: hold %.1f ps, setup %.1f ps, %d buffers" $name $hold $setup $count]
 }
 puts "buffers on scan inputs that repair left: $added"
+
+# SETUP AFTER HOLD
+# The global route's last incremental route, after its hold repair, took the
+# worst setup path from -10.6 to -43.8 ps (run agg_tile_route_5). A second
+# setup repair brought it back to -6.6 ps with 12 resized cells and left hold
+# as it was.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt
 check_placement -verbose
@@ -86,7 +93,7 @@ estimate_parasitics -global_routing
 set report $::env(BUILD_DIR)/9_global_route.rpt
 set channel [open $report a]
 foreach scene [get_scenes] {
-  set line [format "after the scan-input buffers: %s setup slack %.1f ps, hold slack %.1f ps" $scene \
+  set line [format "after the scan-input buffers and setup repair: %s setup slack %.1f ps, hold slack %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
   puts $line
   puts $channel $line
