@@ -556,6 +556,21 @@ foreach {iterm feed} $sram_feeds {
 }
 estimate_parasitics -placement
 
+# The buffer and the SRAM's pin take more than the 30 ps assumed above: the
+# SRAMs came up to 49 ps after the registers' mean (run agg_tile_route_6). So
+# each SRAM's feed is chosen again from its measured delay.
+foreach iterm $srams {
+  set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+  set delay [expr {[arrival $iterm] - [arrival $input]}]
+  set feed [best_feed [ancestors [[nearest $iterm $free_places] getNet] $gate_stops] $delay $target]
+  if {$feed ne [$input getNet]} {
+    $input disconnect
+    $input connect $feed
+  }
+  puts [format "%s: %.1f ps behind its buffer, fed from %s" [[$iterm getInst] getName] $delay [$feed getName]]
+}
+estimate_parasitics -placement
+
 # TEST CLOCK MUX
 # In shift the fabric registers take clk_core through the mux. The leg gets
 # a buffer beside the mux, which is timed with test_mode raised, first from
