@@ -164,13 +164,13 @@ group.
 Figures
 -------
 
-The partition's figures come from run ``agg_part_route_5``, the tile's from run
-``agg_tile_route_3``, and the bench figures from the bench runs named. Both layouts
-are of the RTL at commit 67799ee. The throughput change that followed (run
-``agg_tile_throughput``) adds three partition ports, so both levels must be laid out
-again before the hand-off views match the RTL. Clock figures
-are at SS. Timing, power and IR rest on the SRAM macros' typical-only models, and the
-tile's on the partition's timing views, so they are estimates.
+The partition's figures come from run ``agg_part_route_7``, on the present RTL. The
+tile's come from run ``agg_tile_route_3``, on the RTL at commit 67799ee, before the
+throughput change (run ``agg_tile_throughput``) added three partition ports, so the
+tile must be laid out again before its hand-off views match the RTL. The bench figures
+come from the bench runs named. Clock figures are at SS. Timing, power and IR rest on
+the SRAM macros' typical-only models, and the tile's on the partition's timing views,
+so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +185,11 @@ tile's on the partition's timing views, so they are estimates.
      - 587.1 x 211.7 um, spine 72 um high, channels 10 um
      - ``scripts/check_floorplan``
    * - Signal pins
-     - 853, south edge
+     - 856, south edge
      - 705 south, 132 west
      - ``LEVEL.pins``
    * - ``clk_core`` register insertion, min / mean / max
-     - 232.9 / 267.0 / 311.6 ps
+     - 234.9 / 278.2 / 302.7 ps
      - spine 291.1 / 544.9 / 629.6 ps
      - ``scripts/check_clocks``
    * - Partition register mean against the spine's
@@ -202,7 +202,7 @@ tile's on the partition's timing views, so they are estimates.
      - 291.1 / 294.9 / 299.1 ps
      - ``scripts/check_clocks``
    * - Setup slack at SS, hold slack at FF
-     - +123.9 ps, +5.4 ps
+     - +95.4 ps, +4.8 ps
      - -103.9 ps, -12.7 ps (shift: -616.1 ps hold at SS)
      - sign-off ``slack``
    * - Flat timing of both levels, setup at SS, hold at FF
@@ -210,15 +210,15 @@ tile's on the partition's timing views, so they are estimates.
      - -240.3 ps, -12.7 ps (shift: -616.1 ps hold at SS)
      - ``scripts/flat_timing``
    * - Power on the workload, TT
-     - 31.6 mW
+     - 31.8 mW
      - 170.4 mW
      - sign-off ``power``
    * - Static IR drop, VDD / VSS
-     - 0.37% / 0.27%
+     - 0.27% / 0.25%
      - 4.52% / 6.01%
      - sign-off ``ir``
    * - Scan chain lengths
-     - 4 x 2,520
+     - 2,527 and 2,528
      - 3,514 to 3,515 in the spine
      - ``scripts/check_floorplan``
    * - March C- on all 17 macros
@@ -226,16 +226,18 @@ tile's on the partition's timing views, so they are estimates.
      - 41,429 cycles
      - bench run ``bist``
    * - Read data and pin registers of the 17 macros
-     - 3 macros pass
-     - 5 macros pass
+     - 3 macros pass (67799ee)
+     - 5 macros pass (67799ee)
      - ``scripts/bist_paths`` (run ``handoff_1``)
    * - Sustained throughput
      - 
      - 14.26 multiply-accumulates a cycle (13.37 at 67799ee)
      - bench run ``workload`` on the present RTL
 
-The hand-off views were built by ``make handoff`` from the final databases of these two
-runs (run ``handoff_1``).
+The hand-off views were built by ``make handoff`` from the final databases of both
+levels at 67799ee (run ``handoff_1``). The partition's views of the present RTL (Liberty
+of each corner, abstract, netlists, SDC of each mode) were written by its own targets in
+run ``agg_part_route_7``.
 
 Limitations
 -----------

@@ -1,0 +1,129 @@
+Tile trial on the present RTL: balancing the gated branches
+===========================================================
+
+A trial of the tile on the present RTL in a build folder of its own, with
+the stages called as the Makefile calls them. Its partition views were
+stand-ins: the abstract was written from the present partition's placement
+in the frozen outline, and the timing views of every corner from the routed
+partition of run ``agg_part_route_6`` (the same RTL in a die 0.216 um wider).
+The run judged the tree script at its own stage and at global route; it is
+no release run, and its figures rest on those views.
+
+Synthesis gave the spine 68,415 cells as in run ``agg_tile_throughput``. The
+scan stage put 234 spine flops ahead of each partition chain (the
+partition's chains grew to 2,528 flops), and placement took 14 minutes on 8
+threads.
+
+Clock tree
+----------
+
+Run ``agg_tile_route_4`` had hung every clock gate of an eighth on one gate
+buffer driven by the tap, and then moved late gates one by one up the
+tree. On the present netlist that first version left the gated registers
+100 to 127 ps after the free ones, with 40 gates on one net. Four versions
+of the script followed, each judged by its own stage (setup at SS, hold at
+FF, estimated wires):
+
+=======  ================================  =====================  ==========================
+Version  Change                            Spine registers at SS  After repair
+=======  ================================  =====================  ==========================
+1        each eighth's gates move up the   free 376.6 to 436.7,   setup +16.8 ps, hold
+         H-tree as a group                 gated 398.0 to 563.2   -87.9 ps (2,474 buffers)
+2        the builder's clone of the fill   free 386.6 to 436.8,   setup +17.1 ps, hold
+         gate joins its group; late gates  gated 363.6 to 491.0   +9.7 ps (7,874 buffers)
+         move one by one, four to a net
+3        tap delays, group moves and late  gated 363.6 to 484.1   setup +17.1 ps, hold
+         gates repeat in passes; the                              +9.5 ps (11,584 buffers)
+         clone's leaves behind a buffer
+         beside the gate
+4        a late group moves to the latest  free 383.2 to 437.0,   setup +16.1 ps, hold
+         level that makes it early and     gated 365.4 to 485.8   +9.5 ps (6,887 buffers)
+         takes delay buffers of about
+         20 ps                                                    
+=======  ================================  =====================  ==========================
+
+In version 1 the 128 registers of the fill gate's clone came last (598 ps
+at SS). The clone is an ICGx1, and a BUFx16f at its registers' centre took
+101.6 ps from the gate at FF; the worst hold paths were all into those
+registers. Version 3 puts that buffer beside the gate. Version 4 brings every
+group's mean within -16.6 to +11.0 ps of the free registers' mean, and is
+the committed script. Its remaining spread is between gates of one group,
+whose trees differ in size (48 to 264 registers).
+
+``scripts/check_clocks`` on the tree stage of version 3, with the routed
+partition of run ``agg_part_route_6`` for the partitions' own insertion:
+
+.. code-block:: text
+
+   ok   TT clk_core register clock slew            51.1 ps at u_gather_queue/fill_out_half$_DFF_P_/CLK, at most 60 ps
+   ok   SS clk_core registers                      14411 pins, 363.6 / 423.9 / 484.1 ps min / mean / max, 0 on the falling edge
+   FAIL SS clk_core register arrival spread        120.5 ps, at most 100 ps
+   FAIL SS clk_core register insertion             484.1 ps, at most 450 ps
+   FAIL SS clk_core SRAM insertion                 5 pins, 452.4 / 459.8 / 467.7 ps, at most 450 ps
+   ok   SS fabric registers in shift               387 pins, 433.2 / 436.6 / 438.5 ps, core registers 363.6 to 484.1 ps
+   ok   SS u_part0 registers against the spine     188.6 + 281.0 ps against 423.9 ps, +45.7 ps, at most 60
+   FAIL SS u_part0 register insertion              507.7 ps, at most 450 ps
+
+The clock slew at TT is now within the limit (121.6 ps in run
+``agg_tile_route_4``). The partitions' insertion fails for any tree on this
+floorplan, as the specification derives. The SRAMs come 28 to 44 ps after
+the registers' mean: each is fed from the level whose arrival plus an
+assumed 30 ps is nearest the mean, and the measured delay of their buffers
+is larger.
+
+Global route
+------------
+
+The tree of version 2 went on to global route (version 4 was started too,
+and stopped in its setup repair to free the cores, after reading -207.5 ps
+at SS and -92.6 ps of hold at FF before repair). The first route had no
+overflow (29.1% of resources). The slew repair added 1,034 buffers on 729
+nets, and unlike run ``agg_tile_route_4`` the incremental route that
+followed closed without overflow. Setup repair then reached -10.6 ps at
+``scan_out[13]`` with one endpoint left, and hold repair began on 2,346
+endpoints:
+
+.. code-block:: text
+
+   before repair: func_slow setup slack -151.1 ps, hold slack -48.2 ps
+   before repair: func_fast setup slack 73.4 ps, hold slack -66.1 ps
+   after repair: shift_slow setup slack 91.4 ps, hold slack 30.5 ps
+   after repair: shift_fast setup slack 381.3 ps, hold slack 8.5 ps
+   after repair: func_slow setup slack -43.8 ps, hold slack 17.9 ps
+   after repair: func_fast setup slack 142.6 ps, hold slack -33.3 ps
+   after repair: func_typical setup slack 87.7 ps, hold slack -14.9 ps
+
+Three causes show in the paths:
+
+* Hold repair stayed at -56.2 ps on
+  ``u_partial_switch/g_source[0].g_entry[1].entry[58]/SI`` for over 2,300
+  iterations. The launching flop also drives a functional path with little
+  setup slack, and the resizer judges a hold buffer by its driver's slack,
+  although a buffer on the scan input alone costs that path nothing (its
+  own setup slack is over 900 ps). A step that puts buffers on such scan
+  inputs directly was written and tried on the tree stage of version 1: it
+  took hold from -87.9 to -15.6 ps with 603 buffers, the rest being
+  functional inputs. It is not yet in the flow, because the global-route
+  script is shared with the partition, whose signed-off stages a change
+  there would rebuild.
+* The worst setup path runs from ``m_axi_rvalid`` into the enable of the
+  clock gate of ``u_axi_manager/g_r_entry[1]``. Its input delay counts from
+  the registers' mean arrival (563 ps with routed estimates), but the gate is
+  clocked at 345 ps, since gates come ahead of their registers by design.
+  Hold repair had put three buffers (about 150 ps) on the same input for
+  the late gated registers that it also feeds.
+* With the global router's wires, ``clk_core_spine_1_1_buffer`` takes
+  200 ps at SS into 47 fF: the level-one nets of the H-tree now also carry
+  the gate groups that moved up to them, and the stage's estimate on M5 had
+  put that level near 80 ps.
+
+Detailed route
+--------------
+
+ROUTE_PLACEHOLDER
+
+Not run
+-------
+
+The ECO stage, finish, the views and sign-off of this trial. The global
+route of version 4.

@@ -15,16 +15,14 @@ The picture is the routed tile of run `agg_tile_route_3` drawn from its GDS with
 wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four partitions along
 the north with their macros (white), and the spine's cells along the south.
 
-**The design is not signed off.** No release has been made. The last layouts of both
-levels are of the RTL at commit 67799ee: the partition signed off there (SIGNOFF PASS,
-run `agg_part_route_5`), and the tile reached SIGNOFF OPEN (run `agg_tile_route_3`).
-The RTL has changed since, for throughput (run `agg_tile_throughput`): the workload now
-reaches 14.26 multiply-accumulates a cycle, and the partition has three new ports, so
-both levels must be laid out and signed off again. On the present RTL the partition is
-routed with no violation (run `agg_part_route_6`) but not yet signed off, and the tile
-is synthesized only. The tile's flow has a new clock tree, power grid, chain stitching,
-port buffering and hold repair in every mode, tried together on the RTL of 67799ee up
-to global routing (run `agg_tile_route_4`).
+**The design is not signed off.** No release has been made. The partition is signed off
+on the present RTL (SIGNOFF PASS, run `agg_part_route_7`, commit 4a046d3). The tile has
+been laid out on the present RTL only as a trial with stand-in partition views, to global
+route and detailed route (run `agg_tile_route_5`), and its run through the committed flow
+had reached global route when this pass ended (run `agg_tile_route_6`). The last tile that
+went through sign-off is of the RTL at commit 67799ee (SIGNOFF OPEN, run `agg_tile_route_3`).
+The RTL changed after 67799ee for throughput (run `agg_tile_throughput`): the workload now
+reaches 14.26 multiply-accumulates a cycle.
 
 ## Targets and results
 
@@ -32,25 +30,25 @@ Figures from layouts are of the RTL at 67799ee unless the source names the prese
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at 67799ee, 27 checks passed; the present RTL routed with no violation, not signed off | runs `agg_part_route_5`, `agg_part_route_6` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the present RTL, 28 checks passed | run `agg_part_route_7` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN at 67799ee: 22 passed; open size, macros, ir, slack, clocks, electrical, goals | run `agg_tile_route_3` (second sign-off run) |
-| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +123.9 ps setup at SS, +5.4 ps hold at FF, every mode | run `agg_part_route_5` (sign-off's own extraction) |
+| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode, present RTL | run `agg_part_route_7` (sign-off's own extraction) |
 | Core clock, tile | 850 MHz at SS, hold at FF | setup -103.9 ps at SS (163 endpoints); hold -12.7 ps at FF in func and bist, -616.1 ps at SS in shift | run `agg_tile_route_3` (sign-off's own extraction) |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 on the present RTL (13.37 at 67799ee) | bench run `workload`, run `agg_tile_throughput` |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` on the present RTL |
-| Bench, bit exact against the reference model | every run passes | every item passes on the present RTL (13 at the partition, 14 at the tile), and every gate-level run of the partition at 67799ee | CI of commit 3881e52, sign-off run `agg_part_route_5` |
-| Coverage from RTL freeze | 90% of lines and branches, in CI | partition 99.77% / 99.40%, tile 99.86% / 99.63% | run `agg_tile_throughput` |
+| Bench, bit exact against the reference model | every run passes | every item passes on the present RTL (13 at the partition with its own testbench, 14 at the tile); every gate-level run of the partition on the present RTL | CI of commit 3881e52, run `agg_part_bench_1`, sign-off run `agg_part_route_7` |
+| Coverage from RTL freeze | 90% of lines and branches, in CI | partition 99.77% / 99.70%, tile 99.86% / 99.63% | runs `agg_part_bench_1`, `agg_tile_throughput` |
 | Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | run `agg_tile_throughput` |
-| Partition size | at most 44,000 cells | 39,592 synthesized on the present RTL (39,473 at 67799ee) | runs `agg_part_route_6`, `agg_part_synthesis` |
+| Partition size | at most 44,000 cells | 39,589 synthesized on the present RTL | run `agg_part_route_7` |
 | Spine size | at most 64,000 cells | 68,415 synthesized on the present RTL (63,989 at 67799ee); sign-off counted 57,077 without buffers and ties at 67799ee | runs `agg_tile_throughput`, `agg_tile_route_3` |
-| Outline, frozen at RTL freeze | partition 18,760 um2, tile 124,300 um2 | partition 136.7 x 137.2 um, tile 587.1 x 211.7 um (`scripts/check_floorplan`) | runs `agg_part_route_5`, `agg_tile_scan_1` |
+| Outline, frozen at RTL freeze | partition 18,760 um2, tile 124,300 um2 | partition 136.7 x 137.2 um (18,754 um2) on the present RTL, tile 587.1 x 211.7 um (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_scan_1` |
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
-| SLVT share | at most 32% | 12.2% partition, 11.0% tile (`scripts/check_floorplan`) | runs `agg_part_route_5`, `agg_tile_route_3` |
-| Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 78.7 ps, insertion 311.6 ps (`scripts/check_clocks`) | run `agg_part_route_5` |
-| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | routed: spine spread 338.5 ps, insertion 629.6 ps; new tree at the tree stage: spread 167.0 ps, insertion 527.0 ps, partitions +42 to +43 ps from the spine's mean, fabric registers in shift within the core's spread (`scripts/check_clocks`, fail) | runs `agg_tile_route_3`, `agg_tile_route_4` |
-| Scan chains | 4 per partition and 4 in the spine, within 10% | every chain of both levels shifted through (`scripts/scan_shift`); routed tile 39.5% apart; new stitching 2,718 to 2,719 flops on the placed tile | runs `agg_tile_route_3`, `agg_tile_scan_1` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.37% (VDD), 0.27% (VSS); tile 4.52% / 6.01% routed, 1.32% / 1.91% with the new grid on the same layout (sign-off's ir check) | runs `agg_part_route_5`, `agg_tile_route_3`, `agg_tile_grid_1` |
-| DRC, LVS | clean | both levels: lvs, drc (partition 40 of 196 windows, tile 260 of 1,298) and routing pass | runs `agg_part_route_5`, `agg_tile_route_3` |
+| SLVT share | at most 32% | 12.6% partition (present RTL), 11.0% tile (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_3` |
+| Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 67.8 ps, insertion 302.7 ps, slew 22.1 ps at TT (`scripts/check_clocks`) | run `agg_part_route_7` |
+| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | present RTL at the tree stage: spine registers 363.6 to 484.1 ps (spread 120.5 ps), SRAMs to 467.7 ps, partitions +43.8 to +45.7 ps from the spine's mean but 506 to 508 ps of insertion, clock slew 51.1 ps at TT, fabric registers in shift within the core's spread (`scripts/check_clocks`, fail); routed at 67799ee: spread 338.5 ps, insertion 629.6 ps | runs `agg_tile_route_5`, `agg_tile_route_3` |
+| Scan chains | 4 per partition and 4 in the spine, within 10% | partition on the present RTL: four chains of 2,527 and 2,528, each shifted through (`scripts/scan_shift`); routed tile at 67799ee 39.5% apart; 20 chains of 2,761 to 2,762 flops on the placed tile of the present RTL (`scripts/check_floorplan` passes) | runs `agg_part_route_7`, `agg_tile_route_3`, `agg_tile_route_6` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS) on the present RTL; tile 4.52% / 6.01% routed at 67799ee, 1.32% / 1.91% with the new grid on the same layout (sign-off's ir check) | runs `agg_part_route_7`, `agg_tile_route_3`, `agg_tile_grid_1` |
+| DRC, LVS | clean | partition on the present RTL: lvs, drc (40 of 196 windows) and routing pass; tile at 67799ee: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_3` |
 | Flat timing, both levels, three modes | met in every mode | setup -240.3 ps at SS (func, bist), hold -12.7 ps at FF, hold -616.1 ps at SS in shift: FLAT TIMING FAIL | run `flat_timing_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `handoff_1` |
 | CI time | about 20 minutes | 17 min 11 s on 6 cores in a clean clone with an empty HOME (commit 3881e52, beside a tile run); 30 min 29 s on 4 cores | this pass; run `handoff_1` |
@@ -62,44 +60,48 @@ timing views, are estimates.
 
 Closed:
 - The specification, interface and integration notes (`doc/`), the design review
-  table with a test or run for each finding, and the review of the throughput change.
+  table with a test or run for each finding, the review of the throughput change and
+  the review of its dispatch rule (rows T5 to T13).
 - The RTL of both levels, with the throughput change, and the Murphi models of the
   gather protocol (`make model`, outside CI).
-- The self-checking testbench and the bit-exact reference model. Every run passes.
+- The self-checking testbench, the partition's own testbench and the bit-exact
+  reference model. Every run passes.
 - Coverage and mutants at both levels in CI.
 - Throughput: 14.26 multiply-accumulates a cycle against 14 (seeds 2 to 6 give
   14.22 to 14.35).
-- The partition at 67799ee: signed off (run `agg_part_route_5`).
+- The partition on the present RTL: signed off in the frozen outline (run
+  `agg_part_route_7`), and its own checks pass on the final database
+  (`check_floorplan`, `check_clocks`, `scan_shift`).
 - The own checks (`check_floorplan`, `check_clocks`, `scan_shift`, `flat_timing`,
   `xcheck.sh`, `bist_paths`) have each been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 - `make handoff` builds the views of both levels (GDS, LEF, Liberty at three corners,
   netlists with and without supply pins, SPEF, SDC of each mode) from the final
-  databases, with the partition budgets and the pin-order files (run `handoff_1`).
+  databases, with the partition budgets and the pin-order files (run `handoff_1`, on
+  the layouts of 67799ee).
 
 Open, each listed in `signoff/pending` with its figure:
-- Both levels must be laid out again on the present RTL, and the tile signed off.
-- Tile timing (run `agg_tile_route_3`): setup -103.9 ps at SS, hold -12.7 ps at FF,
-  and -616.1 ps in shift from the delay buffers that the old tree put on the test
-  clock mux's clk_core leg. The new tree carries no delay on that leg.
-- Tile clock tree: the new tree meets the shift arrival, the SRAMs' balance and the
-  fabric clock, but its gated branches spread the spine's registers over 167 ps and
-  the partitions' registers end near 499 ps, since the trunk to their pins is bound by
-  wire (run `agg_tile_route_4`). Its hold repair left -72.3 ps at FF. Clock slew at TT
-  is 121.6 ps (at `u_gather_queue/fill_out_index[0]`).
-- Tile slew: 129 pins over 320 ps at SS in the routed tile. The partition's views now
-  carry a 320 ps limit on every input, which the old views hid, and the flow buffers
-  `test_mode`.
-- Tile IR drop: the new grid meets 2.5% on the old layout; no tile has been routed
-  with it.
-- Flat timing: its setup miss is real and comes from the slow partition inputs above.
-- The tile's global route with every fix stopped on six gcells over by one track
-  after the slew repair; run again with the overflow allowed, its setup repair over
-  six scenes reached -32.6 ps and was stopped before hold repair
-  (run `agg_tile_route_4`).
+- The tile on the present RTL is not signed off. Its run through the committed flow
+  reached global route (run `agg_tile_route_6`); a trial with stand-in partition views
+  went on to detailed route (run `agg_tile_route_5`).
+- Tile timing: the trial's global route, with the tile's own step for the scan inputs
+  that hold repair leaves and a last setup repair, reads -6.6 ps of setup at SS (one
+  endpoint, `scan_out[13]`) and +4.3 ps of hold at FF; the last signed-off figures are
+  those of the tile at 67799ee (run `agg_tile_route_3`).
+- Tile clock tree: the gate groups now balance within -17 to +11 ps of the free
+  registers' mean and clock slew at TT is 51.1 ps, but gates of one group still
+  spread the spine's registers over about 120 ps with up to 486 ps of insertion, the
+  SRAMs come 28 to 44 ps after the mean, and the partitions' registers reach 506 to
+  508 ps at SS, over the 450 ps limit for any tree on this floorplan (run
+  `agg_tile_route_5`, tree stage).
+- The H-tree's level-one nets read 200 ps at SS with global-route wires once gate
+  groups hang on them, against about 80 ps in the tree stage's estimate.
+- Tile slew, IR drop, the partition abstract and chain balance are fixed in the flow
+  but have not been through sign-off on a routed tile.
+- Flat timing waits for a routed tile on the present RTL.
 - The ECO stage fixes hold by threshold-voltage swaps without routing; when it must add
-  buffers it routes the whole design again, since the detailed router on this build
-  spends a full first pass on an ECO of any size (run `eco_1`).
+  buffers it routes the whole design again (56 minutes for three buffers in the
+  partition, run `agg_part_route_7`).
 - The release (version 1.0) has not been made.
 
 Weaknesses found and not yet fixed:
@@ -108,13 +110,19 @@ Weaknesses found and not yet fixed:
 - The partition's view gives each input one setup and hold value at an ideal
   transition; the new limit keeps the tile from driving it slowly, but the value
   itself is not checked against flat timing per pin.
-- Make's content stamps cover whole files: a change to `flow/backend.mk` reruns every
-  backend stage, and a held file's prerequisites can still be rebuilt. Trial runs in
-  this pass called the stages directly.
+- Make's content stamps cover whole files: a change to a stage script that both levels
+  share (`flow/route.tcl`, `flow/backend.mk`) reruns the signed-off partition's stages,
+  so the tile's own steps live in files of its own. Trial runs called the stages
+  directly.
 - The throughput margin is thin: one cycle of timing change moves the figure by up to
   0.3.
-- New partition mutant survivors after the change (`u_recip.done` stuck at 1, the
-  inverted `result_credit` update) need better bench tests.
+- The row close's merge search does not hold its pointer on a hit, against its
+  comment (`scan + 4'(~scan_hit)` widens before it inverts), so a merge waits behind
+  every ready combine. Results stay exact; it costs cycles only (run
+  `agg_part_bench_1`).
+- The dispatch rule has no bench run that fails when it is changed, since results do
+  not depend on it (review row T12), and the partition's extra testbench does not
+  count at a release.
 
 ## Using the repository
 
