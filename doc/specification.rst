@@ -390,7 +390,8 @@ parts, all found by query in the placed database:
   original's net.
 * Each SRAM takes a BUFx8 beside its clock pin, fed from the level of the
   nearest free register's branch whose arrival plus about 30 ps is closest to
-  the free registers' mean.
+  the free registers' mean. The buffer and the SRAM's 25 fF pin take 43 to
+  50 ps at SS, so each feed is then chosen again from the measured delay.
 * The clk_core leg of the test clock mux takes a BUFx8 beside the mux output
   cell, fed from the trunk level that brings the fabric registers, in shift,
   closest to the free registers' mean. The leg carries no delay buffers. The
@@ -431,9 +432,11 @@ latest register below 450 ps after routing. Routing added 8 to 12% to the
 tile's insertion (run agg_tile_route_3 against its tree stage), so at the tree
 stage the latest spine register must stay under about 410 ps, which leaves a
 window of about 35 ps for the spine's spread. The present tree does not fit
-that window. Its free registers lie within 62 ps, but its gated registers
-come up to 60 ps after them, and the 128 registers of the cloned fill gate up
-to 200 ps after them, behind the builder's cloned gate buffer. The
+that window. With the gate groups balanced, its free registers lie within
+about 45 ps and each group's mean within 17 ps of theirs, but gates of one
+group differ by the size of the tree behind them (48 to 264 registers), so
+the spine's registers spread over 120 to 160 ps, up to 486 to 524 ps at SS
+(runs agg_tile_route_5 and agg_tile_route_6). The
 partitions' latest registers come at 186 + 288 = 474 ps, over the 450 ps
 insertion limit, for any tree on this floorplan and partition.
 
