@@ -51,7 +51,7 @@ Figures from layouts are of the RTL at 67799ee unless the source names the prese
 | DRC, LVS | clean | partition on the present RTL: lvs, drc (40 of 196 windows) and routing pass; tile at 67799ee: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_3` |
 | Flat timing, both levels, three modes | met in every mode | setup -240.3 ps at SS (func, bist), hold -12.7 ps at FF, hold -616.1 ps at SS in shift: FLAT TIMING FAIL | run `flat_timing_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `handoff_1` |
-| CI time | about 20 minutes | 17 min 11 s on 6 cores in a clean clone with an empty HOME (commit 3881e52, beside a tile run); 30 min 29 s on 4 cores | this pass; run `handoff_1` |
+| CI time | about 20 minutes | 23 min 27 s on 6 cores in a clean clone with an empty HOME (commit 06a2768, beside two tile runs); 17 min 11 s on 6 cores at commit 3881e52 | this pass |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
