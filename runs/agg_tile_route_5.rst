@@ -120,10 +120,48 @@ Three causes show in the paths:
 Detailed route
 --------------
 
-ROUTE_PLACEHOLDER
+The detailed route of the version-2 global route (before the tile's own
+hold and setup step existed) ran on 9 threads beside the other runs of this
+pass, at about 24.5 GB. Its first three iterations left 34,257, 7,858 and
+6,064 violations, taking 36, 48 and 34 minutes:
+
+.. code-block:: text
+
+   Completing 100% with 34257 violations.
+   Completing 100% with 7858 violations.
+   Completing 100% with 6064 violations.
+
+The route converged to no violation in eight iterations (34,257, 7,858,
+6,064, 261, 22, 9, 9 and 0) after 2 h 43 min, at a peak of 25.4 GB.
+
+Finish from the routed database (no ECO), with the signed-off partition's
+GDS and timing views of run ``agg_part_route_7`` in place of the stand-ins,
+read with the flow's own extraction:
+
+.. code-block:: text
+
+   setup slack at slow -75.6 ps, hold slack at fast -30.0 ps, setup tns -3140.1 ps
+   Design area 90412 um^2 74% utilization.
+
+Setup came out 32 ps worse than at global route. The worst paths are of two
+kinds:
+
+* A partition's scan chain to the tile's ``scan_out`` in the functional mode
+  (-75.6 ps at ``scan_out[10]``, -73.3 ps at ``scan_out[14]``): the
+  partition's own clock-to-output on ``scan_out`` is 496 ps at SS and the
+  tile's three buffers to the west edge add 290 ps, against the output delay
+  of 40% of the period that this project's configuration asks of the scan
+  ports outside shift. The specification asks 4 ns of the scan pins at the
+  shift clock only.
+* The write-back's ``take_row_q`` into ``send_data`` (-74.5 ps), behind
+  ``clk_core_spine_1_1_buffer`` at 172.7 ps.
+
+These were read from the finish stage's report; no path was repaired after
+routing, since the global route here predates the tile's own hold and setup
+step.
 
 Not run
 -------
 
-The ECO stage, finish, the views and sign-off of this trial. The global
+The ECO stage, the views and the whole sign-off run of this trial. The global
 route of version 4.
