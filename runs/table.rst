@@ -29,6 +29,7 @@ agg_tile_cts_3      agg_tile  clock tree     +3.8      0           +8.8       n/
 agg_part_route_6    agg_part  routed         +35.8     0           +0.6       0         0      10,702
 agg_tile_route_4    agg_tile  global route   -32.6     -9,787.7    -72.3      6 gcells  n/a    89,343
 agg_part_route_7    agg_part  GDS, sign-off  +95.4     0           +4.8       0         0      10,690
+agg_tile_route_5    agg_tile  finish, trial  -75.6     -3,140.1    -30.0      0         0      90,412
 ==================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -60,3 +61,8 @@ on the present RTL.
 The row of ``agg_tile_route_4`` was stopped in setup repair at global route:
 setup is the worst over its six scenes there, hold the tree stage's at FF,
 and area the tree stage's.
+
+The row of ``agg_tile_route_5`` is a trial with stand-in partition views up to
+detailed route, finished with the signed-off partition's views; its figures are
+the flow's own extraction at finish, with no ECO, and its global route predates
+the tile's own hold and setup step.

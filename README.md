@@ -86,8 +86,12 @@ Open, each listed in `signoff/pending` with its figure:
   went on to detailed route (run `agg_tile_route_5`).
 - Tile timing: the trial's global route, with the tile's own step for the scan inputs
   that hold repair leaves and a last setup repair, reads -6.6 ps of setup at SS (one
-  endpoint, `scan_out[13]`) and +4.3 ps of hold at FF; the last signed-off figures are
-  those of the tile at 67799ee (run `agg_tile_route_3`).
+  endpoint, `scan_out[13]`) and +4.3 ps of hold at FF. The trial's detailed route,
+  made before that step existed, finished with no routing violation at -75.6 ps of
+  setup and -30.0 ps of hold by the flow's extraction; its worst paths are the
+  partitions' scan chains to `scan_out` in the functional mode and the write-back's
+  row send (run `agg_tile_route_5`). The last signed-off figures are those of the tile
+  at 67799ee (run `agg_tile_route_3`).
 - Tile clock tree: the gate groups now balance within -17 to +11 ps of the free
   registers' mean and clock slew at TT is 51.1 ps, but gates of one group still
   spread the spine's registers over about 120 ps with up to 486 ps of insertion, the
