@@ -160,6 +160,43 @@ These were read from the finish stage's report; no path was repaired after
 routing, since the global route here predates the tile's own hold and setup
 step.
 
+Sign-off's timing, clock, electrical and IR checks
+--------------------------------------------------
+
+``signoff run signoff/agg_tile.toml --only slack,clocks,electrical,ir --out
+build/so_trial -j 6`` on the finished trial, with the signed-off partition's
+GDS, abstract and timing views in the trial's build folder. It is a partial
+run of a trial, so it signs nothing off:
+
+=================================  ==================================================
+Item                               Result
+=================================  ==================================================
+Setup at SS, func and bist         -74.5 ps, 188 endpoints (2.92 ns in all), worst the
+                                   write-back's ``take_row_q`` into ``send_data``
+Scan outputs at SS, func and bist  -45.9 ps, 3 endpoints (``u_part2/scan_out[2]`` to
+                                   ``scan_out[10]``)
+Setup at SS, shift                 -95.0 ps, 86 endpoints, ``scan_en`` into the
+                                   write-back's scan enables
+Hold at FF, every mode             -30.0 ps, 111 endpoints, worst the scan input that
+                                   repair left (the tile's own step now buffers it)
+Hold at TT                         -10.5 ps, one endpoint, the same scan input
+Port skew, every mode and corner   passes (func at SS 39.9 ps against 58.8 ps)
+Clock slew at TT                   100.7 ps at ``u_gather_queue/fill_out_half``, 4 pins
+                                   over 60 ps (the fill gate's leaves, version 2)
+Slew at SS                         273 pins over 320 ps, worst at the test clock mux's
+                                   gates (931 ps) and the scan enables (524 ps at FF)
+Capacitance                        passes
+Static IR drop                     1.12% VDD, 1.76% VSS at the tag SRAM, against 2.5%
+=================================  ==================================================
+
+The new top grid meets the tile's IR limit on a routed tile, and sign-off
+asked for the pending row to go. The port registers lie within the skew
+window in every mode, which the old tree failed in shift by 574.7 ps.
+
+The slowest slews are on the test clock mux's gates, whose clk_core leg is
+fed from a level of the H-tree across the spine, so that wire reaches the mux
+unbuffered, and on the scan enables, which the flow's own mode holds at 0.
+
 Not run
 -------
 

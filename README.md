@@ -47,7 +47,7 @@ Figures from layouts are of the RTL at 67799ee unless the source names the prese
 | Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 67.8 ps, insertion 302.7 ps, slew 22.1 ps at TT (`scripts/check_clocks`) | run `agg_part_route_7` |
 | Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | present RTL at the tree stage: spine registers 363.6 to 484.1 ps (spread 120.5 ps), SRAMs to 467.7 ps, partitions +43.8 to +45.7 ps from the spine's mean but 506 to 508 ps of insertion, clock slew 51.1 ps at TT, fabric registers in shift within the core's spread (`scripts/check_clocks`, fail); routed at 67799ee: spread 338.5 ps, insertion 629.6 ps | runs `agg_tile_route_5`, `agg_tile_route_3` |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | partition on the present RTL: four chains of 2,527 and 2,528, each shifted through (`scripts/scan_shift`); routed tile at 67799ee 39.5% apart; 20 chains of 2,761 to 2,762 flops on the placed tile of the present RTL (`scripts/check_floorplan` passes) | runs `agg_part_route_7`, `agg_tile_route_3`, `agg_tile_route_6` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS) on the present RTL; tile 4.52% / 6.01% routed at 67799ee, 1.32% / 1.91% with the new grid on the same layout (sign-off's ir check) | runs `agg_part_route_7`, `agg_tile_route_3`, `agg_tile_grid_1` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS) on the present RTL; tile 1.12% / 1.76% on the routed trial of the present RTL with the new grid (4.52% / 6.01% at 67799ee with the old grid) (sign-off's ir check) | runs `agg_part_route_7`, `agg_tile_route_5`, `agg_tile_route_3` |
 | DRC, LVS | clean | partition on the present RTL: lvs, drc (40 of 196 windows) and routing pass; tile at 67799ee: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_3` |
 | Flat timing, both levels, three modes | met in every mode | setup -240.3 ps at SS (func, bist), hold -12.7 ps at FF, hold -616.1 ps at SS in shift: FLAT TIMING FAIL | run `flat_timing_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `handoff_1` |
@@ -100,8 +100,12 @@ Open, each listed in `signoff/pending` with its figure:
   `agg_tile_route_5`, tree stage).
 - The H-tree's level-one nets read 200 ps at SS with global-route wires once gate
   groups hang on them, against about 80 ps in the tree stage's estimate.
-- Tile slew, IR drop, the partition abstract and chain balance are fixed in the flow
-  but have not been through sign-off on a routed tile.
+- Sign-off's own checks on the routed trial (run `agg_tile_route_5`, partial run):
+  static IR drop passes with the new grid (1.12% VDD, 1.76% VSS against 2.5%) and
+  port skew passes in every mode, but 273 pins are over the 320 ps slew limit at SS
+  (the test clock mux's gates and the scan enables) and clock slew at TT is 100.7 ps
+  on the fill gate's leaves of that tree version. The partition abstract and the chain
+  balance are in the flow but have not been through sign-off on a routed tile.
 - Flat timing waits for a routed tile on the present RTL.
 - The ECO stage fixes hold by threshold-voltage swaps without routing; when it must add
   buffers it routes the whole design again (56 minutes for three buffers in the
