@@ -67,7 +67,48 @@ the global-route stage of the Makefile that ends with the tile's own step
   added 1,064 buffers on 740 nets.
 
 Setup repair at global route reached -5.3 ps (``scan_out[8]``) after 1,200
-iterations. Hold repair followed and stood at -66.8 ps at
-``u_part1/xbar_in_word[1]`` (a partition input) after 1,100 iterations when
-this record was written; the tile's own step and the detailed route had not
-run yet.
+iterations. Hold repair then added 366 buffers and stopped short of its
+margin (RSZ-0064), and the incremental route after it moved setup far back:
+
+.. code-block:: text
+
+   after repair: shift_fast setup slack 370.5 ps, hold slack -32.0 ps
+   after repair: func_slow setup slack -124.0 ps, hold slack 6.8 ps
+   after repair: func_fast setup slack 151.0 ps, hold slack -32.0 ps
+   after repair: func_typical setup slack 95.8 ps, hold slack -7.7 ps
+   Error: route.tcl, 150 setup slack at global route is -123.97216636171673 ps: read /work/main/build/agg_tile/9_global_route.rpt before detailed routing
+
+The stage's own judgement stopped it there and saved
+``9_global_route_failed.odb``, so the tile's own step did not run. The worst
+path runs from ``u_axi_manager/r_read_ptr`` into an address register of the
+tag SRAM, and most of its miss is clock skew between the two halves of the
+H-tree:
+
+.. code-block:: text
+
+     5   58.1   65.2  170.4  247.3 ^ clk_core_spine_1_1_buffer/Y (BUFx16f_ASAP7_75t_L)
+     ...
+    24   18.6   38.7   55.3  539.0 ^ clkbuf_leaf_49_clk_core_spine_3_4_regs/Y (BUFx8_ASAP7_75t_L)
+     ...
+     5   64.8   58.9  108.6 1351.3 ^ clk_core_spine_1_0_buffer/Y (BUFx16f_ASAP7_75t_L)
+     2   15.9   24.5   53.0 1404.2 ^ clk_core_spine_2_0_buffer/Y (BUFx16f_ASAP7_75t_L)
+     1    2.1    9.5   26.3 1430.5 ^ clk_core_spine_delay_0_1_buffer/Y (BUFx16f_ASAP7_75t_L)
+     1    2.1    8.8   17.9 1448.4 ^ clk_core_spine_delay_0_2_buffer/Y (BUFx16f_ASAP7_75t_L)
+     1    2.2    8.8   17.7 1466.1 ^ clk_core_spine_delay_0_3_buffer/Y (BUFx16f_ASAP7_75t_L)
+     ...
+    24   13.4   31.1   48.1 1602.4 ^ clkbuf_leaf_8_clk_core_spine_3_0/Y (BUFx8_ASAP7_75t_L)
+
+With the global router's wires the east level-one buffer takes 170.4 ps at
+SS and the west one 108.6 ps. The tree stage had balanced the eighths on the
+placement estimate, by which both were near 80 ps, and had put three delay
+buffers ahead of the west end's tap. The launching register is then clocked
+at 539 ps and the capturing one at 426 ps. The east level-one net runs from
+the spine's centre through its most congested gcells (x 309 to 335 um, where
+run ``agg_tile_route_4`` overflowed), and it carries the gate groups that the
+balancing moved up to it.
+
+The fix belongs in the tree: the H-tree's trunk nets must be timed, or
+routed, as the global router will route them (a non-default rule and a
+layer range for the trunk, or balancing the eighths again with the global
+router's wires before detailed routing). Until then the tree stage's
+balance does not hold at global route.
