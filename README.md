@@ -18,8 +18,9 @@ the north with their macros (white), and the spine's cells along the south.
 **The design is not signed off.** No release has been made. The partition is signed off
 on the present RTL (SIGNOFF PASS, run `agg_part_route_7`, commit 4a046d3). The tile has
 been laid out on the present RTL only as a trial with stand-in partition views, to global
-route and detailed route (run `agg_tile_route_5`), and its run through the committed flow
-had reached global route when this pass ended (run `agg_tile_route_6`). The last tile that
+route and detailed route (run `agg_tile_route_5`); its run through the committed flow
+stopped at global route on -124.0 ps of setup, clock skew between the two halves of the
+tree with the global router's wires (run `agg_tile_route_6`). The last tile that
 went through sign-off is of the RTL at commit 67799ee (SIGNOFF OPEN, run `agg_tile_route_3`).
 The RTL changed after 67799ee for throughput (run `agg_tile_throughput`): the workload now
 reaches 14.26 multiply-accumulates a cycle.
@@ -98,8 +99,12 @@ Open, each listed in `signoff/pending` with its figure:
   SRAMs come 28 to 44 ps after the mean, and the partitions' registers reach 506 to
   508 ps at SS, over the 450 ps limit for any tree on this floorplan (run
   `agg_tile_route_5`, tree stage).
-- The H-tree's level-one nets read 200 ps at SS with global-route wires once gate
-  groups hang on them, against about 80 ps in the tree stage's estimate.
+- The H-tree's level-one nets read 109 to 200 ps at SS with the global router's wires,
+  against about 80 ps in the tree stage's placement estimate, so the balance made at the
+  tree stage does not hold at global route: in the committed flow the east half came
+  62 ps later than the west, and setup stood at -124.0 ps after repair (run
+  `agg_tile_route_6`). The trunk must be routed, or balanced, as the global router
+  routes it.
 - Sign-off's own checks on the routed trial (run `agg_tile_route_5`, partial run):
   static IR drop passes with the new grid (1.12% VDD, 1.76% VSS against 2.5%) and
   port skew passes in every mode, but 273 pins are over the 320 ps slew limit at SS
