@@ -107,12 +107,16 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend)
 
 # The tile's global route repairs hold at the typical corner too, and ends
-# with a step of its own: buffers on the scan inputs that hold repair leaves,
-# and setup repaired once more after the last incremental route.
+# with a step of its own: buffers on the hold endpoints that repair leaves,
+# and setup repaired once more after the last incremental route. The shared
+# stage's setup judgement is taken again at the end of that step, so a
+# database that it saved as failed goes on to the step.
 build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
 build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/agg_tile/hold.tcl)
-	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) ROUTE_STEP=global
-	mv build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_repaired.odb
+	rm -f build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb
+	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) ROUTE_STEP=global || test -f build/agg_tile/9_global_route_failed.odb
+	if [ -f build/agg_tile/9_global_route.odb ]; then mv build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_repaired.odb; \
+	else mv build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb; fi
 	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend)
 
 # PARTITION VIEWS

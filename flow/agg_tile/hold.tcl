@@ -37,11 +37,11 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 estimate_parasitics -global_routing
 puts [format "before: setup slack %.1f ps, hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# SCAN INPUTS THAT REPAIR LEFT
+# HOLD THAT REPAIR LEFT
 # repair_timing leaves a hold endpoint whose driver also feeds a path with
 # little setup slack, although the endpoint's own path has slack to spare:
 # a scan input behind a late gated branch stayed at -56 ps through 2,300
-# iterations (run agg_tile_route_5). Each scan input still under the margin
+# iterations (run agg_tile_route_5). Each endpoint still under the margin
 # takes buffers on its own pin, about 12 ps each at FF, while its own setup
 # slack allows. The paths are read in full before any other query, since a
 # new timing update frees them.
@@ -51,8 +51,7 @@ set found {}
 foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max [expr {$margin * $picoseconds}]] {
   set pin [$path_end pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+  if {[sta::sta_to_db_pin $pin] ne "NULL"} {
     lappend found [get_full_name $pin] [expr {[sta::time_sta_ui [$path_end slack]] / $picoseconds}]
   }
 }
@@ -69,13 +68,13 @@ foreach {name hold} $found {
     set count [expr {max(0, int(($setup - 100) / 40.0))}]
   }
   for {set step 0} {$step < $count} {incr step} {
-    set tag hold_si_[incr added]
+    set tag hold_pin_[incr added]
     insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${tag}_buffer -net_name ${tag}_net
   }
   puts [format "%s: hold %.1f ps, setup %.1f ps, %d buffers" $name $hold $setup $count]
 }
-puts "buffers on scan inputs that repair left: $added"
+puts "buffers on hold endpoints that repair left: $added"
 
 # SETUP AFTER HOLD
 # The global route's last incremental route, after its hold repair, took the
@@ -93,7 +92,7 @@ estimate_parasitics -global_routing
 set report $::env(BUILD_DIR)/9_global_route.rpt
 set channel [open $report a]
 foreach scene [get_scenes] {
-  set line [format "after the scan-input buffers and setup repair: %s setup slack %.1f ps, hold slack %.1f ps" $scene \
+  set line [format "after the pin buffers and setup repair: %s setup slack %.1f ps, hold slack %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
   puts $line
   puts $channel $line
@@ -101,4 +100,13 @@ foreach scene [get_scenes] {
 close $channel
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
 
+# JUDGEMENT
+# The global-route stage's own judgement comes here, after this step, since
+# the step's setup repair took the committed flow's tile from -124.0 to
+# -4.3 ps (run agg_tile_route_6).
+set setup [sta::worst_slack -max]
+if {$setup < -60} {
+  save_stage 9_global_route_failed.odb
+  error "setup slack after the tile's own step is $setup ps: read $report before detailed routing"
+}
 save_stage 9_global_route.odb
