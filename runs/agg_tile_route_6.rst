@@ -112,3 +112,31 @@ routed, as the global router will route them (a non-default rule and a
 layer range for the trunk, or balancing the eighths again with the global
 router's wires before detailed routing). Until then the tree stage's
 balance does not hold at global route.
+
+The tile's own step after the global route
+------------------------------------------
+
+The shared stage's judgement had stopped the run before the tile's own step.
+That step ran on the saved database, first as committed then (scan inputs
+only), and again with every hold endpoint that repair left, within its own
+setup slack (``flow/agg_tile/hold.tcl`` of commit 0efbf89, in a folder of its
+own on 8 threads):
+
+.. code-block:: text
+
+   before: setup slack -124.0 ps, hold slack -32.0 ps
+   buffers on hold endpoints that repair left: 585
+   after the pin buffers and setup repair: shift_fast setup slack 370.5 ps, hold slack 10.0 ps
+   after the pin buffers and setup repair: func_slow setup slack -4.3 ps, hold slack 15.7 ps
+   after the pin buffers and setup repair: func_fast setup slack 141.8 ps, hold slack 2.3 ps
+   after the pin buffers and setup repair: func_typical setup slack 91.9 ps, hold slack 13.4 ps
+
+A second setup repair of 26 buffers and one resized cell took setup from
+-124.0 to -4.3 ps (``scan_out[15]``, three endpoints), so most of the skew's
+cost was in paths that repair can still fix once the last incremental route
+has run. With scan inputs alone, hold stayed at -32.0 ps on the crossbar's
+inputs of ``u_part1``; buffers on every endpoint took it to +2.3 ps. The
+Makefile now lets a database that the shared stage saved as failed go on to
+this step and takes the setup judgement at its end. This step's database is
+the main build folder's ``9_global_route.odb``, and the flow's next stage,
+the detailed route, has not run on it.

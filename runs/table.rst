@@ -30,7 +30,7 @@ agg_part_route_6    agg_part  routed         +35.8     0           +0.6       0 
 agg_tile_route_4    agg_tile  global route   -32.6     -9,787.7    -72.3      6 gcells  n/a    89,343
 agg_part_route_7    agg_part  GDS, sign-off  +95.4     0           +4.8       0         0      10,690
 agg_tile_route_5    agg_tile  finish, trial  -75.6     -3,140.1    -30.0      0         0      90,412
-agg_tile_route_6    agg_tile  global route   -124.0    n/a         -32.0      0         n/a    n/a
+agg_tile_route_6    agg_tile  global route   -4.3      -4.3        +2.3       0         n/a    n/a
 ==================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -69,5 +69,6 @@ the flow's own extraction at finish, with no ECO, and its global route predates
 the tile's own hold and setup step.
 
 The row of ``agg_tile_route_6`` is its second attempt, on the present RTL
-through the committed flow, stopped by the global-route stage's own setup
-judgement; setup and hold are the worst over its six scenes after repair.
+through the committed flow, after the tile's own step at the end of global
+route (-124.0 ps of setup and -32.0 ps of hold before it); setup and hold are
+the worst over its six scenes.

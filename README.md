@@ -19,8 +19,8 @@ the north with their macros (white), and the spine's cells along the south.
 on the present RTL (SIGNOFF PASS, run `agg_part_route_7`, commit 4a046d3). The tile has
 been laid out on the present RTL only as a trial with stand-in partition views, to global
 route and detailed route (run `agg_tile_route_5`); its run through the committed flow
-stopped at global route on -124.0 ps of setup, clock skew between the two halves of the
-tree with the global router's wires (run `agg_tile_route_6`). The last tile that
+reached the end of global route at -4.3 ps of setup and +2.3 ps of hold, and has not been
+routed in detail (run `agg_tile_route_6`). The last tile that
 went through sign-off is of the RTL at commit 67799ee (SIGNOFF OPEN, run `agg_tile_route_3`).
 The RTL changed after 67799ee for throughput (run `agg_tile_throughput`): the workload now
 reaches 14.26 multiply-accumulates a cycle.
@@ -102,9 +102,9 @@ Open, each listed in `signoff/pending` with its figure:
 - The H-tree's level-one nets read 109 to 200 ps at SS with the global router's wires,
   against about 80 ps in the tree stage's placement estimate, so the balance made at the
   tree stage does not hold at global route: in the committed flow the east half came
-  62 ps later than the west, and setup stood at -124.0 ps after repair (run
-  `agg_tile_route_6`). The trunk must be routed, or balanced, as the global router
-  routes it.
+  62 ps later than the west, and setup stood at -124.0 ps after the shared stage's
+  repair; the tile's own step repaired it to -4.3 ps (run `agg_tile_route_6`). The trunk
+  must still be routed, or balanced, as the global router routes it.
 - Sign-off's own checks on the routed trial (run `agg_tile_route_5`, partial run):
   static IR drop passes with the new grid (1.12% VDD, 1.76% VSS against 2.5%) and
   port skew passes in every mode, but 273 pins are over the 320 ps slew limit at SS
