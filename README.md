@@ -87,7 +87,8 @@ Open, each listed in `signoff/pending` with its figure:
   went on to detailed route (run `agg_tile_route_5`).
 - Tile timing: the trial's global route, with the tile's own step for the scan inputs
   that hold repair leaves and a last setup repair, reads -6.6 ps of setup at SS (one
-  endpoint, `scan_out[13]`) and +4.3 ps of hold at FF. The trial's detailed route,
+  endpoint, `scan_out[13]`) and +4.3 ps of hold at FF, and the committed flow's
+  -4.3 ps and +2.3 ps (run `agg_tile_route_6`). The trial's detailed route,
   made before that step existed, finished with no routing violation at -75.6 ps of
   setup and -30.0 ps of hold by the flow's extraction; its worst paths are the
   partitions' scan chains to `scan_out` in the functional mode and the write-back's
