@@ -140,3 +140,29 @@ Makefile now lets a database that the shared stage saved as failed go on to
 this step and takes the setup judgement at its end. This step's database is
 the main build folder's ``9_global_route.odb``, and the flow's next stage,
 the detailed route, has not run on it.
+
+Slew at the end of global route
+-------------------------------
+
+The step's database, read in the functional mode at SS with the global
+router's wires (``report_check_types -max_slew -max_capacitance
+-violators``), has 190 pins over the 320 ps slew limit and none over its
+capacitance limit:
+
+.. code-block:: text
+
+   _823_/A1                              320.0  868.7 -548.7 (VIOLATED)
+   _821_/Y                               320.0  827.1 -507.1 (VIOLATED)
+   u_xbar/_2577_/A                       320.0  689.7 -369.7 (VIOLATED)
+   clone_1_u_gather_queue/u_fill_gate.u_cell/SE  320.0  598.6 -278.6 (VIOLATED)
+   clone_1_clk_core_gates_2_buffer/A     320.0  539.2 -219.2 (VIOLATED)
+   clk_core_partitions_east_buffer/A     320.0  452.0 -132.0 (VIOLATED)
+
+79 of them are the clock gates' test enables, driven by ``test_mode``,
+which the flow's own mode holds at 0, so the global route's slew repair
+leaves them; placement frees such inputs for its repair, and the global
+route's step does not yet. The worst are the test clock mux's gates, whose
+clk_core leg is fed from an H-tree level across the spine, and two clock
+nets of the tree itself (the east partition branch and a clone of a gate
+buffer). These must be repaired before detailed routing.
+

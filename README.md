@@ -111,7 +111,11 @@ Open, each listed in `signoff/pending` with its figure:
   port skew passes in every mode, but 273 pins are over the 320 ps slew limit at SS
   (the test clock mux's gates and the scan enables) and clock slew at TT is 100.7 ps
   on the fill gate's leaves of that tree version. The partition abstract and the chain
-  balance are in the flow but have not been through sign-off on a routed tile.
+  balance are in the flow but have not been through sign-off on a routed tile. The
+  committed flow's tile at the end of global route still has 190 pins over 320 ps
+  (run `agg_tile_route_6`): clock-gate test enables on `test_mode`, which the global
+  route's repair leaves while the flow's mode holds it, the test clock mux's gates and
+  two clock nets.
 - Flat timing waits for a routed tile on the present RTL.
 - The ECO stage fixes hold by threshold-voltage swaps without routing; when it must add
   buffers it routes the whole design again (56 minutes for three buffers in the
