@@ -166,3 +166,11 @@ clk_core leg is fed from an H-tree level across the spine, and two clock
 nets of the tree itself (the east partition branch and a clone of a gate
 buffer). These must be repaired before detailed routing.
 
+A further version of the step, not committed, freed ``test_mode`` in both
+modes while ``repair_design`` ran on the global router's wires, as placement
+does. It found 88 slew violations and added 146 buffers on 87 nets, and the
+rest of the step then ended at -4.3 ps of setup and -12.3 ps of hold at FF
+(``u_xbar/source_close[2]`` into ``u_xbar/source_data[251]``), against
++2.3 ps without it. It was left out of the flow for that hold miss, and the
+slew of the held inputs stays open.
+
