@@ -37,7 +37,7 @@ Figures from layouts are of the RTL at 67799ee unless the source names the prese
 | Core clock, tile | 850 MHz at SS, hold at FF | setup -103.9 ps at SS (163 endpoints); hold -12.7 ps at FF in func and bist, -616.1 ps at SS in shift | run `agg_tile_route_3` (sign-off's own extraction) |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 on the present RTL (13.37 at 67799ee) | bench run `workload`, run `agg_tile_throughput` |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` on the present RTL |
-| Bench, bit exact against the reference model | every run passes | every item passes on the present RTL (13 at the partition with its own testbench, 14 at the tile); every gate-level run of the partition on the present RTL | CI of commit 06a2768, run `agg_part_bench_1`, sign-off run `agg_part_route_7` |
+| Bench, bit exact against the reference model | every run passes | every item passes on the present RTL (13 at the partition with its own testbench, 14 at the tile); every gate-level run of the partition on the present RTL | CI of commit 98b4f95, run `agg_part_bench_1`, sign-off run `agg_part_route_7` |
 | Coverage from RTL freeze | 90% of lines and branches, in CI | partition 99.77% / 99.70%, tile 99.86% / 99.63% | runs `agg_part_bench_1`, `agg_tile_throughput` |
 | Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | run `agg_tile_throughput` |
 | Partition size | at most 44,000 cells | 39,589 synthesized on the present RTL | run `agg_part_route_7` |
@@ -52,7 +52,7 @@ Figures from layouts are of the RTL at 67799ee unless the source names the prese
 | DRC, LVS | clean | partition on the present RTL: lvs, drc (40 of 196 windows) and routing pass; tile at 67799ee: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_3` |
 | Flat timing, both levels, three modes | met in every mode | setup -240.3 ps at SS (func, bist), hold -12.7 ps at FF, hold -616.1 ps at SS in shift: FLAT TIMING FAIL | run `flat_timing_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `handoff_1` |
-| CI time | about 20 minutes | 23 min 27 s on 6 cores in a clean clone with an empty HOME (commit 06a2768, beside two tile runs); 17 min 11 s on 6 cores at commit 3881e52 | this pass |
+| CI time | about 20 minutes | 17 min 59 s on 8 cores in a clean clone with an empty HOME (commit 98b4f95); 23 min 27 s on 6 cores beside two tile runs (commit 06a2768) | this pass |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
