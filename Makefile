@@ -119,6 +119,14 @@ build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_
 	else mv build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb; fi
 	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend)
 
+# The tile's ECO times every sign-off mode, repairs slew with test_mode
+# freed, and routes again only the nets whose pins changed or moved
+# (flow/agg_tile/eco.tcl), after a session that only extracts.
+build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
+	rm -f build/agg_tile/10_eco_failed.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_HOLD_MARGIN=10
+
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the
 # tile can be floorplanned and placed before the partition is routed.

@@ -1,0 +1,428 @@
+source $::env(PROJECT_ROOT)/flow/open.tcl
+set_thread_count $::env(NUM_CORES)
+
+# TILE ECO ON THE ROUTED DATABASE
+# The shared ECO stage (flow/eco.tcl) repairs hold at the fast corner of the
+# flow's own mode. The tile's own stage times every sign-off mode named in
+# REPAIR_MODES, as the tile's global route does, and takes two forms:
+# - ECO_BUFFERS=0: slower threshold voltages on the hold paths only. A swap
+#   keeps the cell's footprint and pins, so the wires stand and nothing is
+#   routed.
+# - ECO_BUFFERS=1: the swaps, then slew and capacitance repair with test_mode
+#   freed (case analysis hides that net from repair in every mode), then hold
+#   buffers, and a new detailed route of every signal net from its guides.
+# Routing only the nets whose pins changed does not save time on this build:
+# on the routed trial of run agg_tile_route_5, with 1,168 new cells and the
+# wires of 1,134 nets destroyed, the router's first pass went over the whole
+# die at the pace of a full route (10% in 7 min 29 s on 3 threads, 20.9 GB,
+# against 1 min 1 s on 12 threads for the full route), as the shared stage's
+# record found on the partition (run eco_1).
+# The routed database is extracted first in a session of its own
+# (ECO_STEP=extract), since extraction rewrites every wire and drops the
+# router's patches (run eco_1); the repair session reads that SPEF.
+
+# The committed form. A full detailed route takes about 2 h 15 min on 12
+# threads, so the buffered form is run as a trial (ECO_BUFFERS=1 in the
+# environment) until it has been judged at sign-off.
+set buffers [expr {[info exists ::env(ECO_BUFFERS)] ? $::env(ECO_BUFFERS) : 0}]
+
+# CORNERS AND MODES
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set corners $::env(CORNERS)
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+set spef $::env(BUILD_DIR)/10_eco_before.spef
+foreach mode $::env(REPAIR_MODES) {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+  }
+}
+read_db $::env(BUILD_DIR)/10_route.odb
+set block [ord::get_db_block]
+
+# NAMES
+# Both sessions rename as finish does, so that the SPEF's names are the
+# database's. Repair names a clone after its original with a prefix, which
+# can put a slash that is no hierarchy into a name
+# (clone_1_u_gather_queue/u_fill_gate.u_cell); a reader of the SPEF takes it
+# as a module instance, and the cloned clock gate's nets went without
+# parasitics (about 100 ps of hold at FF on the routed trial of run
+# agg_tile_route_5). Every unescaped slash after the longest leading path of a
+# module instance becomes an underscore. A net that shares its name with an
+# instance (the tile's trunk buffers) takes the suffix _net.
+set hierarchy {}
+foreach module_inst [$block getModInsts] {
+  dict set hierarchy [$module_inst getHierarchicalName] 1
+}
+proc flat_name {name hierarchy} {
+  set parts [regexp -all -inline {(?:[^/\\]|\\.)+} $name]
+  set kept 0
+  for {set count 1} {$count < [llength $parts]} {incr count} {
+    if {[dict exists $hierarchy [join [lrange $parts 0 [expr {$count - 1}]] /]]} {
+      set kept $count
+    }
+  }
+  if {$kept == [llength $parts] - 1} {
+    return $name
+  }
+  set head [join [lrange $parts 0 [expr {$kept - 1}]] /]
+  set tail [join [lrange $parts $kept end] _]
+  return [expr {$kept ? "$head/$tail" : $tail}]
+}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first / $name] < 0} {
+    continue
+  }
+  set new_name [flat_name $name $hierarchy]
+  if {$new_name eq $name} {
+    continue
+  }
+  if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
+    error "cannot rename $name to $new_name, which is taken"
+  }
+  $object rename $new_name
+  puts "renamed $name to $new_name"
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "cannot rename the net $name, which shares its name with an instance"
+    }
+  }
+}
+
+# EXTRACTED WIRES
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+
+set ::clock_tree_built 1
+foreach mode $::env(REPAIR_MODES) {
+  set ::env(SIGNOFF_MODE) $mode
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+unset ::env(SIGNOFF_MODE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+foreach scene [get_scenes] {
+  read_spef -corner $scene $spef
+}
+
+set picoseconds [sta::time_sta_ui 1e-12]
+proc slacks {label} {
+  set lines {}
+  foreach scene [get_scenes] {
+    lappend lines [format "%s: %s setup slack %.1f ps, hold slack %.1f ps" $label $scene \
+      [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  puts [join $lines \n]
+  return $lines
+}
+proc slew_count {} {
+  return [sta::max_slew_violation_count]
+}
+set margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set report_lines [slacks "before the ECO"]
+
+# WHAT STANDS BEFORE
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] $shapes]
+}
+
+proc snapshot {} {
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+lassign [snapshot] old_insts old_nets
+
+# SLOWER THRESHOLD VOLTAGES
+# As in the shared stage: along each hold path under the margin, every driver
+# is tried at the next slower voltage of the same footprint, and a swap is kept
+# where the endpoint gains and no pin of the cell loses setup below the setup
+# margin or hold below the hold margin. Swaps move no pin and need no wire.
+proc slower_cells {name} {
+  set found {}
+  foreach {from to} {_SL {_L _R} _L {_R}} {
+    if {[string match *$from $name]} {
+      set base [string range $name 0 end-[string length $from]]
+      foreach suffix $to {
+        if {[llength [get_lib_cells -quiet */$base$suffix]]} {
+          lappend found $base$suffix
+        }
+      }
+      break
+    }
+  }
+  return $found
+}
+
+proc pin_slacks {inst} {
+  sta::find_requireds
+  set slacks {}
+  foreach pin [get_pins -of_objects $inst] {
+    lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
+  }
+  return $slacks
+}
+
+proc swap_keeps_timing {before after hold_margin setup_margin} {
+  foreach {setup hold} $before {new_setup new_hold} $after {
+    if {$setup ne "" && $new_setup < min($setup, $setup_margin)} {
+      return 0
+    }
+    if {$hold ne "" && $new_hold < min($hold, $hold_margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set swapped {}
+set tried [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  puts "threshold voltage round $round: [llength $ends] hold endpoints under $margin ps"
+  if {![llength $ends]} {
+    break
+  }
+  set work {}
+  foreach end $ends {
+    set drivers {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+    lappend work [get_full_name [get_property $end endpoint]] $drivers
+  }
+  foreach {endpoint_name drivers} $work {
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {![llength $endpoint]} {
+      continue
+    }
+    foreach driver $drivers {
+      set inst [get_cells -quiet -of_objects [get_pins $driver]]
+      if {![llength $inst] || [dict exists $tried [get_full_name $inst]]} {
+        continue
+      }
+      sta::find_requireds
+      if {[get_property $endpoint slack_min] >= $margin} {
+        break
+      }
+      dict set tried [get_full_name $inst] 1
+      set master [get_property $inst ref_name]
+      foreach cell [slower_cells $master] {
+        set timing [pin_slacks $inst]
+        sta::find_requireds
+        set end_slack [get_property $endpoint slack_min]
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        sta::find_requireds
+        if {[get_property $endpoint slack_min] > $end_slack
+            && [swap_keeps_timing $timing [pin_slacks $inst] $margin $setup_margin]} {
+          set master $cell
+          lappend swapped [get_full_name $inst]
+        } else {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          break
+        }
+      }
+    }
+  }
+}
+sta::find_requireds
+lappend report_lines {*}[slacks "after [llength $swapped] threshold voltage swaps"]
+
+# NEW CELLS
+if {!$buffers} {
+  lappend report_lines "slew violations over all scenes, not repaired in this form: [slew_count]"
+  save_stage 10_eco.odb
+  set report $::env(BUILD_DIR)/10_eco.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+  set channel [open $report a]
+  puts $channel [join $report_lines \n]
+  close $channel
+  file delete $spef
+  exit
+}
+
+# The cells that stand are locked through legalization, so only new cells
+# move. The global router's incremental mode is opened after the swaps, since
+# it takes every net of a cell whose master changed as new.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+detailed_placement
+
+# SLEW AND CAPACITANCE
+# test_mode is held by case analysis in every mode, so repair never saw its
+# net, which reached 79 clock-gate test enables at up to 599 ps at SS (run
+# agg_tile_route_6). It is freed in every mode while repair_design runs, and
+# held again after.
+set slews_before [slew_count]
+set held {}
+foreach mode $::env(REPAIR_MODES) {
+  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+  set value [expr {$mode eq "shift" ? 1 : 0}]
+  dict set held $mode $value
+  unset_case_analysis [get_ports test_mode]
+}
+repair_design -verbose
+dict for {mode value} $held {
+  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+  set_case_analysis $value [get_ports test_mode]
+}
+set slews_after [slew_count]
+lappend report_lines "slew violations over all scenes: $slews_before before repair_design, $slews_after after"
+puts [lindex $report_lines end]
+
+# HOLD
+# Buffers for what the swaps and the slew repair left under the margin.
+repair_timing -hold -hold_margin $margin -verbose
+detailed_placement
+# A slew buffer was left on a locked cell (wire29817 over place12379 on the
+# routed trial of run agg_tile_route_5), so the cells that stand are freed for
+# a second legalization, which moves only what still overlaps.
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+lappend report_lines {*}[slacks "after repair"]
+
+# WHAT CHANGED
+# For the record: a net is touched when its pins changed, or when one of its
+# cells is new, moved or has pins elsewhere than before.
+lassign [snapshot] new_insts new_nets
+set shapes [dict create]
+set changed_insts {}
+set moved_insts {}
+dict for {name state} $new_insts {
+  if {![dict exists $old_insts $name]} {
+    lappend changed_insts $name
+    lappend moved_insts $name
+    continue
+  }
+  lassign [dict get $old_insts $name] old_master old_location old_orient
+  lassign $state new_master new_location new_orient
+  if {$old_master ne $new_master} {
+    lappend changed_insts $name
+  }
+  foreach master [list $old_master $new_master] {
+    if {![dict exists $shapes $master]} {
+      dict set shapes $master [pin_shapes [[ord::get_db] findMaster $master]]
+    }
+  }
+  if {$old_location ne $new_location || $old_orient ne $new_orient
+      || [dict get $shapes $old_master] ne [dict get $shapes $new_master]} {
+    lappend moved_insts $name
+  }
+}
+set touched [dict create]
+dict for {name pins} $new_nets {
+  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name $moved_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+global_route -end_incremental
+global_connect
+
+# Every signal wire goes, and the design is routed again from its guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+set summary "ECO: [llength $swapped] threshold voltage swaps, [llength $changed_insts] new or changed cells,\
+  [llength $moved_insts] new or moved, [dict size $touched] nets with new or moved pins, $cleared nets routed again"
+puts $summary
+lappend report_lines $summary
+
+# DETAILED ROUTE
+set violations 0
+set antennas 0
+if {$cleared} {
+  detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_eco_antenna.rpt]
+}
+lappend report_lines "ECO detailed route: $violations violations, $antennas antenna nets"
+puts [lindex $report_lines end]
+if {$violations || $antennas} {
+  save_stage 10_eco_failed.odb
+  error "the ECO's detailed route left $violations violations and $antennas antenna nets"
+}
+save_stage 10_eco.odb
+
+# REPORT
+# The saved database is extracted again, as finish will.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set routed_spef $::env(BUILD_DIR)/10_eco_after.spef
+write_spef $routed_spef
+foreach scene [get_scenes] {
+  read_spef -corner $scene $routed_spef
+}
+lappend report_lines {*}[slacks "after the ECO"]
+lappend report_lines "slew violations over all scenes after the ECO: [slew_count]"
+set report $::env(BUILD_DIR)/10_eco.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+set channel [open $report a]
+puts $channel [join $report_lines \n]
+close $channel
+file delete $spef $routed_spef
