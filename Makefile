@@ -125,7 +125,7 @@ build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_
 build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
 	rm -f build/agg_tile/10_eco_failed.odb
 	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_HOLD_MARGIN=10
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
 
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the

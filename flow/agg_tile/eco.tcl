@@ -173,14 +173,16 @@ proc snapshot {} {
 }
 lassign [snapshot] old_insts old_nets
 
-# SLOWER THRESHOLD VOLTAGES
-# As in the shared stage: along each hold path under the margin, every driver
-# is tried at the next slower voltage of the same footprint, and a swap is kept
-# where the endpoint gains and no pin of the cell loses setup below the setup
-# margin or hold below the hold margin. Swaps move no pin and need no wire.
-proc slower_cells {name} {
+# FASTER THRESHOLD VOLTAGES
+# Setup first: along each setup path under ECO_SETUP_TARGET, every driver is
+# tried at the next faster voltage of the same footprint (RVT to LVT to SLVT),
+# and a swap is kept where the endpoint gains and no pin of the cell loses hold
+# below the hold margin, or setup below the target, from where it stood. The
+# routed tile read -81.7 ps of setup at SS, where its global route had read
+# -4.3 ps (run agg_tile_route_7), and only a swap keeps the wires.
+proc faster_cells {name} {
   set found {}
-  foreach {from to} {_SL {_L _R} _L {_R}} {
+  foreach {from to} {_R {_L _SL} _L {_SL}} {
     if {[string match *$from $name]} {
       set base [string range $name 0 end-[string length $from]]
       foreach suffix $to {
@@ -215,15 +217,13 @@ proc swap_keeps_timing {before after hold_margin setup_margin} {
   return 1
 }
 
-set swapped {}
-set tried [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $margin]
-  puts "threshold voltage round $round: [llength $ends] hold endpoints under $margin ps"
-  if {![llength $ends]} {
-    break
-  }
+# One pass of swaps along the paths under a target. Path objects go stale at
+# the first swap, so names are taken first.
+proc swap_pass {check target choices hold_margin setup_margin tried_name swapped_name} {
+  upvar $tried_name tried $swapped_name swapped
+  set slack [expr {$check eq "max" ? "slack_max" : "slack_min"}]
+  set ends [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $target]
   set work {}
   foreach end $ends {
     set drivers {}
@@ -240,25 +240,25 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![llength $endpoint]} {
       continue
     }
-    foreach driver $drivers {
+    foreach driver [expr {$check eq "max" ? [lreverse $drivers] : $drivers}] {
       set inst [get_cells -quiet -of_objects [get_pins $driver]]
       if {![llength $inst] || [dict exists $tried [get_full_name $inst]]} {
         continue
       }
       sta::find_requireds
-      if {[get_property $endpoint slack_min] >= $margin} {
+      if {[get_property $endpoint $slack] >= $target} {
         break
       }
       dict set tried [get_full_name $inst] 1
       set master [get_property $inst ref_name]
-      foreach cell [slower_cells $master] {
+      foreach cell [$choices $master] {
         set timing [pin_slacks $inst]
         sta::find_requireds
-        set end_slack [get_property $endpoint slack_min]
+        set end_slack [get_property $endpoint $slack]
         replace_cell $inst [lindex [get_lib_cells */$cell] 0]
         sta::find_requireds
-        if {[get_property $endpoint slack_min] > $end_slack
-            && [swap_keeps_timing $timing [pin_slacks $inst] $margin $setup_margin]} {
+        if {[get_property $endpoint $slack] > $end_slack
+            && [swap_keeps_timing $timing [pin_slacks $inst] $hold_margin $setup_margin]} {
           set master $cell
           lappend swapped [get_full_name $inst]
         } else {
@@ -268,9 +268,54 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
+  return [llength $ends]
+}
+
+set setup_target $::env(ECO_SETUP_TARGET)
+set sped {}
+set tried [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set count [swap_pass max $setup_target faster_cells $margin $setup_target tried sped]
+  puts "faster threshold voltage round $round: $count setup endpoints under $setup_target ps"
+  if {!$count} {
+    break
+  }
 }
 sta::find_requireds
-lappend report_lines {*}[slacks "after [llength $swapped] threshold voltage swaps"]
+lappend report_lines {*}[slacks "after [llength $sped] faster threshold voltage swaps"]
+
+# SLOWER THRESHOLD VOLTAGES
+# As in the shared stage: along each hold path under the margin, every driver
+# is tried at the next slower voltage of the same footprint, and a swap is kept
+# where the endpoint gains and no pin of the cell loses setup below the setup
+# margin or hold below the hold margin. Swaps move no pin and need no wire.
+proc slower_cells {name} {
+  set found {}
+  foreach {from to} {_SL {_L _R} _L {_R}} {
+    if {[string match *$from $name]} {
+      set base [string range $name 0 end-[string length $from]]
+      foreach suffix $to {
+        if {[llength [get_lib_cells -quiet */$base$suffix]]} {
+          lappend found $base$suffix
+        }
+      }
+      break
+    }
+  }
+  return $found
+}
+
+set swapped {}
+set tried [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set count [swap_pass min $margin slower_cells $margin $setup_margin tried swapped]
+  puts "threshold voltage round $round: $count hold endpoints under $margin ps"
+  if {!$count} {
+    break
+  }
+}
+sta::find_requireds
+lappend report_lines {*}[slacks "after [llength $swapped] slower threshold voltage swaps"]
 
 # NEW CELLS
 if {!$buffers} {
@@ -388,7 +433,7 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-set summary "ECO: [llength $swapped] threshold voltage swaps, [llength $changed_insts] new or changed cells,\
+set summary "ECO: [llength $sped] faster and [llength $swapped] slower threshold voltage swaps, [llength $changed_insts] new or changed cells,\
   [llength $moved_insts] new or moved, [dict size $touched] nets with new or moved pins, $cleared nets routed again"
 puts $summary
 lappend report_lines $summary
