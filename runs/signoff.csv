@@ -13,18 +13,18 @@ agg_part,setup_slack_ns,0.095358
 agg_part,synth_cells,39589
 agg_part,timed_endpoints,73233
 agg_part,wire_length_um,291874
-agg_tile,bench_macs_per_cycle,13.37
+agg_tile,bench_macs_per_cycle,14.26
 agg_tile,bench_mbist_cycles,41429
-agg_tile,cell_area_um2,11884.3
+agg_tile,cell_area_um2,12326
 agg_tile,core_area_um2,122554
 agg_tile,die_area_um2,124275
 agg_tile,excepted_endpoints,1454
 agg_tile,exceptions,9
-agg_tile,hold_slack_ns,-0.616116
+agg_tile,hold_slack_ns,-0.021479
 agg_tile,max_delays_ns,1.176
 agg_tile,period_ns,1.176
-agg_tile,power_mw,170.35
-agg_tile,setup_slack_ns,-0.103926
-agg_tile,synth_cells,63980
-agg_tile,timed_endpoints,107100
-agg_tile,wire_length_um,1.16812e+06
+agg_tile,power_mw,170.313
+agg_tile,setup_slack_ns,-0.141906
+agg_tile,synth_cells,67981
+agg_tile,timed_endpoints,112241
+agg_tile,wire_length_um,1.17043e+06
