@@ -3,8 +3,8 @@ Integration notes
 
 ``agg_tile`` is one tile of the accelerator's grid: the spine logic placed flat along
 the south, with four copies of the hardened partition ``agg_part`` in a row along the
-north. Both levels are routed to GDS. The tile is not signed off, and its open items are
-listed at the end. The ports and registers are described in the interface document and
+north. Both levels are routed to GDS on the present RTL. The partition is signed off; the
+tile is not, and its open items are listed at the end. The ports and registers are described in the interface document and
 the design in the specification.
 
 Every figure quoted here from a layout stands in the table of section Figures, with the
@@ -164,13 +164,11 @@ group.
 Figures
 -------
 
-The partition's figures come from run ``agg_part_route_7``, on the present RTL. The
-tile's come from run ``agg_tile_route_3``, on the RTL at commit 67799ee, before the
-throughput change (run ``agg_tile_throughput``) added three partition ports, so the
-tile must be laid out again before its hand-off views match the RTL. The bench figures
-come from the bench runs named. Clock figures are at SS. Timing, power and IR rest on
-the SRAM macros' typical-only models, and the tile's on the partition's timing views,
-so they are estimates.
+The partition's figures come from run ``agg_part_route_7`` and the tile's from run
+``agg_tile_route_7``, both on the present RTL. The bench figures come from the bench
+runs named. Clock figures are at SS. Timing, power and IR rest on the SRAM macros'
+typical-only models, and the tile's on the partition's timing views, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -190,77 +188,73 @@ so they are estimates.
      - ``LEVEL.pins``
    * - ``clk_core`` register insertion, min / mean / max
      - 234.9 / 278.2 / 302.7 ps
-     - spine 291.1 / 544.9 / 629.6 ps
+     - spine 425.4 / 477.2 / 577.3 ps; SRAMs 458.1 to 465.1 ps
      - ``scripts/check_clocks``
    * - Partition register mean against the spine's
      - 
-     - +4.4, +3.2, -3.9, -19.3 ps (``u_part0`` to ``u_part3``), latest partition
-       register 593.9 ps
+     - +89.7, +125.0, +110.3, +98.7 ps (``u_part0`` to ``u_part3``; clock pins at
+       288.7 to 324.0 ps), latest partition register 626.7 ps
      - ``scripts/check_clocks``
    * - ``clk_fabric`` register insertion, min / mean / max
      - 
-     - 291.1 / 294.9 / 299.1 ps
+     - 294.0 / 298.5 / 302.3 ps
      - ``scripts/check_clocks``
    * - Setup slack at SS, hold slack at FF
      - +95.4 ps, +4.8 ps
-     - -103.9 ps, -12.7 ps (shift: -616.1 ps hold at SS)
+     - -17.1 ps, -21.5 ps (shift: -141.9 ps setup on ``scan_en``; scan outputs
+       -26.3 ps outside shift)
      - sign-off ``slack``
    * - Flat timing of both levels, setup at SS, hold at FF
      - 
-     - -240.3 ps, -12.7 ps (shift: -616.1 ps hold at SS)
+     - -95.7 ps, -35.6 ps (shift: +46.1 ps setup, -35.6 ps hold)
      - ``scripts/flat_timing``
    * - Power on the workload, TT
      - 31.8 mW
-     - 170.4 mW
+     - 170.3 mW
      - sign-off ``power``
    * - Static IR drop, VDD / VSS
      - 0.27% / 0.25%
-     - 4.52% / 6.01%
+     - 1.33% / 1.90%
      - sign-off ``ir``
    * - Scan chain lengths
      - 2,527 and 2,528
-     - 3,514 to 3,515 in the spine
+     - 2,761 and 2,762 in all 20 tile chains
      - ``scripts/check_floorplan``
    * - March C- on all 17 macros
      - 
      - 41,429 cycles
      - bench run ``bist``
    * - Read data and pin registers of the 17 macros
-     - 3 macros pass (67799ee)
-     - 5 macros pass (67799ee)
-     - ``scripts/bist_paths`` (run ``handoff_1``)
+     - 3 macros pass
+     - 5 macros pass
+     - ``scripts/bist_paths``
    * - Sustained throughput
      - 
-     - 14.26 multiply-accumulates a cycle (13.37 at 67799ee)
-     - bench run ``workload`` on the present RTL
+     - 14.26 multiply-accumulates a cycle
+     - bench run ``workload``
 
 The hand-off views were built by ``make handoff`` from the final databases of both
-levels at 67799ee (run ``handoff_1``). The partition's views of the present RTL (Liberty
-of each corner, abstract, netlists, SDC of each mode) were written by its own targets in
-run ``agg_part_route_7``.
+levels on the present RTL: the partition's of run ``agg_part_route_7``, the tile's of run
+``agg_tile_route_7``.
 
 Limitations
 -----------
 
-These stand at the tile's last sign-off run, each with its figure in the table above or
-in the sign-off pending list.
+These stand at the tile's sign-off run (run ``agg_tile_route_7``), each with its figure
+in the table above or in the sign-off pending list.
 
-* Timing is not met at the tile: setup at SS in the functional and BIST modes, hold at
-  FF, and hold in shift between core and fabric registers, where the tree put delay
-  buffers on the test clock mux's ``clk_core`` leg.
-* Flat timing across both levels fails too, and reads setup worse than the view-based
-  timing, because long spine wires drive many partition inputs over 320 ps, which the
-  partition's timing view did not show.
-* The spine's clock insertion and spread exceed 450 ps and 100 ps at SS, clock slew
-  exceeds 60 ps at TT on a few pins, and port skew in shift exceeds 500 ps.
-* ``test_mode`` has no input buffer and its slew is far over the limit, with more pins
-  over 320 ps at SS.
-* The top grid's static IR drop exceeds its 2.5% share on both rails.
-* The tile was laid out with the partition's abstract from placement, whose
-  obstructions stop 11 nm short of the final abstract's. The pins are the same.
-* No hold ECO ran on the tile.
-* The spine's chains are about 40% longer than the partitions', against 10%.
-* The layouts and views are of the RTL before the throughput change, whose partition
-  has three ports fewer.
-* The cells are about twice the plan's estimates, so the tile is larger than the grid's
-  first outline of about 486 x 167 um.
+* Timing is not met at the tile: setup at SS in the functional and BIST modes by
+  17.1 ps on two AXI-input paths, setup in shift on ``scan_en`` (141.9 ps), the scan
+  outputs outside shift (26.3 ps against this project's own 40% share), and hold at FF
+  into the partitions' inputs (21.5 ps).
+* The routed clock tree reaches the partitions' clock pins 100 to 137 ps later than
+  its estimate, so their registers come 90 to 125 ps after the spine's mean, and the
+  spine's registers spread over 152 ps with up to 577 ps of insertion. Clock slew at TT
+  is 74.6 ps on 13 pins.
+* 241 pins are over the 320 ps slew limit at SS, on the scan enable and test-mode
+  buffer trees and at the test clock mux.
+* Flat timing across both levels fails: setup -95.7 ps, hold -35.6 ps, and the
+  partition budget held in 40 to 53 of 64 groups.
+* The partitions' scan inputs are fed from the chain-balance segments of the spine,
+  which the sign-off command's equivalence checks cannot take as rewired.
+* The hold ECO on the tile swapped threshold voltages only; it added no buffer.

@@ -31,6 +31,7 @@ agg_tile_route_4    agg_tile  global route   -32.6     -9,787.7    -72.3      6 
 agg_part_route_7    agg_part  GDS, sign-off  +95.4     0           +4.8       0         0      10,690
 agg_tile_route_5    agg_tile  finish, trial  -75.6     -3,140.1    -30.0      0         0      90,412
 agg_tile_route_6    agg_tile  global route   -4.3      -4.3        +2.3       0         n/a    n/a
+agg_tile_route_7    agg_tile  GDS, sign-off  -17.1     -33.5       -21.5      0         0      90,283
 ==================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -72,3 +73,9 @@ The row of ``agg_tile_route_6`` is its second attempt, on the present RTL
 through the committed flow, after the tile's own step at the end of global
 route (-124.0 ps of setup and -32.0 ps of hold before it); setup and hold are
 the worst over its six scenes.
+
+The row of ``agg_tile_route_7`` is the committed flow's tile routed and
+finished after the tile's own ECO stage (threshold-voltage swaps only); its
+slacks are sign-off's, in func (setup at SS, TNS over the 2 missing
+endpoints) and at FF in every mode (hold), and its area is finish's design
+area. In shift sign-off reads -141.9 ps of setup.
