@@ -204,7 +204,18 @@ registers at 383.6 to 506.3 ps (run ``agg_tile_route_6``). With the routed
 wires the pins come at 289 to 324 ps: the partition branch is 100 to 137 ps
 slower than its estimate, where the spine's registers moved by about 60 ps.
 This is the cause of the hold misses into the partitions and of the flat
-timing's hold below.
+timing's hold below. In sign-off's hold report at FF the stage that ends at the east branch's
+buffer (``clk_core_partitions_east_buffer``, an SLVT BUFx16f) takes 170.0 ps
+(197.6 ps at SS), against 41.4 ps for the partitions' root buffer before it.
+That stage's delay includes the wire between them, not read apart: the net
+``clk_core_partitions`` runs from the root buffer above the spine's centre to
+the east and west buffers, 147 um either way, and the router laid it as
+338 um of wire, 70 um of it on M2, 27 um on M3 and 76 um on M4, with the rest
+on M5 to M7 (final DEF). At global route the flow read 452 ps of
+slew at the east buffer's input (run ``agg_tile_route_6``). The tree stage had
+estimated every clock wire at M5's resistance. Holding this net and the
+H-tree's trunk to the top signal layers with a wider rule, or shortening it
+with a buffer at each end, are the remedies that follow; neither was tried.
 
 ``scripts/flat_timing`` (both levels' netlists and extracted parasitics, 10 min):
 
