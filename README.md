@@ -11,48 +11,53 @@ memory BIST and 20 scan chains.
 
 ![Routed tile](runs/agg_tile_layout.png)
 
-The picture is the routed tile of run `agg_tile_route_3` drawn from its GDS without
+The picture is the routed tile of run `agg_tile_route_7` drawn from its GDS without
 wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four partitions along
 the north with their macros (white), and the spine's cells along the south.
 
-**The design is not signed off.** No release has been made. The partition is signed off
-on the present RTL (SIGNOFF PASS, run `agg_part_route_7`, commit 4a046d3). The tile has
-been laid out on the present RTL only as a trial with stand-in partition views, to global
-route and detailed route (run `agg_tile_route_5`); its run through the committed flow
-reached the end of global route at -4.3 ps of setup and +2.3 ps of hold, and has not been
-routed in detail (run `agg_tile_route_6`). The last tile that
-went through sign-off is of the RTL at commit 67799ee (SIGNOFF OPEN, run `agg_tile_route_3`).
-The RTL changed after 67799ee for throughput (run `agg_tile_throughput`): the workload now
-reaches 14.26 multiply-accumulates a cycle.
+**The design is not signed off.** Version 1.0 is released from the best routed
+databases of both levels, made by the committed flow from the RTL of this repository:
+the partition is signed off (SIGNOFF PASS, also at the release bars), the tile is not:
+at the release bars it reads SIGNOFF FAIL with 25 checks passed, and every item that
+fails stands under a row of the pending list (slack, clocks, electrical, and the
+partitions' scan inputs in equiv and rtl, which the sign-off command cannot take as
+rewired). No run without the release bars has been made since the rtl row was added,
+so the tile's SIGNOFF OPEN is not on record. The release run
+is recorded in `runs/release_1_0.rst` (run from commit 7934ea5; later commits change
+only documents, records and a table generator); the tile's layout and sign-off
+in run `agg_tile_route_7`, the partition's in run `agg_part_route_7`.
 
 ## Targets and results
 
-Figures from layouts are of the RTL at 67799ee unless the source names the present RTL.
+Figures are of the present RTL unless the source says otherwise. Sign-off's own
+figures are from the runs named (tile: `agg_tile_route_7`, flow commit ca50aff, pending
+list and figures of commit 7934ea5).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the present RTL, 28 checks passed | run `agg_part_route_7` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN at 67799ee: 22 passed; open size, macros, ir, slack, clocks, electrical, goals | run `agg_tile_route_3` (second sign-off run) |
-| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode, present RTL | run `agg_part_route_7` (sign-off's own extraction) |
-| Core clock, tile | 850 MHz at SS, hold at FF | setup -103.9 ps at SS (163 endpoints); hold -12.7 ps at FF in func and bist, -616.1 ps at SS in shift | run `agg_tile_route_3` (sign-off's own extraction) |
-| Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 on the present RTL (13.37 at 67799ee) | bench run `workload`, run `agg_tile_throughput` |
-| Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` on the present RTL |
-| Bench, bit exact against the reference model | every run passes | every item passes on the present RTL (13 at the partition with its own testbench, 14 at the tile); every gate-level run of the partition on the present RTL | CI of commit 98b4f95, run `agg_part_bench_1`, sign-off run `agg_part_route_7` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, `runs/release_1_0.rst` |
+| Tile sign-off | SIGNOFF PASS | not signed off: 25 checks pass; slack, clocks, electrical open, and equiv and rtl open on a 'tool:' row (FAIL at the release bars) | run `agg_tile_route_7`, `runs/release_1_0.rst` |
+| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode | run `agg_part_route_7` (sign-off's own extraction) |
+| Core clock, tile | 850 MHz at SS, hold at FF | setup -17.1 ps at SS in func and bist (2 endpoints), -141.9 ps in shift (`scan_en`, 198 endpoints), scan outputs -26.3 ps outside shift; hold -21.5 ps at FF in every mode (49 endpoints) | run `agg_tile_route_7` (sign-off's own extraction) |
+| Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | bench run `workload`, run `agg_tile_throughput`, sign-off `goals` |
+| Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` |
+| Bench, bit exact against the reference model | every run passes | every item passes (13 at the partition with its own testbench, 14 at the tile); every gate-level run on both final netlists | sign-off `bench`, `gatesim` of runs `agg_part_route_7`, `agg_tile_route_7`; run `agg_part_bench_1` |
 | Coverage from RTL freeze | 90% of lines and branches, in CI | partition 99.77% / 99.70%, tile 99.86% / 99.63% | runs `agg_part_bench_1`, `agg_tile_throughput` |
-| Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | run `agg_tile_throughput` |
-| Partition size | at most 44,000 cells | 39,589 synthesized on the present RTL | run `agg_part_route_7` |
-| Spine size | at most 64,000 cells | 68,415 synthesized on the present RTL (63,989 at 67799ee); sign-off counted 57,077 without buffers and ties at 67799ee | runs `agg_tile_throughput`, `agg_tile_route_3` |
-| Outline, frozen at RTL freeze | partition 18,760 um2, tile 124,300 um2 | partition 136.7 x 137.2 um (18,754 um2) on the present RTL, tile 587.1 x 211.7 um (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_scan_1` |
+| Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | run `agg_tile_route_7` |
+| Partition size | at most 44,000 cells | 39,589 synthesized | run `agg_part_route_7` |
+| Spine size | at most 64,000 cells | 67,990 synthesized (Yosys's count), 67,981 by sign-off's count; sign-off's `size` check passes | run `agg_tile_route_7` |
+| Outline, frozen at RTL freeze | partition 18,760 um2, tile 124,300 um2 | partition 136.7 x 137.2 um (18,754 um2), tile 587.1 x 211.7 um (124,275 um2) (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
-| SLVT share | at most 32% | 12.6% partition (present RTL), 11.0% tile (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_3` |
+| SLVT share | at most 32% | 12.6% partition, 10.9% tile (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 67.8 ps, insertion 302.7 ps, slew 22.1 ps at TT (`scripts/check_clocks`) | run `agg_part_route_7` |
-| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | present RTL at the tree stage: spine registers 363.6 to 484.1 ps (spread 120.5 ps), SRAMs to 467.7 ps, partitions +43.8 to +45.7 ps from the spine's mean but 506 to 508 ps of insertion, clock slew 51.1 ps at TT, fabric registers in shift within the core's spread (`scripts/check_clocks`, fail); routed at 67799ee: spread 338.5 ps, insertion 629.6 ps | runs `agg_tile_route_5`, `agg_tile_route_3` |
-| Scan chains | 4 per partition and 4 in the spine, within 10% | partition on the present RTL: four chains of 2,527 and 2,528, each shifted through (`scripts/scan_shift`); routed tile at 67799ee 39.5% apart; 20 chains of 2,761 to 2,762 flops on the placed tile of the present RTL (`scripts/check_floorplan` passes) | runs `agg_part_route_7`, `agg_tile_route_3`, `agg_tile_route_6` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS) on the present RTL; tile 1.12% / 1.76% on the routed trial of the present RTL with the new grid (4.52% / 6.01% at 67799ee with the old grid) (sign-off's ir check) | runs `agg_part_route_7`, `agg_tile_route_5`, `agg_tile_route_3` |
-| DRC, LVS | clean | partition on the present RTL: lvs, drc (40 of 196 windows) and routing pass; tile at 67799ee: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_3` |
-| Flat timing, both levels, three modes | met in every mode | setup -240.3 ps at SS (func, bist), hold -12.7 ps at FF, hold -616.1 ps at SS in shift: FLAT TIMING FAIL | run `flat_timing_1` |
-| Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `handoff_1` |
-| CI time | about 20 minutes | 17 min 59 s on 8 cores in a clean clone with an empty HOME (commit 98b4f95); 23 min 27 s on 6 cores beside two tile runs (commit 06a2768) | this pass |
+| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | spine registers 425.4 to 577.3 ps at SS (spread 151.9 ps), SRAMs 458 to 465 ps, partitions' registers +89.7 to +125.0 ps from the spine's mean with up to 626.7 ps of insertion, clock slew 74.6 ps at TT (`scripts/check_clocks`, fail); port skew passes in every mode (sign-off `clocks`) | run `agg_tile_route_7` |
+| Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,761 and 2,762 flops (0.0% apart), each shifted through (`scripts/check_floorplan`, `scripts/scan_shift`) | run `agg_tile_route_7` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS); tile 1.33% / 1.90% (sign-off's `ir`) | runs `agg_part_route_7`, `agg_tile_route_7` |
+| Power on the workload, TT | estimate | partition 31.8 mW, tile 170.3 mW with four partitions | sign-off `power` |
+| DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
+| Flat timing, both levels, three modes | met in every mode | setup -95.7 ps at SS in func and bist, hold -35.6 ps at FF in every mode; shift setup +46.1 ps: FLAT TIMING FAIL | run `agg_tile_route_7` (`scripts/flat_timing`) |
+| Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
+| CI time | about 20 minutes | 15 min 15 s on 8 cores in a clean clone of 722a4a4 with an empty HOME, beside the release's own checks | this pass |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
@@ -66,72 +71,59 @@ Closed:
 - The RTL of both levels, with the throughput change, and the Murphi models of the
   gather protocol (`make model`, outside CI).
 - The self-checking testbench, the partition's own testbench and the bit-exact
-  reference model. Every run passes.
-- Coverage and mutants at both levels in CI.
+  reference model. Every run passes, on the RTL and on both final netlists.
+- Coverage and mutants at both levels.
 - Throughput: 14.26 multiply-accumulates a cycle against 14 (seeds 2 to 6 give
   14.22 to 14.35).
-- The partition on the present RTL: signed off in the frozen outline (run
-  `agg_part_route_7`), and its own checks pass on the final database
-  (`check_floorplan`, `check_clocks`, `scan_shift`).
+- The partition: signed off in the frozen outline (run `agg_part_route_7`), and its own
+  checks pass on the final database (`check_floorplan`, `check_clocks`, `scan_shift`).
+- The tile, routed through the committed flow with no routing violation (run
+  `agg_tile_route_7`): the frozen outline, the partition's final abstract (sign-off's
+  `macros` passes), the top grid's IR drop (1.33% / 1.90% against 2.5%), the chain
+  balance (20 chains of 2,761 to 2,762), port skew in every mode, DRC, LVS, gate-level
+  simulation, mutants and the goals pass; `check_floorplan`, `scan_shift`,
+  `bist_paths` and `xcheck.sh` pass on its final database.
+- `make handoff` builds the views of both levels (GDS, LEF, Liberty at three corners,
+  netlists with and without supply pins, SPEF, SDC of each mode) from the final
+  databases, with the partition budgets and the pin-order files (run
+  `agg_tile_route_7`).
 - The own checks (`check_floorplan`, `check_clocks`, `scan_shift`, `flat_timing`,
   `xcheck.sh`, `bist_paths`) have each been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
-- `make handoff` builds the views of both levels (GDS, LEF, Liberty at three corners,
-  netlists with and without supply pins, SPEF, SDC of each mode) from the final
-  databases, with the partition budgets and the pin-order files (run `handoff_1`, on
-  the layouts of 67799ee).
 
-Open, each listed in `signoff/pending` with its figure:
-- The tile on the present RTL is not signed off. Its run through the committed flow
-  reached global route (run `agg_tile_route_6`); a trial with stand-in partition views
-  went on to detailed route (run `agg_tile_route_5`).
-- Tile timing: the trial's global route, with the tile's own step for the scan inputs
-  that hold repair leaves and a last setup repair, reads -6.6 ps of setup at SS (one
-  endpoint, `scan_out[13]`) and +4.3 ps of hold at FF, and the committed flow's
-  -4.3 ps and +2.3 ps (run `agg_tile_route_6`). The trial's detailed route,
-  made before that step existed, finished with no routing violation at -75.6 ps of
-  setup and -30.0 ps of hold by the flow's extraction; its worst paths are the
-  partitions' scan chains to `scan_out` in the functional mode and the write-back's
-  row send (run `agg_tile_route_5`). The last signed-off figures are those of the tile
-  at 67799ee (run `agg_tile_route_3`).
-- Tile clock tree: the gate groups now balance within -17 to +11 ps of the free
-  registers' mean and clock slew at TT is 51.1 ps, but gates of one group still
-  spread the spine's registers over about 120 ps with up to 486 ps of insertion, the
-  SRAMs come 28 to 44 ps after the mean, and the partitions' registers reach 506 to
-  508 ps at SS, over the 450 ps limit for any tree on this floorplan (run
-  `agg_tile_route_5`, tree stage).
-- The H-tree's level-one nets read 109 to 200 ps at SS with the global router's wires,
-  against about 80 ps in the tree stage's placement estimate, so the balance made at the
-  tree stage does not hold at global route: in the committed flow the east half came
-  62 ps later than the west, and setup stood at -124.0 ps after the shared stage's
-  repair; the tile's own step repaired it to -4.3 ps (run `agg_tile_route_6`). The trunk
-  must still be routed, or balanced, as the global router routes it.
-- Sign-off's own checks on the routed trial (run `agg_tile_route_5`, partial run):
-  static IR drop passes with the new grid (1.12% VDD, 1.76% VSS against 2.5%) and
-  port skew passes in every mode, but 273 pins are over the 320 ps slew limit at SS
-  (the test clock mux's gates and the scan enables) and clock slew at TT is 100.7 ps
-  on the fill gate's leaves of that tree version. The partition abstract and the chain
-  balance are in the flow but have not been through sign-off on a routed tile. The
-  committed flow's tile at the end of global route still has 190 pins over 320 ps
-  (run `agg_tile_route_6`): clock-gate test enables on `test_mode`, which the global
-  route's repair leaves while the flow's mode holds it, the test clock mux's gates and
-  two clock nets.
-- Flat timing waits for a routed tile on the present RTL.
-- The ECO stage fixes hold by threshold-voltage swaps without routing; when it must add
-  buffers it routes the whole design again (56 minutes for three buffers in the
-  partition, run `agg_part_route_7`).
-- The release (version 1.0) has not been made.
+Open, each listed in `signoff/pending` with its figure and attempts:
+- Tile timing (sign-off `slack`): setup -17.1 ps at SS (2 endpoints), -141.9 ps in
+  shift on `scan_en`, the scan outputs -26.3 ps outside shift against this
+  configuration's own 40% share, and hold -21.5 ps at FF (49 endpoints into the
+  partitions' inputs). The routed tree clocks the partitions 90 to 125 ps after the
+  spine's registers, where the tree stage's estimate had them matched, and the
+  H-tree's two halves differ by up to 65 ps with routed wires.
+- Tile clock tree: `check_clocks` fails (spread 151.9 ps, insertion up to 577.3 ps in
+  the spine and 626.7 ps in the partitions, SRAMs to 465 ps); sign-off's clock slew at
+  TT is 74.6 ps on 13 pins.
+- Slew: 241 pins over 320 ps at SS (sign-off `electrical`), on placement's buffer
+  trees of `scan_en` and `test_mode`, one write-back buffer, and the test clock mux's
+  gate. The repairs before routing judged them on estimated wires; the ECO stage
+  cannot yet repair them on extracted ones.
+- The partitions' `scan_in` pins fail sign-off's `equiv` and `rtl`, since the flow
+  feeds them from the chain-balance segments and `[[inserted]]` can name only the
+  tile's own ports; `rtl` then leaves 34 registers undecided. Both stand as rows
+  starting with 'tool:'; `scan_shift` and the gate-level runs stand in.
+- Flat timing: setup -95.7 ps, hold -35.6 ps (627 endpoints); the partition budgets
+  held in 40 to 53 of 64 groups.
+- The ECO stage's buffered form (slew and hold buffers, full reroute) has not run to
+  its end; the committed form swaps threshold voltages only.
 
 Weaknesses found and not yet fixed:
 - check_clocks does not compare its register count with the netlist, and its setup and
   hold lines are of the functional mode only.
 - The partition's view gives each input one setup and hold value at an ideal
-  transition; the new limit keeps the tile from driving it slowly, but the value
-  itself is not checked against flat timing per pin.
+  transition; flat timing reads hold into the partitions 14 ps worse than the views.
 - Make's content stamps cover whole files: a change to a stage script that both levels
   share (`flow/route.tcl`, `flow/backend.mk`) reruns the signed-off partition's stages,
   so the tile's own steps live in files of its own. Trial runs called the stages
-  directly.
+  directly. A `make agg_tile-gds` in this pass rebuilt the partition's early stages for
+  a cause not found (run `agg_tile_route_7`).
 - The throughput margin is thin: one cycle of timing change moves the figure by up to
   0.3.
 - The row close's merge search does not hold its pointer on a hit, against its
