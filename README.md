@@ -150,6 +150,7 @@ Verilator, Icarus Verilog 13 and, for `make model`, rumur.
 | `make place` | Both levels to placement |
 | `make agg_part-gds`, `make agg_tile-gds` | A level through clock tree, routing, hold ECO and finish to GDS |
 | `make signoff` | The sign-off command on both levels, then the own checks (check_floorplan, check_clocks, scan_shift, flat_timing, xcheck) |
+| `scripts/budget_table` | The specification's table of the partition budget in flat timing, from `scripts/flat_timing`'s output |
 
 Layout: `rtl/` RTL, `tb/` testbench and macro models, `model/` reference model,
 `tests/cases/` generated test inputs with their generator, `murphi/` protocol models,
