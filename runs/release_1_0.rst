@@ -61,8 +61,14 @@ Open at this release
 --------------------
 
 The release bars fail every item that the pending list holds open, so the
-tile's five open checks read FAIL here; without the bars the same checks read
-OPEN (run ``agg_tile_route_7``). Every other check of the tile passed,
+tile's five open checks read FAIL here. Run again after the release without the
+bars (``signoff run signoff/agg_tile.toml -j 12``, same databases and pending
+list), the tile reads:
+
+.. code-block:: text
+
+   SIGNOFF OPEN agg_tile (not signed off): 25 passed; open: equiv, rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+ Every other check of the tile passed,
 ``record`` included (its figures equal those recorded at commit 7934ea5).
 
 * ``slack``: setup -17.1 ps at SS in func and bist (2 endpoints), -141.9 ps in

@@ -21,8 +21,9 @@ the partition is signed off (SIGNOFF PASS, also at the release bars), the tile i
 at the release bars it reads SIGNOFF FAIL with 25 checks passed, and every item that
 fails stands under a row of the pending list (slack, clocks, electrical, and the
 partitions' scan inputs in equiv and rtl, which the sign-off command cannot take as
-rewired). No run without the release bars has been made since the rtl row was added,
-so the tile's SIGNOFF OPEN is not on record. The release run
+rewired). Without the release bars, on the same databases and pending list, it reads
+SIGNOFF OPEN: 25 passed; open: equiv, rtl, slack, clocks, electrical (a second run of
+commit 7934ea5's configuration, after the release). The release run
 is recorded in `runs/release_1_0.rst` (run from commit 7934ea5; later commits change
 only documents, records and a table generator); the tile's layout and sign-off
 in run `agg_tile_route_7`, the partition's in run `agg_part_route_7`.
@@ -36,7 +37,7 @@ list and figures of commit 7934ea5).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, `runs/release_1_0.rst` |
-| Tile sign-off | SIGNOFF PASS | not signed off: 25 checks pass; slack, clocks, electrical open, and equiv and rtl open on a 'tool:' row (FAIL at the release bars) | run `agg_tile_route_7`, `runs/release_1_0.rst` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 25 checks pass; slack, clocks, electrical open, and equiv and rtl open on a 'tool:' row (FAIL at the release bars) | run `agg_tile_route_7`, `runs/release_1_0.rst` |
 | Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode | run `agg_part_route_7` (sign-off's own extraction) |
 | Core clock, tile | 850 MHz at SS, hold at FF | setup -17.1 ps at SS in func and bist (2 endpoints), -141.9 ps in shift (`scan_en`, 198 endpoints), scan outputs -26.3 ps outside shift; hold -21.5 ps at FF in every mode (49 endpoints) | run `agg_tile_route_7` (sign-off's own extraction) |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | bench run `workload`, run `agg_tile_throughput`, sign-off `goals` |
