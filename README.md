@@ -106,10 +106,13 @@ Open, each listed in `signoff/pending` with its figure and attempts:
   trees of `scan_en` and `test_mode`, one write-back buffer, and the test clock mux's
   gate. The repairs before routing judged them on estimated wires; the ECO stage
   cannot yet repair them on extracted ones.
-- The partitions' `scan_in` pins fail sign-off's `equiv` and `rtl`, since the flow
-  feeds them from the chain-balance segments and `[[inserted]]` can name only the
-  tile's own ports; `rtl` then leaves 34 registers undecided. Both stand as rows
-  starting with 'tool:'; `scan_shift` and the gate-level runs stand in.
+- The partitions' `scan_in` pins, which the flow feeds from the chain-balance
+  segments, failed sign-off's `equiv` and `rtl` in run `agg_tile_route_7`. The tile's
+  `[[inserted]]` entry now holds them at 0 with `scan_en` (they are scan data inputs,
+  which a partition selects only in shift); a run of both checks alone on the routed
+  tile of run `agg_tile_route_7` (sign-off 1.6d, `--only equiv,rtl`) passed both, with
+  28 of 47,389 compare points of `rtl` resting on its random runs. The two 'tool:'
+  rows are dropped; a whole sign-off run with this entry has not been made yet.
 - Flat timing: setup -95.7 ps, hold -35.6 ps (627 endpoints); the partition budgets
   held in 40 to 53 of 64 groups.
 - The ECO stage's buffered form (slew and hold buffers, full reroute) has not run to
