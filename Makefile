@@ -119,13 +119,21 @@ build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_
 	else mv build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb; fi
 	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend)
 
-# The tile's ECO times every sign-off mode, repairs slew with test_mode
-# freed, and routes again only the nets whose pins changed or moved
-# (flow/agg_tile/eco.tcl), after a session that only extracts.
-build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
+# The tile's ECO times every sign-off mode (flow/agg_tile/eco.tcl), each form
+# after a session that only extracts: first the buffered form, which rebuilds
+# the scan_en and test_mode buffer networks as trees, splits the nets over the
+# slew limit (flow/agg_tile/rebuffer.tcl), adds hold buffers and routes the
+# tile again from its guides; then threshold-voltage swaps on that routed
+# database, which move no pin.
+build/agg_tile/10_rebuffer.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl flow/agg_tile/rebuffer.tcl)
+	rm -f build/agg_tile/10_rebuffer_failed.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_rebuffer_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_route.odb ECO_OUTPUT=10_rebuffer.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_rebuffer) $(backend) ECO_STEP=repair ECO_BUFFERS=1 ECO_INPUT=10_route.odb ECO_OUTPUT=10_rebuffer.odb ECO_HOLD_MARGIN=15 ECO_SETUP_TARGET=5
+
+build/agg_tile/10_eco.odb: build/agg_tile/10_rebuffer.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
 	rm -f build/agg_tile/10_eco_failed.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_rebuffer.odb ECO_OUTPUT=10_eco.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_BUFFERS=0 ECO_INPUT=10_rebuffer.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
 
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the

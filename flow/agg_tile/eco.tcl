@@ -4,27 +4,31 @@ set_thread_count $::env(NUM_CORES)
 # TILE ECO ON THE ROUTED DATABASE
 # The shared ECO stage (flow/eco.tcl) repairs hold at the fast corner of the
 # flow's own mode. The tile's own stage times every sign-off mode named in
-# REPAIR_MODES, as the tile's global route does, and takes two forms:
-# - ECO_BUFFERS=0: slower threshold voltages on the hold paths only. A swap
-#   keeps the cell's footprint and pins, so the wires stand and nothing is
-#   routed.
-# - ECO_BUFFERS=1: the swaps, then slew and capacitance repair with test_mode
-#   freed (case analysis hides that net from repair in every mode), then hold
-#   buffers, and a new detailed route of every signal net from its guides.
-# Routing only the nets whose pins changed does not save time on this build:
-# on the routed trial of run agg_tile_route_5, with 1,168 new cells and the
-# wires of 1,134 nets destroyed, the router's first pass went over the whole
-# die at the pace of a full route (10% in 7 min 29 s on 3 threads, 20.9 GB,
-# against 1 min 1 s on 12 threads for the full route), as the shared stage's
-# record found on the partition (run eco_1).
+# REPAIR_MODES, as the tile's global route does, and takes two forms, which
+# the tile runs one after the other (ECO_INPUT to ECO_OUTPUT):
+# - ECO_BUFFERS=1 (10_route.odb to 10_rebuffer.odb): faster threshold
+#   voltages and larger cells on the setup paths, slower threshold voltages
+#   on the hold paths, then the rebuffering of flow/agg_tile/rebuffer.tcl
+#   (scan_en and test_mode as trees, the nets over the slew limit split),
+#   hold buffers, and a new detailed route of every signal net from its
+#   guides.
+# - ECO_BUFFERS=0 (10_rebuffer.odb to 10_eco.odb): threshold-voltage swaps
+#   only. A swap keeps the cell's footprint and pins, so the wires stand and
+#   nothing is routed.
+# Routing only the nets whose pins changed does not serve on this build:
+# with 300 hold buffers on the routed tile and the wires of their 595 nets
+# gone (the resizer drops the wires of every net that it changes), the
+# router stopped 8 minutes in with DRT-1231 on a scan enable beside a new
+# buffer (u_writeback/capture[38], a net that was not touched); with that
+# net's wire destroyed too, its first pass took 21 minutes on 12 threads
+# and left 1,628 violations, where a full route's first pass takes about 10.
 # The routed database is extracted first in a session of its own
 # (ECO_STEP=extract), since extraction rewrites every wire and drops the
 # router's patches (run eco_1); the repair session reads that SPEF.
-
-# The committed form. A full detailed route takes about 2 h 15 min on 12
-# threads, so the buffered form is run as a trial (ECO_BUFFERS=1 in the
-# environment) until it has been judged at sign-off.
 set buffers [expr {[info exists ::env(ECO_BUFFERS)] ? $::env(ECO_BUFFERS) : 0}]
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_route.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "10_eco.odb"}]
+set stem [file rootname $output]
 
 # CORNERS AND MODES
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -34,14 +38,14 @@ foreach corner $corners {
     read_liberty $lib
   }
 }
-set spef $::env(BUILD_DIR)/10_eco_before.spef
+set spef $::env(BUILD_DIR)/${stem}_before.spef
 foreach mode $::env(REPAIR_MODES) {
   set_mode $mode
   foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
   }
 }
-read_db $::env(BUILD_DIR)/10_route.odb
+read_db $::env(BUILD_DIR)/$input
 set block [ord::get_db_block]
 
 # NAMES
@@ -320,8 +324,8 @@ lappend report_lines {*}[slacks "after [llength $swapped] slower threshold volta
 # NEW CELLS
 if {!$buffers} {
   lappend report_lines "slew violations over all scenes, not repaired in this form: [slew_count]"
-  save_stage 10_eco.odb
-  set report $::env(BUILD_DIR)/10_eco.rpt
+  save_stage $output
+  set report $::env(BUILD_DIR)/${stem}.rpt
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
   set channel [open $report a]
@@ -344,30 +348,49 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 detailed_placement
 
-# SLEW AND CAPACITANCE
-# test_mode is held by case analysis in every mode, so repair never saw its
-# net, which reached 79 clock-gate test enables at up to 599 ps at SS (run
-# agg_tile_route_6). It is freed in every mode while repair_design runs, and
-# held again after.
-set slews_before [slew_count]
-set held {}
-foreach mode $::env(REPAIR_MODES) {
-  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
-  set value [expr {$mode eq "shift" ? 1 : 0}]
-  dict set held $mode $value
-  unset_case_analysis [get_ports test_mode]
+# LARGER CELLS
+# Along each setup path still under the target, a driver whose footprint may
+# change now is tried at the next larger size of its function (for a setup
+# miss at SS in func, m_axi_rvalid into a read-buffer clock gate's enable
+# behind an AO21x1, run agg_tile_route_7), kept on the same terms as a swap.
+# Resized cells are freed for legalization.
+proc larger_cells {name} {
+  set larger [rebuffer::larger_cell $name]
+  return [expr {$larger eq "" ? {} : [list $larger]}]
 }
-repair_design -verbose
-dict for {mode value} $held {
-  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
-  set_case_analysis $value [get_ports test_mode]
+source $::env(PROJECT_ROOT)/flow/agg_tile/rebuffer.tcl
+set enlarged {}
+set tried [dict create]
+set count [swap_pass max $setup_target larger_cells $margin $setup_target tried enlarged]
+puts "larger cells: $count setup endpoints under $setup_target ps, [llength $enlarged] cells enlarged"
+foreach name $enlarged {
+  [rebuffer::find_inst $name] setPlacementStatus PLACED
+}
+sta::find_requireds
+lappend report_lines {*}[slacks "after [llength $enlarged] larger cells"]
+
+# REBUFFERING
+# By flow/agg_tile/rebuffer.tcl, from the pins over 85% of the slew limit on
+# the extracted wires at SS in every mode named in REPAIR_MODES.
+set slews_before [slew_count]
+set slow_nets [rebuffer::slow_nets [expr {0.85 * 320}] 320 $::env(REPAIR_MODES) [lindex $corners 0]]
+foreach net_name $slow_nets {
+  puts "rebuffer: $net_name: [rebuffer::mend $net_name]"
+}
+foreach port {scan_en test_mode} {
+  rebuffer::network $port
+}
+rebuffer::network_below [rebuffer::find_net test_en] test_en
+foreach name $rebuffer::resized {
+  [rebuffer::find_inst $name] setPlacementStatus PLACED
 }
 set slews_after [slew_count]
-lappend report_lines "slew violations over all scenes: $slews_before before repair_design, $slews_after after"
+lappend report_lines "rebuffering: [llength $rebuffer::inserted] buffers added, [llength $rebuffer::removed] removed,\
+  [llength $rebuffer::resized] drivers enlarged; pins over the slew limit, new nets without wires: $slews_before before, $slews_after after"
 puts [lindex $report_lines end]
 
 # HOLD
-# Buffers for what the swaps and the slew repair left under the margin.
+# Buffers for what the swaps and the rebuffering left under the margin.
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
 # A slew buffer was left on a locked cell (wire29817 over place12379 on the
@@ -442,32 +465,35 @@ lappend report_lines $summary
 set violations 0
 set antennas 0
 if {$cleared} {
-  detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $::env(BUILD_DIR)/${stem}_drc.rpt -drc_report_iter_step 5 -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_eco_antenna.rpt]
+  set antennas [check_antennas -report_file $::env(BUILD_DIR)/${stem}_antenna.rpt]
 }
 lappend report_lines "ECO detailed route: $violations violations, $antennas antenna nets"
 puts [lindex $report_lines end]
 if {$violations || $antennas} {
-  save_stage 10_eco_failed.odb
+  save_stage ${stem}_failed.odb
   error "the ECO's detailed route left $violations violations and $antennas antenna nets"
 }
-save_stage 10_eco.odb
+save_stage $output
 
 # REPORT
 # The saved database is extracted again, as finish will.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set routed_spef $::env(BUILD_DIR)/10_eco_after.spef
+set routed_spef $::env(BUILD_DIR)/${stem}_after.spef
 write_spef $routed_spef
 foreach scene [get_scenes] {
   read_spef -corner $scene $routed_spef
 }
 lappend report_lines {*}[slacks "after the ECO"]
 lappend report_lines "slew violations over all scenes after the ECO: [slew_count]"
-set report $::env(BUILD_DIR)/10_eco.rpt
+set report $::env(BUILD_DIR)/${stem}.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
 set channel [open $report a]
 puts $channel [join $report_lines \n]
 close $channel
 file delete $spef $routed_spef
+
+# The session ends here, as the swap-only form does.
+exit
