@@ -1,38 +1,39 @@
 Runs
 ====
 
-==================  ========  =============  ========  ==========  =========  ========  =====  ==========
-run                 level     stage reached  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC    area (um2)
-==================  ========  =============  ========  ==========  =========  ========  =====  ==========
-agg_part_synthesis  agg_part  synthesis      n/a       n/a         n/a        n/a       n/a    11,529
-agg_part_place_1    agg_part  placement      +70.9     0           -9.4       0.34%     n/a    12,474
-agg_part_place_2    agg_part  placement      +92.1     0           -9.6       0.63%     n/a    12,150
-agg_part_place_3    agg_part  placement      +169.6    0           -8.5       0.77%     n/a    9,513
-agg_part_place_4    agg_part  placement      +193.9    0           -8.7       0.58%     n/a    9,526
-agg_part_route_1    agg_part  clock tree     +2.9      0           -18.0      n/a       n/a    n/a
-agg_part_route_2    agg_part  GDS, sign-off  +131.1    0           +0.7       0         1      10,674
-agg_part_route_3    agg_part  clock tree     n/a       n/a         n/a        n/a       n/a    n/a
-agg_part_route_4    agg_part  GDS, sign-off  +90.1     0           +2.6       0         0      10,618
-agg_part_route_5    agg_part  GDS, sign-off  +123.9    0           +5.4       0         0      10,688
-agg_tile_route_1    agg_tile  clock tree     +12.3     0           +9.7       42,314    n/a    89,557
-agg_tile_route_2    agg_tile  global route   -59.5     -233.5      -9.2       0         n/a    89,842
-agg_tile_route_3    agg_tile  GDS, sign-off  -103.9    -3,404      -616.1     0         0      89,842
-agg_tile_place_1    agg_tile  placement      -4,767    -8,186,730  -4,888     1.93%     n/a    111,353
-agg_tile_place_2    agg_tile  placement      -83.5     -2,252      -6.0       1.00%     n/a    110,441
-agg_tile_place_3    agg_tile  placement      -338.7    -84,856     -5.6       1.61%     n/a    88,171
-agg_tile_place_4    agg_tile  placement      +5.9      0           +1.9       1.22%     n/a    88,337
-agg_tile_scan_1     agg_tile  placement      +20.4     0           -4.9       0.95%     n/a    87,925
-agg_tile_grid_1     agg_tile  placement      +4.4      0           -6.0       0         n/a    87,913
-agg_tile_hold_1     agg_tile  global route   -37.7     -402.3      -475.0     4 gcells  n/a    89,882
-eco_1               agg_part  ECO, stopped   +37.9     0           +10.0      n/a       1,271  n/a
-agg_tile_cts_3      agg_tile  clock tree     +3.8      0           +8.8       n/a       n/a    89,276
-agg_part_route_6    agg_part  routed         +35.8     0           +0.6       0         0      10,702
-agg_tile_route_4    agg_tile  global route   -32.6     -9,787.7    -72.3      6 gcells  n/a    89,343
-agg_part_route_7    agg_part  GDS, sign-off  +95.4     0           +4.8       0         0      10,690
-agg_tile_route_5    agg_tile  finish, trial  -75.6     -3,140.1    -30.0      0         0      90,412
-agg_tile_route_6    agg_tile  global route   -4.3      -4.3        +2.3       0         n/a    n/a
-agg_tile_route_7    agg_tile  GDS, sign-off  -17.1     -33.5       -21.5      0         0      90,283
-==================  ========  =============  ========  ==========  =========  ========  =====  ==========
+===================  ========  =============  ========  ==========  =========  ========  =====  ==========
+run                  level     stage reached  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC    area (um2)
+===================  ========  =============  ========  ==========  =========  ========  =====  ==========
+agg_part_synthesis   agg_part  synthesis      n/a       n/a         n/a        n/a       n/a    11,529
+agg_part_place_1     agg_part  placement      +70.9     0           -9.4       0.34%     n/a    12,474
+agg_part_place_2     agg_part  placement      +92.1     0           -9.6       0.63%     n/a    12,150
+agg_part_place_3     agg_part  placement      +169.6    0           -8.5       0.77%     n/a    9,513
+agg_part_place_4     agg_part  placement      +193.9    0           -8.7       0.58%     n/a    9,526
+agg_part_route_1     agg_part  clock tree     +2.9      0           -18.0      n/a       n/a    n/a
+agg_part_route_2     agg_part  GDS, sign-off  +131.1    0           +0.7       0         1      10,674
+agg_part_route_3     agg_part  clock tree     n/a       n/a         n/a        n/a       n/a    n/a
+agg_part_route_4     agg_part  GDS, sign-off  +90.1     0           +2.6       0         0      10,618
+agg_part_route_5     agg_part  GDS, sign-off  +123.9    0           +5.4       0         0      10,688
+agg_tile_route_1     agg_tile  clock tree     +12.3     0           +9.7       42,314    n/a    89,557
+agg_tile_route_2     agg_tile  global route   -59.5     -233.5      -9.2       0         n/a    89,842
+agg_tile_route_3     agg_tile  GDS, sign-off  -103.9    -3,404      -616.1     0         0      89,842
+agg_tile_place_1     agg_tile  placement      -4,767    -8,186,730  -4,888     1.93%     n/a    111,353
+agg_tile_place_2     agg_tile  placement      -83.5     -2,252      -6.0       1.00%     n/a    110,441
+agg_tile_place_3     agg_tile  placement      -338.7    -84,856     -5.6       1.61%     n/a    88,171
+agg_tile_place_4     agg_tile  placement      +5.9      0           +1.9       1.22%     n/a    88,337
+agg_tile_scan_1      agg_tile  placement      +20.4     0           -4.9       0.95%     n/a    87,925
+agg_tile_grid_1      agg_tile  placement      +4.4      0           -6.0       0         n/a    87,913
+agg_tile_hold_1      agg_tile  global route   -37.7     -402.3      -475.0     4 gcells  n/a    89,882
+eco_1                agg_part  ECO, stopped   +37.9     0           +10.0      n/a       1,271  n/a
+agg_tile_cts_3       agg_tile  clock tree     +3.8      0           +8.8       n/a       n/a    89,276
+agg_part_route_6     agg_part  routed         +35.8     0           +0.6       0         0      10,702
+agg_tile_route_4     agg_tile  global route   -32.6     -9,787.7    -72.3      6 gcells  n/a    89,343
+agg_part_route_7     agg_part  GDS, sign-off  +95.4     0           +4.8       0         0      10,690
+agg_tile_route_5     agg_tile  finish, trial  -75.6     -3,140.1    -30.0      0         0      90,412
+agg_tile_route_6     agg_tile  global route   -4.3      -4.3        +2.3       0         n/a    n/a
+agg_tile_route_7     agg_tile  GDS, sign-off  -17.1     -33.5       -21.5      0         0      90,283
+agg_tile_rebuffer_1  agg_tile  GDS, sign-off  -23.5     -29.8       +3.9       0         0      90,500
+===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
 OCV and the specification's uncertainty. Overflow is the placer's routing
@@ -79,3 +80,9 @@ finished after the tile's own ECO stage (threshold-voltage swaps only); its
 slacks are sign-off's, in func (setup at SS, TNS over the 2 missing
 endpoints) and at FF in every mode (hold), and its area is finish's design
 area. In shift sign-off reads -141.9 ps of setup.
+
+
+The row of ``agg_tile_rebuffer_1`` is the routed tile of ``agg_tile_route_7``
+after the tile's ECO in both forms (rebuffering, hold buffers and a new
+detailed route, then threshold-voltage swaps) and finish; its slacks are
+sign-off's as in the row above. Shift setup passes.

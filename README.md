@@ -11,7 +11,7 @@ memory BIST and 20 scan chains.
 
 ![Routed tile](runs/agg_tile_layout.png)
 
-The picture is the routed tile of run `agg_tile_route_7` drawn from its GDS without
+The picture is the routed tile of run `agg_tile_rebuffer_1` drawn from its GDS without
 wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four partitions along
 the north with their macros (white), and the spine's cells along the south.
 
@@ -28,18 +28,28 @@ is recorded in `runs/release_1_0.rst` (run from commit 7934ea5; later commits ch
 only documents, records and a table generator); the tile's layout and sign-off
 in run `agg_tile_route_7`, the partition's in run `agg_part_route_7`.
 
+Since the release, the tile's ECO rebuilds placement's buffer chains on `scan_en`,
+`test_mode` and the clock gates' test enable as trees, splits the nets over the slew
+limit, adds hold buffers and routes the tile again (run `agg_tile_rebuffer_1`, flow
+commit 8aae300, on the routed database of run `agg_tile_route_7`). Sign-off reads
+SIGNOFF OPEN on it: 26 passed; open: slack (setup -23.5 ps at SS on two endpoints,
+scan outputs -17.3 ps outside shift), clocks (clock slew 77.8 ps at TT on 15 pins),
+electrical (48 pins over the slew limit at SS). Hold and shift setup now pass in every
+mode. This database is not released; its hand-off views have not been written again.
+
 ## Targets and results
 
 Figures are of the present RTL unless the source says otherwise. Sign-off's own
-figures are from the runs named (tile: `agg_tile_route_7`, flow commit ca50aff, pending
-list and figures of commit 7934ea5).
+figures are from the runs named (tile: `agg_tile_rebuffer_1`, flow commit 8aae300, run
+from the working tree of that commit with its record's pending list; release 1.0's
+tile is `agg_tile_route_7`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, `runs/release_1_0.rst` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 25 checks pass; slack, clocks, electrical open, and equiv and rtl open on a 'tool:' row (FAIL at the release bars) | run `agg_tile_route_7`, `runs/release_1_0.rst` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass; slack, clocks, electrical open (release 1.0: 25 pass, FAIL at the release bars) | run `agg_tile_rebuffer_1`; `runs/release_1_0.rst` |
 | Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode | run `agg_part_route_7` (sign-off's own extraction) |
-| Core clock, tile | 850 MHz at SS, hold at FF | setup -17.1 ps at SS in func and bist (2 endpoints), -141.9 ps in shift (`scan_en`, 198 endpoints), scan outputs -26.3 ps outside shift; hold -21.5 ps at FF in every mode (49 endpoints) | run `agg_tile_route_7` (sign-off's own extraction) |
+| Core clock, tile | 850 MHz at SS, hold at FF | setup -23.5 ps at SS in func and bist (2 endpoints), scan outputs -17.3 ps outside shift; shift setup passes; hold +3.9 ps at FF in every mode | run `agg_tile_rebuffer_1` (sign-off's own extraction) |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | bench run `workload`, run `agg_tile_throughput`, sign-off `goals` |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` |
 | Bench, bit exact against the reference model | every run passes | every item passes (13 at the partition with its own testbench, 14 at the tile); every gate-level run on both final netlists | sign-off `bench`, `gatesim` of runs `agg_part_route_7`, `agg_tile_route_7`; run `agg_part_bench_1` |
@@ -51,12 +61,12 @@ list and figures of commit 7934ea5).
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
 | SLVT share | at most 32% | 12.6% partition, 10.9% tile (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 67.8 ps, insertion 302.7 ps, slew 22.1 ps at TT (`scripts/check_clocks`) | run `agg_part_route_7` |
-| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | spine registers 425.4 to 577.3 ps at SS (spread 151.9 ps), SRAMs 458 to 465 ps, partitions' registers +89.7 to +125.0 ps from the spine's mean with up to 626.7 ps of insertion, clock slew 74.6 ps at TT (`scripts/check_clocks`, fail); port skew passes in every mode (sign-off `clocks`) | run `agg_tile_route_7` |
+| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | spine registers 427.7 to 576.4 ps at SS, partitions' registers +90.1 to +127.3 ps from the spine's mean with up to 629.5 ps of insertion (`scripts/check_clocks`, fail); clock slew 77.8 ps at TT on 15 pins; port skew passes in every mode (sign-off `clocks`) | run `agg_tile_rebuffer_1` |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,761 and 2,762 flops (0.0% apart), each shifted through (`scripts/check_floorplan`, `scripts/scan_shift`) | run `agg_tile_route_7` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS); tile 1.33% / 1.90% (sign-off's `ir`) | runs `agg_part_route_7`, `agg_tile_route_7` |
-| Power on the workload, TT | estimate | partition 31.8 mW, tile 170.3 mW with four partitions | sign-off `power` |
+| Power on the workload, TT | estimate | partition 31.8 mW, tile 170.4 mW with four partitions | sign-off `power` (run `agg_tile_rebuffer_1`) |
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
-| Flat timing, both levels, three modes | met in every mode | setup -95.7 ps at SS in func and bist, hold -35.6 ps at FF in every mode; shift setup +46.1 ps: FLAT TIMING FAIL | run `agg_tile_route_7` (`scripts/flat_timing`) |
+| Flat timing, both levels, three modes | met in every mode | setup -106.1 ps at SS in func and bist (4 endpoints), hold -30.1 ps at FF in func and bist (600), -16.1 ps in shift (261); shift setup passes: FLAT TIMING FAIL | run `agg_tile_rebuffer_1` (`scripts/flat_timing`) |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
 | CI time | about 20 minutes | 15 min 15 s on 8 cores in a clean clone of 722a4a4 with an empty HOME, beside the release's own checks | this pass |
 
@@ -84,6 +94,10 @@ Closed:
   balance (20 chains of 2,761 to 2,762), port skew in every mode, DRC, LVS, gate-level
   simulation, mutants and the goals pass; `check_floorplan`, `scan_shift`,
   `bist_paths` and `xcheck.sh` pass on its final database.
+- Tile hold at FF and shift setup, in every mode, and sign-off's `equiv` and `rtl`
+  (the partitions' `scan_in` pins held at 0 with `scan_en` under `[[inserted]]`), on
+  the tile of run `agg_tile_rebuffer_1`; `check_floorplan`, `scan_shift`,
+  `bist_paths` and `xcheck.sh` pass on it too.
 - `make handoff` builds the views of both levels (GDS, LEF, Liberty at three corners,
   netlists with and without supply pins, SPEF, SDC of each mode) from the final
   databases, with the partition budgets and the pin-order files (run
@@ -92,31 +106,26 @@ Closed:
   `xcheck.sh`, `bist_paths`) have each been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 
-Open, each listed in `signoff/pending` with its figure and attempts:
-- Tile timing (sign-off `slack`): setup -17.1 ps at SS (2 endpoints), -141.9 ps in
-  shift on `scan_en`, the scan outputs -26.3 ps outside shift against this
-  configuration's own 40% share, and hold -21.5 ps at FF (49 endpoints into the
-  partitions' inputs). The routed tree clocks the partitions 90 to 125 ps after the
-  spine's registers, where the tree stage's estimate had them matched, and the
-  H-tree's two halves differ by up to 65 ps with routed wires.
-- Tile clock tree: `check_clocks` fails (spread 151.9 ps, insertion up to 577.3 ps in
-  the spine and 626.7 ps in the partitions, SRAMs to 465 ps); sign-off's clock slew at
-  TT is 74.6 ps on 13 pins.
-- Slew: 241 pins over 320 ps at SS (sign-off `electrical`), on placement's buffer
-  trees of `scan_en` and `test_mode`, one write-back buffer, and the test clock mux's
-  gate. The repairs before routing judged them on estimated wires; the ECO stage
-  cannot yet repair them on extracted ones.
-- The partitions' `scan_in` pins, which the flow feeds from the chain-balance
-  segments, failed sign-off's `equiv` and `rtl` in run `agg_tile_route_7`. The tile's
-  `[[inserted]]` entry now holds them at 0 with `scan_en` (they are scan data inputs,
-  which a partition selects only in shift); a run of both checks alone on the routed
-  tile of run `agg_tile_route_7` (sign-off 1.6d, `--only equiv,rtl`) passed both, with
-  28 of 47,389 compare points of `rtl` resting on its random runs. The two 'tool:'
-  rows are dropped; a whole sign-off run with this entry has not been made yet.
-- Flat timing: setup -95.7 ps, hold -35.6 ps (627 endpoints); the partition budgets
-  held in 40 to 53 of 64 groups.
-- The ECO stage's buffered form (slew and hold buffers, full reroute) has not run to
-  its end; the committed form swaps threshold voltages only.
+Open, each listed in `signoff/pending` with its figure and attempts (best run
+`agg_tile_rebuffer_1`):
+- Tile timing (sign-off `slack`): setup -23.5 ps at SS on two endpoints
+  (`m_axi_rvalid`, behind five hold buffers, into a read-buffer clock gate's enable),
+  and the scan outputs -17.3 ps outside shift against this configuration's own 40%
+  share. Hold at FF and shift setup pass in every mode since the ECO's rebuffering and
+  hold buffers. The routed tree clocks the partitions 90 to 127 ps after the spine's
+  registers, where the tree stage's estimate had them matched.
+- Tile clock tree: `check_clocks` fails (partitions +90.1 to +127.3 ps against the
+  spine, insertion up to 629.5 ps); sign-off's clock slew at TT is 77.8 ps on 15 leaf
+  pins of the gather queue's gated clocks.
+- Slew: 48 pins over 320 ps at SS (sign-off `electrical`, 241 before the ECO's
+  rebuffering): two clock pins that the ECO leaves alone, the inputs of driver clones
+  that the rebuffering hung on their drivers' input nets without judging those nets
+  again, and the test clock mux's inverter.
+- Flat timing: setup -106.1 ps, hold -30.1 ps (600 endpoints, worst at an output port
+  now) and -16.1 ps in shift; three attempts recorded.
+- The ECO's buffered form ran in a trial folder and was copied into the build; its
+  committed script's last line (`exit`) was added after that session, which failed on
+  its own last line after saving, and has not run since.
 
 Weaknesses found and not yet fixed:
 - check_clocks does not compare its register count with the netlist, and its setup and
