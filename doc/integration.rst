@@ -165,7 +165,8 @@ Figures
 -------
 
 The partition's figures come from run ``agg_part_route_7`` and the tile's from run
-``agg_tile_route_7``, both on the present RTL. The bench figures come from the bench
+``agg_tile_rebuffer_1`` (the routed tile of run ``agg_tile_route_7`` after the tile's
+ECO), both on the present RTL. The bench figures come from the bench
 runs named. Clock figures are at SS. Timing, power and IR rest on the SRAM macros'
 typical-only models, and the tile's on the partition's timing views, so they are
 estimates.
@@ -188,29 +189,29 @@ estimates.
      - ``LEVEL.pins``
    * - ``clk_core`` register insertion, min / mean / max
      - 234.9 / 278.2 / 302.7 ps
-     - spine 425.4 / 477.2 / 577.3 ps; SRAMs 458.1 to 465.1 ps
+     - spine 427.7 / 477.7 / 576.4 ps; SRAMs 461.4 to 468.2 ps
      - ``scripts/check_clocks``
    * - Partition register mean against the spine's
      - 
-     - +89.7, +125.0, +110.3, +98.7 ps (``u_part0`` to ``u_part3``; clock pins at
-       288.7 to 324.0 ps), latest partition register 626.7 ps
+     - +90.1, +127.3, +117.7, +105.1 ps (``u_part0`` to ``u_part3``; clock pins at
+       289.6 to 326.8 ps), latest partition register 629.5 ps
      - ``scripts/check_clocks``
    * - ``clk_fabric`` register insertion, min / mean / max
      - 
-     - 294.0 / 298.5 / 302.3 ps
+     - 287.0 / 291.7 / 295.1 ps
      - ``scripts/check_clocks``
    * - Setup slack at SS, hold slack at FF
      - +95.4 ps, +4.8 ps
-     - -17.1 ps, -21.5 ps (shift: -141.9 ps setup on ``scan_en``; scan outputs
-       -26.3 ps outside shift)
+     - -23.5 ps, +3.9 ps (shift setup passes; scan outputs -17.3 ps outside
+       shift)
      - sign-off ``slack``
    * - Flat timing of both levels, setup at SS, hold at FF
      - 
-     - -95.7 ps, -35.6 ps (shift: +46.1 ps setup, -35.6 ps hold)
+     - -106.1 ps, -30.1 ps (shift: +225.4 ps setup, -16.1 ps hold)
      - ``scripts/flat_timing``
    * - Power on the workload, TT
      - 31.8 mW
-     - 170.3 mW
+     - 170.4 mW
      - sign-off ``power``
    * - Static IR drop, VDD / VSS
      - 0.27% / 0.25%
@@ -240,21 +241,21 @@ levels on the present RTL: the partition's of run ``agg_part_route_7``, the tile
 Limitations
 -----------
 
-These stand at the tile's sign-off run (run ``agg_tile_route_7``), each with its figure
-in the table above or in the sign-off pending list.
+These stand at the tile's sign-off run (run ``agg_tile_rebuffer_1``), each with its
+figure in the table above or in the sign-off pending list.
 
 * Timing is not met at the tile: setup at SS in the functional and BIST modes by
-  17.1 ps on two AXI-input paths, setup in shift on ``scan_en`` (141.9 ps), the scan
-  outputs outside shift (26.3 ps against this project's own 40% share), and hold at FF
-  into the partitions' inputs (21.5 ps).
-* The routed clock tree reaches the partitions' clock pins 100 to 137 ps later than
-  its estimate, so their registers come 90 to 125 ps after the spine's mean, and the
-  spine's registers spread over 152 ps with up to 577 ps of insertion. Clock slew at TT
-  is 74.6 ps on 13 pins.
-* 241 pins are over the 320 ps slew limit at SS, on the scan enable and test-mode
-  buffer trees and at the test clock mux.
-* Flat timing across both levels fails: setup -95.7 ps, hold -35.6 ps, and the
-  partition budget held in 40 to 53 of 64 groups.
-* The partitions' scan inputs are fed from the chain-balance segments of the spine,
-  which the sign-off command's equivalence checks cannot take as rewired.
-* The hold ECO on the tile swapped threshold voltages only; it added no buffer.
+  23.5 ps on two AXI-input paths (``m_axi_rvalid`` into a read-buffer clock gate's
+  enable), and the scan outputs outside shift (17.3 ps against this project's own 40%
+  share). Hold at FF and setup in shift are met in every mode.
+* The routed clock tree reaches the partitions' clock pins 100 to 140 ps later than
+  its estimate, so their registers come 90 to 127 ps after the spine's mean, and the
+  spine's registers spread over 149 ps with up to 576 ps of insertion. Clock slew at TT
+  is 77.8 ps on 15 pins.
+* 48 pins are over the 320 ps slew limit at SS: two clock pins, inputs of buffers that
+  the ECO's rebuffering added, and the test clock mux's inverter.
+* Flat timing across both levels fails: setup -106.1 ps, hold -30.1 ps, and the
+  partition budget held in 38 to 64 of 64 groups.
+* The tile's ECO rebuilt placement's buffer chains on ``scan_en``, ``test_mode`` and
+  the clock gates' test enable as trees, and added 1,869 hold buffers and 623 others
+  before a new detailed route of the whole tile.

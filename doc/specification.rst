@@ -933,7 +933,7 @@ only the transition limit on the inputs. The two differ in the flow's own mode, 
 ``agg_part.sdc`` times ``scan_en`` from the clock edge. The signed-off SDC is left as it
 is.
 
-Flat timing of the final tile against the budget (run ``agg_tile_route_7``, ``func``) gives
+Flat timing of the final tile against the budget (run ``agg_tile_rebuffer_1``, ``func``) gives
 the worst slack of each group in each instance, setup at SS and then hold at FF, in ps.
 A group missed the budget where either side of its worst path took more than its share
 (outside, inside) or where a pin saw more than 320 ps (transition). ``bist`` gives the
@@ -952,109 +952,111 @@ from the ``budgets.txt`` files of ``scripts/flat_timing``.
      - ``u_part3``
    * - Reset
      - in
-     - 175.2 / 350.2, held
-     - 441.2 / 175.5, held
-     - 519.2 / 152.2, held
-     - 195.0 / 303.9, held
+     - 178.6 / 348.3, held
+     - 450.0 / 170.1, held
+     - 525.4 / 149.9, held
+     - 206.0 / 297.3, held
    * - Scan
      - in
-     - 642.6 / 4.8, missed (outside)
-     - 562.3 / 22.9, held
-     - 773.6 / -12.7, missed (outside)
-     - 769.9 / -30.0, missed (outside)
+     - 639.7 / 6.2, missed (outside)
+     - 560.7 / 18.4, missed (outside)
+     - 762.6 / -11.3, missed (outside)
+     - 745.5 / -10.9, missed (outside)
    * - Scan
      - out
-     - 364.4 / 122.9, held
-     - 143.4 / 245.0, missed (outside)
-     - 47.7 / 303.3, missed (outside)
-     - 24.9 / 351.9, missed (outside)
+     - 369.0 / 119.3, held
+     - 136.1 / 247.2, missed (outside)
+     - 48.0 / 310.8, missed (outside)
+     - 37.7 / 320.0, missed (outside)
    * - Cache bank command
      - in
-     - 635.6 / -6.1, missed (outside)
-     - 588.6 / 14.5, missed (outside)
-     - 627.6 / -14.3, missed (outside)
-     - 452.1 / 99.5, held
+     - 640.8 / -5.1, missed (outside)
+     - 592.0 / 11.9, missed (outside)
+     - 641.3 / -9.7, missed (outside)
+     - 456.4 / 96.6, held
    * - Line fill
      - in
-     - 110.6 / -2.6, missed (outside, transition)
-     - 278.4 / 21.2, missed (outside, transition)
-     - 289.5 / -4.3, missed (outside)
-     - 171.9 / 64.0, held
+     - 119.2 / -0.9, missed (outside)
+     - 288.3 / 22.6, missed (outside)
+     - 300.3 / -1.7, missed (outside)
+     - 189.7 / 55.3, held
    * - Word to the crossbar
      - out
-     - 636.2 / 112.1, held
-     - 712.6 / 115.7, held
-     - 662.3 / 70.3, held
-     - 512.6 / 131.1, held
+     - 635.7 / 110.1, held
+     - 708.9 / 119.0, held
+     - 657.5 / 77.8, held
+     - 502.4 / 137.0, held
    * - Word from the crossbar
      - in
-     - 601.6 / -4.5, missed (outside)
-     - 590.5 / 13.5, missed (outside)
-     - 420.6 / -20.4, missed (outside)
-     - 460.5 / -19.6, missed (outside)
+     - 624.2 / -3.0, missed (outside)
+     - 584.0 / 10.9, missed (outside)
+     - 611.8 / -14.7, missed (outside)
+     - 491.7 / -8.5, missed (outside)
    * - Chunk descriptor
      - in
-     - 235.9 / 124.0, missed (transition)
-     - 413.7 / 31.5, missed (outside, transition)
-     - 540.5 / -4.5, missed (outside)
-     - 406.4 / 38.2, held
+     - 244.4 / 125.7, held
+     - 416.4 / 31.7, missed (outside)
+     - 554.1 / -4.0, missed (outside)
+     - 423.5 / 33.8, held
    * - Context and slot release
      - out
-     - 198.0 / 220.0, missed (outside)
-     - 220.4 / 194.2, held
-     - 564.1 / 185.4, held
-     - 344.2 / 243.1, held
+     - 196.5 / 223.2, missed (outside)
+     - 327.7 / 195.2, held
+     - 557.6 / 192.5, held
+     - 338.7 / 253.1, held
    * - Chunk partial to the home partition
      - out
-     - 69.0 / 151.8, missed (outside)
-     - 302.9 / 102.3, held
-     - 445.0 / 108.8, held
-     - 284.1 / 85.5, held
+     - 59.0 / 151.4, missed (outside)
+     - 292.4 / 104.3, held
+     - 432.8 / 116.2, held
+     - 268.2 / 92.8, held
    * - Chunk partial to the home partition
      - in
-     - 428.1 / 277.4, held
-     - 630.6 / 86.1, held
-     - 854.4 / -2.6, missed (outside)
-     - 878.2 / -19.5, missed (outside)
+     - 504.9 / 216.6, held
+     - 790.6 / 19.4, missed (outside)
+     - 832.3 / 0.3, missed (outside)
+     - 822.6 / -0.0, missed (outside)
    * - Chunk partial for a row homed here
      - in
-     - 273.2 / 77.3, missed (transition)
-     - 555.2 / -5.4, missed (outside)
-     - 723.3 / -24.2, missed (outside)
-     - 629.8 / -35.6, missed (outside)
+     - 398.2 / 70.4, held
+     - 565.4 / -6.7, missed (outside)
+     - 731.4 / -16.1, missed (outside)
+     - 631.8 / -13.0, missed (outside)
    * - Finished row
      - out
-     - 440.8 / 123.0, held
-     - 278.8 / 71.8, held
-     - 315.3 / 122.9, held
-     - 424.5 / 111.0, held
+     - 441.1 / 122.5, held
+     - 298.7 / 75.2, held
+     - 312.0 / 130.9, held
+     - 427.5 / 116.4, held
    * - Finished row
      - in
-     - 487.6 / 243.1, held
-     - 680.9 / 79.7, held
-     - 860.4 / -9.6, missed (outside)
-     - 637.6 / 99.8, held
+     - 494.6 / 239.0, held
+     - 681.9 / 78.9, held
+     - 845.5 / -8.4, missed (outside)
+     - 652.5 / 88.7, held
    * - Memory BIST
      - in
-     - 463.5 / 139.5, held
-     - 629.3 / 29.7, held
-     - 561.4 / 32.1, missed (outside)
-     - 356.6 / 119.8, held
+     - 457.6 / 136.8, held
+     - 634.8 / 16.2, missed (outside)
+     - 575.4 / 18.9, held
+     - 368.9 / 112.3, held
    * - Memory BIST
      - out
-     - 457.8 / 303.4, held
-     - 516.6 / 269.1, held
-     - 524.8 / 256.4, held
-     - 402.8 / 332.3, held
+     - 456.6 / 304.6, held
+     - 522.9 / 267.1, held
+     - 520.5 / 261.1, held
+     - 398.1 / 337.0, held
 
 The budget held in all four instances for the reset, the words to the crossbar, the
 finished rows out and the BIST outputs, and in 35 of the 64 group instances. No inside
-share was exceeded, and 5 group instances saw a pin over 320 ps. Every other miss is on
-the outside: the routed tile clocks the partitions 90 to 125 ps after the spine's
-registers (run ``agg_tile_route_7``), so data from the spine reaches a partition's inputs
-early against the partition's mean clock arrival (hold), and the partitions' outputs,
-launched late, reach the spine's registers late (setup). In ``shift`` (run ``agg_tile_route_7``) the
-budget held in 53 of 64 at SS and 41 of 64 at FF.
+share was exceeded and no pin saw more than 320 ps (run ``agg_tile_route_7`` had 5 group
+instances with a slow pin, before the ECO's rebuffering). Every miss is on the outside:
+the routed tile clocks the partitions 90 to 127 ps after the spine's registers, so data
+from the spine reaches a partition's inputs early against the partition's mean clock
+arrival (hold), and the partitions' outputs, launched late, reach the spine's registers
+late (setup). The tile's hold buffers, placed against the partitions' timing views,
+do not close the outside share of the budget, which is counted from the partition's
+mean register arrival. In ``shift`` the budget held in 39 of 64 group instances.
 
 Protocol models
 ---------------
