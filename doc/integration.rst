@@ -236,7 +236,7 @@ estimates.
 
 The hand-off views were built by ``make handoff`` from the final databases of both
 levels on the present RTL: the partition's of run ``agg_part_route_7``, the tile's of run
-``agg_tile_route_7``.
+``agg_tile_rebuffer_1``.
 
 Limitations
 -----------

@@ -35,7 +35,7 @@ commit 8aae300, on the routed database of run `agg_tile_route_7`). Sign-off read
 SIGNOFF OPEN on it: 26 passed; open: slack (setup -23.5 ps at SS on two endpoints,
 scan outputs -17.3 ps outside shift), clocks (clock slew 77.8 ps at TT on 15 pins),
 electrical (48 pins over the slew limit at SS). Hold and shift setup now pass in every
-mode. This database is not released; its hand-off views have not been written again.
+mode. This database is not released; `make handoff` has written its views into `build/handoff`.
 
 ## Targets and results
 
@@ -100,8 +100,8 @@ Closed:
   `bist_paths` and `xcheck.sh` pass on it too.
 - `make handoff` builds the views of both levels (GDS, LEF, Liberty at three corners,
   netlists with and without supply pins, SPEF, SDC of each mode) from the final
-  databases, with the partition budgets and the pin-order files (run
-  `agg_tile_route_7`).
+  databases, with the partition budgets and the pin-order files (runs
+  `agg_tile_route_7` and, after the ECO, `agg_tile_rebuffer_1`).
 - The own checks (`check_floorplan`, `check_clocks`, `scan_shift`, `flat_timing`,
   `xcheck.sh`, `bist_paths`) have each been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
