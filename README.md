@@ -68,7 +68,7 @@ tile is `agg_tile_route_7`).
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Flat timing, both levels, three modes | met in every mode | setup -106.1 ps at SS in func and bist (4 endpoints), hold -30.1 ps at FF in func and bist (600), -16.1 ps in shift (261); shift setup passes: FLAT TIMING FAIL | run `agg_tile_rebuffer_1` (`scripts/flat_timing`) |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
-| CI time | about 20 minutes | 15 min 15 s on 8 cores in a clean clone of 722a4a4 with an empty HOME, beside the release's own checks | this pass |
+| CI time | about 20 minutes | 16 min 43 s on 8 cores in a clean clone of 0943f13 with an empty HOME, beside `make handoff` (15 min 15 s for 722a4a4) | `.ci/run` |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
