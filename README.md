@@ -24,9 +24,10 @@ partitions' scan inputs in equiv and rtl, which the sign-off command cannot take
 rewired). Without the release bars, on the same databases and pending list, it reads
 SIGNOFF OPEN: 25 passed; open: equiv, rtl, slack, clocks, electrical (a second run of
 commit 7934ea5's configuration, after the release). The release run
-is recorded in `runs/release_1_0.rst` (run from commit 7934ea5; later commits change
-only documents, records and a table generator); the tile's layout and sign-off
-in run `agg_tile_route_7`, the partition's in run `agg_part_route_7`.
+is recorded in `runs/release_1_0.rst` (run from commit 7934ea5, tag v1.0 on 686f379,
+whose later changes are documents and records); the tile's layout and sign-off in run
+`agg_tile_route_7`, the partition's in run `agg_part_route_7`. Commits after the tag
+change the tile's ECO stage, its sign-off configuration and the records.
 
 Since the release, the tile's ECO rebuilds placement's buffer chains on `scan_en`,
 `test_mode` and the clock gates' test enable as trees, splits the nets over the slew
