@@ -26,7 +26,12 @@ results = build/$(1)/orfs/results/asap7/$(1)/base
 all: place
 
 # Every stage database is kept, so that a run restarts from the stage that changed.
-.SECONDARY:
+# Under .SECONDARY, GNU make 4.4 remade the tile's clock tree on the way to its
+# final GDS with every prerequisite older, so no target is intermediate here.
+ifeq ($(filter 4.4% 4.5% 4.6% 4.7% 4.8% 4.9% 5.%,$(MAKE_VERSION)),)
+$(error GNU make 4.4 or later is needed for .NOTINTERMEDIATE, found $(MAKE_VERSION))
+endif
+.NOTINTERMEDIATE:
 
 # CONTENT STAMPS
 # A stage depends on the checksums of its scripts and settings, not on their
@@ -134,6 +139,23 @@ build/agg_tile/10_eco.odb: build/agg_tile/10_rebuffer.odb $(call settings,agg_ti
 	rm -f build/agg_tile/10_eco_failed.odb
 	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_rebuffer.odb ECO_OUTPUT=10_eco.odb
 	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_BUFFERS=0 ECO_INPUT=10_rebuffer.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
+
+# Then the trim (flow/agg_tile/trim.tcl): setup repair by the resizer, the
+# nets over the slew limit mended once more with the nets that their new
+# cells hang on judged again, hold buffers and a new detailed route; and the
+# swap-only form once more on that routed database. Finish reads the last.
+build/agg_tile/10_trim.odb: build/agg_tile/10_eco.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl flow/agg_tile/trim.tcl flow/agg_tile/rebuffer.tcl)
+	rm -f build/agg_tile/10_trim_failed.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_trim_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_eco.odb ECO_OUTPUT=10_trim.odb
+	$(call stage,agg_tile,flow/agg_tile/trim.tcl,10_trim) $(backend) ECO_INPUT=10_eco.odb ECO_OUTPUT=10_trim.odb ECO_HOLD_MARGIN=15 ECO_SETUP_TARGET=5
+
+build/agg_tile/10_trim_swap.odb: build/agg_tile/10_trim.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
+	rm -f build/agg_tile/10_trim_swap_failed.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_trim_swap_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_trim.odb ECO_OUTPUT=10_trim_swap.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_trim_swap) $(backend) ECO_STEP=repair ECO_BUFFERS=0 ECO_INPUT=10_trim.odb ECO_OUTPUT=10_trim_swap.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
+
+build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_trim_swap.odb build/agg_part/final.gds $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
+	$(call stage,agg_tile,flow/finish.tcl,11_finish) $(backend) FINISH_INPUT=10_trim_swap.odb
 
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the
