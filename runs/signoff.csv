@@ -15,16 +15,16 @@ agg_part,timed_endpoints,73233
 agg_part,wire_length_um,291874
 agg_tile,bench_macs_per_cycle,14.26
 agg_tile,bench_mbist_cycles,41429
-agg_tile,cell_area_um2,12543
+agg_tile,cell_area_um2,12613
 agg_tile,core_area_um2,122554
 agg_tile,die_area_um2,124275
 agg_tile,excepted_endpoints,1454
 agg_tile,exceptions,9
-agg_tile,hold_slack_ns,0.003887
+agg_tile,hold_slack_ns,0.013063
 agg_tile,max_delays_ns,1.176
 agg_tile,period_ns,1.176
-agg_tile,power_mw,170.398
-agg_tile,setup_slack_ns,-0.02348
+agg_tile,power_mw,170.425
+agg_tile,setup_slack_ns,-0.014399
 agg_tile,synth_cells,67981
 agg_tile,timed_endpoints,112241
-agg_tile,wire_length_um,1.17089e+06
+agg_tile,wire_length_um,1.17159e+06

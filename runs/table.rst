@@ -33,6 +33,7 @@ agg_tile_route_5     agg_tile  finish, trial  -75.6     -3,140.1    -30.0      0
 agg_tile_route_6     agg_tile  global route   -4.3      -4.3        +2.3       0         n/a    n/a
 agg_tile_route_7     agg_tile  GDS, sign-off  -17.1     -33.5       -21.5      0         0      90,283
 agg_tile_rebuffer_1  agg_tile  GDS, sign-off  -23.5     -29.8       +3.9       0         0      90,500
+agg_tile_trim_1      agg_tile  GDS, sign-off  -14.4     -29.0       +13.1      0         0      90,570
 ===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -86,3 +87,9 @@ The row of ``agg_tile_rebuffer_1`` is the routed tile of ``agg_tile_route_7``
 after the tile's ECO in both forms (rebuffering, hold buffers and a new
 detailed route, then threshold-voltage swaps) and finish; its slacks are
 sign-off's as in the row above. Shift setup passes.
+
+The row of ``agg_tile_trim_1`` is that tile after the trim stage (setup repair,
+a second rebuffering, hold buffers and a new detailed route) and the swap-only
+form; its WNS and TNS count all three endpoints that miss in func at SS, the
+worst being the scan output ``scan_out[15]`` (the two clock gate enables read
+-7.7 and -6.9 ps).
