@@ -112,6 +112,21 @@ Hand-off views
 one folder for each level, and checks that no file is empty. The timing views are
 written one corner to a session.
 
+The partition's timing models are written with no transition on ``clk_core`` and without
+the on-chip variation derates, since the model folds the internal clock and data paths
+into one check value per pin. A parent that times the partition by its model therefore
+reads hold at the partition's inputs better than flat timing does. At
+``u_part2/part_in_data[45]`` at FF the tile's sign-off reads +6.5 ps and flat timing
+-16.1 ps, with the port budgets' reference set to sign-off's register in both. Written
+again with the 36 ps transition that the tile's tree delivers at FF, that pin's hold
+check grows from 85.7 to 91.6 ps (98.7 ps at 120 ps), and the 5% derates on the
+partition's own clock and data paths add about 11 ps more. The rest, a few picoseconds,
+is the difference between the partition alone and inside the tile. These figures were
+read in analysis sessions on the final partition of run ``agg_part_route_7`` and the
+tile of run ``agg_tile_rebuffer_1``. Until the views carry the transition, hold into a
+partition should be judged by flat timing, or kept with about 20 ps of margin at the
+parent.
+
 .. list-table::
    :header-rows: 1
 
@@ -165,8 +180,8 @@ Figures
 -------
 
 The partition's figures come from run ``agg_part_route_7`` and the tile's from run
-``agg_tile_rebuffer_1`` (the routed tile of run ``agg_tile_route_7`` after the tile's
-ECO), both on the present RTL. The bench figures come from the bench
+``agg_tile_trim_1`` (the routed tile of run ``agg_tile_route_7`` after the tile's
+ECO stages), both on the present RTL. The bench figures come from the bench
 runs named. Clock figures are at SS. Timing, power and IR rest on the SRAM macros'
 typical-only models, and the tile's on the partition's timing views, so they are
 estimates.
@@ -189,25 +204,25 @@ estimates.
      - ``LEVEL.pins``
    * - ``clk_core`` register insertion, min / mean / max
      - 234.9 / 278.2 / 302.7 ps
-     - spine 427.7 / 477.7 / 576.4 ps; SRAMs 461.4 to 468.2 ps
+     - spine 423.8 / 476.6 / 573.7 ps; SRAMs 458.5 to 465.0 ps
      - ``scripts/check_clocks``
    * - Partition register mean against the spine's
      - 
-     - +90.1, +127.3, +117.7, +105.1 ps (``u_part0`` to ``u_part3``; clock pins at
-       289.6 to 326.8 ps), latest partition register 629.5 ps
+     - +89.6, +124.4, +114.8, +103.6 ps (``u_part0`` to ``u_part3``; clock pins at
+       288.0 to 322.8 ps), latest partition register 625.5 ps
      - ``scripts/check_clocks``
    * - ``clk_fabric`` register insertion, min / mean / max
      - 
-     - 287.0 / 291.7 / 295.1 ps
+     - 285.8 / 290.3 / 293.7 ps
      - ``scripts/check_clocks``
    * - Setup slack at SS, hold slack at FF
      - +95.4 ps, +4.8 ps
-     - -23.5 ps, +3.9 ps (shift setup passes; scan outputs -17.3 ps outside
+     - -7.7 ps, +13.1 ps (shift setup passes; scan outputs -14.4 ps outside
        shift)
      - sign-off ``slack``
    * - Flat timing of both levels, setup at SS, hold at FF
      - 
-     - -106.1 ps, -30.1 ps (shift: +225.4 ps setup, -16.1 ps hold)
+     - -89.5 ps, -26.8 ps (shift: +223.3 ps setup, -5.8 ps hold)
      - ``scripts/flat_timing``
    * - Power on the workload, TT
      - 31.8 mW
@@ -236,26 +251,30 @@ estimates.
 
 The hand-off views were built by ``make handoff`` from the final databases of both
 levels on the present RTL: the partition's of run ``agg_part_route_7``, the tile's of run
-``agg_tile_rebuffer_1``.
+``agg_tile_trim_1``.
 
 Limitations
 -----------
 
-These stand at the tile's sign-off run (run ``agg_tile_rebuffer_1``), each with its
+These stand at the tile's sign-off run (run ``agg_tile_trim_1``), each with its
 figure in the table above or in the sign-off pending list.
 
 * Timing is not met at the tile: setup at SS in the functional and BIST modes by
-  23.5 ps on two AXI-input paths (``m_axi_rvalid`` into a read-buffer clock gate's
-  enable), and the scan outputs outside shift (17.3 ps against this project's own 40%
-  share). Hold at FF and setup in shift are met in every mode.
+  7.7 ps on two AXI-input paths (``m_axi_rvalid`` into a read-buffer clock gate's
+  enable), and one scan output outside shift (14.4 ps against this project's own 40%
+  share). Hold at FF (+13.1 ps) and setup in shift are met in every mode.
 * The routed clock tree reaches the partitions' clock pins 100 to 140 ps later than
-  its estimate, so their registers come 90 to 127 ps after the spine's mean, and the
-  spine's registers spread over 149 ps with up to 576 ps of insertion. Clock slew at TT
-  is 77.8 ps on 15 pins.
-* 48 pins are over the 320 ps slew limit at SS: two clock pins, inputs of buffers that
-  the ECO's rebuffering added, and the test clock mux's inverter.
-* Flat timing across both levels fails: setup -106.1 ps, hold -30.1 ps, and the
-  partition budget held in 38 to 64 of 64 groups.
+  its estimate, so their registers come 90 to 124 ps after the spine's mean, and the
+  spine's registers spread over 150 ps with up to 574 ps of insertion. Clock slew at TT
+  is 78.5 ps on 13 pins.
+* 10 pins are over the 320 ps slew limit at SS: three clock pins, the test clock mux's
+  inverter, an inverter with the four buffers that the trim split onto it, and one
+  repeater's input.
+* Flat timing across both levels fails: setup -89.5 ps, hold -26.8 ps, and the
+  partition budget held in 39 to 64 of 64 groups. Most of it comes from the port
+  budgets' reference, which in flat timing is a late partition register; the rest is
+  hold at the partitions' inputs, which their models understate (above).
 * The tile's ECO rebuilt placement's buffer chains on ``scan_en``, ``test_mode`` and
   the clock gates' test enable as trees, and added 1,869 hold buffers and 623 others
-  before a new detailed route of the whole tile.
+  before a new detailed route of the whole tile. Its trim stage added 525 hold buffers
+  and 252 others, and routed the tile again.

@@ -11,7 +11,7 @@ memory BIST and 20 scan chains.
 
 ![Routed tile](runs/agg_tile_layout.png)
 
-The picture is the routed tile of run `agg_tile_rebuffer_1` drawn from its GDS without
+The picture is the routed tile of run `agg_tile_trim_1` drawn from its GDS without
 wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four partitions along
 the north with their macros (white), and the spine's cells along the south.
 
@@ -27,7 +27,7 @@ commit 7934ea5's configuration, after the release). The release run
 is recorded in `runs/release_1_0.rst` (run from commit 7934ea5, tag v1.0 on 686f379,
 whose later changes are documents and records); the tile's layout and sign-off in run
 `agg_tile_route_7`, the partition's in run `agg_part_route_7`. Commits after the tag
-change the tile's ECO stage, its sign-off configuration and the records.
+change the tile's ECO stages, its sign-off configuration, the Makefile and the records.
 
 Since the release, the tile's ECO rebuilds placement's buffer chains on `scan_en`,
 `test_mode` and the clock gates' test enable as trees, splits the nets over the slew
@@ -36,21 +36,30 @@ commit 8aae300, on the routed database of run `agg_tile_route_7`). Sign-off read
 SIGNOFF OPEN on it: 26 passed; open: slack (setup -23.5 ps at SS on two endpoints,
 scan outputs -17.3 ps outside shift), clocks (clock slew 77.8 ps at TT on 15 pins),
 electrical (48 pins over the slew limit at SS). Hold and shift setup now pass in every
-mode. This database is not released; `make handoff` has written its views into `build/handoff`.
+mode.
+
+A trim stage then repairs setup with the resizer, mends the nets over the slew limit
+once more (judging again the nets that new clones and split buffers hang on), adds hold
+buffers and routes the tile again, and the swap-only form follows (run
+`agg_tile_trim_1`, flow commit b457283). Sign-off reads SIGNOFF OPEN on it: 26 passed;
+open: slack (setup -7.7 ps at SS on two endpoints, one scan output -14.4 ps outside
+shift), clocks (clock slew 78.5 ps at TT on 13 pins), electrical (10 pins over the slew
+limit at SS). Hold at FF is +13.1 ps in every mode. This is the present tile; it is not
+released, and `make handoff` has written its views into `build/handoff`.
 
 ## Targets and results
 
 Figures are of the present RTL unless the source says otherwise. Sign-off's own
-figures are from the runs named (tile: `agg_tile_rebuffer_1`, flow commit 8aae300, run
-from the working tree of that commit with its record's pending list; release 1.0's
-tile is `agg_tile_route_7`).
+figures are from the runs named (tile: `agg_tile_trim_1`, flow commit b457283, run
+from the working tree of that commit with the pending list of run `agg_tile_rebuffer_1`;
+release 1.0's tile is `agg_tile_route_7`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, `runs/release_1_0.rst` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass; slack, clocks, electrical open (release 1.0: 25 pass, FAIL at the release bars) | run `agg_tile_rebuffer_1`; `runs/release_1_0.rst` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass; slack, clocks, electrical open (release 1.0: 25 pass, FAIL at the release bars) | run `agg_tile_trim_1`; `runs/release_1_0.rst` |
 | Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode | run `agg_part_route_7` (sign-off's own extraction) |
-| Core clock, tile | 850 MHz at SS, hold at FF | setup -23.5 ps at SS in func and bist (2 endpoints), scan outputs -17.3 ps outside shift; shift setup passes; hold +3.9 ps at FF in every mode | run `agg_tile_rebuffer_1` (sign-off's own extraction) |
+| Core clock, tile | 850 MHz at SS, hold at FF | setup -7.7 ps at SS in func and bist (2 endpoints), one scan output -14.4 ps outside shift; shift setup passes; hold +13.1 ps at FF in every mode | run `agg_tile_trim_1` (sign-off's own extraction) |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | bench run `workload`, run `agg_tile_throughput`, sign-off `goals` |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` |
 | Bench, bit exact against the reference model | every run passes | every item passes (13 at the partition with its own testbench, 14 at the tile); every gate-level run on both final netlists | sign-off `bench`, `gatesim` of runs `agg_part_route_7`, `agg_tile_route_7`; run `agg_part_bench_1` |
@@ -62,12 +71,12 @@ tile is `agg_tile_route_7`).
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
 | SLVT share | at most 32% | 12.6% partition, 10.9% tile (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 67.8 ps, insertion 302.7 ps, slew 22.1 ps at TT (`scripts/check_clocks`) | run `agg_part_route_7` |
-| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | spine registers 427.7 to 576.4 ps at SS, partitions' registers +90.1 to +127.3 ps from the spine's mean with up to 629.5 ps of insertion (`scripts/check_clocks`, fail); clock slew 77.8 ps at TT on 15 pins; port skew passes in every mode (sign-off `clocks`) | run `agg_tile_rebuffer_1` |
+| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | spine registers 423.8 to 573.7 ps at SS, partitions' registers +89.6 to +124.4 ps from the spine's mean with up to 625.5 ps of insertion (`scripts/check_clocks`, fail); clock slew 78.5 ps at TT on 13 pins; port skew passes in every mode (sign-off `clocks`) | run `agg_tile_trim_1` |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,761 and 2,762 flops (0.0% apart), each shifted through (`scripts/check_floorplan`, `scripts/scan_shift`) | run `agg_tile_route_7` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS); tile 1.33% / 1.90% (sign-off's `ir`) | runs `agg_part_route_7`, `agg_tile_route_7` |
-| Power on the workload, TT | estimate | partition 31.8 mW, tile 170.4 mW with four partitions | sign-off `power` (run `agg_tile_rebuffer_1`) |
+| Power on the workload, TT | estimate | partition 31.8 mW, tile 170.4 mW with four partitions | sign-off `power` (run `agg_tile_trim_1`) |
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
-| Flat timing, both levels, three modes | met in every mode | setup -106.1 ps at SS in func and bist (4 endpoints), hold -30.1 ps at FF in func and bist (600), -16.1 ps in shift (261); shift setup passes: FLAT TIMING FAIL | run `agg_tile_rebuffer_1` (`scripts/flat_timing`) |
+| Flat timing, both levels, three modes | met in every mode | setup -89.5 ps at SS in func and bist (4 endpoints), hold -26.8 ps at FF in func and bist (389), -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `agg_tile_trim_1` (`scripts/flat_timing`) |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
 | CI time | about 20 minutes | 16 min 43 s on 8 cores in a clean clone of 0943f13 with an empty HOME, beside `make handoff` (15 min 15 s for 722a4a4) | `.ci/run` |
 
@@ -97,33 +106,34 @@ Closed:
   `bist_paths` and `xcheck.sh` pass on its final database.
 - Tile hold at FF and shift setup, in every mode, and sign-off's `equiv` and `rtl`
   (the partitions' `scan_in` pins held at 0 with `scan_en` under `[[inserted]]`), on
-  the tile of run `agg_tile_rebuffer_1`; `check_floorplan`, `scan_shift`,
-  `bist_paths` and `xcheck.sh` pass on it too.
+  the tiles of runs `agg_tile_rebuffer_1` and `agg_tile_trim_1`; `check_floorplan`,
+  `scan_shift`, `bist_paths` and `xcheck.sh` pass on both.
 - `make handoff` builds the views of both levels (GDS, LEF, Liberty at three corners,
   netlists with and without supply pins, SPEF, SDC of each mode) from the final
   databases, with the partition budgets and the pin-order files (runs
-  `agg_tile_route_7` and, after the ECO, `agg_tile_rebuffer_1`).
+  `agg_tile_route_7`, `agg_tile_rebuffer_1` and `agg_tile_trim_1`).
 - The own checks (`check_floorplan`, `check_clocks`, `scan_shift`, `flat_timing`,
   `xcheck.sh`, `bist_paths`) have each been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 
 Open, each listed in `signoff/pending` with its figure and attempts (best run
-`agg_tile_rebuffer_1`):
-- Tile timing (sign-off `slack`): setup -23.5 ps at SS on two endpoints
-  (`m_axi_rvalid`, behind five hold buffers, into a read-buffer clock gate's enable),
-  and the scan outputs -17.3 ps outside shift against this configuration's own 40%
-  share. Hold at FF and shift setup pass in every mode since the ECO's rebuffering and
-  hold buffers. The routed tree clocks the partitions 90 to 127 ps after the spine's
-  registers, where the tree stage's estimate had them matched.
-- Tile clock tree: `check_clocks` fails (partitions +90.1 to +127.3 ps against the
-  spine, insertion up to 629.5 ps); sign-off's clock slew at TT is 77.8 ps on 15 leaf
+`agg_tile_trim_1`):
+- Tile timing (sign-off `slack`): setup -7.7 and -6.9 ps at SS on two endpoints
+  (`m_axi_rvalid` into the read-buffer clock gates' enables), and `scan_out[15]` -14.4
+  ps outside shift against this configuration's own 40% share; the resizer found no
+  move on either. Hold at FF (+13.1 ps) and shift setup pass in every mode. The routed
+  tree clocks the partitions 90 to 124 ps after the spine's registers, where the tree
+  stage's estimate had them matched.
+- Tile clock tree: `check_clocks` fails (partitions +89.6 to +124.4 ps against the
+  spine, insertion up to 625.5 ps); sign-off's clock slew at TT is 78.5 ps on 13 leaf
   pins of the gather queue's gated clocks.
-- Slew: 48 pins over 320 ps at SS (sign-off `electrical`, 241 before the ECO's
-  rebuffering): two clock pins that the ECO leaves alone, the inputs of driver clones
-  that the rebuffering hung on their drivers' input nets without judging those nets
-  again, and the test clock mux's inverter.
-- Flat timing: setup -106.1 ps, hold -30.1 ps (600 endpoints, worst at an output port
-  now) and -16.1 ps in shift; three attempts recorded.
+- Slew: 10 pins over 320 ps at SS (sign-off `electrical`, 241 before the ECO's
+  rebuffering, 48 before the trim): three clock pins that the ECO stages leave alone,
+  the test clock mux's inverter, an INVx1 with the four buffers that the trim split
+  onto it, and one repeater's input.
+- Flat timing: setup -89.5 ps, hold -26.8 ps (389 endpoints, worst at an output port)
+  and -5.8 ps in shift; four attempts recorded. With sign-off's port reference, hold at
+  FF is -5.8 ps at 68 partition inputs and nothing else misses at FF.
 - The ECO's buffered form ran in a trial folder and was copied into the build; its
   committed script's last line (`exit`) was added after that session, which failed on
   its own last line after saving, and has not run since.
@@ -131,13 +141,25 @@ Open, each listed in `signoff/pending` with its figure and attempts (best run
 Weaknesses found and not yet fixed:
 - check_clocks does not compare its register count with the netlist, and its setup and
   hold lines are of the functional mode only.
-- The partition's view gives each input one setup and hold value at an ideal
-  transition; flat timing reads hold into the partitions 14 ps worse than the views.
+- The partition's timing models are written with no transition on `clk_core` and
+  without derates, so the tile's sign-off reads hold into the partitions better than
+  flat timing (22.6 ps apart at `u_part2/part_in_data[45]`, about 6 ps from the
+  transition and 11 ps from the derates; `doc/integration.rst`, run `agg_tile_trim_1`).
+  The tile's own hold at the partitions' inputs therefore rests on a margin of a few
+  picoseconds more than sign-off shows.
+- Flat timing takes its port budgets' reference at the mean over all registers, the
+  partitions' included, so it and sign-off time the tile's ports against different
+  registers while the partitions' clock is late.
+- The trim's splits never enlarge their driver: an INVx1 with four split buffers made
+  a new setup path and six of the ten slow pins (run `agg_tile_trim_1`). The ECO
+  stages' own timer reads setup about 23 ps worse than sign-off.
 - Make's content stamps cover whole files: a change to a stage script that both levels
   share (`flow/route.tcl`, `flow/backend.mk`) reruns the signed-off partition's stages,
   so the tile's own steps live in files of its own. Trial runs called the stages
-  directly. A `make agg_tile-gds` in this pass rebuilt the partition's early stages for
-  a cause not found (run `agg_tile_route_7`).
+  directly. The rebuilds of early stages that made saw earlier came from `.SECONDARY`
+  under GNU make 4.4, which remade the tile's clock tree with every prerequisite older;
+  the Makefile now declares no target intermediate (`.NOTINTERMEDIATE`), and dry runs
+  in a copy of the build name only the stages that changed.
 - The throughput margin is thin: one cycle of timing change moves the figure by up to
   0.3.
 - The row close's merge search does not hold its pointer on a hit, against its
