@@ -15,7 +15,12 @@ The picture is the routed tile of run `agg_tile_trim_1` drawn from its GDS witho
 wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four partitions along
 the north with their macros (white), and the spine's cells along the south.
 
-**The design is not signed off.** Version 1.0 is released from the best routed
+**The design is not signed off.** Version 1.1 (tag v1.1) is released from the final
+databases of runs `agg_part_route_7` and `agg_tile_trim_1`, made by the committed flow
+from the RTL of this repository: the partition reads SIGNOFF PASS at the release bars
+(29 passed), the tile SIGNOFF FAIL with 27 passed, failing only slack, clocks and
+electrical, each under a row of the pending list (`runs/release_1_1.rst`, run from a
+clean clone of commit 9fcc32c). Version 1.0 was released from the best routed
 databases of both levels, made by the committed flow from the RTL of this repository:
 the partition is signed off (SIGNOFF PASS, also at the release bars), the tile is not:
 at the release bars it reads SIGNOFF FAIL with 25 checks passed, and every item that
@@ -44,8 +49,8 @@ buffers and routes the tile again, and the swap-only form follows (run
 `agg_tile_trim_1`, flow commit b457283). Sign-off reads SIGNOFF OPEN on it: 26 passed;
 open: slack (setup -7.7 ps at SS on two endpoints, one scan output -14.4 ps outside
 shift), clocks (clock slew 78.5 ps at TT on 13 pins), electrical (10 pins over the slew
-limit at SS). Hold at FF is +13.1 ps in every mode. This is the present tile; it is not
-released, and `make handoff` has written its views into `build/handoff`.
+limit at SS). Hold at FF is +13.1 ps in every mode. This is the present tile, released
+as version 1.1, and `make handoff` has written its views into `build/handoff`.
 
 ## Targets and results
 
@@ -56,8 +61,8 @@ release 1.0's tile is `agg_tile_route_7`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, `runs/release_1_0.rst` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass; slack, clocks, electrical open (release 1.0: 25 pass, FAIL at the release bars) | run `agg_tile_trim_1`; `runs/release_1_0.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, `runs/release_1_1.rst` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass; slack, clocks, electrical open (release 1.1: 27 pass, FAIL at the release bars on those three) | run `agg_tile_trim_1`; `runs/release_1_1.rst` |
 | Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode | run `agg_part_route_7` (sign-off's own extraction) |
 | Core clock, tile | 850 MHz at SS, hold at FF | setup -7.7 ps at SS in func and bist (2 endpoints), one scan output -14.4 ps outside shift; shift setup passes; hold +13.1 ps at FF in every mode | run `agg_tile_trim_1` (sign-off's own extraction) |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | bench run `workload`, run `agg_tile_throughput`, sign-off `goals` |
@@ -78,7 +83,7 @@ release 1.0's tile is `agg_tile_route_7`).
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Flat timing, both levels, three modes | met in every mode | setup -89.5 ps at SS in func and bist (4 endpoints), hold -26.8 ps at FF in func and bist (389), -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `agg_tile_trim_1` (`scripts/flat_timing`) |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
-| CI time | about 20 minutes | 16 min 43 s on 8 cores in a clean clone of 0943f13 with an empty HOME, beside `make handoff` (15 min 15 s for 722a4a4) | `.ci/run` |
+| CI time | about 20 minutes | 17 min 4 s on 8 cores in a clean clone of 9fcc32c with an empty HOME (16 min 43 s for 0943f13, beside `make handoff`) | `.ci/run` |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
