@@ -333,6 +333,11 @@ module agg_axi_manager (
   // Two entries written straight from the pins. rready for the next cycle is
   // raised only if an entry will be free whatever the consumers do, which keeps
   // one beat a cycle flowing while the head is taken every cycle.
+  // The free entry loads in every cycle that rready is high, beat or not, so
+  // that its gate's enable comes from flops. Gates are clocked ahead of the
+  // registers that the input budget counts from, and an enable from
+  // m_axi_rvalid missed setup. A load without a beat is not counted, so it is
+  // never taken as the head.
   logic [1:0]         r_count;
   logic               r_write_ptr;
   logic               r_read_ptr;
@@ -340,15 +345,18 @@ module agg_axi_manager (
   logic [1:0][255:0]  r_data;
   logic [1:0]         r_err;
   logic [1:0]         r_last;
+  logic [1:0]         r_load;
   logic               r_pop;
   logic [1:0]         r_count_next;
 
   for (genvar e = 0; e < 2; e++) begin : g_r_entry
     logic entry_clock;
 
+    assign r_load[e] = rready_q && (r_write_ptr == 1'(e));
+
     agg_clock_gate u_gate (
       .clk    (clk),
-      .en     ((r_push && (r_write_ptr == 1'(e))) || !rst_n),
+      .en     (r_load[e] || !rst_n),
       .test_en(test_en),
       .gclk   (entry_clock)
     );
@@ -388,6 +396,15 @@ module agg_axi_manager (
   end
 
   assign m_axi_rready = rready_q & rst_async_n;
+
+  // No load lands on a head that holds a beat.
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
+      assert (r_count != 2'd3);
+      assert (r_write_ptr == (r_read_ptr ^ r_count[0]));
+      assert ((r_count == 2'd0) || !r_load[r_read_ptr]);
+    end
+  end
 
   // RESPONSE ROUTING
   // RID 0 to the row scheduler, 1 to the edge list, 32 and up to the gather

@@ -1403,6 +1403,11 @@ module agg_tile_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     u_memory.seed(seed ^ 64'hC0FF_EE00);
+
+    // The workload gives the activity for power, so its R holds the last beat
+    // between beats, as a router that keeps its payload would.
+    u_memory.r_idle_noise = test_name != "workload";
+
     $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
     initial_reset();
     case (test_name)

@@ -82,6 +82,7 @@ module tb_axi_memory (
   int  write_latency_max = 4;
   bit  reorder = 0;          // reads of different IDs return in any order
   bit  interleave = 0;       // beats of bursts with different IDs interleave
+  bit  r_idle_noise = 1;     // random R payload while rvalid is low
 
   // OBSERVATION
   longint cycle = 0;
@@ -107,6 +108,7 @@ module tb_axi_memory (
   int        current = -1;   // read whose beat is on R
 
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] noise_state = 64'h6A09_E667_F3BC_C908;
 
   // RANDOM NUMBERS
   function automatic logic [31:0] next_random();
@@ -114,6 +116,15 @@ module tb_axi_memory (
     random_state ^= random_state >> 7;
     random_state ^= random_state << 17;
     return random_state[31:0];
+  endfunction
+
+  // The idle payload draws from its own sequence, so that it leaves the
+  // timing of every run as it was.
+  function automatic logic [31:0] next_noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 7;
+    noise_state ^= noise_state << 17;
+    return noise_state[31:0];
   endfunction
 
   function automatic bit chance(int percent);
@@ -126,6 +137,7 @@ module tb_axi_memory (
 
   function automatic void seed(logic [63:0] value);
     random_state = (value == 0) ? 64'h1 : value;
+    noise_state = ~random_state;
   endfunction
 
   // SETTINGS
@@ -242,6 +254,18 @@ module tb_axi_memory (
       error_responses++;
   endfunction
 
+  // AXI leaves the payload free while rvalid is low. Random values there show
+  // a manager that loads or counts an entry without a beat.
+  function automatic void idle_read();
+    logic [255:0] noise;
+    for (int word = 0; word < 8; word++)
+      noise[32 * word +: 32] = next_noise();
+    rid <= 6'(next_noise());
+    rresp <= 2'(next_noise());
+    rlast <= 1'(next_noise());
+    rdata <= noise;
+  endfunction
+
   // WRITE COMPLETION
   function automatic void complete_writes();
     while (writes.size() > 0 && beats.size() >= writes[0].beats) begin
@@ -324,8 +348,11 @@ module tb_axi_memory (
         index = choose_read();
         if (index >= 0 && chance(r_valid_percent))
           present_read(index);
-        else
+        else begin
           rvalid <= 0;
+          if (r_idle_noise)
+            idle_read();
+        end
       end
 
       // write address and data
