@@ -117,6 +117,12 @@ Three causes show in the paths:
   the gate groups that moved up to them, and the stage's estimate on M5 had
   put that level near 80 ps.
 
+The last incremental route, after hold repair, had taken the worst setup path
+from -10.6 to -43.8 ps. A second setup repair on this global route, after the
+scan-input buffers, brought it back to -6.6 ps (one endpoint, ``scan_out[13]``)
+with 12 resized cells and left hold at FF at +4.3 ps in every mode. It became
+the setup repair of the tile's own global-route step (commit 6e20950).
+
 Detailed route
 --------------
 

@@ -23,7 +23,8 @@ On sign-off's reports of run ``agg_tile_rebuffer_1``:
   from ``u_part3``'s south edge at x = 490 um to the port on the west edge,
   over five repeaters, with the partition's clock 100 ps late.
 * 48 pins over the slew limit at SS: 40 of them are inputs of clones and split
-  buffers that the rebuffering hung on a net without judging that net again.
+  buffers that the rebuffering hung on a net without judging that net again
+  (in ``u_gather_queue/u_tags``, ``u_ahb_regs`` and ``u_xbar``).
 
 The trim (10_eco.odb to 10_trim.odb)
 ------------------------------------

@@ -2,29 +2,11 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set_thread_count $::env(NUM_CORES)
 
 # TILE ECO ON THE ROUTED DATABASE
-# The shared ECO stage (flow/eco.tcl) repairs hold at the fast corner of the
-# flow's own mode. The tile's own stage times every sign-off mode named in
-# REPAIR_MODES, as the tile's global route does, and takes two forms, which
-# the tile runs one after the other (ECO_INPUT to ECO_OUTPUT):
-# - ECO_BUFFERS=1 (10_route.odb to 10_rebuffer.odb): faster threshold
-#   voltages and larger cells on the setup paths, slower threshold voltages
-#   on the hold paths, then the rebuffering of flow/agg_tile/rebuffer.tcl
-#   (scan_en and test_mode as trees, the nets over the slew limit split),
-#   hold buffers, and a new detailed route of every signal net from its
-#   guides.
-# - ECO_BUFFERS=0 (10_rebuffer.odb to 10_eco.odb): threshold-voltage swaps
-#   only. A swap keeps the cell's footprint and pins, so the wires stand and
-#   nothing is routed.
-# Routing only the nets whose pins changed does not serve on this build:
-# with 300 hold buffers on the routed tile and the wires of their 595 nets
-# gone (the resizer drops the wires of every net that it changes), the
-# router stopped 8 minutes in with DRT-1231 on a scan enable beside a new
-# buffer (u_writeback/capture[38], a net that was not touched); with that
-# net's wire destroyed too, its first pass took 21 minutes on 12 threads
-# and left 1,628 violations, where a full route's first pass takes about 10.
-# The routed database is extracted first in a session of its own
-# (ECO_STEP=extract), since extraction rewrites every wire and drops the
-# router's patches (run eco_1); the repair session reads that SPEF.
+# Unlike the shared stage (flow/eco.tcl), every sign-off mode named in
+# REPAIR_MODES is timed and repaired, as at the tile's global route. The
+# tile runs the buffered form (ECO_BUFFERS=1, 10_route.odb to
+# 10_rebuffer.odb) and then the swap-only form (10_rebuffer.odb to
+# 10_eco.odb).
 set buffers [expr {[info exists ::env(ECO_BUFFERS)] ? $::env(ECO_BUFFERS) : 0}]
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_route.odb"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "10_eco.odb"}]
@@ -50,14 +32,12 @@ set block [ord::get_db_block]
 
 # NAMES
 # Both sessions rename as finish does, so that the SPEF's names are the
-# database's. Repair names a clone after its original with a prefix, which
-# can put a slash that is no hierarchy into a name
-# (clone_1_u_gather_queue/u_fill_gate.u_cell); a reader of the SPEF takes it
-# as a module instance, and the cloned clock gate's nets went without
-# parasitics (about 100 ps of hold at FF on the routed trial of run
-# agg_tile_route_5). Every unescaped slash after the longest leading path of a
-# module instance becomes an underscore. A net that shares its name with an
-# instance (the tile's trunk buffers) takes the suffix _net.
+# database's. A clone's name can hold a slash that is no hierarchy
+# (clone_1_u_gather_queue/u_fill_gate.u_cell), which a SPEF reader takes as a
+# module instance, leaving the clone's nets without parasitics. Every
+# unescaped slash after the longest leading path of a module instance becomes
+# an underscore. A net that shares its name with an instance (the tile's
+# trunk buffers) takes the suffix _net.
 set hierarchy {}
 foreach module_inst [$block getModInsts] {
   dict set hierarchy [$module_inst getHierarchicalName] 1
@@ -102,6 +82,9 @@ foreach net [$block getNets] {
 }
 
 # EXTRACTED WIRES
+# Extraction runs in a session of its own (ECO_STEP=extract), whose SPEF the
+# repair session reads, because it rewrites every wire and drops the router's
+# patches.
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -178,12 +161,12 @@ proc snapshot {} {
 lassign [snapshot] old_insts old_nets
 
 # FASTER THRESHOLD VOLTAGES
-# Setup first: along each setup path under ECO_SETUP_TARGET, every driver is
-# tried at the next faster voltage of the same footprint (RVT to LVT to SLVT),
-# and a swap is kept where the endpoint gains and no pin of the cell loses hold
-# below the hold margin, or setup below the target, from where it stood. The
-# routed tile read -81.7 ps of setup at SS, where its global route had read
-# -4.3 ps (run agg_tile_route_7), and only a swap keeps the wires.
+# Along each setup path under ECO_SETUP_TARGET, every driver is tried at the
+# next faster voltage of the same footprint (RVT to LVT to SLVT), and a swap
+# is kept where the endpoint gains and no pin of the cell loses hold below the
+# hold margin, or setup below the target, from where it stood. Setup is
+# repaired first and by swaps, because routed wires read it well below the
+# global route's estimate and only a swap keeps the wires.
 proc faster_cells {name} {
   set found {}
   foreach {from to} {_R {_L _SL} _L {_SL}} {
@@ -322,6 +305,8 @@ sta::find_requireds
 lappend report_lines {*}[slacks "after [llength $swapped] slower threshold voltage swaps"]
 
 # NEW CELLS
+# The swap-only form ends here. A swap keeps the cell's footprint and pins,
+# so the wires stand and nothing is routed.
 if {!$buffers} {
   lappend report_lines "slew violations over all scenes, not repaired in this form: [slew_count]"
   save_stage $output
@@ -350,10 +335,8 @@ detailed_placement
 
 # LARGER CELLS
 # Along each setup path still under the target, a driver whose footprint may
-# change now is tried at the next larger size of its function (for a setup
-# miss at SS in func, m_axi_rvalid into a read-buffer clock gate's enable
-# behind an AO21x1, run agg_tile_route_7), kept on the same terms as a swap.
-# Resized cells are freed for legalization.
+# change now is tried at the next larger size of its function, kept on the
+# same terms as a swap. Resized cells are freed for legalization.
 proc larger_cells {name} {
   set larger [rebuffer::larger_cell $name]
   return [expr {$larger eq "" ? {} : [list $larger]}]
@@ -393,9 +376,9 @@ puts [lindex $report_lines end]
 # Buffers for what the swaps and the rebuffering left under the margin.
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
-# A slew buffer was left on a locked cell (wire29817 over place12379 on the
-# routed trial of run agg_tile_route_5), so the cells that stand are freed for
-# a second legalization, which moves only what still overlaps.
+# The first legalization can leave a new buffer over a locked cell, so the
+# cells that stand are freed for a second one, which moves only what still
+# overlaps.
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -449,6 +432,9 @@ global_route -end_incremental
 global_connect
 
 # Every signal wire goes, and the design is routed again from its guides.
+# Routing only the changed nets is no cheaper here. The router stops on an
+# untouched net beside a new buffer (DRT-1231), and with that net cleared too
+# it runs slower than a full route.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

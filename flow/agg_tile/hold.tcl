@@ -39,12 +39,11 @@ puts [format "before: setup slack %.1f ps, hold slack %.1f ps" [sta::worst_slack
 
 # HOLD THAT REPAIR LEFT
 # repair_timing leaves a hold endpoint whose driver also feeds a path with
-# little setup slack, although the endpoint's own path has slack to spare:
-# a scan input behind a late gated branch stayed at -56 ps through 2,300
-# iterations (run agg_tile_route_5). Each endpoint still under the margin
-# takes buffers on its own pin, about 12 ps each at FF, while its own setup
-# slack allows. The paths are read in full before any other query, since a
-# new timing update frees them.
+# little setup slack, although the endpoint's own path has slack to spare (a
+# scan input behind a late gated branch, for example). Each endpoint still
+# under the margin takes buffers on its own pin, about 12 ps each at FF, while
+# its own setup slack allows. The paths are read in full before any other
+# query, since a new timing update frees them.
 set picoseconds [sta::time_sta_ui 1e-12]
 set margin $::env(HOLD_SLACK_MARGIN)
 set found {}
@@ -77,10 +76,8 @@ foreach {name hold} $found {
 puts "buffers on hold endpoints that repair left: $added"
 
 # SETUP AFTER HOLD
-# The global route's last incremental route, after its hold repair, took the
-# worst setup path from -10.6 to -43.8 ps (run agg_tile_route_5). A second
-# setup repair brought it back to -6.6 ps with 12 resized cells and left hold
-# as it was.
+# The global route's last incremental route follows its hold repair and can
+# take setup well below the margin, so setup is repaired once more here.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt
@@ -101,9 +98,8 @@ close $channel
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
 
 # JUDGEMENT
-# The global-route stage's own judgement comes here, after this step, since
-# the step's setup repair took the committed flow's tile from -124.0 to
-# -4.3 ps (run agg_tile_route_6).
+# The global-route stage's judgement of setup is made here, after this step,
+# since its setup repair recovers most of what the shared stage reads.
 set setup [sta::worst_slack -max]
 if {$setup < -60} {
   save_stage 9_global_route_failed.odb

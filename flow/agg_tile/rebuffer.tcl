@@ -1,30 +1,9 @@
 # REBUFFERING ON THE ROUTED TILE
-# Sourced by flow/agg_tile/eco.tcl in its buffered form, between the start
-# and the end of an incremental global route, with the extracted parasitics
-# of the routed tile loaded. It changes only buffers, and decides by the
-# placement of the pins, since the resizer has no parasitics of its own for
-# a net once a SPEF is read (EST-0027).
-#
-# Two faults of the routed tile of run agg_tile_route_7 are mended here:
-# - Placement buffered scan_en, test_mode and the clock gates' test enable
-#   (test_en, scan_en or test_mode) as chains: each buffer drives
-#   some 50 scan enables and the next buffer, 60 stages deep on scan_en, so
-#   the last scan enables were reached about 6 ns after the port and shift
-#   setup failed by 141.9 ps; the leaf nets of both chains broke the slew
-#   limit. Each port's network is rebuilt as a tree: the buffers that drive
-#   scan enables (or other loads) keep their loads, and a tree of new buffers,
-#   made by halving the set of those buffers' inputs along its longer side
-#   until a group has at most LEAF_FANOUT inputs within LEAF_SPAN um, drives
-#   them, with a repeater every REACH um on a longer way. Buffers left without
-#   a load are removed.
-# - Nets over the slew limit on the extracted wires: their loads are split
-#   into groups of at most LEAF_FANOUT within SPLIT_SPAN um. A buffer driver
-#   is cloned for each group away from it (a new buffer of the same cell on
-#   the driver's input, so that no stage is added); another driver's groups
-#   get a buffer each. A net of few loads is mended by a larger driver of the
-#   same function where there is one, else by a buffer halfway from the
-#   driver to its loads.
-# Clock nets are left alone: their slews are the clock tree's.
+# Sourced by the tile's ECO stages inside an incremental global route, with
+# the routed tile's SPEF loaded. Nets are judged by the placement of their
+# pins, because the resizer has no parasitics of its own for a net once a
+# SPEF is read (EST-0027). Clock nets are left alone, since their slews are
+# the clock tree's.
 
 namespace eval rebuffer {
   variable leaf_fanout 8
@@ -179,6 +158,7 @@ proc rebuffer::insert_toward {cell net_name names x y prefix} {
   return [insert $cell $net_name $names $x $y $prefix]
 }
 
+# PORT NETWORKS AS TREES
 # The tree: every group of the halving gets a buffer on its parent's net.
 proc rebuffer::tree {net_name points prefix depth} {
   variable leaf_fanout
@@ -200,7 +180,10 @@ proc rebuffer::tree {net_name points prefix depth} {
   }
 }
 
-# The buffer network below a port, or below a net, as a tree. Returns the
+# Placement buffers scan_en, test_mode and the clock gates' test enable as
+# chains, so the far loads are reached late and the leaf nets break the slew
+# limit. The buffers that drive loads keep them, a tree of new buffers drives
+# their inputs, and buffers left without a load are removed. Returns the
 # number of buffers that keep loads.
 proc rebuffer::network {port} {
   return [network_below [[[ord::get_db_block] findBTerm $port] getNet] $port]
@@ -278,6 +261,7 @@ proc rebuffer::network_below {net label} {
   return [llength $sinks]
 }
 
+# NETS OVER THE SLEW LIMIT
 # The next larger cell of the same function and threshold voltage, two sizes
 # up where there is one, else one; empty if there is none.
 proc rebuffer::larger_cell {master} {
@@ -336,7 +320,8 @@ proc rebuffer::mend {net_name} {
   if {[llength $groups] > 1} {
     if {[is_buffer $driver_inst]} {
       # The group nearest the driver stays on it; each other group gets a
-      # clone of the driver on the driver's input net.
+      # clone of the driver on the driver's input net, so that no stage is
+      # added.
       set nearest ""
       set best 1e99
       foreach group $groups {

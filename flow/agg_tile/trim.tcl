@@ -2,36 +2,6 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set_thread_count $::env(NUM_CORES)
 
 # TRIM ECO ON THE ROUTED TILE
-# After the tile's two ECO forms (flow/agg_tile/eco.tcl: 10_route.odb to
-# 10_rebuffer.odb to 10_eco.odb), sign-off of run agg_tile_rebuffer_1 still
-# read:
-# - setup at SS in func and bist on m_axi_rvalid into two read-buffer clock
-#   gates' enables (-23.5 and -6.3 ps), behind the hold buffers that the
-#   buffered form put on the port and an AO21x1 that drives 11 fF;
-# - setup at SS outside shift on three scan outputs (-17.3 ps at most), from
-#   a partition's scan_out over a chain of four repeaters whose spacing the
-#   placer chose;
-# - 48 pins over the slew limit at SS, most of them the inputs of the driver
-#   clones and split buffers that the buffered form hung on a net without
-#   judging that net again (u_gather_queue/u_tags, u_ahb_regs, u_xbar).
-# This stage, on 10_eco.odb, with the extracted wires of every mode named in
-# REPAIR_MODES loaded:
-# 1. repairs setup under ECO_SETUP_TARGET with the resizer (sizes, threshold
-#    voltages and buffers; no gate cloning, whose names the SPEF reader
-#    splits), the cells that stand locked;
-# 2. mends the nets with a pin over 85% of the slew limit by
-#    flow/agg_tile/rebuffer.tcl, and then judges again, by placement, each
-#    net that a clone or split buffer was hung on: a net with more loads than
-#    the rebuffering's leaf fanout, or with loads over more than twice its
-#    split span, is mended in turn (two rounds at most);
-# 3. repairs hold to ECO_HOLD_MARGIN with buffers;
-# 4. legalizes, and routes every signal net again from its guides, as the
-#    buffered form does (an incremental route is no cheaper on this build;
-#    see flow/agg_tile/eco.tcl).
-# The threshold-voltage swaps of eco.tcl's swap-only form follow as a stage of
-# their own (10_trim.odb to 10_trim_swap.odb).
-# The routed database is extracted first in a session of its own by eco.tcl
-# (ECO_STEP=extract, ECO_OUTPUT=10_trim.odb), which writes the SPEF read here.
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set stem [file rootname $output]
@@ -44,6 +14,9 @@ foreach corner $corners {
     read_liberty $lib
   }
 }
+# The SPEF is written beforehand by eco.tcl in a session of its own
+# (ECO_STEP=extract, ECO_OUTPUT=10_trim.odb), because extraction here would
+# drop the router's patches from the wires that stand.
 set spef $::env(BUILD_DIR)/${stem}_before.spef
 if {![file exists $spef]} {
   error "trim: no SPEF $spef; run eco.tcl with ECO_STEP=extract first"
@@ -111,11 +84,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # 1. SETUP
+# No gate cloning, since a SPEF reader splits the clones' names at the slash
+# that they carry.
 repair_timing -setup -setup_margin $setup_target -skip_gate_cloning -verbose
 detailed_placement
 lappend report_lines {*}[slacks "after setup repair"]
 
 # 2. SLEW
+# The nets with a pin over 85% of the limit are mended. A clone or split
+# buffer loads the net that it is hung on, so each such net is judged again
+# and mended in turn when crowded, for two more rounds at most.
 source $::env(PROJECT_ROOT)/flow/agg_tile/rebuffer.tcl
 set slews_before [sta::max_slew_violation_count]
 set slow_nets [rebuffer::slow_nets [expr {0.85 * 320}] 320 $::env(REPAIR_MODES) [lindex $corners 0]]
@@ -140,7 +118,8 @@ proc hung_net {net_name} {
   return ""
 }
 
-# Judged by placement, since a new net has no extracted wire.
+# Crowded: more loads than the leaf fanout, or loads over more than twice the
+# split span. Judged by placement, since a new net has no extracted wire.
 proc crowded {net_name} {
   set net [rebuffer::find_net $net_name]
   if {$net eq "NULL"} {
@@ -202,6 +181,8 @@ global_route -end_incremental
 global_connect
 
 # 4. ROUTE
+# Every signal wire goes and the tile is routed again from its guides, as in
+# eco.tcl, where an incremental route is no cheaper.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
