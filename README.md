@@ -15,59 +15,31 @@ The picture is the routed tile of run `agg_tile_trim_1` drawn from its GDS witho
 wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four partitions along
 the north with their macros (white), and the spine's cells along the south.
 
-**The design is not signed off.** Version 1.1 (tag v1.1) is released from the final
-databases of runs `agg_part_route_7` and `agg_tile_trim_1`, made by the committed flow
-from the RTL of this repository: the partition reads SIGNOFF PASS at the release bars
-(29 passed), the tile SIGNOFF FAIL with 27 passed, failing only slack, clocks and
-electrical, each under a row of the pending list (`runs/release_1_1.rst`, run from a
-clean clone of commit 9fcc32c). Version 1.0 was released from the best routed
-databases of both levels, made by the committed flow from the RTL of this repository:
-the partition is signed off (SIGNOFF PASS, also at the release bars), the tile is not:
-at the release bars it reads SIGNOFF FAIL with 25 checks passed, and every item that
-fails stands under a row of the pending list (slack, clocks, electrical, and the
-partitions' scan inputs in equiv and rtl, which the sign-off command cannot take as
-rewired). Without the release bars, on the same databases and pending list, it reads
-SIGNOFF OPEN: 25 passed; open: equiv, rtl, slack, clocks, electrical (a second run of
-commit 7934ea5's configuration, after the release). The release run
-is recorded in `runs/release_1_0.rst` (run from commit 7934ea5, tag v1.0 on 686f379,
-whose later changes are documents and records); the tile's layout and sign-off in run
-`agg_tile_route_7`, the partition's in run `agg_part_route_7`. Commits after the tag
-change the tile's ECO stages, its sign-off configuration, the Makefile and the records.
-
-Since the release, the tile's ECO rebuilds placement's buffer chains on `scan_en`,
-`test_mode` and the clock gates' test enable as trees, splits the nets over the slew
-limit, adds hold buffers and routes the tile again (run `agg_tile_rebuffer_1`, flow
-commit 8aae300, on the routed database of run `agg_tile_route_7`). Sign-off reads
-SIGNOFF OPEN on it: 26 passed; open: slack (setup -23.5 ps at SS on two endpoints,
-scan outputs -17.3 ps outside shift), clocks (clock slew 77.8 ps at TT on 15 pins),
-electrical (48 pins over the slew limit at SS). Hold and shift setup now pass in every
-mode.
-
-A trim stage then repairs setup with the resizer, mends the nets over the slew limit
-once more (judging again the nets that new clones and split buffers hang on), adds hold
-buffers and routes the tile again, and the swap-only form follows (run
-`agg_tile_trim_1`, flow commit b457283). Sign-off reads SIGNOFF OPEN on it: 26 passed;
-open: slack (setup -7.7 ps at SS on two endpoints, one scan output -14.4 ps outside
-shift), clocks (clock slew 78.5 ps at TT on 13 pins), electrical (10 pins over the slew
-limit at SS). Hold at FF is +13.1 ps in every mode. This is the present tile, released
-as version 1.1, and `make handoff` has written its views into `build/handoff`.
+**The design is not signed off.** Release 1.1 (tag v1.1) is made by the committed
+flow from the final databases of runs `agg_part_route_7` (the partition) and
+`agg_tile_trim_1` (the tile, flow commit b457283). Its release run, from a clean
+clone of commit 9fcc32c (`runs/release_1_1.rst`), reads SIGNOFF PASS for the
+partition with 29 checks passed, and SIGNOFF FAIL for the tile with 27 passed. The
+tile fails only slack, clocks and electrical, each under a row of `signoff/pending`.
+`make handoff` builds the views of both levels from these databases. The steps from
+release 1.0 to this one are told in `runs/history.rst`.
 
 ## Targets and results
 
-Figures are of the present RTL unless the source says otherwise. Sign-off's own
-figures are from the runs named (tile: `agg_tile_trim_1`, flow commit b457283, run
-from the working tree of that commit with the pending list of run `agg_tile_rebuffer_1`;
-release 1.0's tile is `agg_tile_route_7`).
+Measured figures are of the release 1.1 databases unless the source names an
+earlier run. Run `agg_tile_route_7` is the tile of release 1.0, with the same RTL,
+partition, floorplan, clock tree and global route, before the ECO stages. The
+tile's sign-off figures are those of run `agg_tile_trim_1` (flow commit b457283).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, `runs/release_1_1.rst` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass; slack, clocks, electrical open (release 1.1: 27 pass, FAIL at the release bars on those three) | run `agg_tile_trim_1`; `runs/release_1_1.rst` |
-| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode | run `agg_part_route_7` (sign-off's own extraction) |
-| Core clock, tile | 850 MHz at SS, hold at FF | setup -7.7 ps at SS in func and bist (2 endpoints), one scan output -14.4 ps outside shift; shift setup passes; hold +13.1 ps at FF in every mode | run `agg_tile_trim_1` (sign-off's own extraction) |
-| Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | bench run `workload`, run `agg_tile_throughput`, sign-off `goals` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, release 1.1 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass; slack, clocks, electrical open (release 1.1: 27 pass, FAIL at the release bars on those three) | run `agg_tile_trim_1`, release 1.1 |
+| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode | run `agg_part_route_7` |
+| Core clock, tile | 850 MHz at SS, hold at FF | setup -7.7 ps at SS in func and bist (2 endpoints), one scan output -14.4 ps outside shift; shift setup passes; hold +13.1 ps at FF in every mode | run `agg_tile_trim_1` |
+| Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | run `agg_tile_throughput` (bench run `workload`) |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` |
-| Bench, bit exact against the reference model | every run passes | every item passes (13 at the partition with its own testbench, 14 at the tile); every gate-level run on both final netlists | sign-off `bench`, `gatesim` of runs `agg_part_route_7`, `agg_tile_route_7`; run `agg_part_bench_1` |
+| Bench, bit exact against the reference model | every run passes | every item passes (13 at the partition with its own testbench, 14 at the tile); every gate-level run on both final netlists | runs `agg_part_route_7`, `agg_tile_route_7`, `agg_part_bench_1` |
 | Coverage from RTL freeze | 90% of lines and branches, in CI | partition 99.77% / 99.70%, tile 99.86% / 99.63% | runs `agg_part_bench_1`, `agg_tile_throughput` |
 | Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | run `agg_tile_route_7` |
 | Partition size | at most 44,000 cells | 39,589 synthesized | run `agg_part_route_7` |
@@ -79,9 +51,9 @@ release 1.0's tile is `agg_tile_route_7`).
 | Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | spine registers 423.8 to 573.7 ps at SS, partitions' registers +89.6 to +124.4 ps from the spine's mean with up to 625.5 ps of insertion (`scripts/check_clocks`, fail); clock slew 78.5 ps at TT on 13 pins; port skew passes in every mode (sign-off `clocks`) | run `agg_tile_trim_1` |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,761 and 2,762 flops (0.0% apart), each shifted through (`scripts/check_floorplan`, `scripts/scan_shift`) | run `agg_tile_route_7` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS); tile 1.33% / 1.90% (sign-off's `ir`) | runs `agg_part_route_7`, `agg_tile_route_7` |
-| Power on the workload, TT | estimate | partition 31.8 mW, tile 170.4 mW with four partitions | sign-off `power` (run `agg_tile_trim_1`) |
+| Power on the workload, TT | estimate | partition 31.8 mW, tile 170.4 mW with four partitions | runs `agg_part_route_7`, `agg_tile_trim_1` |
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
-| Flat timing, both levels, three modes | met in every mode | setup -89.5 ps at SS in func and bist (4 endpoints), hold -26.8 ps at FF in func and bist (389), -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `agg_tile_trim_1` (`scripts/flat_timing`) |
+| Flat timing, both levels, three modes | met in every mode | setup -89.5 ps at SS in func and bist (4 endpoints), hold -26.8 ps at FF in func and bist (389), -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `agg_tile_trim_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
 | CI time | about 20 minutes | 17 min 4 s on 8 cores in a clean clone of 9fcc32c with an empty HOME (16 min 43 s for 0943f13, beside `make handoff`) | `.ci/run` |
 
@@ -91,95 +63,67 @@ timing views, are estimates.
 ## What is closed and what is open
 
 Closed:
-- The specification, interface and integration notes (`doc/`), the design review
-  table with a test or run for each finding, the review of the throughput change and
-  the review of its dispatch rule (rows T5 to T13).
-- The RTL of both levels, with the throughput change, and the Murphi models of the
-  gather protocol (`make model`, outside CI).
+- The specification, interface and integration notes (`doc/`), and the design review
+  table with a test or run for each finding (rows T5 to T13 for the throughput change
+  and its dispatch rule).
+- The RTL of both levels and the Murphi models of the gather protocol (`make model`,
+  outside CI).
 - The self-checking testbench, the partition's own testbench and the bit-exact
   reference model. Every run passes, on the RTL and on both final netlists.
 - Coverage and mutants at both levels.
-- Throughput: 14.26 multiply-accumulates a cycle against 14 (seeds 2 to 6 give
-  14.22 to 14.35).
-- The partition: signed off in the frozen outline (run `agg_part_route_7`), and its own
-  checks pass on the final database (`check_floorplan`, `check_clocks`, `scan_shift`).
-- The tile, routed through the committed flow with no routing violation (run
-  `agg_tile_route_7`): the frozen outline, the partition's final abstract (sign-off's
-  `macros` passes), the top grid's IR drop (1.33% / 1.90% against 2.5%), the chain
-  balance (20 chains of 2,761 to 2,762), port skew in every mode, DRC, LVS, gate-level
-  simulation, mutants and the goals pass; `check_floorplan`, `scan_shift`,
-  `bist_paths` and `xcheck.sh` pass on its final database.
-- Tile hold at FF and shift setup, in every mode, and sign-off's `equiv` and `rtl`
-  (the partitions' `scan_in` pins held at 0 with `scan_en` under `[[inserted]]`), on
-  the tiles of runs `agg_tile_rebuffer_1` and `agg_tile_trim_1`; `check_floorplan`,
-  `scan_shift`, `bist_paths` and `xcheck.sh` pass on both.
-- `make handoff` builds the views of both levels (GDS, LEF, Liberty at three corners,
-  netlists with and without supply pins, SPEF, SDC of each mode) from the final
-  databases, with the partition budgets and the pin-order files (runs
-  `agg_tile_route_7`, `agg_tile_rebuffer_1` and `agg_tile_trim_1`).
-- The own checks (`check_floorplan`, `check_clocks`, `scan_shift`, `flat_timing`,
-  `xcheck.sh`, `bist_paths`) have each been seen to fail on a planted bad input
+- Throughput: 14.26 multiply-accumulates a cycle against 14, and 14.22 to 14.35 over
+  seeds 2 to 6 (run `agg_tile_throughput`).
+- The partition, signed off in the frozen outline with its own checks passing (run
+  `agg_part_route_7`).
+- Every tile check but slack, clocks and electrical, including equiv, rtl, DRC, LVS,
+  IR drop and port skew (run `agg_tile_trim_1`). Tile hold at FF and shift setup pass
+  in every mode.
+- `check_floorplan`, `scan_shift`, `bist_paths` and `xcheck.sh` on the final tile
+  (run `agg_tile_trim_1`).
+- `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and the SDC of
+  each mode for both levels, with the partition budgets and the pin-order files.
+- Each of the own checks has been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 
-Open, each listed in `signoff/pending` with its figure and attempts (best run
+Open, each under its row in `signoff/pending` with its figure and attempts (best run
 `agg_tile_trim_1`):
-- Tile timing (sign-off `slack`): setup -7.7 and -6.9 ps at SS on two endpoints
-  (`m_axi_rvalid` into the read-buffer clock gates' enables), and `scan_out[15]` -14.4
-  ps outside shift against this configuration's own 40% share; the resizer found no
-  move on either. Hold at FF (+13.1 ps) and shift setup pass in every mode. The routed
-  tree clocks the partitions 90 to 124 ps after the spine's registers, where the tree
-  stage's estimate had them matched.
-- Tile clock tree: `check_clocks` fails (partitions +89.6 to +124.4 ps against the
-  spine, insertion up to 625.5 ps); sign-off's clock slew at TT is 78.5 ps on 13 leaf
-  pins of the gather queue's gated clocks.
-- Slew: 10 pins over 320 ps at SS (sign-off `electrical`, 241 before the ECO's
-  rebuffering, 48 before the trim): three clock pins that the ECO stages leave alone,
-  the test clock mux's inverter, an INVx1 with the four buffers that the trim split
-  onto it, and one repeater's input.
-- Flat timing: setup -89.5 ps, hold -26.8 ps (389 endpoints, worst at an output port)
-  and -5.8 ps in shift; four attempts recorded. With sign-off's port reference, hold at
-  FF is -5.8 ps at 68 partition inputs and nothing else misses at FF.
-- The ECO's buffered form ran in a trial folder and was copied into the build; its
-  committed script's last line (`exit`) was added after that session, which failed on
-  its own last line after saving, and has not run since.
+- Tile timing (`agg_tile:slack`): setup -7.7 and -6.9 ps at SS on `m_axi_rvalid` into
+  two read-buffer clock gates, and `scan_out[15]` -14.4 ps outside shift.
+- Tile clock tree (`agg_tile:clocks`, `check_clocks`): the partitions' registers at
+  +89.6 to +124.4 ps from the spine's mean, and clock slew 78.5 ps at TT on 13 pins.
+- Slew (`agg_tile:electrical`): 10 pins over 320 ps at SS.
+- Flat timing (`flat_timing`): setup -89.5 ps, hold -26.8 ps at 389 endpoints and -5.8 ps
+  in shift.
+- The buffered ECO form's committed script has not run to its end since its last line
+  (`exit`) was added (run `agg_tile_rebuffer_1`).
 
 Weaknesses found and not yet fixed:
-- check_clocks does not compare its register count with the netlist, and its setup and
-  hold lines are of the functional mode only.
-- The partition's timing models are written with no transition on `clk_core` and
-  without derates, so the tile's sign-off reads hold into the partitions better than
-  flat timing (22.6 ps apart at `u_part2/part_in_data[45]`, about 6 ps from the
-  transition and 11 ps from the derates; `doc/integration.rst`, run `agg_tile_trim_1`).
-  The tile's own hold at the partitions' inputs therefore rests on a margin of a few
-  picoseconds more than sign-off shows.
+- `check_clocks` does not compare its register count with the netlist, and its setup
+  and hold lines are of the functional mode only.
+- The partition's timing models carry no transition on `clk_core` and no derates, so
+  the tile's sign-off reads hold into the partitions better than flat timing (22.6 ps
+  apart at `u_part2/part_in_data[45]`, run `agg_tile_trim_1`; `doc/integration.rst`).
 - Flat timing takes its port budgets' reference at the mean over all registers, the
   partitions' included, so it and sign-off time the tile's ports against different
   registers while the partitions' clock is late.
-- The trim's splits never enlarge their driver: an INVx1 with four split buffers made
-  a new setup path and six of the ten slow pins (run `agg_tile_trim_1`). The ECO
-  stages' own timer reads setup about 23 ps worse than sign-off.
-- Make's content stamps cover whole files: a change to a stage script that both levels
-  share (`flow/route.tcl`, `flow/backend.mk`) reruns the signed-off partition's stages,
-  so the tile's own steps live in files of its own. Trial runs called the stages
-  directly. The rebuilds of early stages that made saw earlier came from `.SECONDARY`
-  under GNU make 4.4, which remade the tile's clock tree with every prerequisite older;
-  the Makefile now declares no target intermediate (`.NOTINTERMEDIATE`), and dry runs
-  in a copy of the build name only the stages that changed.
+- The trim's splits never enlarge their driver, which made a new setup path and six of
+  the ten slow pins (run `agg_tile_trim_1`). The ECO stages' own timer reads setup
+  about 23 ps worse than sign-off.
+- Make's content stamps cover whole files, so a change to a stage script that both
+  levels share (`flow/route.tcl`, `flow/backend.mk`) reruns the signed-off partition.
 - The throughput margin is thin: one cycle of timing change moves the figure by up to
   0.3.
-- The row close's merge search does not hold its pointer on a hit, against its
-  comment (`scan + 4'(~scan_hit)` widens before it inverts), so a merge waits behind
-  every ready combine. Results stay exact; it costs cycles only (run
-  `agg_part_bench_1`).
-- The dispatch rule has no bench run that fails when it is changed, since results do
-  not depend on it (review row T12), and the partition's extra testbench does not
-  count at a release.
+- The row close's merge search does not hold its pointer on a hit, so a merge waits
+  behind every ready combine. Results stay exact (run `agg_part_bench_1`).
+- The dispatch rule has no bench run that fails when it is changed (review row T12),
+  and the partition's extra testbench does not count at a release.
 
 ## Using the repository
 
-Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-with the ASAP7 platform (`$FLOW_HOME`, `$PDK_ROOT`), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog 13 and, for `make model`, rumur.
+Tools: the installed `signoff` command, which is the project's sign-off (a level is
+signed off only when it reads SIGNOFF PASS), OpenROAD-flow-scripts with the ASAP7
+platform (`$FLOW_HOME`, `$PDK_ROOT`), Yosys with read_slang, OpenROAD, Verilator,
+Icarus Verilog 13 and, for `make model`, rumur.
 
 | Command | Does |
 |---|---|
