@@ -112,8 +112,25 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 if {$mode eq "implement"} {
   set_false_path -setup -from [get_ports scan_en]
 }
-set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+
+# Outside shift a scan output shows the last flop of its chain, which then
+# holds functional state that is never read there (interface document,
+# section Test mode). So outside shift the scan outputs, like the scan inputs,
+# keep only a bound and no share of the functional period.
+if {$mode in {shift implement}} {
+  set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out*]
+  set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+  if {$mode eq "implement"} {
+    # The flow repairs hold on the scan outputs but not setup at the
+    # functional period, which binds them only in shift.
+    set_false_path -setup -to [get_ports scan_out*]
+  }
+} else {
+  # The last flop of each chain reaches its pin within one functional period.
+  set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
+  # A scan output read only in shift has no hold relation outside it.
+  set_false_path -hold -to [get_ports scan_out*]
+}
 
 # CLK_FABRIC: AHB-LITE AND INTERRUPT
 set fabric_reference [at_mean_arrival $fabric_clock]

@@ -392,3 +392,13 @@ shift on one clock, and ``scan_en`` selects shift. There are 20 chains, ``scan_i
 to ``scan_out[k]``. Chains 0 to 15 run through the partitions (chain ``4p + i`` is
 chain ``i`` of ``u_partp``) and chains 16 to 19 through the spine. Chain lengths are
 given in the specification. ``test_mode`` must be 0 in functional use.
+
+A scan output carries data only in shift, that is with ``test_mode`` high. Each
+``scan_out[k]`` is driven, through buffers, by the last flop of chain ``k``, an
+ordinary register of the design that the layout's stitching chose. With
+``test_mode`` low, in functional use and in memory BIST, that flop captures its
+functional input, so the pin toggles with the engine's work and its value is
+not defined by this document. It must not be used outside shift, and the
+tile's constraints time it only there (4 ns at the shift clock), with a bound
+of one core period elsewhere. In the RTL, which has no chains, ``scan_out``
+is 0.

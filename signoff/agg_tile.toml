@@ -44,8 +44,9 @@ sdc = ["constraints/agg_tile.sdc"]
 
 # PORTS OUTSIDE THE SPECIFICATION'S MODES
 # In shift the AXI and AHB-Lite ports keep their functional budgets against
-# clk_core, and in the functional modes the scan pins keep the shift budget's
-# share of the period.
+# clk_core. Outside shift the scan pins carry nothing that is read (interface
+# document, section Test mode), so they have no budget there: the SDC bounds
+# them by a maximum delay without clock latency, with no hold relation.
 [[timing.port]]
 name = "m_axi_*"
 modes = ["shift"]
@@ -71,8 +72,6 @@ load_ff = 8
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_pct = [0, 40]
-output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
