@@ -63,8 +63,20 @@ set_load 8 [get_ports {ahb_* irq scan_out*} -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 
+# PORT REFERENCE
+# Port budgets count from the spine register nearest the mean clock arrival
+# over the spine's registers. Sign-off reads the partitions as macros, so
+# at_mean_arrival finds that register. A flat timing session also sees the
+# partitions' registers, and defines spine_reference, which leaves them out.
+proc port_reference {clock} {
+  if {[info commands ::spine_reference] ne ""} {
+    return [::spine_reference $clock]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # CLK_CORE: AXI MANAGER
-set core_reference [at_mean_arrival clk_core]
+set core_reference [port_reference clk_core]
 set axi_inputs [get_ports m_axi_* -filter "direction == input"]
 set axi_outputs [get_ports m_axi_* -filter "direction == output"]
 set_input_delay {*}$core_reference -max 530 $axi_inputs
@@ -133,7 +145,7 @@ if {$mode in {shift implement}} {
 }
 
 # CLK_FABRIC: AHB-LITE AND INTERRUPT
-set fabric_reference [at_mean_arrival $fabric_clock]
+set fabric_reference [port_reference $fabric_clock]
 set ahb_inputs [get_ports ahb_* -filter "direction == input"]
 set fabric_outputs [get_ports {ahb_* irq} -filter "direction == output"]
 set_input_delay {*}$fabric_reference -max 1100 $ahb_inputs

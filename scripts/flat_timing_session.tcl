@@ -203,12 +203,86 @@ if {[llength $unannotated]} {
 }
 step "annotation checked"
 
+# PORT REFERENCE
+# The tile's port budgets count from the spine register nearest the mean
+# clock arrival over the spine's registers, the register that sign-off takes,
+# since it reads the partitions as macros. The SDC calls this in place of
+# at_mean_arrival, which here would count the partitions' registers too. The
+# mean over every register is kept to show the difference.
+set memories [lsort -unique [lmap cell [get_lib_cells */fakeram*] { get_name $cell }]]
+set references {}
+
+proc in_partition {pin} {
+  set name [get_full_name $pin]
+  foreach partition $::partitions {
+    if {[string match $partition/* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc spine_reference {clock} {
+  foreach other [all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} {
+      set_propagated_clock $other
+    }
+  }
+  set name [get_name [get_clocks $clock]]
+  set latencies [::clock_arrival::latencies $::memories]
+  if {![dict exists $latencies $name]} {
+    error "spine_reference: $name reaches no register"
+  }
+
+  # Latency of each register's active edge, one corner a session
+  set spine {}
+  set every {}
+  dict for {pin corners} [dict get $latencies $name] {
+    if {[dict size $corners] != 1} {
+      error "spine_reference: [get_full_name $pin] has [dict size $corners] corners, not one"
+    }
+    set latency [lindex [dict values $corners] 0]
+    lappend every $latency
+    if {![in_partition $pin]} {
+      dict set spine $pin $latency
+    }
+  }
+  if {![dict size $spine]} {
+    error "spine_reference: $name reaches no spine register"
+  }
+  set spine_mean [average [dict values $spine]]
+  set every_mean [average $every]
+
+  # The register nearest the mean whose clock arrives upright, as sign-off ranks them
+  set ranked {}
+  dict for {pin latency} [dict get $latencies $name] {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set rise [lindex [dict values [dict get $rising $name]] 0]
+    set spine_offset [expr {[dict exists $spine $pin] ? abs($rise - $spine_mean) : 1.0}]
+    lappend ranked [list $spine_offset [expr {abs($rise - $every_mean)}] [get_full_name $pin] $pin $rise]
+  }
+  set ranked [lsort -index 2 $ranked]
+  lassign [lindex [lsort -real -index 0 $ranked] 0] offset - label pin rise
+  if {$offset >= 1.0} {
+    error "spine_reference: $name reaches every spine register inverted"
+  }
+  lassign [lindex [lsort -real -index 1 $ranked] 0] - - every_label - every_rise
+  dict set ::references $name [list register $label latency [expr {$rise * 1e12}] \
+    spine_mean [expr {$spine_mean * 1e12}] spine_count [dict size $spine] \
+    every_register $every_label every_latency [expr {$every_rise * 1e12}] \
+    every_mean [expr {$every_mean * 1e12}] every_count [llength $every]]
+  return [list -clock $name -reference_pin $pin]
+}
+
 # CONSTRAINTS
 # The SDC times the design to find the mean clock arrival, so the parasitics
 # and every setting that changes the timing graph come first, and that timing
-# run stays valid afterwards. Note that the mean here takes in the partitions'
-# registers as well, where the tile's own sign-off counts the spine's alone, so
-# the port budgets may start from a different register.
+# run stays valid afterwards.
 set_operating_conditions -analysis_type on_chip_variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -225,9 +299,18 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+dict for {clock reference} $references {
+  dict with reference {
+    puts [format "flat_timing: port budgets of %s count from %s at %.1f ps, spine mean %.1f ps over %d registers, mean over all %d registers %.1f ps" \
+      $clock $register $latency $spine_mean $spine_count $every_count $every_mean]
+  }
+}
 foreach key [array names ::clock_arrival::chosen] {
   lassign [split $key ,] clock register
-  puts "flat_timing: port budgets of $clock count from $register"
+  problem "the port budgets of $clock count from $register, chosen by at_mean_arrival over every register"
+}
+if {![dict size $references]} {
+  problem "the SDC took no port reference from spine_reference"
 }
 step "constraints read"
 
@@ -237,7 +320,7 @@ if {[warnings $text]} {
 }
 
 # SLACK
-set result [list mode $mode corner $corner unannotated [llength $unannotated]]
+set result [list mode $mode corner $corner unannotated [llength $unannotated] references $references]
 foreach {side check} {max setup min hold} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
@@ -288,7 +371,6 @@ if {$::env(FLAT_BUDGET_GROUPS) ne ""} {
 
   # Required times off the endpoints are only kept once asked for.
   sta::find_requireds
-  set memories [lsort -unique [lmap cell [get_lib_cells */fakeram*] { get_name $cell }]]
   set latencies [::clock_arrival::latencies $memories]
   set period [get_property [get_clocks clk_core] period]
   set budget_rows {}
@@ -357,11 +439,31 @@ if {$::env(FLAT_BUDGET_GROUPS) ne ""} {
       }
     }
 
+    # An output whose worst path ends at a tile port under a bare bound, as
+    # the scan outputs do outside shift, has no budget in that mode. The pins
+    # of a group lead alike, so the worst path stands for the group.
+    dict for {key sides} $worst {
+      if {[lindex $key 1] ne "output" || ![dict exists $sides max]} continue
+      set through [get_pins [lindex [dict get $sides max] 3]]
+      # The search warns of the two clocks' lack of a common period each time.
+      sta::redirect_string_begin
+      set failed [catch {sta::find_timing_paths -through $through -path_delay max -group_path_count 1 -endpoint_path_count 1} ends]
+      sta::redirect_string_end
+      if {$failed} {
+        error $ends
+      }
+      foreach end $ends {
+        if {[$end is_path_delay]} {
+          dict unset worst $key
+        }
+      }
+    }
+
     foreach key $budget_keys {
       lassign $key group direction
-      # The scan pins carry no clk_core path outside shift.
+      # The scan outputs carry no budget outside shift.
       if {![dict exists $worst $key max] && ![dict exists $worst $key min]} {
-        lappend budget_rows [list $group $direction $name - - - - - - - - - - untimed]
+        lappend budget_rows [list $group $direction $name [format %.1f $reference] - - - - - - - - - untimed]
         continue
       }
       set boundary [expr {$reference + [dict get $budget_share $key] * $period}]
