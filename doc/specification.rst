@@ -471,7 +471,7 @@ The tile's port budgets (section Targets) count from one register of the
 spine, the one whose clock arrival lies nearest the mean arrival over the
 spine's registers at the corner being timed. Clock gates, the SRAMs and the
 partitions' registers take no part in the mean or in the choice. Sign-off
-reads the partitions as macros, so the helper that the SDC calls
+reads the partitions as macros, so the procedure that the SDC calls
 (``at_mean_arrival``) finds this register by itself. On the tile of run
 agg_tile_trim_1 it is ``u_partial_switch/g_source[1].g_entry[3].entry[73]`` at
 SS and ``u_gather_queue/state[13]`` at FF, in func and bist.

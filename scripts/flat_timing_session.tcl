@@ -441,7 +441,7 @@ if {$::env(FLAT_BUDGET_GROUPS) ne ""} {
 
     # An output whose worst path ends at a tile port under a bare bound, as
     # the scan outputs do outside shift, has no budget in that mode. The pins
-    # of a group lead alike, so the worst path stands for the group.
+    # of a group end alike, so the worst path stands for the group.
     dict for {key sides} $worst {
       if {[lindex $key 1] ne "output" || ![dict exists $sides max]} continue
       set through [get_pins [lindex [dict get $sides max] 3]]
