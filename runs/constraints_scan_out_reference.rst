@@ -1,5 +1,5 @@
 Constraints: scan outputs, port reference and the tile's insertion bound
-=======================================================================
+========================================================================
 
 Three changes to the tile's constraints and own checks, judged on the final
 layouts of runs ``agg_tile_trim_1`` and ``agg_part_route_7`` (read only). No
