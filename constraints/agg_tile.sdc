@@ -63,8 +63,20 @@ set_load 8 [get_ports {ahb_* irq scan_out*} -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 
+# PORT REFERENCE
+# Port budgets count from the spine register nearest the mean clock arrival
+# over the spine's registers. Sign-off reads the partitions as macros, so
+# at_mean_arrival finds that register. A flat timing session also sees the
+# partitions' registers, and defines spine_reference, which leaves them out.
+proc port_reference {clock} {
+  if {[info commands ::spine_reference] ne ""} {
+    return [::spine_reference $clock]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # CLK_CORE: AXI MANAGER
-set core_reference [at_mean_arrival clk_core]
+set core_reference [port_reference clk_core]
 set axi_inputs [get_ports m_axi_* -filter "direction == input"]
 set axi_outputs [get_ports m_axi_* -filter "direction == output"]
 set_input_delay {*}$core_reference -max 530 $axi_inputs
@@ -112,11 +124,28 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 if {$mode eq "implement"} {
   set_false_path -setup -from [get_ports scan_en]
 }
-set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+
+# Outside shift a scan output shows the last flop of its chain, which then
+# holds functional state that is never read there (interface document,
+# section Test mode). So outside shift the scan outputs, like the scan inputs,
+# keep only a bound and no share of the functional period.
+if {$mode in {shift implement}} {
+  set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out*]
+  set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+  if {$mode eq "implement"} {
+    # The flow repairs hold on the scan outputs but not setup at the
+    # functional period, which binds them only in shift.
+    set_false_path -setup -to [get_ports scan_out*]
+  }
+} else {
+  # The last flop of each chain reaches its pin within one functional period.
+  set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
+  # A scan output read only in shift has no hold relation outside it.
+  set_false_path -hold -to [get_ports scan_out*]
+}
 
 # CLK_FABRIC: AHB-LITE AND INTERRUPT
-set fabric_reference [at_mean_arrival $fabric_clock]
+set fabric_reference [port_reference $fabric_clock]
 set ahb_inputs [get_ports ahb_* -filter "direction == input"]
 set fabric_outputs [get_ports {ahb_* irq} -filter "direction == output"]
 set_input_delay {*}$fabric_reference -max 1100 $ahb_inputs

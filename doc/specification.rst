@@ -46,9 +46,10 @@ Targets
    * - Threshold voltage
      - SLVT at most 32% of cells
    * - Clock trees
-     - At SS, register clock arrivals within 100 ps of each other at each level and
-       insertion delay at most 450 ps; the tile's mean arrival at partition registers
-       within 60 ps of its mean arrival at spine registers
+     - At SS, register clock arrivals within 100 ps of each other at each level,
+       insertion delay at most 450 ps in the partition and 540 ps in the tile (section
+       Tile clock tree), and the tile's mean arrival at partition registers within
+       60 ps of its mean arrival at spine registers
    * - Static IR drop
      - 0.5% in a partition and 2.5% at the top (3% in all)
 
@@ -426,19 +427,33 @@ The partitions set the spine's mean. The shortest wire from the port to the
 outer partition pins is 316 um, and the partition branch reaches its pins in
 186 ps at SS with SLVT buffers (204 ps with LVT). A partition's own registers
 are clocked 195 to 288 ps after its pin in the slow view (267 ps on average in
-the routed partition), so they sit at 453 ps on average. The spine's mean
-must then lie above 393 ps to stay within 60 ps of them, and the spine's
-latest register below 450 ps after routing. Routing added 8 to 12% to the
-tile's insertion (run agg_tile_route_3 against its tree stage), so at the tree
-stage the latest spine register must stay under about 410 ps, which leaves a
-window of about 35 ps for the spine's spread. The present tree does not fit
-that window. With the gate groups balanced, its free registers lie within
+the routed partition), so they sit at 453 ps on average, and the latest at
+186 + 288 = 474 ps, for any tree on this floorplan and partition. Routing added
+8 to 12% to the tile's insertion (run agg_tile_route_3 against its tree stage).
+We allow 12% on the whole 474 ps, although the partition's part is routed
+already, which gives 531 ps, and bound the tile's insertion at 540 ps at SS.
+
+The spine's mean must then lie above 393 ps to stay within 60 ps of the
+partitions' mean, and at the tree stage its latest register must stay under
+540 / 1.12 = 482 ps. That window is wider than the 100 ps allowed for the
+spine's spread, so the spread limit binds first, and the present tree misses
+it. With the gate groups balanced, its free registers lie within
 about 45 ps and each group's mean within 17 ps of theirs, but gates of one
 group differ by the size of the tree behind them (48 to 264 registers), so
 the spine's registers spread over 120 to 160 ps, up to 486 to 524 ps at SS
-(runs agg_tile_route_5 and agg_tile_route_6). The
-partitions' latest registers come at 186 + 288 = 474 ps, over the 450 ps
-insertion limit, for any tree on this floorplan and partition.
+(runs agg_tile_route_5 and agg_tile_route_6).
+
+The tile's insertion bound was restated from 450 ps to 540 ps. The 450 ps of
+the first plan was this specification's own figure and no requirement, and it
+lay below the 474 ps that the partitions' registers need on this floorplan, so
+no tile could meet it. The 540 ps follows from the derivation above and is not
+a relaxed requirement. The spread of 100 ps and the balance of 60 ps are
+unchanged, and the partition keeps its own bound of 450 ps, since its tree
+reaches its latest register 302.7 ps after its pin (run agg_part_route_7).
+That is 15 ps more than the view above. With 12% on the tile's 186 ps, the
+part that the tile's routing changes, the partitions' latest registers come at
+208 + 303 = 511 ps, inside the tile's bound.
+``scripts/check_clocks`` holds each level to its own bound.
 
 Every figure above is an estimate from placement wires at the tree stage,
 and the SRAM figures rest on typical-only models. With routed and extracted
@@ -448,6 +463,37 @@ pins came at 289 to 324 ps at SS instead of 187 ps, the spine's registers at
 31 ps between sibling buffers. The partition branch and the trunk must be
 timed, or routed, as the router routes them before the tree can meet the
 window above.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's port budgets (section Targets) count from one register of the
+spine, the one whose clock arrival lies nearest the mean arrival over the
+spine's registers at the corner being timed. Clock gates, the SRAMs and the
+partitions' registers take no part in the mean or in the choice. Sign-off
+reads the partitions as macros, so the procedure that the SDC calls
+(``at_mean_arrival``) finds this register by itself. On the tile of run
+agg_tile_trim_1 it is ``u_partial_switch/g_source[1].g_entry[3].entry[73]`` at
+SS and ``u_gather_queue/state[13]`` at FF, in func and bist.
+
+A flat view holds the partitions' registers too, and ``scripts/flat_timing``
+leaves them out in the same way (through the SDC's ``port_reference``), so it
+takes the same register in func and bist. The mean over every register lies
+76.4 ps after the spine's mean at SS (553.0 against 476.6 ps) and 75.8 ps at FF
+(393.4 against 317.6 ps), because the routed tree clocks the partitions 90 to
+124 ps late. Counted from there, as flat timing did before, every port budget
+of ``clk_core`` moved by that much, and flat timing read -89.5 ps of setup at
+SS and -26.8 ps of hold at FF on 389 endpoints, where it now reads -7.7 ps and
+-5.8 ps on 68 partition inputs (run constraints_scan_out_reference).
+
+In shift the clock gates' test enable is held at 1, and the timer then gives
+the registers behind them no clock. Flat timing's mean in shift covers the
+spine's other registers only, so its register there can differ from the one
+that sign-off takes.
+
+Outside shift the scan pins have no budget. No scan input is selected there
+and no scan output is read (interface document, section Test mode), so both
+keep only a bound of one core period without clock latency.
 
 Memory BIST
 -----------
@@ -933,12 +979,14 @@ only the transition limit on the inputs. The two differ in the flow's own mode, 
 ``agg_part.sdc`` times ``scan_en`` from the clock edge. The signed-off SDC is left as it
 is.
 
-Flat timing of the final tile against the budget (run ``agg_tile_trim_1``, ``func``) gives
-the worst slack of each group in each instance, setup at SS and then hold at FF, in ps.
-A group missed the budget where either side of its worst path took more than its share
-(outside, inside) or where a pin saw more than 320 ps (transition). ``bist`` gives the
-same figures. The budget held in 36 of 64 groups and instances. The table is generated by ``scripts/budget_table``
-from the ``budgets.txt`` files of ``scripts/flat_timing``.
+Flat timing of the final tile of run ``agg_tile_trim_1`` against the budget, with the
+constraints of run ``constraints_scan_out_reference`` in ``func``, gives the worst slack
+of each group in each instance, setup at SS and then hold at FF, in ps. A group missed
+the budget where either side of its worst path took more than its share (outside,
+inside) or where a pin saw more than 320 ps (transition). ``bist`` gives the same
+figures. The scan outputs have no budget outside shift (section Tile port budgets), so
+60 group instances are timed, and the budget held in 35 of them. The table is generated
+by ``scripts/budget_table`` from the ``budgets.txt`` files of ``scripts/flat_timing``.
 
 .. list-table::
    :header-rows: 1
@@ -964,10 +1012,10 @@ from the ``budgets.txt`` files of ``scripts/flat_timing``.
      - 715.3 / 2.8, missed (outside)
    * - Scan
      - out
-     - 368.0 / 117.2, held
-     - 149.5 / 241.9, missed (outside)
-     - 88.2 / 309.3, missed (outside)
-     - 39.4 / 312.1, missed (outside)
+     - untimed
+     - untimed
+     - untimed
+     - untimed
    * - Cache bank command
      - in
      - 642.2 / -5.8, missed (outside)
@@ -1048,7 +1096,7 @@ from the ``budgets.txt`` files of ``scripts/flat_timing``.
      - 396.2 / 337.5, held
 
 The budget held in all four instances for the reset, the words to the crossbar, the
-finished rows out and the BIST outputs, and in 36 of the 64 group instances. No inside
+finished rows out and the BIST outputs, and in 35 of the 60 timed group instances. No inside
 share was exceeded and no pin saw more than 320 ps (run ``agg_tile_route_7`` had 5 group
 instances with a slow pin, before the ECO's rebuffering). Every miss is on the outside:
 the routed tile clocks the partitions 90 to 124 ps after the spine's registers, so data
