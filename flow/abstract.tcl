@@ -32,6 +32,14 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(BUILD_DIR)/final.spef
 
+# A partition's clock pin takes the transition that the tile gives it at
+# this corner.
+set clock_file $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/view_clock.tcl
+if {[file exists $clock_file]} {
+  source $clock_file
+  set_input_transition [dict get $view_clock_transition $corner] [get_ports clk_core]
+}
+
 # VIEWS
 set views $::env(BUILD_DIR)/views
 file mkdir $views
@@ -40,6 +48,7 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 
 source $::env(PROJECT_ROOT)/flow/view_limits.tcl
 limit_input_transition $views/$::env(DESIGN_NAME)_$corner.lib
+shift_input_checks $views/$::env(DESIGN_NAME)_$corner.lib [derate_shifts]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
