@@ -60,8 +60,10 @@ or 0.5 ps of wire delay by the estimate are left out of those two ratios. Six
 tile nets whose guides miss a pin of the final netlist (hold buffers added
 after global routing, ``EST-0026``) are left out of the global-route figures.
 
-Commands, from the worktree (a session took 2 minutes for the partition and 5
-for the tile)::
+Commands, with ``WIRE_DIR`` the level's build folder of the runs named above
+(the main checkout's build, read only) and the partition's views taken from
+the ``agg_part/views`` folder beside it or from ``WIRE_PART_VIEWS``. A session
+took 2 minutes for the partition and 5 for the tile::
 
    WIRE_LEVEL=agg_tile WIRE_DIR=build/agg_tile WIRE_OUT=build/wire/agg_tile \
      openroad -no_init -no_splash -threads 3 -exit scripts/wire_correlation.tcl
