@@ -97,6 +97,13 @@ build/%/6_scan.odb: build/%/5_power.odb $(call settings,%) $(call sum,flow/scan.
 build/%/7_place.odb: build/%/6_scan.odb $(call settings,%) $(call sum,flow/place.tcl constraints/%.sdc)
 	$(call stage,$*,flow/place.tcl,7_place)
 
+# The tile's placement ends with scan_en, test_mode and the clock gates'
+# test enable rebuilt as trees (flow/agg_tile/trees.tcl), where repair had
+# left chains of buffers.
+build/agg_tile/7_place.odb: build/agg_tile/6_scan.odb $(call settings,agg_tile) $(call sum,flow/place.tcl constraints/agg_tile.sdc flow/agg_tile/trees.tcl flow/agg_tile/rebuffer.tcl)
+	$(call stage,agg_tile,flow/place.tcl,7_place)
+	$(call stage,agg_tile,flow/agg_tile/trees.tcl,7_trees)
+
 build/%/7_place_func.rpt: build/%/7_place.odb $(call sum,flow/report.tcl)
 	$(call stage,$*,flow/report.tcl,7_report)
 
@@ -111,51 +118,31 @@ include flow/backend.mk
 build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/cts.tcl)
 	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend)
 
-# The tile's global route repairs hold at the typical corner too, and ends
-# with a step of its own: buffers on the hold endpoints that repair leaves,
-# and setup repaired once more after the last incremental route. The shared
+# The tile's global route repairs hold at the typical corner too, to a
+# margin of 15 ps, which covers 99% of the hold endpoints' step from the
+# global route's estimate to extraction away from the partitions' inputs. It
+# ends with a step of its own: buffers on the hold endpoints that repair
+# leaves, and setup repaired once more after the last incremental route. The shared
 # stage's setup judgement is taken again at the end of that step, so a
 # database that it saved as failed goes on to the step.
 build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
 build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/agg_tile/hold.tcl)
 	rm -f build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb
-	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) ROUTE_STEP=global || test -f build/agg_tile/9_global_route_failed.odb
+	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) HOLD_SLACK_MARGIN=15 ROUTE_STEP=global || test -f build/agg_tile/9_global_route_failed.odb
 	if [ -f build/agg_tile/9_global_route.odb ]; then mv build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_repaired.odb; \
 	else mv build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb; fi
 	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend)
 
-# The tile's ECO times every sign-off mode (flow/agg_tile/eco.tcl), each form
-# after a session that only extracts: first the buffered form, which rebuilds
-# the scan_en and test_mode buffer networks as trees, splits the nets over the
-# slew limit (flow/agg_tile/rebuffer.tcl), adds hold buffers and routes the
-# tile again from its guides; then threshold-voltage swaps on that routed
-# database, which move no pin.
-build/agg_tile/10_rebuffer.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl flow/agg_tile/rebuffer.tcl)
-	rm -f build/agg_tile/10_rebuffer_failed.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_rebuffer_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_route.odb ECO_OUTPUT=10_rebuffer.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_rebuffer) $(backend) ECO_STEP=repair ECO_BUFFERS=1 ECO_INPUT=10_route.odb ECO_OUTPUT=10_rebuffer.odb ECO_HOLD_MARGIN=15 ECO_SETUP_TARGET=5
-
-build/agg_tile/10_eco.odb: build/agg_tile/10_rebuffer.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
+# The tile's ECO times every sign-off mode (flow/agg_tile/eco.tcl), after a
+# session that only extracts, and makes only changes that move no pin:
+# threshold-voltage swaps of the same footprint, so the routed wires stand.
+build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
 	rm -f build/agg_tile/10_eco_failed.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_rebuffer.odb ECO_OUTPUT=10_eco.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_BUFFERS=0 ECO_INPUT=10_rebuffer.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
 
-# Then the trim (flow/agg_tile/trim.tcl): setup repair by the resizer, the
-# nets over the slew limit mended once more with the nets that their new
-# cells hang on judged again, hold buffers and a new detailed route; and the
-# swap-only form once more on that routed database. Finish reads the last.
-build/agg_tile/10_trim.odb: build/agg_tile/10_eco.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl flow/agg_tile/trim.tcl flow/agg_tile/rebuffer.tcl)
-	rm -f build/agg_tile/10_trim_failed.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_trim_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_eco.odb ECO_OUTPUT=10_trim.odb
-	$(call stage,agg_tile,flow/agg_tile/trim.tcl,10_trim) $(backend) ECO_INPUT=10_eco.odb ECO_OUTPUT=10_trim.odb ECO_HOLD_MARGIN=15 ECO_SETUP_TARGET=5
-
-build/agg_tile/10_trim_swap.odb: build/agg_tile/10_trim.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
-	rm -f build/agg_tile/10_trim_swap_failed.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_trim_swap_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_trim.odb ECO_OUTPUT=10_trim_swap.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_trim_swap) $(backend) ECO_STEP=repair ECO_BUFFERS=0 ECO_INPUT=10_trim.odb ECO_OUTPUT=10_trim_swap.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
-
-build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_trim_swap.odb build/agg_part/final.gds $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
-	$(call stage,agg_tile,flow/finish.tcl,11_finish) $(backend) FINISH_INPUT=10_trim_swap.odb
+build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_eco.odb build/agg_part/final.gds $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
+	$(call stage,agg_tile,flow/finish.tcl,11_finish) $(backend) FINISH_INPUT=10_eco.odb
 
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the

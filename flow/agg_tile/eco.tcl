@@ -3,11 +3,9 @@ set_thread_count $::env(NUM_CORES)
 
 # TILE ECO ON THE ROUTED DATABASE
 # Unlike the shared stage (flow/eco.tcl), every sign-off mode named in
-# REPAIR_MODES is timed and repaired, as at the tile's global route. The
-# tile runs the buffered form (ECO_BUFFERS=1, 10_route.odb to
-# 10_rebuffer.odb) and then the swap-only form (10_rebuffer.odb to
-# 10_eco.odb).
-set buffers [expr {[info exists ::env(ECO_BUFFERS)] ? $::env(ECO_BUFFERS) : 0}]
+# REPAIR_MODES is timed and repaired, as at the tile's global route. Only
+# threshold-voltage swaps of the same footprint are made, so no pin moves
+# and the routed wires stand.
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_route.odb"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "10_eco.odb"}]
 set stem [file rootname $output]
@@ -128,37 +126,6 @@ proc slew_count {} {
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set report_lines [slacks "before the ECO"]
-
-# WHAT STANDS BEFORE
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  return [list [$master getWidth] [$master getHeight] $shapes]
-}
-
-proc snapshot {} {
-  set insts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $insts $nets]
-}
-lassign [snapshot] old_insts old_nets
 
 # FASTER THRESHOLD VOLTAGES
 # Along each setup path under ECO_SETUP_TARGET, every driver is tried at the
@@ -304,182 +271,13 @@ for {set round 1} {$round <= 3} {incr round} {
 sta::find_requireds
 lappend report_lines {*}[slacks "after [llength $swapped] slower threshold voltage swaps"]
 
-# NEW CELLS
-# The swap-only form ends here. A swap keeps the cell's footprint and pins,
-# so the wires stand and nothing is routed.
-if {!$buffers} {
-  lappend report_lines "slew violations over all scenes, not repaired in this form: [slew_count]"
-  save_stage $output
-  set report $::env(BUILD_DIR)/${stem}.rpt
-  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
-  set channel [open $report a]
-  puts $channel [join $report_lines \n]
-  close $channel
-  file delete $spef
-  exit
-}
-
-# The cells that stand are locked through legalization, so only new cells
-# move. The global router's incremental mode is opened after the swaps, since
-# it takes every net of a cell whose master changed as new.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-detailed_placement
-
-# LARGER CELLS
-# Along each setup path still under the target, a driver whose footprint may
-# change now is tried at the next larger size of its function, kept on the
-# same terms as a swap. Resized cells are freed for legalization.
-proc larger_cells {name} {
-  set larger [rebuffer::larger_cell $name]
-  return [expr {$larger eq "" ? {} : [list $larger]}]
-}
-source $::env(PROJECT_ROOT)/flow/agg_tile/rebuffer.tcl
-set enlarged {}
-set tried [dict create]
-set count [swap_pass max $setup_target larger_cells $margin $setup_target tried enlarged]
-puts "larger cells: $count setup endpoints under $setup_target ps, [llength $enlarged] cells enlarged"
-foreach name $enlarged {
-  [rebuffer::find_inst $name] setPlacementStatus PLACED
-}
-sta::find_requireds
-lappend report_lines {*}[slacks "after [llength $enlarged] larger cells"]
-
-# REBUFFERING
-# By flow/agg_tile/rebuffer.tcl, from the pins over 85% of the slew limit on
-# the extracted wires at SS in every mode named in REPAIR_MODES.
-set slews_before [slew_count]
-set slow_nets [rebuffer::slow_nets [expr {0.85 * 320}] 320 $::env(REPAIR_MODES) [lindex $corners 0]]
-foreach net_name $slow_nets {
-  puts "rebuffer: $net_name: [rebuffer::mend $net_name]"
-}
-foreach port {scan_en test_mode} {
-  rebuffer::network $port
-}
-rebuffer::network_below [rebuffer::find_net test_en] test_en
-foreach name $rebuffer::resized {
-  [rebuffer::find_inst $name] setPlacementStatus PLACED
-}
-set slews_after [slew_count]
-lappend report_lines "rebuffering: [llength $rebuffer::inserted] buffers added, [llength $rebuffer::removed] removed,\
-  [llength $rebuffer::resized] drivers enlarged; pins over the slew limit, new nets without wires: $slews_before before, $slews_after after"
-puts [lindex $report_lines end]
-
-# HOLD
-# Buffers for what the swaps and the rebuffering left under the margin.
-repair_timing -hold -hold_margin $margin -verbose
-detailed_placement
-# The first legalization can leave a new buffer over a locked cell, so the
-# cells that stand are freed for a second one, which moves only what still
-# overlaps.
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-check_placement -verbose
-lappend report_lines {*}[slacks "after repair"]
-
-# WHAT CHANGED
-# For the record: a net is touched when its pins changed, or when one of its
-# cells is new, moved or has pins elsewhere than before.
-lassign [snapshot] new_insts new_nets
-set shapes [dict create]
-set changed_insts {}
-set moved_insts {}
-dict for {name state} $new_insts {
-  if {![dict exists $old_insts $name]} {
-    lappend changed_insts $name
-    lappend moved_insts $name
-    continue
-  }
-  lassign [dict get $old_insts $name] old_master old_location old_orient
-  lassign $state new_master new_location new_orient
-  if {$old_master ne $new_master} {
-    lappend changed_insts $name
-  }
-  foreach master [list $old_master $new_master] {
-    if {![dict exists $shapes $master]} {
-      dict set shapes $master [pin_shapes [[ord::get_db] findMaster $master]]
-    }
-  }
-  if {$old_location ne $new_location || $old_orient ne $new_orient
-      || [dict get $shapes $old_master] ne [dict get $shapes $new_master]} {
-    lappend moved_insts $name
-  }
-}
-set touched [dict create]
-dict for {name pins} $new_nets {
-  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-foreach name $moved_insts {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-global_route -end_incremental
-global_connect
-
-# Every signal wire goes, and the design is routed again from its guides.
-# Routing only the changed nets is no cheaper here. The router stops on an
-# untouched net beside a new buffer (DRT-1231), and with that net cleared too
-# it runs slower than a full route.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-set summary "ECO: [llength $sped] faster and [llength $swapped] slower threshold voltage swaps, [llength $changed_insts] new or changed cells,\
-  [llength $moved_insts] new or moved, [dict size $touched] nets with new or moved pins, $cleared nets routed again"
-puts $summary
-lappend report_lines $summary
-
-# DETAILED ROUTE
-set violations 0
-set antennas 0
-if {$cleared} {
-  detailed_route -output_drc $::env(BUILD_DIR)/${stem}_drc.rpt -drc_report_iter_step 5 -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $::env(BUILD_DIR)/${stem}_antenna.rpt]
-}
-lappend report_lines "ECO detailed route: $violations violations, $antennas antenna nets"
-puts [lindex $report_lines end]
-if {$violations || $antennas} {
-  save_stage ${stem}_failed.odb
-  error "the ECO's detailed route left $violations violations and $antennas antenna nets"
-}
+# SAVE
+lappend report_lines "slew violations over all scenes, not repaired here: [slew_count]"
 save_stage $output
-
-# REPORT
-# The saved database is extracted again, as finish will.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set routed_spef $::env(BUILD_DIR)/${stem}_after.spef
-write_spef $routed_spef
-foreach scene [get_scenes] {
-  read_spef -corner $scene $routed_spef
-}
-lappend report_lines {*}[slacks "after the ECO"]
-lappend report_lines "slew violations over all scenes after the ECO: [slew_count]"
 set report $::env(BUILD_DIR)/${stem}.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
 set channel [open $report a]
 puts $channel [join $report_lines \n]
 close $channel
-file delete $spef $routed_spef
-
-# The session ends here, as the swap-only form does.
-exit
+file delete $spef

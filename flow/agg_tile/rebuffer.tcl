@@ -1,20 +1,13 @@
-# REBUFFERING ON THE ROUTED TILE
-# Sourced by the tile's ECO stages inside an incremental global route, with
-# the routed tile's SPEF loaded. Nets are judged by the placement of their
-# pins, because the resizer has no parasitics of its own for a net once a
-# SPEF is read (EST-0027). Clock nets are left alone, since their slews are
-# the clock tree's.
+# TEST NETWORKS AS TREES
+# Sourced by the tile's placement (flow/agg_tile/trees.tcl).
 
 namespace eval rebuffer {
   variable leaf_fanout 8
   variable leaf_span 60.0
-  variable split_span 40.0
   variable reach 100.0
   variable tree_cell BUFx6f_ASAP7_75t_L
-  variable split_cell BUFx4f_ASAP7_75t_L
   variable inserted {}
   variable removed {}
-  variable resized {}
 }
 
 # The timer names a bus bit as row_index[15]; the database keeps it as
@@ -96,22 +89,6 @@ proc rebuffer::centroid {points} {
     set y [expr {$y + [lindex $point 2]}]
   }
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
-# Halves a set along its longer side until each group has at most the
-# fanout within the span.
-proc rebuffer::groups {points fanout span_limit} {
-  lassign [span $points] width height
-  if {[llength $points] <= $fanout && max($width, $height) <= $span_limit} {
-    return [list $points]
-  }
-  if {[llength $points] == 1} {
-    return [list $points]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [groups [lrange $sorted 0 [expr {$half - 1}]] $fanout $span_limit] \
-    [groups [lrange $sorted $half end] $fanout $span_limit]]
 }
 
 proc rebuffer::sta_pins {names} {
@@ -259,151 +236,4 @@ proc rebuffer::network_below {net label} {
     set pending $left
   }
   return [llength $sinks]
-}
-
-# NETS OVER THE SLEW LIMIT
-# The next larger cell of the same function and threshold voltage, two sizes
-# up where there is one, else one; empty if there is none.
-proc rebuffer::larger_cell {master} {
-  foreach {pattern sizes} {
-    INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
-    BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f}
-    AO21 {x1 x2}
-    AND2 {x2 x4 x6}
-    OR2 {x2 x4 x6}
-    NAND2 {x1 x2}
-    NOR2 {x1 x2}
-  } {
-    if {![regexp "^${pattern}(x\[0-9\]+f?)_ASAP7_75t_(\[A-Z\]+)\$" $master -> size flavor]} {
-      continue
-    }
-    set index [lsearch -exact $sizes $size]
-    if {$index < 0} {
-      return ""
-    }
-    foreach step {2 1} {
-      set candidate [lindex $sizes [expr {$index + $step}]]
-      if {$candidate ne "" && [llength [get_lib_cells -quiet */${pattern}${candidate}_ASAP7_75t_$flavor]]} {
-        return ${pattern}${candidate}_ASAP7_75t_$flavor
-      }
-    }
-    return ""
-  }
-  return ""
-}
-
-# One net over the slew limit.
-proc rebuffer::mend {net_name} {
-  variable leaf_fanout
-  variable split_span
-  variable split_cell
-  variable resized
-  set block [ord::get_db_block]
-  set net [find_net $net_name]
-  if {$net eq "NULL"} {
-    return "gone"
-  }
-  if {[$net getSigType] ne "SIGNAL"} {
-    return "left alone: [$net getSigType] net"
-  }
-  set net_name [$net getName]
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set loads [loads $net]
-  if {$driver eq "" || ![llength $loads]} {
-    return "left alone: no driving pin or no load"
-  }
-  set driver_inst [$driver getInst]
-  set master [[$driver_inst getMaster] getName]
-  lassign [$driver getAvgXY] found dx dy
-  set points [points $loads]
-  set groups [groups $points $leaf_fanout $split_span]
-  if {[llength $groups] > 1} {
-    if {[is_buffer $driver_inst]} {
-      # The group nearest the driver stays on it; each other group gets a
-      # clone of the driver on the driver's input net, so that no stage is
-      # added.
-      set nearest ""
-      set best 1e99
-      foreach group $groups {
-        lassign [centroid $group] x y
-        set distance [expr {hypot($x - $dx, $y - $dy)}]
-        if {$distance < $best} {
-          set best $distance
-          set nearest $group
-        }
-      }
-      set input_net [[input_iterm $driver_inst] getNet]
-      foreach group $groups {
-        if {$group eq $nearest} {
-          continue
-        }
-        lassign [centroid $group] x y
-        insert_toward $master [$input_net getName] [lmap point $group {lindex $point 0}] $x $y rebuffer_clone
-      }
-      return "cloned [$driver_inst getName] for [expr {[llength $groups] - 1}] of [llength $groups] groups"
-    }
-    foreach group $groups {
-      lassign [centroid $group] x y
-      insert_toward $split_cell $net_name [lmap point $group {lindex $point 0}] $x $y rebuffer_split
-    }
-    return "split into [llength $groups] groups"
-  }
-  # Few loads: a long way gets repeaters, a short one a larger driver.
-  lassign [centroid $points] x y
-  if {[microns [expr {hypot($x - $dx, $y - $dy)}]] > $split_span} {
-    insert_toward $split_cell $net_name [lmap point $points {lindex $point 0}] $x $y rebuffer_repeat
-    return "buffered toward its loads"
-  }
-  set larger [larger_cell $master]
-  if {$larger ne "" && ![[$driver_inst getMaster] isSequential]} {
-    replace_cell [get_cells [$driver_inst getName]] [lindex [get_lib_cells */$larger] 0]
-    lappend resized [$driver_inst getName]
-    return "resized [$driver_inst getName] from $master to $larger"
-  }
-  insert $split_cell $net_name [lmap point $points {lindex $point 0}] \
-    [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}] rebuffer_repeat
-  return "buffer halfway"
-}
-
-# The nets with a pin over the threshold in any of the modes named, read from
-# the timer's report; each mode's limit is put back to the specification's
-# after.
-proc rebuffer::slow_nets {threshold_ps limit_ps modes corner} {
-  set report [file join $::env(BUILD_DIR) 10_eco_slews.rpt]
-  foreach mode $modes {
-    sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
-    set_max_transition $threshold_ps [current_design]
-  }
-  set count [sta::max_slew_violation_count]
-  report_check_types -max_slew -violators > $report
-  foreach mode $modes {
-    sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
-    set_max_transition $limit_ps [current_design]
-  }
-  set nets [dict create]
-  set pins [dict create]
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $pin_name]
-    }
-    if {![llength $pin]} {
-      error "rebuffer: the report names $pin_name, which is no pin or port"
-    }
-    dict set pins $pin_name 1
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
-      dict set nets [get_full_name $net] 1
-    }
-  }
-  close $channel
-  if {$count && ![dict size $pins]} {
-    error "rebuffer: $count pins over $threshold_ps ps, and none read from $report"
-  }
-  puts "rebuffer: [dict size $pins] pins over $threshold_ps ps on [dict size $nets] nets"
-  return [dict keys $nets]
 }
