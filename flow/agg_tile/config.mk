@@ -40,6 +40,11 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM
 export SLOW_MACRO_LIBS = $(SRAM_LIBS) $(PROJECT_ROOT)/build/agg_part/views/agg_part_slow.lib
 export FAST_MACRO_LIBS = $(SRAM_LIBS) $(PROJECT_ROOT)/build/agg_part/views/agg_part_fast.lib
 
+# WIRE MODEL
+# Every stage sources FASTROUTE_TCL after the kit's wire values, and the
+# tile's own file adds values fitted to the tile's extraction.
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/agg_tile/fastroute.tcl
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
@@ -74,6 +79,14 @@ export SYNC_FIRST_STAGES = *stage1* *sync\[0\]*
 export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# CLOCK TREE
+# The partitions' mean register insertion at SS, the amount by which the
+# spine's routed leaf nets come out later than the tree stage's estimate, and
+# the largest half perimeter of a leaf clock net.
+export PARTITION_INSERTION = 278
+export CLOCK_LEAF_DELAY = 40
+export LEAF_SPAN = 30
 
 # GLOBAL ROUTE
 # The tile's own mode takes its two clocks as asynchronous, where in shift

@@ -93,7 +93,8 @@ set root [place_buffer clk_core_root $trunk_cell $port_x [expr {$spine_bottom + 
 # for each eighth of the spine's length, so that every tap is reached over
 # the same wire length from the root.
 set trunk_levels {}
-set level [list [list [place_buffer clk_core_spine $trunk_cell $port_x $trunk_y $root] \
+set spine_net [place_buffer clk_core_spine $trunk_cell $port_x $trunk_y $root]
+set level [list [list $spine_net \
   [expr {$spine_left + $spine_width / 2}]]]
 foreach depth {1 2 3} {
   set step [expr {$spine_width / pow(2, $depth + 1)}]
@@ -143,25 +144,51 @@ dict for {index members} $tap_gates {
 }
 
 # PARTITION TRUNK
-# One buffer above the spine's middle feeds one buffer between each pair of
-# partition clock pins. SLVT buffers, because this branch is wire-bound and
-# sets how early the partitions can be clocked.
+# The branch runs along a line just above the spine's macros, where the
+# global router finds free upper-layer tracks, and rises to a buffer beside
+# each partition clock pin. The strip under the partitions' south edges is
+# full of signals to their pins, and a branch drawn there had been routed
+# round it on M2. Each stage drives at most about 150 um, SLVT buffers
+# because the branch is wire-bound and sets how early the partitions can be
+# clocked. The net into each partition pin is a leaf, which the router takes
+# on signal layers, so it is kept a few microns long.
 set partition_cell BUFx16f_ASAP7_75t_SL
 set pins [lsort -real -index 0 [lmap iterm $partitions {
   lassign [$iterm getAvgXY] found x y
   list [microns $x] $iterm
 }]]
-set partition_y [expr {$spine_top - 4}]
+set macro_top $spine_bottom
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [microns [[$inst getBBox] yMax]] < $spine_top} {
+    set macro_top [expr {max($macro_top, [microns [[$inst getBBox] yMax]])}]
+  }
+}
+set branch_y [expr {$macro_top + 4}]
+set pin_y [expr {$spine_top - 3}]
 set centre [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
-set partition_net [place_buffer clk_core_partitions $partition_cell $centre $partition_y $root]
+set partition_net [place_buffer clk_core_partitions $partition_cell $centre $branch_y $root]
+set branch_nets [list $partition_net]
 foreach {west east} $pins side {west east} {
   set x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
-  set net [place_buffer clk_core_partitions_$side $partition_cell $x $partition_y $partition_net]
-  [lindex $west 1] connect $net
-  [lindex $east 1] connect $net
+  set repeat_net [place_buffer clk_core_partitions_${side}_repeat $partition_cell \
+    [expr {($centre + $x) / 2}] $branch_y $partition_net]
+  set side_net [place_buffer clk_core_partitions_$side $partition_cell $x $branch_y $repeat_net]
+  lappend branch_nets $repeat_net $side_net
+  foreach pin [list $west $east] {
+    lassign $pin pin_x iterm
+    set name [[$iterm getInst] getName]
+    set pin_net [place_buffer clk_core_$name $partition_cell $pin_x $pin_y $side_net]
+    $iterm connect $pin_net
+  }
 }
 detailed_placement
 
+# TRUNK ROUTING RULE
+# Double width and spacing on the root, the H-tree and the partition branch.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [concat $root $spine_net {*}$trunk_levels $branch_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 # REGION TREES
 # The tree builder builds each tap's tree, and the trees behind every clock
 # gate and the test clock mux, but nothing above the taps.
@@ -182,7 +209,6 @@ foreach iterm $legs {
 }
 set gated_nets [lmap iterm $gates {[[$iterm getInst] findITerm GCLK] getNet}]
 set tree_nets [lmap net [concat $taps [dict values $gate_nets] $gated_nets $leg_nets] {$net getName}]
-set_wire_rc -clock -layer M5
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -clk_nets [join $tree_nets " "] \
@@ -227,6 +253,10 @@ proc centroid {points} {
   return [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
     [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
 }
+proc centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
 foreach inst [insts_of_master ICG*] {
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] <= 33} {
@@ -253,6 +283,55 @@ foreach inst [insts_of_master ICG*] {
     }
   }
 }
+# LEAF SPLITS
+# The router takes a leaf clock net on M2 and M3, so a leaf whose registers
+# spread over more than LEAF_SPAN um of half perimeter reads too much slew
+# once routed. Such a leaf is halved along its longer side, the second half
+# on a twin of its buffer fed from the same net, so that its level stays.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  # The builder's dummy loads (clkload*) go with the registers.
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set others [lmap iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    expr {([$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]])
+      || [string match clkload* [[$iterm getInst] getName]] ? [continue] : $iterm}
+  }]
+  if {[llength $loads] < 4 || [llength $others]} {
+    continue
+  }
+  set points [lmap iterm [concat $driver $loads] {centre $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$width + $height > $::env(LEAF_SPAN)} {
+    lappend leaves $net [expr {$width >= $height ? 0 : 1}] $loads
+  }
+}
+foreach {net axis loads} $leaves {
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [centre $iterm] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 1}]
+  set second [lmap item [lrange $sorted $half end] {lindex $item 1}]
+  set inst [[$net getFirstOutput] getInst]
+  set name [string map {/ _ \\ {} \[ _ \] _} [$net getName]]
+  set twin [place_buffer ${name}_split [[$inst getMaster] getName] \
+    {*}[centroid [lmap iterm $second {centre $iterm}]] [[$inst findITerm A] getNet]]
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $twin
+  }
+  lassign [centroid [lmap iterm $first {centre $iterm}]] x y
+  $inst setLocation [dbu $x] [dbu $y]
+}
+puts "leaf clock nets split: [expr {[llength $leaves] / 3}]"
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -261,6 +340,21 @@ estimate_parasitics -placement
 # arrival, plus the branch's own delay, comes closest to the mean of the
 # free-running registers. Arrivals are read at the slow corner, which binds
 # the insertion limit.
+# The passes run first on placement estimates and then again on the global
+# route's wires, each change routed incrementally, since the router takes
+# leaf clock nets on M2 and M3 and the gated subtrees came out 20 to 60 ps
+# later on its wires than on the estimate.
+set on_guides 0
+proc estimate {} {
+  if {$::on_guides} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc arrival {iterm} {
   sta::worst_slack_cmd max
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -325,10 +419,6 @@ proc gate_of {net} {
   return $gate
 }
 
-proc centre {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
 proc nearest {iterm places} {
   lassign [centre $iterm] x y
   set best ""
@@ -410,7 +500,7 @@ proc delay_early_taps {rounds} {
       $input disconnect
       $input connect $delayed
     }
-    estimate_parasitics -placement
+    estimate
   }
   return $added
 }
@@ -483,59 +573,71 @@ proc move_gate_groups {round} {
   return $moved
 }
 
-# A gate whose own registers are still late by more than 20 ps moves up its
-# group's tree, or on up the H-tree, at most four gates onto any one net.
+# A gate whose own registers are still late by more than 20 ps is fed
+# earlier. The late gates on one net share a feeder buffer beside them, hung
+# on the net up the tree whose arrival, plus the feeder's and the gates' own
+# delay, comes closest to the free registers' mean. Gates moved one by one
+# onto the H-tree had loaded its nets, so at most four could go to a net and
+# the writeback's 32 entry gates stayed 60 ps late.
+set feeder_delay 25.0
 proc move_late_gates {round} {
-  global gates gated target clock_net root
-  set moves {}
-  set added {}
+  global gates gated target clock_net root feeder_delay
+  set late {}
   foreach iterm $gates {
     set gate [$iterm getInst]
     if {![dict exists $gated $gate]} {
       continue
     }
     set delay [expr {[mean [dict get $gated $gate]] - [arrival $iterm]}]
-    if {[driver_arrival [$iterm getNet]] + $delay - $target <= 20} {
+    if {[driver_arrival [$iterm getNet]] + $delay - $target > 20} {
+      dict lappend late [$iterm getNet] [list $iterm $delay]
+    }
+  }
+  set moved 0
+  dict for {net members} $late {
+    set iterms [lmap member $members {lindex $member 0}]
+    set delay [mean [lmap member $members {lindex $member 1}]]
+    set candidates [lrange [ancestors $net [list $clock_net $root]] 1 end]
+    set feed [best_feed $candidates [expr {$delay + $feeder_delay}] $target]
+    if {$feed eq ""} {
       continue
     }
-    set candidates [ancestors [$iterm getNet] [list $clock_net $root]]
-    set candidates [lmap net $candidates {
-      expr {[dict exists $added $net] && [dict get $added $net] >= 4 ? [continue] : $net}
-    }]
-    set feed [best_feed $candidates $delay $target]
-    if {$feed ne "" && $feed ne [$iterm getNet]} {
-      lappend moves $iterm $feed
-      dict incr added $feed
+    lassign [centroid [lmap iterm $iterms {centre $iterm}]] x y
+    set feeder [place_buffer clk_core_gates_feed_${round}_$moved BUFx8_ASAP7_75t_L $x $y $feed]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $feeder
     }
+    incr moved [llength $iterms]
   }
-  foreach {iterm feed} $moves {
-    $iterm disconnect
-    $iterm connect $feed
-  }
-  puts "clock gates moved in round $round: [expr {[llength $moves] / 2}]"
-  return [expr {[llength $moves] / 2}]
+  puts "clock gates moved in round $round: $moved"
+  return $moved
 }
 
 # BALANCING PASSES
 # Each move loads or unloads the H-tree's nets and so shifts the free
 # registers' mean, so the three steps repeat until a pass moves nothing.
-foreach pass {1 2 3 4} {
-  set moved [delay_early_taps $pass]
-  set gate_of_net {}
-  classify
-  incr moved [move_gate_groups $pass]
-  estimate_parasitics -placement
-  set gate_of_net {}
-  classify
-  incr moved [move_late_gates $pass]
-  estimate_parasitics -placement
-  set gate_of_net {}
-  classify
-  puts [format "balancing pass %d: %d moves, free registers' mean %.1f ps at SS" $pass $moved $target]
-  if {!$moved} {
-    break
+proc balance {passes} {
+  global gate_of_net target
+  foreach pass $passes {
+    set moved [delay_early_taps $pass]
+    set gate_of_net {}
+    classify
+    incr moved [move_gate_groups $pass]
+    estimate
+    set gate_of_net {}
+    classify
+    incr moved [move_late_gates $pass]
+    estimate
+    set gate_of_net {}
+    classify
+    puts [format "balancing pass %d: %d moves, free registers' mean %.1f ps at SS" $pass $moved $target]
+    if {!$moved} {
+      break
+    }
   }
 }
+balance {1 2 3 4}
 set free_places [concat {*}[lmap iterm [dict keys $free] {list {*}[centre $iterm] $iterm}]]
 
 # SRAM CLOCKS
@@ -554,7 +656,7 @@ foreach {iterm feed} $sram_feeds {
   lassign [centre $iterm] x y
   $iterm connect [place_buffer ${name}_clock $sram_buffer [microns $x] [microns $y] $feed]
 }
-estimate_parasitics -placement
+estimate
 
 # The buffer and the SRAM's pin take more than the 30 ps assumed above: the
 # SRAMs came up to 49 ps after the registers' mean (run agg_tile_route_6). So
@@ -569,7 +671,7 @@ foreach iterm $srams {
   }
   puts [format "%s: %.1f ps behind its buffer, fed from %s" [[$iterm getInst] getName] $delay [$feed getName]]
 }
-estimate_parasitics -placement
+estimate
 
 # TEST CLOCK MUX
 # In shift the fabric registers take clk_core through the mux. The leg gets
@@ -589,7 +691,7 @@ foreach iterm $legs output $leg_outputs {
   set leg_net [place_buffer clk_core_test_leg $sram_buffer [microns $x] [microns $y] [$reference getNet]]
   $iterm connect $leg_net
   set leg_input [[$block findInst clk_core_test_leg_buffer] findITerm A]
-  estimate_parasitics -placement
+  estimate
   set shift [register_arrivals clk_core]
   set delay [expr {[mean [lmap pin $fabric_registers {dict get $shift $pin}]] - [arrival $leg_input]}]
   set feed [best_feed [ancestors [$reference getNet] [concat $clock_net $root [lindex $trunk_levels 0]]] $delay $target]
@@ -606,7 +708,8 @@ while {$found} {
   set found 0
   foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
-    if {([string match clkbuf* [$inst getName]] || [string match clk_core_gates_delay_* [$inst getName]])
+    if {([string match clkbuf* [$inst getName]] || [string match clk_core_gates_delay_* [$inst getName]]
+        || [string match clk_core_gates_feed_* [$inst getName]])
         && $output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] == 1} {
       set net [$output getNet]
       odb::dbInst_destroy $inst
@@ -618,7 +721,7 @@ while {$found} {
 }
 puts "clock buffers without loads removed: $removed"
 detailed_placement
-estimate_parasitics -placement
+estimate
 
 # TREE SUMMARY
 proc tree_summary {} {
@@ -641,8 +744,60 @@ proc tree_summary {} {
     puts [format "%s at SS: %.1f ps" [[$iterm getInst] getName] [arrival $iterm]]
   }
 }
+
+# PARTITION BALANCE
+# A partition's registers come PARTITION_INSERTION after its clock pin. On
+# placement estimates the spine's leaf nets, which the router takes on M2
+# and M3, come out CLOCK_LEAF_DELAY later than estimated. Delay buffers ahead
+# of the branch bring early partitions to the spine registers' mean, and
+# delay buffers ahead of the spine's H-tree bring the spine to late ones,
+# since the branch from the clock port to the partitions' pins is already as
+# short as the floorplan allows.
+proc partition_offset {leaf_delay} {
+  set spine [mean [dict values [register_arrivals clk_core]]]
+  set pins [mean [lmap iterm $::partitions {arrival $iterm}]]
+  return [expr {$pins + $::env(PARTITION_INSERTION) - $spine - $leaf_delay}]
+}
+proc delay_input {input name} {
+  lassign [centre $input] x y
+  set delayed [place_buffer $name BUFx4_ASAP7_75t_SL [microns $x] [microns $y] [$input getNet]]
+  assign_ndr -ndr clock_trunk -net [$delayed getName]
+  $input disconnect
+  $input connect $delayed
+  detailed_placement
+  estimate
+}
+proc balance_partitions {label leaf_delay} {
+  global block
+  for {set step 1} {$step <= 8} {incr step} {
+    set offset [partition_offset $leaf_delay]
+    puts [format "partition registers %+.1f ps from the spine's mean" $offset]
+    if {$offset < -10} {
+      delay_input [[$block findInst clk_core_partitions_buffer] findITerm A] clk_core_partitions_delay_${label}_$step
+    } elseif {$offset > 10} {
+      delay_input [[$block findInst clk_core_spine_buffer] findITerm A] clk_core_spine_delay_${label}_$step
+    } else {
+      break
+    }
+  }
+}
+balance_partitions estimate $::env(CLOCK_LEAF_DELAY)
+
+# BALANCE ON THE GLOBAL ROUTE
+global_route -congestion_iterations 30
+set on_guides 1
+estimate_parasitics -global_routing
+global_route -start_incremental
+set gate_of_net {}
+classify
+puts [format "on the global route: free registers' mean %.1f ps at SS" $target]
+balance {5 6 7 8}
+balance_partitions route 0
+global_route -end_incremental
+set on_guides 0
 set gate_of_net {}
 tree_summary
+
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

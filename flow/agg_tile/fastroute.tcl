@@ -1,0 +1,3 @@
+# GLOBAL ROUTE
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PROJECT_ROOT)/flow/agg_tile/wire_rc.tcl
