@@ -45,7 +45,7 @@ build/.sums/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
-settings = $(call sum,flow/open.tcl flow/$(1)/config.mk)
+settings = $(call sum,flow/open.tcl flow/$(1)/config.mk $(wildcard flow/$(1)/fastroute.tcl flow/$(1)/wire_rc.tcl))
 
 # SYNTHESIS
 # The flow's own synthesis follows only the dates of the RTL and libraries, so

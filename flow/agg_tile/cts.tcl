@@ -347,9 +347,11 @@ estimate_parasitics -placement
 set on_guides 0
 proc estimate {} {
   if {$::on_guides} {
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+    if {[catch {global_route -end_incremental -allow_congestion} message]} {
+      puts "incremental global route: $message"
+    }
     global_route -start_incremental
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
@@ -784,16 +786,18 @@ proc balance_partitions {label leaf_delay} {
 balance_partitions estimate $::env(CLOCK_LEAF_DELAY)
 
 # BALANCE ON THE GLOBAL ROUTE
-global_route -congestion_iterations 30
+# These routes serve the estimate only, so an overflow that is left stops
+# nothing here.
+global_route -congestion_iterations 30 -allow_congestion
 set on_guides 1
-estimate_parasitics -global_routing
 global_route -start_incremental
+estimate_parasitics -global_routing
 set gate_of_net {}
 classify
 puts [format "on the global route: free registers' mean %.1f ps at SS" $target]
 balance {5 6 7 8}
 balance_partitions route 0
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set on_guides 0
 set gate_of_net {}
 tree_summary
