@@ -112,20 +112,19 @@ Hand-off views
 one folder for each level, and checks that no file is empty. The timing views are
 written one corner to a session.
 
-The partition's timing models are written with no transition on ``clk_core`` and without
-the on-chip variation derates, since the model folds the internal clock and data paths
-into one check value per pin. A parent that times the partition by its model therefore
-reads hold at the partition's inputs better than flat timing does. At
-``u_part2/part_in_data[45]`` at FF the tile's sign-off reads +6.5 ps and flat timing
--16.1 ps, with the port budgets' reference set to sign-off's register in both. Written
-again with the 36 ps transition that the tile's tree delivers at FF, that pin's hold
-check grows from 85.7 to 91.6 ps (98.7 ps at 120 ps), and the 5% derates on the
-partition's own clock and data paths add about 11 ps more. The rest, a few picoseconds,
-is the difference between the partition alone and inside the tile. These figures were
-read in analysis sessions on the final partition of run ``agg_part_route_7`` and the
-tile of run ``agg_tile_rebuffer_1``. Until the views carry the transition, hold into a
-partition should be judged by flat timing, or kept with about 20 ps of margin at the
-parent.
+The partition's timing models fold the internal clock and data paths into one check
+value per input pin and one delay table per output. We write them with the transition
+that the tile's tree gives the partition's clock pin at each corner (23, 18 and 17 ps
+at SS, TT and FF, in ``flow/agg_part/view_clock.tcl``, read on the tile's global route),
+because the model's check values grow with it (at ``part_in_data[45]`` at FF the hold
+check grows by 6 ps for a 36 ps transition). ``write_timing_model`` leaves out the
+SDC's derates. The tile's SDC derates the delay arcs of every cell, the model's included, which
+covers the outputs, but not its setup and hold checks. So the view script times each
+input with and without the derates and moves that input's checks by the slack that the
+derates take. At FF the hold check at ``part_in_data[45]`` goes from 85.7 to 108.0 ps.
+The largest move is 36.9 ps at SS, 27.1 ps at TT and 21.5 ps at FF, on the final
+partition of run ``agg_part_route_7``. A parent that uses these views with another
+clock transition at the pin should write them again with its own.
 
 .. list-table::
    :header-rows: 1

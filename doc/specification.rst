@@ -371,10 +371,12 @@ parts, all found by query in the placed database:
   the free registers' mean, and takes back the difference in BUFx16f delay
   buffers of about 20 ps each. The levels lie 45 to 80 ps apart at SS, too
   coarse to balance a group by its feed alone.
-* A gate whose own registers are still more than 20 ps late moves up its
-  group's tree or the H-tree, at most four gates onto any one net. Moving
-  gates one by one without that limit had put 40 gates on one net and slowed
-  it by 150 ps (run agg_tile_route_4).
+* The gates whose own registers are still more than 20 ps late, taken by the
+  net that feeds them, share a feeder buffer (BUFx8) beside them, hung on the
+  net up the tree whose arrival plus the feeder's and the gates' own delay
+  comes closest to the free registers' mean. Gates moved one by one onto the
+  H-tree had loaded its nets, which allowed at most four a net and left the
+  writeback's entry gates 60 ps late (run agg_tile_cts_4).
 * An eighth whose free registers come more than 20 ps before the mean gets a
   delay buffer ahead of its tap. Every move loads or unloads the H-tree's nets
   and so shifts the free registers' mean, so the three steps repeat until a
@@ -399,9 +401,32 @@ parts, all found by query in the placed database:
   leg's AND gate is moved next to the mux output, because the placer left it
   by the test pins, 234 um away, and the clock then crossed that distance
   unbuffered.
-* The partitions' clock pins lie on the spine's north edge, 147 um apart. One
-  SLVT BUFx16f above the spine's middle drives one SLVT BUFx16f between each
-  pair of pins.
+* The partitions' clock pins lie on the spine's north edge, 147 um apart. The
+  branch to them runs along a line 4 um above the spine's macros, where the
+  global router finds free M4 and M5 tracks: a root buffer at the middle, a
+  repeater halfway to each pair of pins, a buffer between each pair, and a
+  buffer 3 um below each pin, all SLVT BUFx16f, so that no stage drives much
+  more than 150 um. The strip under the partitions' south edges is full of
+  the signals to their pins, and a branch drawn there was routed round it,
+  71 um on M2 and 474 um in all where 293 um was planned (run
+  agg_tile_route_7). The net into a partition pin is a leaf clock net, which
+  the router takes on signal layers, so it is kept a few microns long.
+* The root, the H-tree and the partition branch carry a non-default rule of
+  double width and spacing on M4 to M7.
+* The builder's leaf nets lie 86 to 91% on M2 and M3. A leaf whose registers
+  spread over more than 30 um of half perimeter is halved along its longer
+  side, the second half on a twin of its buffer fed from the same net, so its
+  level stays. A gated leaf of 9 registers over 60 um had read 78.5 ps of
+  clock slew at TT (run agg_tile_trim_1).
+* The balancing passes run on the stage's estimate and then again on the
+  global route's wires, each change routed incrementally, because the router
+  takes leaf nets on M2 and M3 and the gated subtrees came out 20 to 60 ps
+  later on its wires than estimated.
+* Last, the partitions' registers are brought to the spine registers' mean:
+  delay buffers ahead of the partition branch when the partitions are early,
+  and ahead of the spine's H-tree when they are late. A partition's registers
+  come 278 ps after its pin at SS on average (run agg_part_route_7,
+  ``PARTITION_INSERTION``).
 
 Wire sets the delays. With the estimate that the stage uses (M5, 19 ohm and
 0.17 fF per um), a BUFx16f driving 147 um of wire takes about 80 ps at SS and a
@@ -494,6 +519,46 @@ that sign-off takes.
 Outside shift the scan pins have no budget. No scan input is selected there
 and no scan output is read (interface document, section Test mode), so both
 keep only a bound of one core period without clock latency.
+
+Tile wire model and repair margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is routed once. Every repair happens before detailed routing, and the
+post-route ECO keeps to threshold-voltage swaps of the same footprint, which move no
+pin. The repairs must therefore hold once the tile is routed and extracted. We
+measured the kit's estimates against the extraction of the routed tile, net by net
+(run wire_estimate_correlation). The placement estimate read long spine nets 24 to
+38% light in capacitance, and it timed leaf clock nets, which lie 86 to 91% on M2 and
+M3, as M5. The tile's stages therefore use values fitted to its own extraction
+(``flow/agg_tile/wire_rc.tcl``):
+
+==================================  ==============================================
+Estimate                            Value (kohm/um, fF/um)
+==================================  ==============================================
+signal wires, placement             0.0349, 0.227
+clock wires, placement              0.0233, 0.186
+layers, global route                M2 0.0462, 0.186; M3 0.0363, 0.194;
+                                    M4 0.0213, 0.194; M5 0.0215, 0.178;
+                                    M6 0.0134, 0.218
+==================================  ==============================================
+
+With these values the global route's estimate came within 2% of extraction in
+capacitance and slew, and within 7% in wire delay. The margins of the global
+route's repairs follow from the same measurement:
+
+* Slew and capacitance are repaired with 25% and 20% of margin. On the fitted
+  values, 99% of the nets over 100 ps of slew grew by at most 21% once extracted,
+  and the capacitance of 99% of the nets over 10 fF by at most 17%.
+* Hold is repaired to 15 ps. 99% of the endpoints near failing lost at most 9 ps
+  of hold from the estimate to extraction, away from the partitions' inputs, whose
+  larger error came from the late partition clock.
+* Setup is repaired to 15 ps. The setup error that remains is that of long nets
+  and the partition branch, which the fitted values and the tree's balancing on
+  the global route address, since a margin of 60 to 90 ps would mean repairing
+  the whole spine.
+
+These figures rest on one routed tile, and each must be measured again on the next
+one.
 
 Memory BIST
 -----------
