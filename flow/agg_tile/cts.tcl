@@ -147,8 +147,8 @@ dict for {index members} $tap_gates {
 # The branch runs along a line just above the spine's macros, where the
 # global router finds free upper-layer tracks, and rises to a buffer beside
 # each partition clock pin. The strip under the partitions' south edges is
-# full of signals to their pins, and a branch drawn there had been routed
-# round it on M2. Each stage drives at most about 150 um, SLVT buffers
+# full of signals to their pins, and the router takes a clock net there
+# round it, down to M2. Each stage drives at most about 150 um, SLVT buffers
 # because the branch is wire-bound and sets how early the partitions can be
 # clocked. The net into each partition pin is a leaf, which the router takes
 # on signal layers, so it is kept a few microns long.
@@ -243,10 +243,9 @@ foreach inst [$block getInsts] {
 # nets, and leaves the clone's registers unbuffered (128 on one net). A
 # second call of the builder stops with CTS-0065, so such a net is split
 # here into leaf buffers of 16 registers each, in order along the spine,
-# behind one buffer beside the gate, which is a weak cell (ICGx1). Leaves of
-# 32 straight on the gate had read 121.6 ps of clock slew at TT (run
-# agg_tile_route_4), and a buffer at the registers' centre took 102 ps from
-# the gate at FF.
+# behind one buffer beside the gate. The gate is a weak cell (ICGx1), too
+# weak for leaves of 32 on its own output or for a buffer far away at the
+# registers' centre.
 proc centroid {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -342,8 +341,8 @@ estimate_parasitics -placement
 # the insertion limit.
 # The passes run first on placement estimates and then again on the global
 # route's wires, each change routed incrementally, since the router takes
-# leaf clock nets on M2 and M3 and the gated subtrees came out 20 to 60 ps
-# later on its wires than on the estimate.
+# leaf clock nets on M2 and M3 and the gated subtrees come out later on its
+# wires than on the estimate.
 set on_guides 0
 proc estimate {} {
   if {$::on_guides} {
@@ -512,9 +511,8 @@ proc delay_early_taps {rounds} {
 # eighth (the gate buffer's tree, the gate and the tree behind it), so each
 # eighth's gate buffer moves up the spine's H-tree as a group, to the net
 # whose arrival plus the group's own delay comes closest to the free
-# registers' mean. Moving gates one by one onto one tree net had loaded it
-# with 40 gates and slowed it by 150 ps (run agg_tile_route_4). The H-tree's
-# levels lie 45 to 80 ps apart at SS, so a group takes delay buffers behind
+# registers' mean. Gates moved one by one load a tree net too much. The
+# H-tree's levels lie 45 to 80 ps apart at SS, so a group takes delay buffers behind
 # the level that makes it early, and an early group takes one more.
 proc group_times {index} {
   global gated tap_gates
@@ -578,9 +576,8 @@ proc move_gate_groups {round} {
 # A gate whose own registers are still late by more than 20 ps is fed
 # earlier. The late gates on one net share a feeder buffer beside them, hung
 # on the net up the tree whose arrival, plus the feeder's and the gates' own
-# delay, comes closest to the free registers' mean. Gates moved one by one
-# onto the H-tree had loaded its nets, so at most four could go to a net and
-# the writeback's 32 entry gates stayed 60 ps late.
+# delay, comes closest to the free registers' mean, so that one load is
+# added to the tree in place of several.
 set feeder_delay 25.0
 proc move_late_gates {round} {
   global gates gated target clock_net root feeder_delay
@@ -660,8 +657,7 @@ foreach {iterm feed} $sram_feeds {
 }
 estimate
 
-# The buffer and the SRAM's pin take more than the 30 ps assumed above: the
-# SRAMs came up to 49 ps after the registers' mean (run agg_tile_route_6). So
+# The buffer and the SRAM's pin take more than the 30 ps assumed above, so
 # each SRAM's feed is chosen again from its measured delay.
 foreach iterm $srams {
   set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
