@@ -339,23 +339,6 @@ estimate_parasitics -placement
 # arrival, plus the branch's own delay, comes closest to the mean of the
 # free-running registers. Arrivals are read at the slow corner, which binds
 # the insertion limit.
-# The passes run first on placement estimates and then again on the global
-# route's wires, each change routed incrementally, since the router takes
-# leaf clock nets on M2 and M3 and the gated subtrees come out later on its
-# wires than on the estimate.
-set on_guides 0
-proc estimate {} {
-  if {$::on_guides} {
-    if {[catch {global_route -end_incremental -allow_congestion} message]} {
-      puts "incremental global route: $message"
-    }
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
 proc arrival {iterm} {
   sta::worst_slack_cmd max
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -501,7 +484,7 @@ proc delay_early_taps {rounds} {
       $input disconnect
       $input connect $delayed
     }
-    estimate
+    estimate_parasitics -placement
   }
   return $added
 }
@@ -623,11 +606,11 @@ proc balance {passes} {
     set gate_of_net {}
     classify
     incr moved [move_gate_groups $pass]
-    estimate
+    estimate_parasitics -placement
     set gate_of_net {}
     classify
     incr moved [move_late_gates $pass]
-    estimate
+    estimate_parasitics -placement
     set gate_of_net {}
     classify
     puts [format "balancing pass %d: %d moves, free registers' mean %.1f ps at SS" $pass $moved $target]
@@ -655,7 +638,7 @@ foreach {iterm feed} $sram_feeds {
   lassign [centre $iterm] x y
   $iterm connect [place_buffer ${name}_clock $sram_buffer [microns $x] [microns $y] $feed]
 }
-estimate
+estimate_parasitics -placement
 
 # The buffer and the SRAM's pin take more than the 30 ps assumed above, so
 # each SRAM's feed is chosen again from its measured delay.
@@ -669,7 +652,7 @@ foreach iterm $srams {
   }
   puts [format "%s: %.1f ps behind its buffer, fed from %s" [[$iterm getInst] getName] $delay [$feed getName]]
 }
-estimate
+estimate_parasitics -placement
 
 # TEST CLOCK MUX
 # In shift the fabric registers take clk_core through the mux. The leg gets
@@ -689,7 +672,7 @@ foreach iterm $legs output $leg_outputs {
   set leg_net [place_buffer clk_core_test_leg $sram_buffer [microns $x] [microns $y] [$reference getNet]]
   $iterm connect $leg_net
   set leg_input [[$block findInst clk_core_test_leg_buffer] findITerm A]
-  estimate
+  estimate_parasitics -placement
   set shift [register_arrivals clk_core]
   set delay [expr {[mean [lmap pin $fabric_registers {dict get $shift $pin}]] - [arrival $leg_input]}]
   set feed [best_feed [ancestors [$reference getNet] [concat $clock_net $root [lindex $trunk_levels 0]]] $delay $target]
@@ -719,7 +702,7 @@ while {$found} {
 }
 puts "clock buffers without loads removed: $removed"
 detailed_placement
-estimate
+estimate_parasitics -placement
 
 # TREE SUMMARY
 proc tree_summary {} {
@@ -744,17 +727,15 @@ proc tree_summary {} {
 }
 
 # PARTITION BALANCE
-# A partition's registers come PARTITION_INSERTION after its clock pin. On
-# placement estimates the spine's leaf nets, which the router takes on M2
-# and M3, come out CLOCK_LEAF_DELAY later than estimated. Delay buffers ahead
-# of the branch bring early partitions to the spine registers' mean, and
-# delay buffers ahead of the spine's H-tree bring the spine to late ones,
-# since the branch from the clock port to the partitions' pins is already as
-# short as the floorplan allows.
-proc partition_offset {leaf_delay} {
+# A partition's registers come PARTITION_INSERTION after its clock pin. Delay
+# buffers ahead of the branch bring early partitions to the spine registers'
+# mean, and delay buffers ahead of the spine's H-tree bring the spine to late
+# ones, since the branch from the clock port to the partitions' pins is
+# already as short as the floorplan allows.
+proc partition_offset {} {
   set spine [mean [dict values [register_arrivals clk_core]]]
   set pins [mean [lmap iterm $::partitions {arrival $iterm}]]
-  return [expr {$pins + $::env(PARTITION_INSERTION) - $spine - $leaf_delay}]
+  return [expr {$pins + $::env(PARTITION_INSERTION) - $spine}]
 }
 proc delay_input {input name} {
   lassign [centre $input] x y
@@ -763,38 +744,24 @@ proc delay_input {input name} {
   $input disconnect
   $input connect $delayed
   detailed_placement
-  estimate
+  estimate_parasitics -placement
 }
-proc balance_partitions {label leaf_delay} {
+proc balance_partitions {} {
   global block
   for {set step 1} {$step <= 8} {incr step} {
-    set offset [partition_offset $leaf_delay]
+    set offset [partition_offset]
     puts [format "partition registers %+.1f ps from the spine's mean" $offset]
     if {$offset < -10} {
-      delay_input [[$block findInst clk_core_partitions_buffer] findITerm A] clk_core_partitions_delay_${label}_$step
+      delay_input [[$block findInst clk_core_partitions_buffer] findITerm A] clk_core_partitions_delay_$step
     } elseif {$offset > 10} {
-      delay_input [[$block findInst clk_core_spine_buffer] findITerm A] clk_core_spine_delay_${label}_$step
+      delay_input [[$block findInst clk_core_spine_buffer] findITerm A] clk_core_spine_delay_$step
     } else {
       break
     }
   }
 }
-balance_partitions estimate $::env(CLOCK_LEAF_DELAY)
+balance_partitions
 
-# BALANCE ON THE GLOBAL ROUTE
-# These routes serve the estimate only, so an overflow that is left stops
-# nothing here.
-global_route -congestion_iterations 30 -allow_congestion
-set on_guides 1
-global_route -start_incremental
-estimate_parasitics -global_routing
-set gate_of_net {}
-classify
-puts [format "on the global route: free registers' mean %.1f ps at SS" $target]
-balance {5 6 7 8}
-balance_partitions route 0
-global_route -end_incremental -allow_congestion
-set on_guides 0
 set gate_of_net {}
 tree_summary
 
