@@ -418,10 +418,11 @@ parts, all found by query in the placed database:
   side, the second half on a twin of its buffer fed from the same net, so its
   level stays. A gated leaf of 9 registers over 60 um had read 78.5 ps of
   clock slew at TT (run agg_tile_trim_1).
-* The balancing passes run on the stage's estimate and then again on the
-  global route's wires, each change routed incrementally, because the router
-  takes leaf nets on M2 and M3 and the gated subtrees came out 20 to 60 ps
-  later on its wires than estimated.
+* The stage estimates clock wires with the tile's fitted values (section
+  Tile wire model and repair margins), not as M5. With them a partition clock
+  pin and a spine register read within 12 and 7 ps of the global route's
+  estimate, where M5 had put the spine's registers 61 ps early against
+  extraction.
 * Last, the partitions' registers are brought to the spine registers' mean:
   delay buffers ahead of the partition branch when the partitions are early,
   and ahead of the spine's H-tree when they are late. A partition's registers

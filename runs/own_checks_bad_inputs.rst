@@ -62,3 +62,14 @@ still fails on ``tests/cases/clocks_bad.mk`` after it learned to read a
 tree-stage database (run ``agg_tile_cts_3``). The throughput change's two new
 bench assertions fail on the faults planted by ``tests/cases/read_ahead_bad.patch``
 and ``tests/cases/fill_wait_bad.patch`` (run ``agg_tile_throughput``).
+
+The tile's finish compares the placed partition's abstract with the routed
+one before it runs (``cmp``, in the Makefile's rule for the tile's final
+database). With both abstracts obstructing each occupied layer over the whole
+block, the two abstracts of run ``agg_part_route_7`` are equal. A copy of the
+placed abstract with one pin of ``fill_data[0]`` moved by 96 nm fails it:
+
+.. code-block:: text
+
+   p.lef bad.lef differ: byte 7653, line 417
+   cmp exit 1

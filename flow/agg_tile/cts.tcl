@@ -229,13 +229,33 @@ foreach inst [$block getInsts] {
       puts "[$inst getName]/[[$iterm getMTerm] getName] joined to [[$twin getNet] getName]"
     }
   }
-  # A cloned gate is balanced with its original's eighth.
+  # A cloned gate can lie 200 um from its original, whose clock net then
+  # reaches it with several hundred ps of slew. It takes the clock net of the
+  # nearest gate of the eighth where it lies, and is balanced with that
+  # eighth.
   set clock_pin [$original findITerm CLK]
   if {$clock_pin ne "NULL" && [dict exists $gate_tap $clock_pin]} {
     set clone_pin [$inst findITerm CLK]
+    set index [tap_index $clone_pin]
+    lassign [$clone_pin getAvgXY] found x y
+    set neighbour ""
+    set best 1e18
+    foreach iterm [dict get $tap_gates $index] {
+      lassign [$iterm getAvgXY] found gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$iterm ne $clone_pin && [$iterm getNet] ne "NULL" && $distance < $best} {
+        set neighbour $iterm
+        set best $distance
+      }
+    }
+    if {$neighbour ne ""} {
+      $clone_pin disconnect
+      $clone_pin connect [$neighbour getNet]
+      puts "[$inst getName]/CLK joined to [[$neighbour getNet] getName], of eighth $index"
+    }
     lappend gates $clone_pin
-    dict set gate_tap $clone_pin [dict get $gate_tap $clock_pin]
-    dict lappend tap_gates [dict get $gate_tap $clock_pin] $clone_pin
+    dict set gate_tap $clone_pin $index
+    dict lappend tap_gates $index $clone_pin
   }
 }
 

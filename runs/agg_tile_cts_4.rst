@@ -1,0 +1,110 @@
+Tile clock tree, fifth design: the partition branch on the upper layers
+=======================================================================
+
+The tile's clock-tree stage and a global route of its result, judged on the
+global route's guides with ``scripts/check_clocks``, before any detailed
+route. Trials ran the stage by hand on copies of the placed tile of run
+``agg_tile_route_7`` (``7_place.odb``) with the routed partition's views of
+run ``agg_part_route_7``, 4 to 6 threads. The run itself is the stage as
+``make build/agg_tile/9_global_route.odb`` ran it from the committed flow, on
+the RTL with the read buffer's new gate enables (run
+``rtl_read_buffer_enable``). Every figure is from estimated wires and is an
+estimate.
+
+Cause
+-----
+
+In run ``agg_tile_route_7`` the partitions' clock pins came 289 to 324 ps
+after the clock port at SS where the tree stage had them at 187 ps, so the
+partitions' registers sat 90 to 124 ps after the spine's mean. The net from
+the partition branch's root buffer to its east and west buffers was routed
+over 474 um, with 71 um on M2, where 293 um were planned. Its guides
+already held that detour: a global route of the stage's database alone, with
+the clock nets on M4 to M7, gave the net 28.5 um of M2 and 53.6 um of M3 and
+sent it down to the spine's south edge and back. The branch ran 4 um under
+the partitions' south edges, where the signals to their 856 M5 pins fill
+the horizontal tracks (M4 at 58 to 63% of its raw tracks there, against 21 to
+30% low in the spine).
+
+Two more causes showed on the same guides:
+
+* The global router takes a clock net that drives register clock pins as a
+  signal net, so the builder's leaf nets lie on M2 and M3, while the stage
+  estimated every clock wire as M5.
+* A gated register's subtree (the gate and the builder's tree behind it) took
+  115 to 145 ps at SS on the estimate and 130 to 200 ps on the guides. The
+  writeback's entry gates could not move up the tree, at most four to a net,
+  and stayed about 60 ps late.
+
+Changes
+-------
+
+* The partition branch runs 4 um above the spine's macros: a root buffer at
+  the middle, a repeater halfway to each pair of pins, a buffer between each
+  pair and a buffer 3 um below each pin, all SLVT BUFx16f.
+* A non-default rule of double width and spacing on M4 to M7 on the root,
+  the H-tree and the branch.
+* Leaf clock nets over 30 um of half perimeter halved onto a twin buffer.
+  The builder's dummy loads (``clkload*``) sit on such nets and are taken with
+  the registers; the first trial skipped every leaf that had one.
+* Late gates fed from a BUFx8 of their own, hung on the net up the tree that
+  suits their delay.
+* A balance of the partitions against the spine after the passes, which
+  adds delay buffers ahead of the branch or ahead of the spine's H-tree.
+* The tile's stages use the wire values fitted to its extraction (run
+  ``wire_estimate_correlation``), set in ``flow/agg_tile/wire_rc.tcl``, and
+  the tree stage estimates clock wires with them instead of as M5.
+
+Trials
+------
+
+Trial 1, the new branch and leaf splits on the kit's wire values. The
+branch's nets took only M4 and M5 on the guides:
+
+.. code-block:: text
+
+   LEN clk_core_partitions M4 147.6 M5 94.1 M3 0.0 M2 0.0
+   LEN clk_core_partitions_west M4 147.1 M5 117.4 M3 0.0 M2 0.0
+   LEN clk_core_u_part0 M3 2.9 M4 0.0 M5 0.0 M2 1.1
+
+``check_clocks`` on the guides (SS unless marked):
+
+.. code-block:: text
+
+   FAIL TT clk_core register clock slew            93.3 ps at u_gather_queue/g_record[20].index[5]$_DFF_P_/CLK, at most 60 ps
+   ok   SS clk_core registers                      14411 pins, 398.3 / 435.6 / 586.3 ps min / mean / max
+   FAIL SS clk_core register arrival spread        188.0 ps, at most 100 ps
+
+The partitions' pins came at 227 to 240 ps, their registers about 75 ps
+after the spine's mean. Every stage of the branch took 28 to 31 ps in its
+buffer and 9 to 28 ps in its wire. The leaf at ``g_record[20]`` holds a dummy
+load and was not split. The transition at the partitions' pins was 21.5 to
+23.0 ps at SS, 16.9 to 18.3 ps at TT and 15.3 to 16.8 ps at FF, which the
+partition's timing views now take (``flow/agg_part/view_clock.tcl``).
+
+Trial 2, the clock nets' range raised to M5 to M7: the global router was
+still removing overflow after 15 extra iterations, against 11 at M4, and was
+stopped. The range stays at M4 to M7.
+
+Trial 3, the full stage with the fitted wire values: the balancing on the
+guides read the free registers' mean at 275 ps, against 441 ps on the
+estimate. ``set_layer_rc`` had set the resistance of M2 to M6 to zero, since
+each call gave it only one value. Each layer now takes both, and the global
+route's estimate then read 230.3 ps at ``u_part0/clk_core`` and 480.7 ps at a
+spine register, against 218.6 and 474.1 ps on the placement estimate.
+
+Trial 4 took the balancing passes again on the global route's wires, with
+an incremental route after each move. The first run from ``make`` stopped
+on GRT-0116 when an incremental route ended with overflow. On the guides the
+free registers' mean read 437.2 ps against 446.1 ps on the estimate, and the
+partitions came 51.8 ps late, against +7.6 ps on the estimate. With
+congestion allowed, the next run stopped on EST-0005 after the first pass on
+the guides: once an incremental route ends with overflow the router gives no
+routes to estimate from. The passes on the guides were dropped. With the
+fitted values the placement estimate is within 12 ps of the guides at the
+partition pins and 7 ps at the spine's registers (trial 3), so the stage
+balances on it alone and is judged on the global route of the next stage.
+
+Run
+---
+

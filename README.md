@@ -15,14 +15,30 @@ The picture is the routed tile of run `agg_tile_trim_1` drawn from its GDS witho
 wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four partitions along
 the north with their macros (white), and the spine's cells along the south.
 
-**The design is not signed off.** Release 1.1 (tag v1.1) is made by the committed
-flow from the final databases of runs `agg_part_route_7` (the partition) and
+**The design is not signed off.** Release 1.1 (commit d2eaaae) is made by the
+committed flow from the final databases of runs `agg_part_route_7` (the partition) and
 `agg_tile_trim_1` (the tile, flow commit b457283). Its release run, from a clean
 clone of commit 9fcc32c (`runs/release_1_1.rst`), reads SIGNOFF PASS for the
 partition with 29 checks passed, and SIGNOFF FAIL for the tile with 27 passed. The
 tile fails only slack, clocks and electrical, each under a row of `signoff/pending`.
 `make handoff` builds the views of both levels from these databases. The steps from
 release 1.0 to this one are told in `runs/history.rst`.
+
+Since release 1.1 the RTL, constraints and flow have changed, and no tile has yet
+been routed on them, so the table below is still of release 1.1:
+
+- The read buffer's clock gates take their enables from registers, not from
+  `m_axi_rvalid` (run `rtl_read_buffer_enable`; bench, coverage and mutants rerun).
+- Scan outputs keep only a bound outside shift, and flat timing counts the port
+  budgets from the spine register that sign-off takes (run
+  `constraints_scan_out_reference`). The tile's clock insertion bound is restated
+  from its derivation as 540 ps (specification, section Tile clock tree).
+- The partition's timing views carry the tile's clock transition at its pin and
+  derated input checks (`doc/integration.rst`, section Hand-off views).
+- The tile's flow routes once: test networks built as trees at placement, wire
+  values fitted to the tile's extraction (run `wire_estimate_correlation`), a new
+  partition branch and tree balancing (run `agg_tile_cts_4`), and a post-route ECO
+  of threshold-voltage swaps only.
 
 ## Targets and results
 
