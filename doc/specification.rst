@@ -388,9 +388,12 @@ parts, all found by query in the placed database:
   script puts a BUFx16f beside the gate and eight leaf buffers of 16 behind
   it. The gate is an ICGx1: a buffer at the registers' centre took 102 ps from
   the gate at FF, and leaves of 32 straight on the gate read 121.6 ps of clock
-  slew at TT. The clone is balanced with its original's group. The builder
-  also leaves the clone's clock input open, and the script joins it to the
-  original's net.
+  slew at TT. The builder also leaves the clone's clock input open. The
+  clone can lie 200 um from its original, so the script joins it to the
+  clock net of the nearest gate of the eighth where it lies and balances it
+  with that eighth. Joined to its original's net, the fill gate's clone took
+  325 ps of slew at its clock pin and its registers came 100 ps after the
+  mean (run agg_tile_cts_4).
 * Each SRAM takes a BUFx8 beside its clock pin, fed from the level of the
   nearest free register's branch whose arrival plus about 30 ps is closest to
   the free registers' mean. The buffer and the SRAM's 25 fF pin take 43 to

@@ -108,3 +108,72 @@ balances on it alone and is judged on the global route of the next stage.
 Run
 ---
 
+The stage from ``make`` (flow commit f75c01b) split 120 leaf nets, added two
+delay buffers ahead of the spine's H-tree for partitions 47.6 ps late, and
+repaired setup and hold at the tree (10,662 hold buffers). ``check_clocks``
+on its database, with the stage's own estimate:
+
+.. code-block:: text
+
+   ok   TT clk_core register clock slew            41.1 ps at u_gather_queue/g_record[21].tag[22]$_DFF_P_/CLK, at most 60 ps
+   ok   SS clk_core registers                      14411 pins, 438.5 / 475.7 / 571.5 ps min / mean / max, 0 on the falling edge
+   FAIL SS clk_core register arrival spread        133.0 ps, at most 100 ps
+   FAIL SS clk_core register insertion             571.5 ps, at most 540 ps
+   ok   SS clk_core SRAM insertion                 5 pins, 477.6 / 487.3 / 498.9 ps, at most 540 ps
+   ok   SS u_part0 registers against the spine     202.7 + 278.2 ps against 475.7 ps, +5.2 ps, at most 60
+   ok   SS u_part3 register insertion              503.5 ps, at most 540 ps
+
+The registers at 571.5 ps are the 129 behind the clone of the gather
+queue's fill gate. The builder's clone lay 200 um from its original, whose
+clock net it had been joined to, and its clock pin read 325.5 ps of slew:
+
+.. code-block:: text
+
+   clone_1_u_gather_queue/u_fill_gate.u_cell/CLK   ICGx1   arr 457.0 slew 325.5
+   clone_1_u_gather_queue/u_fill_gate.u_cell/GCLK  ICGx1   arr 522.2 slew  44.7
+   u_gather_queue/fill_out_data[124]$_DFF_P_/CLK           arr 613.9 slew  29.8
+
+Trial 5 joined the clone to the clock net of the nearest gate of its own
+eighth (flow commit 51edbd1), on the same placement:
+
+=====================================  ==============  ==============
+At SS, tree stage's estimate            run             trial 5
+=====================================  ==============  ==============
+spine free registers                    460.1 - 502.4   456.9 - 502.5
+spine gated registers                   438.5 - 571.5   445.5 - 510.5
+spine registers' mean                   475.7           477.1
+partition clock pins                    200.8 - 202.7   200.8 - 202.7
+partitions against the spine's mean     +3.3 to +5.2    +2.7
+setup / hold after the stage's repair   +14.3 / +9.6    +8.6 / +9.6
+=====================================  ==============  ==============
+
+A global route of trial 5's tree alone (``pin_access`` and ``global_route``
+as the flow's global-route stage runs them, no repair), judged by
+``check_clocks`` on its guides:
+
+.. code-block:: text
+
+   FAIL TT clk_core register clock slew            109.7 ps at u_gather_queue/fill_out_data[18]$_DFF_P_/CLK, at most 60 ps
+   ok   SS clk_core registers                      14411 pins, 441.5 / 482.8 / 573.7 ps min / mean / max, 0 on the falling edge
+   FAIL SS clk_core register arrival spread        132.2 ps, at most 100 ps
+   FAIL SS clk_core register insertion             573.7 ps, at most 540 ps
+   ok   SS u_part0 registers against the spine     220.5 + 278.2 ps against 482.8 ps, +15.9 ps, at most 60
+   ok   SS u_part2 registers against the spine     244.9 + 278.2 ps against 482.8 ps, +40.3 ps, at most 60
+   FAIL SS u_part2 register insertion              547.6 ps, at most 540 ps
+   --   FF setup and hold slack (func)             387.3 ps setup, -39.9 ps hold
+
+Judged on the guides, the tree meets the balance of the partitions to the
+spine (16 to 40 ps against 60) and no longer takes the partition branch
+onto M2, but three misses remain:
+
+* The fill gate clone's 129 registers, split into leaves of 16 in order
+  along the spine, read 110 ps of clock slew at TT and come latest. Their
+  leaves need building by place, as the leaf splits build the builder's own.
+* The branch to ``u_part2`` reads 24 ps more than its neighbours on the
+  guides, which puts that partition's latest register at 547.6 ps against
+  the specification's 540.
+* The estimate still reads the partitions 14 to 38 ps earlier against the
+  spine than the guides do.
+
+Nothing here was routed in detail. The global-route stage of ``make`` on the
+run's tree (without trial 5's change) is recorded below.

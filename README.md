@@ -64,12 +64,12 @@ tile's sign-off figures are those of run `agg_tile_trim_1` (flow commit b457283)
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
 | SLVT share | at most 32% | 12.6% partition, 10.9% tile (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 67.8 ps, insertion 302.7 ps, slew 22.1 ps at TT (`scripts/check_clocks`) | run `agg_part_route_7` |
-| Tile clock tree | spread at most 100 ps, insertion at most 450 ps at SS, balanced to the partitions' registers | spine registers 423.8 to 573.7 ps at SS, partitions' registers +89.6 to +124.4 ps from the spine's mean with up to 625.5 ps of insertion (`scripts/check_clocks`, fail); clock slew 78.5 ps at TT on 13 pins; port skew passes in every mode (sign-off `clocks`) | run `agg_tile_trim_1` |
+| Tile clock tree | spread at most 100 ps, insertion at most 540 ps at SS, balanced to the partitions' registers | spine registers 423.8 to 573.7 ps at SS, partitions' registers +89.6 to +124.4 ps from the spine's mean with up to 625.5 ps of insertion (`scripts/check_clocks`, fail); clock slew 78.5 ps at TT on 13 pins; port skew passes in every mode (sign-off `clocks`) | run `agg_tile_trim_1` |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,761 and 2,762 flops (0.0% apart), each shifted through (`scripts/check_floorplan`, `scripts/scan_shift`) | run `agg_tile_route_7` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS); tile 1.33% / 1.90% (sign-off's `ir`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Power on the workload, TT | estimate | partition 31.8 mW, tile 170.4 mW with four partitions | runs `agg_part_route_7`, `agg_tile_trim_1` |
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
-| Flat timing, both levels, three modes | met in every mode | setup -89.5 ps at SS in func and bist (4 endpoints), hold -26.8 ps at FF in func and bist (389), -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `agg_tile_trim_1` |
+| Flat timing, both levels, three modes | met in every mode | setup -7.7 ps at SS in func and bist (2 endpoints), hold -5.8 ps at FF at 68 partition inputs, -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `constraints_scan_out_reference` on the databases of run `agg_tile_trim_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
 | CI time | about 20 minutes | 17 min 4 s on 8 cores in a clean clone of 9fcc32c with an empty HOME (16 min 43 s for 0943f13, beside `make handoff`) | `.ci/run` |
 
@@ -101,32 +101,35 @@ Closed:
 - Each of the own checks has been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 
-Open, each under its row in `signoff/pending` with its figure and attempts (best run
-`agg_tile_trim_1`):
+Open, each under its row in `signoff/pending` with its figure and attempts (best routed
+run `agg_tile_trim_1`):
 - Tile timing (`agg_tile:slack`): setup -7.7 and -6.9 ps at SS on `m_axi_rvalid` into
-  two read-buffer clock gates, and `scan_out[15]` -14.4 ps outside shift.
-- Tile clock tree (`agg_tile:clocks`, `check_clocks`): the partitions' registers at
-  +89.6 to +124.4 ps from the spine's mean, and clock slew 78.5 ps at TT on 13 pins.
+  two read-buffer clock gates, which the RTL now enables from registers, and
+  `scan_out[15]` -14.4 ps outside shift, where the constraints now keep only a bound.
+  Neither change has been routed.
+- Tile clock tree (`agg_tile:clocks`, `check_clocks`): the routed tile's partitions
+  at +89.6 to +124.4 ps from the spine's mean, and clock slew 78.5 ps at TT on 13
+  pins. The new tree reads the partitions within 6 ps of the spine and a spread of
+  65 ps on the tree stage's estimate, but +16 to +40 ps, a spread of 132 ps and
+  109.7 ps of clock slew at TT on its global route's guides (run `agg_tile_cts_4`);
+  it is not routed.
 - Slew (`agg_tile:electrical`): 10 pins over 320 ps at SS.
-- Flat timing (`flat_timing`): setup -89.5 ps, hold -26.8 ps at 389 endpoints and -5.8 ps
-  in shift.
-- The buffered ECO form's committed script has not run to its end since its last line
-  (`exit`) was added (run `agg_tile_rebuffer_1`).
+- Flat timing (`flat_timing`): setup -7.7 ps and hold -5.8 ps at 68 partition inputs,
+  with the port reference that sign-off takes (run `constraints_scan_out_reference`).
+- No tile or partition has been routed on the present flow, so `make signoff` has not
+  run from a clean checkout on it, and its stage times are not yet recorded.
 
 Weaknesses found and not yet fixed:
 - `check_clocks` does not compare its register count with the netlist, and its setup
   and hold lines are of the functional mode only.
-- The partition's timing models carry no transition on `clk_core` and no derates, so
-  the tile's sign-off reads hold into the partitions better than flat timing (22.6 ps
-  apart at `u_part2/part_in_data[45]`, run `agg_tile_trim_1`; `doc/integration.rst`).
-- Flat timing takes its port budgets' reference at the mean over all registers, the
-  partitions' included, so it and sign-off time the tile's ports against different
-  registers while the partitions' clock is late.
-- The trim's splits never enlarge their driver, which made a new setup path and six of
-  the ten slow pins (run `agg_tile_trim_1`). The ECO stages' own timer reads setup
-  about 23 ps worse than sign-off.
+- The tree stage balances on the placement estimate. On the global route of an
+  earlier tree of run `agg_tile_cts_4` the partitions came 44 ps later against the
+  spine than on the estimate; balancing on the global route's wires stopped on the
+  router's incremental mode (EST-0005).
+- The partition views' derate shifts are scalar per input pin, taken from each
+  input's worst path, and the tile has not yet been timed with them.
 - Make's content stamps cover whole files, so a change to a stage script that both
-  levels share (`flow/route.tcl`, `flow/backend.mk`) reruns the signed-off partition.
+  levels share (`flow/route.tcl`, `flow/backend.mk`) reruns the partition.
 - The throughput margin is thin: one cycle of timing change moves the figure by up to
   0.3.
 - The row close's merge search does not hold its pointer on a hit, so a merge waits
