@@ -1,9 +1,8 @@
 # CLOCK TREE, ROUTING AND FINISH
 # From the clock tree on, setup is repaired at the slow corner and hold at the
-# fast one. The margins cover the step from estimated to extracted wires. A
-# hold margin of 20 ps ran out of buffers at the partition's tree (8,767, run
-# agg_part_route_3), since nearly every scan hop then needs one, where 10 ps
-# took 3,375 and left 0.7 ps at sign-off (run agg_part_route_2).
+# fast one. The margins cover the step from estimated to extracted wires.
+# The clock tree repairs hold to 10 ps only, because at 20 ps nearly every
+# scan hop of the partition needs a buffer and repair runs out of them.
 # A level with hardened blocks names their views for each corner in
 # SLOW_MACRO_LIBS and FAST_MACRO_LIBS.
 backend = CORNERS='slow fast' \
@@ -17,16 +16,19 @@ build/%/8_cts.odb: build/%/7_place.odb $(call settings,%) $(call sum,flow/backen
 	$(call stage,$*,flow/cts.tcl,8_cts) $(backend)
 
 # Global routing stops the run, before detailed routing, on any overflow or
-# on setup far from met.
+# on setup far from met. It repairs hold to 16 ps, the largest step of a
+# near-failing hold endpoint from the global route's estimate to extraction
+# in the partition, so that the ECO after detailed routing needs only swaps.
 build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
-	$(call stage,$*,flow/route.tcl,9_global_route) $(backend) ROUTE_STEP=global
+	$(call stage,$*,flow/route.tcl,9_global_route) $(backend) HOLD_SLACK_MARGIN=16 ROUTE_STEP=global
 
 build/%/10_route.odb: build/%/9_global_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
 	$(call stage,$*,flow/route.tcl,10_route) $(backend) ROUTE_STEP=detailed
 
-# A hold ECO on the routed database. Its margin covers the few picoseconds by
-# which flat timing reads a block's hold worse than the block alone. The
-# routed wires are extracted in a session of their own first.
+# A hold ECO on the routed database, by threshold-voltage swaps only. Its
+# margin covers the few picoseconds by which flat timing reads a block's hold
+# worse than the block alone. The routed wires are extracted in a session of
+# their own first.
 build/%/10_eco.odb: build/%/10_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/eco.tcl)
 	$(call stage,$*,flow/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract
 	$(call stage,$*,flow/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_HOLD_MARGIN=10

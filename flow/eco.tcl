@@ -4,9 +4,9 @@ set_thread_count $::env(NUM_CORES)
 # HOLD ECO ON THE ROUTED DATABASE
 # Repair at global route sees estimated wires, and once routed and extracted
 # a few hold paths come out short. This stage repairs hold at the fast corner
-# to ECO_HOLD_MARGIN without giving up setup, first by slower threshold
-# voltages of the same footprint and then by buffers. Swaps move no pin and
-# leave the wires as they are, and buffers call for a new detailed route.
+# to ECO_HOLD_MARGIN without giving up setup, by slower threshold voltages of
+# the same footprint only. A swap moves no pin, so the wires stand and the
+# level is routed once. What the swaps leave stays in the report.
 
 # CORNERS
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -61,37 +61,6 @@ set setup_margin $::env(SETUP_SLACK_MARGIN)
 set before [format "before the ECO: setup slack at slow %.1f ps, hold slack at fast %.1f ps" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 puts $before
-
-# WHAT STANDS BEFORE
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  return [list [$master getWidth] [$master getHeight] $shapes]
-}
-
-proc snapshot {} {
-  set insts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $insts $nets]
-}
-lassign [snapshot] old_insts old_nets
 
 # SLOWER THRESHOLD VOLTAGES
 # The kit draws its three threshold voltages on one footprint, with the same
@@ -198,120 +167,9 @@ puts [format "after %d threshold voltage swaps on %d cells: setup slack at slow 
   [llength $swapped] [llength [lsort -unique $swapped]] \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
-# HOLD BUFFERS
-# The cells that stand are locked through legalization, so only new cells
-# move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# The global router takes every net of a cell that it sees change as new and
-# destroys its wires at -end_incremental. The swaps above move no pin, so they
-# are made before it starts.
-global_route -start_incremental
-
-repair_timing -hold -hold_margin $margin -verbose
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES TO REDO
-# A net is touched when its pins changed, or when one of its cells is new,
-# moved or has pins elsewhere than before.
-lassign [snapshot] new_insts new_nets
-set shapes [dict create]
-set changed_insts {}
-set moved_insts {}
-dict for {name state} $new_insts {
-  if {![dict exists $old_insts $name]} {
-    lappend changed_insts $name
-    lappend moved_insts $name
-    continue
-  }
-  lassign [dict get $old_insts $name] old_master old_location old_orient
-  lassign $state new_master new_location new_orient
-  if {$old_master ne $new_master} {
-    lappend changed_insts $name
-  }
-  foreach master [list $old_master $new_master] {
-    if {![dict exists $shapes $master]} {
-      dict set shapes $master [pin_shapes [[ord::get_db] findMaster $master]]
-    }
-  }
-  if {$old_location ne $new_location || $old_orient ne $new_orient
-      || [dict get $shapes $old_master] ne [dict get $shapes $new_master]} {
-    lappend moved_insts $name
-  }
-}
-set touched [dict create]
-dict for {name pins} $new_nets {
-  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-foreach name $moved_insts {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-global_route -end_incremental
-global_connect
-
-if {![llength $changed_insts]} {
-  puts "ECO: no hold path under $margin ps, nothing changed"
-  set channel [open $::env(BUILD_DIR)/10_eco.rpt w]
-  puts $channel $before
-  puts $channel "ECO: no hold path under $margin ps, nothing changed"
-  close $channel
-  file delete $spef
-  save_stage 10_eco.odb
-  exit
-}
-
-# Routing only the touched nets, with the guides of all others cleared, was
-# tried (run eco_1). The router still went over the whole die in each of its
-# first passes (24.5 min on 4 threads for 4 nets), found 1,271 M1 and M2
-# spacing violations in wires that it had not been given, and its second
-# pass did not reduce them. So when any pin changed, every signal wire goes
-# and the design is routed again from its guides. Swaps alone need no route.
-set cleared 0
-if {[dict size $touched]} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-}
-set summary "ECO: [llength $swapped] threshold voltage swaps, [rsz::hold_buffer_count] hold buffers,\
-  [llength $changed_insts] new or changed cells, [dict size $touched] nets with new or moved pins,\
-  $cleared nets routed again"
+# SAVE
+set summary "ECO: [llength $swapped] threshold voltage swaps on [llength [lsort -unique $swapped]] cells"
 puts $summary
-
-# DETAILED ROUTE
-set violations 0
-set antennas 0
-if {$cleared} {
-  detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_eco_antenna.rpt]
-}
-puts "ECO detailed route: $violations violations, $antennas antenna nets"
-
-# The database is saved before extraction, for the reason above.
-if {$violations || $antennas} {
-  save_stage 10_eco_failed.odb
-  error "the ECO's detailed route left $violations violations and $antennas antenna nets"
-}
 save_stage 10_eco.odb
 
 # REPORT
@@ -330,7 +188,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
 set channel [open $report a]
 puts $channel $before
 puts $channel $summary
-puts $channel "ECO detailed route: $violations violations, $antennas antenna nets"
 puts $channel $after
 close $channel
 file delete $spef $routed_spef
