@@ -2,11 +2,9 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set_thread_count $::env(NUM_CORES)
 
 # HOLD ECO ON THE ROUTED DATABASE
-# Repair at global route sees estimated wires, and once routed and extracted
-# a few hold paths come out short. This stage repairs hold at the fast corner
-# to ECO_HOLD_MARGIN without giving up setup, by slower threshold voltages of
-# the same footprint only. A swap moves no pin, so the wires stand and the
-# level is routed once. What the swaps leave stays in the report.
+# Repair at global route sees estimated wires, and a few hold paths come out
+# short once extracted. They are repaired by threshold-voltage swaps of one
+# footprint only, so that no pin moves and the level is routed once.
 
 # CORNERS
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -28,10 +26,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 set block [ord::get_db_block]
 
 # NAMES
-# The tile's trunk buffers share their names with the nets that they drive,
-# and the SPEF's name map then mixes the two (the tile read -48.9 ps of hold
-# for -12.7). Such a net takes the suffix _net here, before extraction, as
-# it does at finish.
+# A net that shares its name with an instance (the tile's trunk buffers)
+# takes the suffix _net before extraction, as at finish, because the SPEF's
+# name map mixes the two and hold is misread.
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] ne "NULL"} {
@@ -44,9 +41,8 @@ define_process_corner -ext_model_index 0 X
 set spef $::env(BUILD_DIR)/10_eco_before.spef
 
 # EXTRACTED WIRES
-# Extraction rewrites every wire of the database in its own order and drops
-# the router's patches (81,536 patch shapes in the partition's DEF before,
-# 858 after). The wires that stand must keep them, so the routed database is
+# Extraction rewrites every wire of the database and drops the router's
+# patches, which the standing wires must keep, so the routed database is
 # extracted in a session of its own and the ECO reads its SPEF.
 if {$::env(ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -63,14 +59,12 @@ set before [format "before the ECO: setup slack at slow %.1f ps, hold slack at f
 puts $before
 
 # SLOWER THRESHOLD VOLTAGES
-# The kit draws its three threshold voltages on one footprint, with the same
-# pins, so a swap here moves no pin and needs no new wire. Along each hold path
-# under the margin, every driver is tried at the next slower voltage, and the
-# swap is kept where the endpoint gains and no pin of the cell loses setup
-# below SETUP_SLACK_MARGIN or hold below the margin.
-# replace_cell leaves the required times stale (the worst setup slack then
-# read -1239 ps at an input register whose path had +126 ps), so they are
-# found again before every reading.
+# The kit draws its three threshold voltages on one footprint with the same
+# pins, so a swap needs no new wire. A swap is kept where the endpoint gains
+# and no pin of the cell loses setup below SETUP_SLACK_MARGIN or hold below
+# the margin.
+# replace_cell leaves the required times stale, so they are found again
+# before every reading.
 proc slower_cells {name} {
   set found {}
   foreach {from to} {_SL {_L _R} _L {_R}} {

@@ -18,11 +18,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # NAMES
-# Repair names a clone after its original with a prefix, and so made a
-# slash that is no hierarchy (clone_1_u_gather_queue/u_fill_gate.u_cell, run
-# agg_tile_route_3), which readers of the SPEF take as a module instance.
-# Every unescaped slash after the longest leading path of a module instance
-# becomes an underscore, in instance and net names alike.
+# Repair names a clone by its original's full name with a prefix, which
+# leaves a slash that is no hierarchy and that SPEF readers take as a module
+# instance. Every unescaped slash after the longest leading path of a module
+# instance becomes an underscore, in instance and net names alike.
 set hierarchy {}
 foreach module_inst [$block getModInsts] {
   dict set hierarchy [$module_inst getHierarchicalName] 1
@@ -61,11 +60,9 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "names with a slash that is no hierarchy: $flattened"
 
-# Verilog keeps nets and instances in one name space. The tile's trunk
-# buffers share their names with the nets that they drive
-# (clk_core_trunk_east and _west, from flow/agg_tile/cts.tcl), which stopped
-# every reader of the tile's first final netlist (run agg_tile_route_3), so
-# such a net takes the suffix _net.
+# Verilog keeps nets and instances in one name space, so a net that shares
+# its name with an instance (the trunk buffers of flow/agg_tile/cts.tcl)
+# takes the suffix _net.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

@@ -7,12 +7,11 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
 # HELD INPUTS
-# The tree stage buffers every input port but those held by case analysis in
-# the flow's own mode, so test_mode crossed the tile unbuffered (2.75 ns of
-# slew at SS, run agg_tile_route_3). Such a port with more than one load takes
-# a buffer at its pin here. A port with one load keeps its net, which leaves
-# the signed-off partition as it was. insert_buffer crashed while naming the
-# new cell unless given its names.
+# The tree stage buffers no input port held by case analysis in the flow's
+# own mode, so test_mode would cross the tile unbuffered. Such a port with
+# more than one load takes a buffer at its pin here, and a port with one load
+# keeps its net, which leaves the signed-off partition as it is.
+# insert_buffer is given the new names, since it crashes naming them itself.
 set block [ord::get_db_block]
 set held {}
 foreach port [all_inputs -no_clocks] {
@@ -44,9 +43,8 @@ foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
 estimate_parasitics -placement
 
 # Repair leaves a net held by case analysis as it is, so the held inputs are
-# freed while it runs. On a copy of the tile's clock-tree database, with
-# estimated wires, the buffer alone left 2.07 ns of slew at test_mode's loads
-# at SS, and the freed repair 72 ps.
+# freed while it runs, since the buffer alone cannot drive test_mode's loads
+# within the slew limit.
 dict for {name value} $held {
   unset_case_analysis [get_ports $name]
 }

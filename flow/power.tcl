@@ -61,10 +61,10 @@ if {[llength $srams]} {
 }
 
 # PARTITION GRID
-# The halo is one row less than the macro halo. At 2.16 um the via on the top
-# spine row's VSS rail fell inside it, pdngen trimmed the M5 straps back to the
-# row below, and that rail was fed only from the channels. Below 1.5 um an M6
-# strap would run along the partitions' pin edge.
+# The halo is one row less than the macro halo, because at the macro halo the
+# via on the top spine row's VSS rail falls inside it and pdngen trims the M5
+# straps back to the row below, leaving that rail fed from the channels only.
+# Below 1.5 um an M6 strap would run along the partitions' pin edge.
 # Over the partitions M7 doubles to one strap of each rail every 5.4 um, the
 # pitch of the partition's own M6 pins, since no tile signal runs there.
 if {[llength [masters_used agg_part]]} {

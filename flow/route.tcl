@@ -85,9 +85,8 @@ if {$step eq "global"} {
   report_tns -max
 
   # REPAIR ON ROUTED WIRES
-  # The margins cover the step to extracted wires: without them the scan_en
-  # tree came out 24 to 49 ps over the 320 ps slew limit at sign-off (run
-  # agg_part_route_2).
+  # The slew and capacitance margins cover the step to extracted wires, on
+  # which the long scan_en tree would otherwise end over the slew limit.
   repair_design -slew_margin 25 -cap_margin 20 -verbose
   global_route -start_incremental
   detailed_placement

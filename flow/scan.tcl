@@ -313,10 +313,9 @@ foreach order $chains {
   set port [expr {$offset + $index}]
   set previous [stitch $order [[$block findBTerm "scan_in\[$port\]"] getNet]]
 
-  # The scan output was tied low in the RTL: drop the constant's cells, a
-  # buffer and its tie cell in the synthesized netlist, and drive the port
-  # from the last flop through a buffer. Left in place, the old net kept the
-  # port's name and the netlist showed two drivers on it (run agg_part_route_2).
+  # The RTL ties the scan output low. The constant's cells (a buffer and its
+  # tie cell) are dropped before the last flop drives the port through a
+  # buffer, since the old net would keep the port's name and drive it twice.
   set output [$block findBTerm "scan_out\[$port\]"]
   set tied [$output getNet]
   $output disconnect

@@ -1,10 +1,9 @@
 # INPUT TRANSITION LIMIT
 # write_timing_model gives each input one setup and hold value, taken at an
-# ideal transition, and no transition limit, so the level above could drive a
-# pin through a long wire at any slew and time it as fast (2.76 ns at
-# test_mode, run flat_timing_1). Every input except a clock takes the slew
-# limit that sign-off holds every other pin to, so that the level above
-# repairs it.
+# ideal transition, and no transition limit, so the level above can drive a
+# pin through a long wire at any slew and still time it as fast. Every input
+# except a clock takes the slew limit that sign-off holds every other pin to,
+# so that the level above repairs it.
 proc limit_input_transition {lib_file {limit_ps 320}} {
   set clock_pins {}
   foreach clock [all_clocks] {

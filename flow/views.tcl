@@ -2,9 +2,9 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 open_stage 7_place.odb
 
 # CLOCK TREE FOR THE VIEWS
-# The placed partition has no clock tree yet, and its bare clock net gives
-# the timing model a latency of several nanoseconds and a clock pin of 4 pF.
-# A quick tree, never saved, gives the tile views of the right order.
+# The placed partition has no clock tree yet, and its bare clock net gives the
+# timing model a clock latency of nanoseconds and a clock pin of picofarads. A
+# quick tree, never saved, gives the tile views of the right order.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -sink_clustering_enable \
   -root_buf BUFx12_ASAP7_75t_L \

@@ -8,9 +8,9 @@ set core_top [microns [$core yMax]]
 
 # CACHE SRAMS
 # Both sit on the west edge, stacked from the north, mirrored so that their
-# pins face the bank logic to the east. A gap of one halo parts them: stacked
-# flush, the upper one's lowest pin lay over the lower one's obstruction and
-# its wire broke the M4 spacing rule (run agg_part_route_2).
+# pins face the bank logic to the east. A gap of one halo parts them, because
+# stacked flush the upper one's lowest pin lies over the lower one's
+# obstruction and its wire breaks the M4 spacing rule.
 set top $core_top
 foreach macro [insts_of_master fakeram_256x64] {
   set height [microns [[$macro getMaster] getHeight]]

@@ -30,12 +30,8 @@ set block [ord::get_db_block]
 
 # NAMES
 # Both sessions rename as finish does, so that the SPEF's names are the
-# database's. A clone's name can hold a slash that is no hierarchy
-# (clone_1_u_gather_queue/u_fill_gate.u_cell), which a SPEF reader takes as a
-# module instance, leaving the clone's nets without parasitics. Every
-# unescaped slash after the longest leading path of a module instance becomes
-# an underscore. A net that shares its name with an instance (the tile's
-# trunk buffers) takes the suffix _net.
+# database's. A slash in a clone's name that is no hierarchy would otherwise
+# leave the clone's nets without parasitics.
 set hierarchy {}
 foreach module_inst [$block getModInsts] {
   dict set hierarchy [$module_inst getHierarchicalName] 1

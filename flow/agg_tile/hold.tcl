@@ -56,7 +56,7 @@ foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 2000 
 }
 
 # The placer's grid is built by a first legalization, which moves nothing
-# here; insert_buffer legalizes each new cell on it and crashed without it.
+# here. insert_buffer legalizes each new cell on it and crashes without it.
 global_route -start_incremental
 detailed_placement
 set added 0

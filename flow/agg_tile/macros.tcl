@@ -53,9 +53,9 @@ foreach macro $west {
   set left [expr {$left + [microns [[$macro getMaster] getWidth]] + $gap}]
 }
 set bottom $core_bottom
-# The tag SRAMs stack with a halo between them: flush, a pin of the upper one
-# lies over the lower one's obstruction, which broke the M4 spacing rule in
-# the partition's first route (run agg_part_route_2).
+# The tag SRAMs stack with a halo between them, because stacked flush a pin
+# of the upper one lies over the lower one's obstruction and its wire breaks
+# the M4 spacing rule.
 foreach macro [insts_of_master fakeram7_128x64] {
   place_macro -macro_name [$macro getName] -location [list $left $bottom] -orientation MY
   set bottom [expr {$bottom + [microns [[$macro getMaster] getHeight]] + $::env(MACRO_HALO)}]
