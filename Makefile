@@ -70,10 +70,12 @@ build/%/1_synth.odb: build/%/1_synth.v
 	cp $(call results,$*)/1_synth.odb $@
 
 # The tile's synthesis reads the partition's timing view from placement, and
-# its database links the routed partition's abstract, by content.
+# its database links the placed partition's abstract, by content, so that the
+# tile is floorplanned and placed while the partition routes (make -j2). The
+# routed abstract must equal it, which the tile's finish checks.
 build/agg_tile/.synth.done: build/agg_part/agg_part.lib
-build/.sums/build/agg_part/views/agg_part.lef.md5: build/agg_part/views/agg_part.lef
-build/agg_tile/1_synth.odb: $(call sum,build/agg_part/views/agg_part.lef)
+build/.sums/build/agg_part/agg_part.lef.md5: build/agg_part/agg_part.lef
+build/agg_tile/1_synth.odb: $(call sum,build/agg_part/agg_part.lef)
 
 # OWN STAGES
 build/%/2_floorplan.odb: build/%/1_synth.odb $(call settings,%) $(call sum,flow/floorplan.tcl)
@@ -141,7 +143,8 @@ build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile)
 	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb
 	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
 
-build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_eco.odb build/agg_part/final.gds $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
+build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_eco.odb build/agg_part/final.gds build/agg_part/views/agg_part.lef $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
+	cmp build/agg_part/agg_part.lef build/agg_part/views/agg_part.lef
 	$(call stage,agg_tile,flow/finish.tcl,11_finish) $(backend) FINISH_INPUT=10_eco.odb
 
 # PARTITION VIEWS

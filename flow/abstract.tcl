@@ -51,6 +51,7 @@ limit_input_transition $views/$::env(DESIGN_NAME)_$corner.lib
 shift_input_checks $views/$::env(DESIGN_NAME)_$corner.lib [derate_shifts]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  full_obstructions $views/$::env(DESIGN_NAME).lef
 }
 
 # PIN ORDER

@@ -87,3 +87,35 @@ proc shift_input_checks {lib_file shifts} {
   set worst [tcl::mathfunc::max 0 {*}[lmap {name pair} $shifts {lindex $pair 1}]]
   puts [format "input checks moved for derates: %d, largest hold shift %.1f ps" $moved $worst]
 }
+
+# OBSTRUCTIONS
+# Every layer that the abstract obstructs is obstructed over the whole block.
+# The abstracts of the placed and the routed partition are then equal, so the
+# tile can be floorplanned and placed on the first while the partition routes.
+proc full_obstructions {lef_file} {
+  set channel [open $lef_file]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set size [lsearch -inline -regexp $lines {^\s*SIZE\s}]
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $size -> width height]} {
+    error "$lef_file: no SIZE"
+  }
+  set inside 0
+  set rects 0
+  set channel [open $lef_file w]
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "${indent}RECT 0 0 $width $height ;"
+      incr rects
+    }
+    puts $channel $line
+  }
+  close $channel
+  if {!$rects} {
+    error "$lef_file: no obstruction"
+  }
+}

@@ -19,3 +19,4 @@ write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/agg_part.lef
 write_timing_model -library_name agg_part -cell_name agg_part $::env(BUILD_DIR)/agg_part.lib
 source $::env(PROJECT_ROOT)/flow/view_limits.tcl
 limit_input_transition $::env(BUILD_DIR)/agg_part.lib
+full_obstructions $::env(BUILD_DIR)/agg_part.lef

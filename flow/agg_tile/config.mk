@@ -25,12 +25,13 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/agg_tile.sdc
 
 # MACROS
 # The partition is a black box here, read through the views of its own flow.
-# Synthesis and placement time it by the view of its placement, and the
-# layout is made with the abstract of the routed partition.
+# Synthesis and placement time it by the view of its placement. The layout
+# is made with the abstract of the placed partition, which equals the routed
+# partition's (the Makefile compares the two before the tile's finish).
 export SYNTH_BLACKBOXES = agg_part
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
-  $(PROJECT_ROOT)/build/agg_part/views/agg_part.lef
+  $(PROJECT_ROOT)/build/agg_part/agg_part.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
   $(PROJECT_ROOT)/build/agg_part/agg_part.lib
