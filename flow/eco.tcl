@@ -2,11 +2,9 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set_thread_count $::env(NUM_CORES)
 
 # HOLD ECO ON THE ROUTED DATABASE
-# Repair at global route sees estimated wires, and once routed and extracted
-# a few hold paths come out short. This stage repairs hold at the fast corner
-# to ECO_HOLD_MARGIN without giving up setup, first by slower threshold
-# voltages of the same footprint and then by buffers. Swaps move no pin and
-# leave the wires as they are, and buffers call for a new detailed route.
+# Repair at global route sees estimated wires, and a few hold paths come out
+# short once extracted. They are repaired by threshold-voltage swaps of one
+# footprint only, so that no pin moves and the level is routed once.
 
 # CORNERS
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -28,10 +26,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 set block [ord::get_db_block]
 
 # NAMES
-# The tile's trunk buffers share their names with the nets that they drive,
-# and the SPEF's name map then mixes the two (the tile read -48.9 ps of hold
-# for -12.7). Such a net takes the suffix _net here, before extraction, as
-# it does at finish.
+# A net that shares its name with an instance (the tile's trunk buffers)
+# takes the suffix _net before extraction, as at finish, because the SPEF's
+# name map mixes the two and hold is misread.
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] ne "NULL"} {
@@ -44,9 +41,8 @@ define_process_corner -ext_model_index 0 X
 set spef $::env(BUILD_DIR)/10_eco_before.spef
 
 # EXTRACTED WIRES
-# Extraction rewrites every wire of the database in its own order and drops
-# the router's patches (81,536 patch shapes in the partition's DEF before,
-# 858 after). The wires that stand must keep them, so the routed database is
+# Extraction rewrites every wire of the database and drops the router's
+# patches, which the standing wires must keep, so the routed database is
 # extracted in a session of its own and the ECO reads its SPEF.
 if {$::env(ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -62,46 +58,13 @@ set before [format "before the ECO: setup slack at slow %.1f ps, hold slack at f
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 puts $before
 
-# WHAT STANDS BEFORE
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  return [list [$master getWidth] [$master getHeight] $shapes]
-}
-
-proc snapshot {} {
-  set insts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $insts $nets]
-}
-lassign [snapshot] old_insts old_nets
-
 # SLOWER THRESHOLD VOLTAGES
-# The kit draws its three threshold voltages on one footprint, with the same
-# pins, so a swap here moves no pin and needs no new wire. Along each hold path
-# under the margin, every driver is tried at the next slower voltage, and the
-# swap is kept where the endpoint gains and no pin of the cell loses setup
-# below SETUP_SLACK_MARGIN or hold below the margin.
-# replace_cell leaves the required times stale (the worst setup slack then
-# read -1239 ps at an input register whose path had +126 ps), so they are
-# found again before every reading.
+# The kit draws its three threshold voltages on one footprint with the same
+# pins, so a swap needs no new wire. A swap is kept where the endpoint gains
+# and no pin of the cell loses setup below SETUP_SLACK_MARGIN or hold below
+# the margin.
+# replace_cell leaves the required times stale, so they are found again
+# before every reading.
 proc slower_cells {name} {
   set found {}
   foreach {from to} {_SL {_L _R} _L {_R}} {
@@ -198,120 +161,9 @@ puts [format "after %d threshold voltage swaps on %d cells: setup slack at slow 
   [llength $swapped] [llength [lsort -unique $swapped]] \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
-# HOLD BUFFERS
-# The cells that stand are locked through legalization, so only new cells
-# move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# The global router takes every net of a cell that it sees change as new and
-# destroys its wires at -end_incremental. The swaps above move no pin, so they
-# are made before it starts.
-global_route -start_incremental
-
-repair_timing -hold -hold_margin $margin -verbose
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES TO REDO
-# A net is touched when its pins changed, or when one of its cells is new,
-# moved or has pins elsewhere than before.
-lassign [snapshot] new_insts new_nets
-set shapes [dict create]
-set changed_insts {}
-set moved_insts {}
-dict for {name state} $new_insts {
-  if {![dict exists $old_insts $name]} {
-    lappend changed_insts $name
-    lappend moved_insts $name
-    continue
-  }
-  lassign [dict get $old_insts $name] old_master old_location old_orient
-  lassign $state new_master new_location new_orient
-  if {$old_master ne $new_master} {
-    lappend changed_insts $name
-  }
-  foreach master [list $old_master $new_master] {
-    if {![dict exists $shapes $master]} {
-      dict set shapes $master [pin_shapes [[ord::get_db] findMaster $master]]
-    }
-  }
-  if {$old_location ne $new_location || $old_orient ne $new_orient
-      || [dict get $shapes $old_master] ne [dict get $shapes $new_master]} {
-    lappend moved_insts $name
-  }
-}
-set touched [dict create]
-dict for {name pins} $new_nets {
-  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-foreach name $moved_insts {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-global_route -end_incremental
-global_connect
-
-if {![llength $changed_insts]} {
-  puts "ECO: no hold path under $margin ps, nothing changed"
-  set channel [open $::env(BUILD_DIR)/10_eco.rpt w]
-  puts $channel $before
-  puts $channel "ECO: no hold path under $margin ps, nothing changed"
-  close $channel
-  file delete $spef
-  save_stage 10_eco.odb
-  exit
-}
-
-# Routing only the touched nets, with the guides of all others cleared, was
-# tried (run eco_1). The router still went over the whole die in each of its
-# first passes (24.5 min on 4 threads for 4 nets), found 1,271 M1 and M2
-# spacing violations in wires that it had not been given, and its second
-# pass did not reduce them. So when any pin changed, every signal wire goes
-# and the design is routed again from its guides. Swaps alone need no route.
-set cleared 0
-if {[dict size $touched]} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-}
-set summary "ECO: [llength $swapped] threshold voltage swaps, [rsz::hold_buffer_count] hold buffers,\
-  [llength $changed_insts] new or changed cells, [dict size $touched] nets with new or moved pins,\
-  $cleared nets routed again"
+# SAVE
+set summary "ECO: [llength $swapped] threshold voltage swaps on [llength [lsort -unique $swapped]] cells"
 puts $summary
-
-# DETAILED ROUTE
-set violations 0
-set antennas 0
-if {$cleared} {
-  detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $::env(BUILD_DIR)/10_eco_antenna.rpt]
-}
-puts "ECO detailed route: $violations violations, $antennas antenna nets"
-
-# The database is saved before extraction, for the reason above.
-if {$violations || $antennas} {
-  save_stage 10_eco_failed.odb
-  error "the ECO's detailed route left $violations violations and $antennas antenna nets"
-}
 save_stage 10_eco.odb
 
 # REPORT
@@ -330,7 +182,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
 set channel [open $report a]
 puts $channel $before
 puts $channel $summary
-puts $channel "ECO detailed route: $violations violations, $antennas antenna nets"
 puts $channel $after
 close $channel
 file delete $spef $routed_spef

@@ -1,10 +1,9 @@
 # INPUT TRANSITION LIMIT
 # write_timing_model gives each input one setup and hold value, taken at an
-# ideal transition, and no transition limit, so the level above could drive a
-# pin through a long wire at any slew and time it as fast (2.76 ns at
-# test_mode, run flat_timing_1). Every input except a clock takes the slew
-# limit that sign-off holds every other pin to, so that the level above
-# repairs it.
+# ideal transition, and no transition limit, so the level above can drive a
+# pin through a long wire at any slew and still time it as fast. Every input
+# except a clock takes the slew limit that sign-off holds every other pin to,
+# so that the level above repairs it.
 proc limit_input_transition {lib_file {limit_ps 320}} {
   set clock_pins {}
   foreach clock [all_clocks] {
@@ -87,4 +86,36 @@ proc shift_input_checks {lib_file shifts} {
   close $channel
   set worst [tcl::mathfunc::max 0 {*}[lmap {name pair} $shifts {lindex $pair 1}]]
   puts [format "input checks moved for derates: %d, largest hold shift %.1f ps" $moved $worst]
+}
+
+# OBSTRUCTIONS
+# Every layer that the abstract obstructs is obstructed over the whole block.
+# The abstracts of the placed and the routed partition are then equal, so the
+# tile can be floorplanned and placed on the first while the partition routes.
+proc full_obstructions {lef_file} {
+  set channel [open $lef_file]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set size [lsearch -inline -regexp $lines {^\s*SIZE\s}]
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $size -> width height]} {
+    error "$lef_file: no SIZE"
+  }
+  set inside 0
+  set rects 0
+  set channel [open $lef_file w]
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "${indent}RECT 0 0 $width $height ;"
+      incr rects
+    }
+    puts $channel $line
+  }
+  close $channel
+  if {!$rects} {
+    error "$lef_file: no obstruction"
+  }
 }
