@@ -82,11 +82,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # CLOCK TREE
-# The partitions' mean register insertion at SS, the amount by which the
-# spine's routed leaf nets come out later than the tree stage's estimate, and
-# the largest half perimeter of a leaf clock net.
+# The partitions' mean register insertion at SS, and the largest half
+# perimeter of a leaf clock net.
 export PARTITION_INSERTION = 278
-export CLOCK_LEAF_DELAY = 40
 export LEAF_SPAN = 30
 
 # GLOBAL ROUTE

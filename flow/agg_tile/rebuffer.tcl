@@ -122,10 +122,16 @@ proc rebuffer::insert_toward {cell net_name names x y prefix} {
   variable reach
   set net [find_net $net_name]
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  if {$driver eq ""} {
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] found from_x from_y
+  } elseif {[llength [$net getBTerms]]} {
+    # A port drives the net, so the repeaters start at its pin.
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
     return [insert $cell $net_name $names $x $y $prefix]
   }
-  lassign [$driver getAvgXY] found from_x from_y
   set step [dbu $reach]
   while {[set distance [expr {hypot($x - $from_x, $y - $from_y)}]] > $step} {
     set from_x [expr {round($from_x + ($x - $from_x) * $step / $distance)}]
