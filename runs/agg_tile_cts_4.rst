@@ -177,3 +177,27 @@ onto M2, but three misses remain:
 
 Nothing here was routed in detail. The global-route stage of ``make`` on the
 run's tree (without trial 5's change) is recorded below.
+
+Global-route stage of the run
+-----------------------------
+
+``make`` went on to the global-route stage on the run's tree (the fill gate
+clone still on its original's net). Global routing left no overflow (29.95%
+of the resources used, 1,390,426 um of wire). The scan_en tree built at
+placement took shift timing from -2,137.6 ps (run ``agg_tile_route_7``) to
++210.4 ps before repair:
+
+.. code-block:: text
+
+   before repair: shift_slow setup slack 210.4 ps, hold slack -4.5 ps
+   before repair: func_slow setup slack -101.5 ps, hold slack -72.8 ps
+   before repair: func_fast setup slack 352.1 ps, hold slack -105.7 ps
+   [INFO RSZ-0038] Inserted 702 buffers in 445 nets.
+   final |  3 |  82 | 21 | 1 | 6 | +0.0% | 15.329 | -7873.1 | 0.0 | 0 | u_part0/fill_data[54]
+   [INFO RSZ-0046] Found 4676 endpoints with hold violations.
+
+Setup repair met every scene (+15.3 ps, 272 endpoints, 82 cells resized and
+21 buffers). Hold repair stood at -75.7 ps at
+``u_gather_queue/fill_out_data[18]``, a register behind the fill gate's clone,
+for over 1,600 iterations and was stopped; nothing was saved from the stage.
+The clone's change (trial 5) moves that clock, and the next run takes it.

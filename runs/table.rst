@@ -34,6 +34,7 @@ agg_tile_route_6     agg_tile  global route   -4.3      -4.3        +2.3       0
 agg_tile_route_7     agg_tile  GDS, sign-off  -17.1     -33.5       -21.5      0         0      90,283
 agg_tile_rebuffer_1  agg_tile  GDS, sign-off  -23.5     -29.8       +3.9       0         0      90,500
 agg_tile_trim_1      agg_tile  GDS, sign-off  -14.4     -29.0       +13.1      0         0      90,570
+agg_tile_cts_4       agg_tile  global route   +15.3     n/a         -75.7      0         n/a    90,022
 ===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -93,3 +94,8 @@ a second rebuffering, hold buffers and a new detailed route) and the swap-only
 form; its WNS and TNS count all three endpoints that miss in func at SS, the
 worst being the scan output ``scan_out[15]`` (the two clock gate enables read
 -7.7 and -6.9 ps).
+
+The row of ``agg_tile_cts_4`` is the global-route stage of the present flow on
+the tree of that run, stopped in its hold repair: setup after repair over the
+six scenes, hold where the repair stood still (the fill gate clone's
+registers), area at the tree stage.

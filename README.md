@@ -152,8 +152,8 @@ Icarus Verilog 13 and, for `make model`, rumur.
 | `scripts/xcheck.sh` | The four-state simulation after reset (Icarus); `--bad` shows it failing on a planted fault |
 | `make picture` | The layout pictures: the placed tile, and each level from its GDS (the tile's needs its routed GDS) |
 | `make place` | Both levels to placement |
-| `make agg_part-gds`, `make agg_tile-gds` | A level through clock tree, routing, hold ECO and finish to GDS |
-| `make signoff` | The sign-off command on both levels, then the own checks (check_floorplan, check_clocks, scan_shift, flat_timing, xcheck) |
+| `make agg_part-gds`, `make agg_tile-gds` | A level through clock tree, routing, the ECO of threshold-voltage swaps and finish to GDS |
+| `make signoff` | The sign-off command on both levels, then the own checks (check_floorplan, check_clocks, scan_shift, flat_timing, xcheck); with `-j2` the tile is synthesized, floorplanned and placed while the partition routes |
 | `scripts/budget_table` | The specification's table of the partition budget in flat timing, from `scripts/flat_timing`'s output |
 
 Layout: `rtl/` RTL, `tb/` testbench and macro models, `model/` reference model,
