@@ -71,7 +71,7 @@ tile's sign-off figures are those of run `agg_tile_trim_1` (flow commit b457283)
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Flat timing, both levels, three modes | met in every mode | setup -7.7 ps at SS in func and bist (2 endpoints), hold -5.8 ps at FF at 68 partition inputs, -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `constraints_scan_out_reference` on the databases of run `agg_tile_trim_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
-| CI time | about 20 minutes | 17 min 4 s on 8 cores in a clean clone of 9fcc32c with an empty HOME (16 min 43 s for 0943f13, beside `make handoff`) | `.ci/run` |
+| CI time | about 20 minutes | 19 min 2 s on 8 cores in a clean clone of 9fa4a3c with an empty HOME, beside a partition detailed route on 6 threads (17 min 4 s for 9fcc32c) | `.ci/run` |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
