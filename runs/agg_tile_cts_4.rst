@@ -175,8 +175,39 @@ onto M2, but three misses remain:
 * The estimate still reads the partitions 14 to 38 ps earlier against the
   spine than the guides do.
 
+Trial 6 groups the clone's registers by place (halved along the longer side
+until each leaf holds at most 16 within 30 um of half perimeter) in place of
+groups of 16 in order along the spine. Its tree and a global route of it,
+judged the same way:
+
+.. code-block:: text
+
+   FAIL TT clk_core register clock slew            73.1 ps at u_gather_queue/g_record[21].weight[0]$_DFF_P_/CLK, at most 60 ps
+   ok   SS clk_core registers                      14411 pins, 449.9 / 489.8 / 555.5 ps min / mean / max, 0 on the falling edge
+   FAIL SS clk_core register arrival spread        105.6 ps, at most 100 ps
+   FAIL SS clk_core register insertion             555.5 ps, at most 540 ps
+   ok   SS u_part0 registers against the spine     221.6 + 278.2 ps against 489.8 ps, +10.0 ps, at most 60
+   ok   SS u_part2 registers against the spine     222.2 + 278.2 ps against 489.8 ps, +10.6 ps, at most 60
+   ok   SS u_part2 register insertion              524.9 ps, at most 540 ps
+   --   FF clk_core register arrival spread        79.4 ps
+
+=====================================  ==============  ==============  ==============
+On the global route's guides, SS        run (routed)    trial 5         trial 6
+                                        route_7
+=====================================  ==============  ==============  ==============
+spine registers                         423.8 - 573.7   441.5 - 573.7   449.9 - 555.5
+spine spread                            149.9           132.2           105.6
+partitions against the spine's mean     +89.6 - +124.4  +15.9 - +40.3   +9.1 - +10.6
+latest partition register               625.5           547.6           524.9
+clock slew at TT, worst pin             78.5            109.7           73.1
+=====================================  ==============  ==============  ==============
+
+The routed column is run ``agg_tile_route_7``'s extracted tile, for
+comparison. Three misses remain on trial 6's guides, each small: the spread
+(105.6 ps against 100), the spine's latest register (555.5 ps against 540)
+and clock slew at TT (73.1 ps against 60) on a gather queue record's leaf.
 Nothing here was routed in detail. The global-route stage of ``make`` on the
-run's tree (without trial 5's change) is recorded below.
+run's tree (without trials 5 and 6) is recorded below.
 
 Global-route stage of the run
 -----------------------------

@@ -262,7 +262,7 @@ foreach inst [$block getInsts] {
 # The builder clones a clock gate of large fanout after it has chosen its
 # nets, and leaves the clone's registers unbuffered (128 on one net). A
 # second call of the builder stops with CTS-0065, so such a net is split
-# here into leaf buffers of 16 registers each, in order along the spine,
+# here into leaf buffers of at most 16 registers each, grouped by place,
 # behind one buffer beside the gate. The gate is a weak cell (ICGx1), too
 # weak for leaves of 32 on its own output or for a buffer far away at the
 # registers' centre.
@@ -275,6 +275,20 @@ proc centroid {points} {
 proc centre {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list $x $y]
+}
+# Registers halved by place, along the longer side, until each group has at
+# most 16 within LEAF_SPAN of half perimeter.
+proc halves {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {[llength $points] == 1 || ([llength $points] <= 16 && $width + $height <= $::env(LEAF_SPAN))} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halves [lrange $sorted 0 [expr {$half - 1}]]] [halves [lrange $sorted $half end]]]
 }
 foreach inst [insts_of_master ICG*] {
   set net [[$inst findITerm GCLK] getNet]
@@ -294,9 +308,10 @@ foreach inst [insts_of_master ICG*] {
   }
   lassign [$inst getLocation] gate_x gate_y
   set trunk [place_buffer ${name}_trunk $trunk_cell [microns $gate_x] [microns $gate_y] $net]
-  for {set first 0} {$first < [llength $loads]} {incr first 16} {
-    set group [lrange $loads $first [expr {$first + 15}]]
-    set leaf [place_buffer ${name}_leaf_[expr {$first / 16}] BUFx8_ASAP7_75t_L {*}[centroid $group] $trunk]
+  set groups [halves $loads]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set leaf [place_buffer ${name}_leaf_$index BUFx8_ASAP7_75t_L {*}[centroid $group] $trunk]
     foreach load $group {
       [lindex $load 2] connect $leaf
     }
