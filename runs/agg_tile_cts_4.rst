@@ -192,8 +192,7 @@ judged the same way:
    --   FF clk_core register arrival spread        79.4 ps
 
 =====================================  ==============  ==============  ==============
-On the global route's guides, SS        run (routed)    trial 5         trial 6
-                                        route_7
+At SS                                   trim_1, routed  trial 5         trial 6
 =====================================  ==============  ==============  ==============
 spine registers                         423.8 - 573.7   441.5 - 573.7   449.9 - 555.5
 spine spread                            149.9           132.2           105.6
@@ -202,8 +201,9 @@ latest partition register               625.5           547.6           524.9
 clock slew at TT, worst pin             78.5            109.7           73.1
 =====================================  ==============  ==============  ==============
 
-The routed column is run ``agg_tile_route_7``'s extracted tile, for
-comparison. Three misses remain on trial 6's guides, each small: the spread
+The first column is the extracted tile of run ``agg_tile_trim_1`` (the tree
+of run ``agg_tile_route_7``), for comparison; the trials are read on their
+global route's guides. Three misses remain on trial 6's guides, each small: the spread
 (105.6 ps against 100), the spine's latest register (555.5 ps against 540)
 and clock slew at TT (73.1 ps against 60) on a gather queue record's leaf.
 Nothing here was routed in detail. The global-route stage of ``make`` on the
