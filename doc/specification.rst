@@ -432,25 +432,18 @@ parts, all found by query in the placed database:
   come 278 ps after its pin at SS on average (run agg_part_route_7,
   ``PARTITION_INSERTION``).
 
-Wire sets the delays. With the estimate that the stage uses (M5, 19 ohm and
-0.17 fF per um), a BUFx16f driving 147 um of wire takes about 80 ps at SS and a
-BUFx8 stage of a leaf tree 35 to 40 ps. The arrivals at SS of run
-agg_tile_cts_3, at the tree stage, are:
+Wire sets the delays. On the global route's guides a stage of the partition
+branch takes 28 to 31 ps in its BUFx16f and 9 to 28 ps in its wire at SS.
+The arrivals at SS of the present tree (run agg_tile_cts_4, trial 6) are:
 
-========================================  ==============
-Point                                      Arrival at SS
-========================================  ==============
-root output                                29 ps
-spine centre buffer output                 77 ps
-first level (147 um)                       158 ps
-second level (73 um)                       203 ps
-taps (37 um)                               232 to 240 ps
-free registers (three to four stages)      358 to 420 ps
-gated registers                            367 to 621 ps
-spine registers' mean                      413 ps
-SRAM clock pins                            420 to 429 ps
-partition clock pins                       186 to 188 ps
-========================================  ==============
+========================================  =====================  ==============
+Point                                      Tree stage's estimate  Global route
+========================================  =====================  ==============
+spine registers                            445.5 to 510.5 ps      449.9 to 555.5 ps
+spine registers' mean                      477.1 ps               489.8 ps
+SRAM clock pins                            not read               485.3 to 498.9 ps
+partition clock pins                       200.8 to 202.7 ps      220.7 to 222.2 ps
+========================================  =====================  ==============
 
 The partitions set the spine's mean. The shortest wire from the port to the
 outer partition pins is 316 um, and the partition branch reaches its pins in

@@ -109,10 +109,10 @@ run `agg_tile_trim_1`):
   Neither change has been routed.
 - Tile clock tree (`agg_tile:clocks`, `check_clocks`): the routed tile's partitions
   at +89.6 to +124.4 ps from the spine's mean, and clock slew 78.5 ps at TT on 13
-  pins. The new tree reads the partitions within 6 ps of the spine and a spread of
-  65 ps on the tree stage's estimate, but +16 to +40 ps, a spread of 132 ps and
-  109.7 ps of clock slew at TT on its global route's guides (run `agg_tile_cts_4`);
-  it is not routed.
+  pins. On its global route's guides the new tree puts the partitions +9.1 to
+  +10.6 ps from the spine's mean, and misses by a little on the spine's spread
+  (105.6 ps), its latest register (555.5 ps against 540) and clock slew at TT
+  (73.1 ps) (run `agg_tile_cts_4`, trial 6); it is not routed.
 - Slew (`agg_tile:electrical`): 10 pins over 320 ps at SS.
 - Flat timing (`flat_timing`): setup -7.7 ps and hold -5.8 ps at 68 partition inputs,
   with the port reference that sign-off takes (run `constraints_scan_out_reference`).
