@@ -39,6 +39,12 @@ been routed on them, so the table below is still of release 1.1:
   values fitted to the tile's extraction (run `wire_estimate_correlation`), a new
   partition branch and tree balancing (run `agg_tile_cts_4`), and a post-route ECO
   of threshold-voltage swaps only.
+- The partition also routes once, with a post-route ECO of swaps only, and the
+  tile is floorplanned and placed on the placed partition's abstract, which the
+  tile's finish compares with the routed one.
+
+`make` on this commit therefore builds new databases of both levels; release 1.1's
+come from the flow of commit d2eaaae.
 
 ## Targets and results
 
