@@ -206,6 +206,13 @@ of run ``agg_tile_route_7``), for comparison; the trials are read on their
 global route's guides. Three misses remain on trial 6's guides, each small: the spread
 (105.6 ps against 100), the spine's latest register (555.5 ps against 540)
 and clock slew at TT (73.1 ps against 60) on a gather queue record's leaf.
+On trial 6's guides the latest registers sit behind the partial switch's
+entry gates (128 registers each): the gates' clock pins at 401 to 413 ps and
+their registers 140 to 160 ps later, against 115 to 145 ps on the estimate.
+Each is an ICGx1 driving a tree of the builder. The next step is the gates'
+drive (a larger ICG on gates of over 64 registers, with its cell model for
+the gate-level runs) or feeding those gates by their delay on the guides.
+
 Nothing here was routed in detail. The global-route stage of ``make`` on the
 run's tree (without trials 5 and 6) is recorded below.
 
