@@ -35,6 +35,7 @@ agg_tile_route_7     agg_tile  GDS, sign-off  -17.1     -33.5       -21.5      0
 agg_tile_rebuffer_1  agg_tile  GDS, sign-off  -23.5     -29.8       +3.9       0         0      90,500
 agg_tile_trim_1      agg_tile  GDS, sign-off  -14.4     -29.0       +13.1      0         0      90,570
 agg_tile_cts_4       agg_tile  global route   +15.3     n/a         -75.7      0         n/a    90,022
+agg_part_route_8     agg_part  ECO            +46.8     0           +10.4      0         0      10,905
 ===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
