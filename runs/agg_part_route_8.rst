@@ -58,8 +58,8 @@ antenna violation:
    detailed route: 0 violations, 0 antenna nets
    Design area 10905 um^2 60% utilization.
 
-The area is 10,905 um2 against 10,702 um2 of run ``agg_part_route_6``'s
-routed partition, the 3,191 hold buffers taking most of the difference, in
+The area is 10,905 um2 against 10,690 um2 of run ``agg_part_route_7``'s
+final partition, the 3,191 hold buffers taking most of the difference, in
 the same frozen outline.
 
 ECO
