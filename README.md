@@ -122,8 +122,11 @@ run `agg_tile_trim_1`):
 - Slew (`agg_tile:electrical`): 10 pins over 320 ps at SS.
 - Flat timing (`flat_timing`): setup -7.7 ps and hold -5.8 ps at 68 partition inputs,
   with the port reference that sign-off takes (run `constraints_scan_out_reference`).
-- No tile or partition has been routed on the present flow, so `make signoff` has not
-  run from a clean checkout on it, and its stage times are not yet recorded.
+- No tile has been routed on the present flow, and the partition only in a trial
+  from its clock tree (run `agg_part_route_8`: routed once, 7 swaps after routing,
+  +46.8 ps setup and +10.4 ps hold by the flow's extraction; not finished or signed
+  off). `make signoff` has not run from a clean checkout on the present flow, and its
+  stage times are not yet recorded.
 
 Weaknesses found and not yet fixed:
 - `check_clocks` does not compare its register count with the netlist, and its setup
