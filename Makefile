@@ -157,7 +157,7 @@ build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_eco.odb b
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the
 # tile can be floorplanned and placed before the partition is routed.
-build/agg_part/agg_part.lef build/agg_part/agg_part.lib: build/agg_part/7_place.odb $(call sum,flow/views.tcl flow/view_limits.tcl)
+build/agg_part/agg_part.lef build/agg_part/agg_part.lib &: build/agg_part/7_place.odb $(call sum,flow/views.tcl flow/view_limits.tcl)
 	$(call stage,agg_part,flow/views.tcl,8_views)
 
 # The partition's timing views take the tile's clock transition at its pin.
