@@ -318,10 +318,37 @@ foreach inst [insts_of_master ICG*] {
   }
 }
 # LEAF SPLITS
-# The router takes a leaf clock net on M2 and M3, so a leaf whose registers
-# spread over more than LEAF_SPAN um of half perimeter reads too much slew
-# once routed. Such a leaf is halved along its longer side, the second half
-# on a twin of its buffer fed from the same net, so that its level stays.
+# The router takes a leaf clock net (one that drives register clock pins) on
+# M2 and M3, so a leaf whose registers spread over more than
+# LEAF_SPAN um of half perimeter reads too much slew and delay once routed.
+# Such a leaf's loads are halved by place, along the longer side, until each
+# group lies within LEAF_SPAN. The first group keeps the buffer, moved to its
+# centre; each other group takes a twin of the buffer at its centre, fed from
+# the same net, so that every load keeps its level. The nets into the twins
+# drive buffers only and go on the clock layers.
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc span_groups {items} {
+  set points [lmap item $items {lindex $item 0}]
+  if {[llength $items] == 1 || [span $points] <= $::env(LEAF_SPAN)} {
+    return [list $items]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] [lmap item $items {
+    list {*}[lindex $item 0] [lindex $item 1]
+  }]]
+  set items [lmap item $sorted {list [lrange $item 0 1] [lindex $item 2]}]
+  set half [expr {[llength $items] / 2}]
+  return [concat [span_groups [lrange $items 0 [expr {$half - 1}]]] \
+    [span_groups [lrange $items $half end]]]
+}
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -335,35 +362,33 @@ foreach net [$block getNets] {
     expr {([$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]])
       || [string match clkload* [[$iterm getInst] getName]] ? [continue] : $iterm}
   }]
-  if {[llength $loads] < 4 || [llength $others]} {
+  if {![llength $loads] || [llength $others]} {
     continue
   }
-  set points [lmap iterm [concat $driver $loads] {centre $iterm}]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-  set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  if {$width + $height > $::env(LEAF_SPAN)} {
-    lappend leaves $net [expr {$width >= $height ? 0 : 1}] $loads
+  if {[span [lmap iterm [concat $driver $loads] {centre $iterm}]] > $::env(LEAF_SPAN)} {
+    lappend leaves $net $loads
   }
 }
-foreach {net axis loads} $leaves {
-  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [centre $iterm] $axis] $iterm}]]
-  set half [expr {[llength $sorted] / 2}]
-  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 1}]
-  set second [lmap item [lrange $sorted $half end] {lindex $item 1}]
+set twins 0
+foreach {net loads} $leaves {
+  set groups [span_groups [lmap iterm $loads {list [centre $iterm] $iterm}]]
   set inst [[$net getFirstOutput] getInst]
   set name [string map {/ _ \\ {} \[ _ \] _} [$net getName]]
-  set twin [place_buffer ${name}_split [[$inst getMaster] getName] \
-    {*}[centroid [lmap iterm $second {centre $iterm}]] [[$inst findITerm A] getNet]]
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $twin
-  }
-  lassign [centroid [lmap iterm $first {centre $iterm}]] x y
+  lassign [centroid [lmap item [lindex $groups 0] {lindex $item 0}]] x y
   $inst setLocation [dbu $x] [dbu $y]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set twin [place_buffer ${name}_split_[incr index] [[$inst getMaster] getName] \
+      {*}[centroid [lmap item $group {lindex $item 0}]] [[$inst findITerm A] getNet]]
+    foreach item $group {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect $twin
+    }
+    incr twins
+  }
 }
-puts "leaf clock nets split: [expr {[llength $leaves] / 3}]"
+puts "leaf clock nets split: [expr {[llength $leaves] / 2}], with $twins twin buffers"
 detailed_placement
 
 set_propagated_clock [all_clocks]
