@@ -36,6 +36,7 @@ agg_tile_rebuffer_1  agg_tile  GDS, sign-off  -23.5     -29.8       +3.9       0
 agg_tile_trim_1      agg_tile  GDS, sign-off  -14.4     -29.0       +13.1      0         0      90,570
 agg_tile_cts_4       agg_tile  global route   +15.3     n/a         -75.7      0         n/a    90,022
 agg_part_route_8     agg_part  ECO            +46.8     0           +10.4      0         0      10,905
+agg_tile_cts_5       agg_tile  global route   -84.0     -84.0       -3.2       0         n/a    89,997
 ===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -100,3 +101,9 @@ The row of ``agg_tile_cts_4`` is the global-route stage of the present flow on
 the tree of that run, stopped in its hold repair: setup after repair over the
 six scenes, hold where the repair stood still (the fill gate clone's
 registers), area at the tree stage.
+
+The row of ``agg_tile_cts_5`` is trial 7 of that run: make's global-route
+stage on trial 6's tree (of run ``agg_tile_cts_4``) after the last incremental
+route, before the tile's own step: setup and hold are the worst over the six
+scenes (``scan_out[15]`` alone in func at SS; func at FF), and the area is trial
+9's at the tree stage.
