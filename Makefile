@@ -1,7 +1,10 @@
 NUM_CORES ?= 8
-# The tile's stages from the clock tree on run after the partition's back end,
-# so with make -j2 they may take the cores that both levels shared before.
-TILE_CORES ?= $(NUM_CORES)
+# The back-end stages of both levels (clock tree to finish) take
+# BACKEND_CORES threads. Under make -j2 the tile's earlier stages overlap
+# only the start of the partition's back end, and the tile's back end runs
+# after the partition's, so each back end may take the cores that the two
+# levels share before.
+BACKEND_CORES ?= $(NUM_CORES)
 MUTANTS ?= 0
 LEVELS := agg_part agg_tile
 RTL := $(wildcard rtl/*.sv)
@@ -121,7 +124,7 @@ include flow/backend.mk
 # The tile builds its tree with a script of its own, which gives the
 # partitions a trunk balanced to the spine's registers.
 build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/cts.tcl)
-	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend) NUM_CORES=$(TILE_CORES)
+	$(call stage,agg_tile,flow/agg_tile/cts.tcl,8_cts) $(backend) NUM_CORES=$(BACKEND_CORES)
 
 # The tile's global route repairs hold at the typical corner too, to a
 # margin of 15 ps, which covers 99% of the hold endpoints' step from the
@@ -133,26 +136,26 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
 build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/agg_tile/hold.tcl)
 	rm -f build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb
-	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(TILE_CORES) HOLD_SLACK_MARGIN=15 ROUTE_STEP=global || test -f build/agg_tile/9_global_route_failed.odb
+	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=15 ROUTE_STEP=global || test -f build/agg_tile/9_global_route_failed.odb
 	if [ -f build/agg_tile/9_global_route.odb ]; then mv build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_repaired.odb; \
 	else mv build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb; fi
-	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend) NUM_CORES=$(TILE_CORES)
+	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend) NUM_CORES=$(BACKEND_CORES)
 
 # The tile's ECO times every sign-off mode (flow/agg_tile/eco.tcl), after a
 # session that only extracts, and makes only changes that move no pin:
 # threshold-voltage swaps of the same footprint, so the routed wires stand.
 build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
 	rm -f build/agg_tile/10_eco_failed.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) NUM_CORES=$(TILE_CORES) ECO_STEP=extract ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) NUM_CORES=$(TILE_CORES) ECO_STEP=repair ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=extract ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=repair ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
 
-# The tile's detailed route, with the tile's thread count.
+# The tile's detailed route.
 build/agg_tile/10_route.odb: build/agg_tile/9_global_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl)
-	$(call stage,agg_tile,flow/route.tcl,10_route) $(backend) ROUTE_STEP=detailed NUM_CORES=$(TILE_CORES)
+	$(call stage,agg_tile,flow/route.tcl,10_route) $(backend) ROUTE_STEP=detailed NUM_CORES=$(BACKEND_CORES)
 
 build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_eco.odb build/agg_part/final.gds build/agg_part/views/agg_part.lef $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
 	cmp build/agg_part/agg_part.lef build/agg_part/views/agg_part.lef
-	$(call stage,agg_tile,flow/finish.tcl,11_finish) $(backend) NUM_CORES=$(TILE_CORES) FINISH_INPUT=10_eco.odb
+	$(call stage,agg_tile,flow/finish.tcl,11_finish) $(backend) NUM_CORES=$(BACKEND_CORES) FINISH_INPUT=10_eco.odb
 
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the

@@ -13,28 +13,28 @@ backend = CORNERS='slow fast' \
   GDS_ALLOW_EMPTY='fakeram.*'
 
 build/%/8_cts.odb: build/%/7_place.odb $(call settings,%) $(call sum,flow/backend.mk flow/cts.tcl)
-	$(call stage,$*,flow/cts.tcl,8_cts) $(backend)
+	$(call stage,$*,flow/cts.tcl,8_cts) $(backend) NUM_CORES=$(BACKEND_CORES)
 
 # Global routing stops the run, before detailed routing, on any overflow or
 # on setup far from met. It repairs hold to 16 ps, the largest step of a
 # near-failing hold endpoint from the global route's estimate to extraction
 # in the partition, so that the ECO after detailed routing needs only swaps.
 build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
-	$(call stage,$*,flow/route.tcl,9_global_route) $(backend) HOLD_SLACK_MARGIN=16 ROUTE_STEP=global
+	$(call stage,$*,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=16 ROUTE_STEP=global
 
 build/%/10_route.odb: build/%/9_global_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
-	$(call stage,$*,flow/route.tcl,10_route) $(backend) ROUTE_STEP=detailed
+	$(call stage,$*,flow/route.tcl,10_route) $(backend) NUM_CORES=$(BACKEND_CORES) ROUTE_STEP=detailed
 
 # A hold ECO on the routed database, by threshold-voltage swaps only. Its
 # margin covers the few picoseconds by which flat timing reads a block's hold
 # worse than the block alone. The routed wires are extracted in a session of
 # their own first.
 build/%/10_eco.odb: build/%/10_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/eco.tcl)
-	$(call stage,$*,flow/eco.tcl,10_eco_extract) $(backend) ECO_STEP=extract
-	$(call stage,$*,flow/eco.tcl,10_eco) $(backend) ECO_STEP=repair ECO_HOLD_MARGIN=10
+	$(call stage,$*,flow/eco.tcl,10_eco_extract) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=extract
+	$(call stage,$*,flow/eco.tcl,10_eco) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=repair ECO_HOLD_MARGIN=10
 
 build/%/final.odb build/%/final.gds: build/%/10_eco.odb $(call settings,%) $(call sum,flow/backend.mk flow/finish.tcl)
-	$(call stage,$*,flow/finish.tcl,11_finish) $(backend) FINISH_INPUT=10_eco.odb
+	$(call stage,$*,flow/finish.tcl,11_finish) $(backend) NUM_CORES=$(BACKEND_CORES) FINISH_INPUT=10_eco.odb
 
 # The tile's stream holds the partition's own, and its tree and repairs
 # from the clock tree on time the routed partition's views.
