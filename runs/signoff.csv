@@ -1,18 +1,18 @@
 name,figure,value
 agg_part,bench_macs_per_cycle,14.26
 agg_part,bench_mbist_cycles,41429
-agg_part,cell_area_um2,7824.47
+agg_part,cell_area_um2,8039.6
 agg_part,core_area_um2,18166.7
 agg_part,die_area_um2,18753.6
 agg_part,excepted_endpoints,0
 agg_part,exceptions,3
-agg_part,hold_slack_ns,0.004784
+agg_part,hold_slack_ns,0.010412
 agg_part,period_ns,1.176
-agg_part,power_mw,31.7636
-agg_part,setup_slack_ns,0.095358
+agg_part,power_mw,31.928
+agg_part,setup_slack_ns,0.084719
 agg_part,synth_cells,39589
 agg_part,timed_endpoints,73233
-agg_part,wire_length_um,291874
+agg_part,wire_length_um,300261
 agg_tile,bench_macs_per_cycle,14.26
 agg_tile,bench_mbist_cycles,41429
 agg_tile,cell_area_um2,12613
