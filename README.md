@@ -24,27 +24,15 @@ tile fails only slack, clocks and electrical, each under a row of `signoff/pendi
 `make handoff` builds the views of both levels from these databases. The steps from
 release 1.0 to this one are told in `runs/history.rst`.
 
-Since release 1.1 the RTL, constraints and flow have changed, and no tile has yet
-been routed on them, so the table below is still of release 1.1:
-
-- The read buffer's clock gates take their enables from registers, not from
-  `m_axi_rvalid` (run `rtl_read_buffer_enable`; bench, coverage and mutants rerun).
-- Scan outputs keep only a bound outside shift, and flat timing counts the port
-  budgets from the spine register that sign-off takes (run
-  `constraints_scan_out_reference`). The tile's clock insertion bound is restated
-  from its derivation as 540 ps (specification, section Tile clock tree).
-- The partition's timing views carry the tile's clock transition at its pin and
-  derated input checks (`doc/integration.rst`, section Hand-off views).
-- The tile's flow routes once: test networks built as trees at placement, wire
-  values fitted to the tile's extraction (run `wire_estimate_correlation`), a new
-  partition branch and tree balancing (run `agg_tile_cts_4`), and a post-route ECO
-  of threshold-voltage swaps only.
-- The partition also routes once, with a post-route ECO of swaps only, and the
-  tile is floorplanned and placed on the placed partition's abstract, which the
-  tile's finish compares with the routed one.
-
-`make` on this commit therefore builds new databases of both levels; release 1.1's
-come from the flow of commit d2eaaae.
+Since release 1.1 the RTL, constraints and flow have changed (the read buffer's clock
+gates enabled from registers, scan outputs bounded outside shift, partition views
+with the tile's clock transition and derated checks, a tile flow that routes once,
+and a partition flow that routes once). Run `make_signoff_1` ran `make -j2 signoff`
+from a clean checkout of this flow (commits c6fad01 and 07f4539,
+`runs/make_signoff_1.rst`): the partition, routed once with an ECO of 7
+threshold-voltage swaps, reads SIGNOFF PASS with 28 checks (setup +84.7 ps, hold
++10.4 ps); the tile had not reached sign-off when this commit was made. The table
+below is therefore still of release 1.1, with the partition's new figures beside it.
 
 ## Targets and results
 
@@ -55,9 +43,9 @@ tile's sign-off figures are those of run `agg_tile_trim_1` (flow commit b457283)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars | run `agg_part_route_7`, release 1.1 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; 29 at the release bars (release 1.1). On the present flow: SIGNOFF PASS, 28 checks passed | run `agg_part_route_7`, release 1.1; run `make_signoff_1` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass; slack, clocks, electrical open (release 1.1: 27 pass, FAIL at the release bars on those three) | run `agg_tile_trim_1`, release 1.1 |
-| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode | run `agg_part_route_7` |
+| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +95.4 ps setup at SS, +4.8 ps hold at FF, every mode (release 1.1); +84.7 ps and +10.4 ps on the present flow | runs `agg_part_route_7`, `make_signoff_1` |
 | Core clock, tile | 850 MHz at SS, hold at FF | setup -7.7 ps at SS in func and bist (2 endpoints), one scan output -14.4 ps outside shift; shift setup passes; hold +13.1 ps at FF in every mode | run `agg_tile_trim_1` |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | run `agg_tile_throughput` (bench run `workload`) |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` |
@@ -69,7 +57,7 @@ tile's sign-off figures are those of run `agg_tile_trim_1` (flow commit b457283)
 | Outline, frozen at RTL freeze | partition 18,760 um2, tile 124,300 um2 | partition 136.7 x 137.2 um (18,754 um2), tile 587.1 x 211.7 um (124,275 um2) (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
 | SLVT share | at most 32% | 12.6% partition, 10.9% tile (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
-| Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 67.8 ps, insertion 302.7 ps, slew 22.1 ps at TT (`scripts/check_clocks`) | run `agg_part_route_7` |
+| Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 67.8 ps, insertion 302.7 ps, slew 22.1 ps at TT (`scripts/check_clocks`) (release 1.1); spread 68.1 ps, insertion 303.7 ps, slew 22.7 ps at TT on the present flow | runs `agg_part_route_7`, `make_signoff_1` |
 | Tile clock tree | spread at most 100 ps, insertion at most 540 ps at SS, balanced to the partitions' registers | spine registers 423.8 to 573.7 ps at SS, partitions' registers +89.6 to +124.4 ps from the spine's mean with up to 625.5 ps of insertion (`scripts/check_clocks`, fail); clock slew 78.5 ps at TT on 13 pins; port skew passes in every mode (sign-off `clocks`) | run `agg_tile_trim_1` |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,761 and 2,762 flops (0.0% apart), each shifted through (`scripts/check_floorplan`, `scripts/scan_shift`) | run `agg_tile_route_7` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS); tile 1.33% / 1.90% (sign-off's `ir`) | runs `agg_part_route_7`, `agg_tile_route_7` |
