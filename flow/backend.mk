@@ -19,7 +19,7 @@ build/%/8_cts.odb: build/%/7_place.odb $(call settings,%) $(call sum,flow/backen
 # on setup far from met. It repairs hold to 16 ps, the largest step of a
 # near-failing hold endpoint from the global route's estimate to extraction
 # in the partition, so that the ECO after detailed routing needs only swaps.
-build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
+build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl)
 	$(call stage,$*,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=16 ROUTE_STEP=global
 
 build/%/10_route.odb: build/%/9_global_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)

@@ -74,6 +74,8 @@ proc report_scenes {stage {channel stdout}} {
 }
 
 if {$step eq "global"} {
+  source $::env(PROJECT_ROOT)/flow/reroute.tcl
+
   # GLOBAL ROUTE
   # Signals take M2 to M6 and the clock M4 to M6. Without -allow_congestion
   # the router stops on any overflow that it cannot resolve.
@@ -90,13 +92,13 @@ if {$step eq "global"} {
   repair_design -slew_margin 25 -cap_margin 20 -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  end_incremental_route $congestion 9_global_route
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  end_incremental_route $congestion 9_global_route
   check_placement -verbose
   global_connect
 

@@ -34,6 +34,7 @@ source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source $::env(PROJECT_ROOT)/flow/reroute.tcl
 estimate_parasitics -global_routing
 puts [format "before: setup slack %.1f ps, hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -80,7 +81,7 @@ puts "buffers on hold endpoints that repair left: $added"
 # take setup well below the margin, so setup is repaired once more here.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt
+end_incremental_route $::env(BUILD_DIR)/9_congestion.rpt 9_hold
 check_placement -verbose
 global_connect
 
