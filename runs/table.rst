@@ -37,6 +37,8 @@ agg_tile_trim_1      agg_tile  GDS, sign-off  -14.4     -29.0       +13.1      0
 agg_tile_cts_4       agg_tile  global route   +15.3     n/a         -75.7      0         n/a    90,022
 agg_part_route_8     agg_part  ECO            +46.8     0           +10.4      0         0      10,905
 agg_tile_cts_5       agg_tile  global route   -84.0     -84.0       -3.2       0         n/a    89,997
+make_signoff_1       agg_part  GDS, sign-off  +84.7     0           +10.4      0         0      10,905
+make_signoff_1       agg_tile  global route   n/a       n/a         -1.7       4 gcells  n/a    89,997
 ===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -107,3 +109,9 @@ stage on trial 6's tree (of run ``agg_tile_cts_4``) after the last incremental
 route, before the tile's own step: setup and hold are the worst over the six
 scenes (``scan_out[15]`` alone in func at SS; func at FF), and the area is trial
 9's at the tree stage.
+
+The rows of ``make_signoff_1`` are the clean ``make -j2 signoff``: the
+partition's sign-off (setup at SS, hold at FF, every mode; finish's design
+area), and the tile's global-route stage, which stopped on the overflow of
+its last incremental route after hold repair (hold where the repair ended,
+on the guides; area at the tree stage).

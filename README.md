@@ -31,8 +31,10 @@ and a partition flow that routes once). Run `make_signoff_1` ran `make -j2 signo
 from a clean checkout of this flow (commits c6fad01 and 07f4539,
 `runs/make_signoff_1.rst`): the partition, routed once with an ECO of 7
 threshold-voltage swaps, reads SIGNOFF PASS with 28 checks (setup +84.7 ps, hold
-+10.4 ps); the tile had not reached sign-off when this commit was made. The table
-below is therefore still of release 1.1, with the partition's new figures beside it.
++10.4 ps); the tile's global-route stage stopped after 1 h 26 min, when its last
+incremental route ended with overflow on 4 gcells, and saved nothing. That stage now
+keeps its database and routes again (`flow/reroute.tcl`). The table below is
+therefore still of release 1.1, with the partition's new figures beside it.
 
 ## Targets and results
 
@@ -65,7 +67,7 @@ tile's sign-off figures are those of run `agg_tile_trim_1` (flow commit b457283)
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Flat timing, both levels, three modes | met in every mode | setup -7.7 ps at SS in func and bist (2 endpoints), hold -5.8 ps at FF at 68 partition inputs, -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `constraints_scan_out_reference` on the databases of run `agg_tile_trim_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
-| CI time | about 20 minutes | 19 min 2 s on 8 cores in a clean clone of 9fa4a3c with an empty HOME, beside a partition detailed route on 6 threads (17 min 4 s for 9fcc32c) | `.ci/run` |
+| CI time | about 20 minutes | 18 min 56 s on 8 cores in a clean clone of 73b62fd with an empty HOME, beside a tile global route (19 min 2 s for 9fa4a3c) | `.ci/run` |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
@@ -110,15 +112,20 @@ run `agg_tile_trim_1`):
 - Slew (`agg_tile:electrical`): 10 pins over 320 ps at SS.
 - Flat timing (`flat_timing`): setup -7.7 ps and hold -5.8 ps at 68 partition inputs,
   with the port reference that sign-off takes (run `constraints_scan_out_reference`).
-- No tile has been routed on the present flow, and the partition only in a trial
-  from its clock tree (run `agg_part_route_8`: routed once, 7 swaps after routing,
-  +46.8 ps setup and +10.4 ps hold by the flow's extraction; not finished or signed
-  off). `make signoff` has not run from a clean checkout on the present flow, and its
-  stage times are not yet recorded.
+- `make signoff` from a clean checkout (run `make_signoff_1`): the partition is
+  signed off on the present flow, and the tile stopped at global route, so no tile
+  has yet been routed on the present flow. Measured stage times put the whole run
+  over six hours: the partition's detailed route (63 minutes on 7 threads) held the
+  tile from 14:41 to 15:45, and the tile's global route spends an hour in hold
+  repair (3,719 endpoints over six scenes).
 
 Weaknesses found and not yet fixed:
 - `check_clocks` does not compare its register count with the netlist, and its setup
   and hold lines are of the functional mode only.
+- The tree stage's estimate reads the clock of the partial switch's and the
+  writeback's gates 18 to 32 ps early against the global route's guides, and some
+  gated subtrees up to 50 ps early (run `agg_tile_cts_5`); the spine's latest
+  registers sit behind those gates.
 - The tree stage balances on the placement estimate. On the global route of an
   earlier tree of run `agg_tile_cts_4` the partitions came 44 ps later against the
   spine than on the estimate; balancing on the global route's wires stopped on the
@@ -150,7 +157,7 @@ Icarus Verilog 13 and, for `make model`, rumur.
 | `make picture` | The layout pictures: the placed tile, and each level from its GDS (the tile's needs its routed GDS) |
 | `make place` | Both levels to placement |
 | `make agg_part-gds`, `make agg_tile-gds` | A level through clock tree, routing, the ECO of threshold-voltage swaps and finish to GDS |
-| `make signoff` | The sign-off command on both levels, then the own checks (check_floorplan, check_clocks, scan_shift, flat_timing, xcheck); with `-j2` the tile is synthesized, floorplanned and placed while the partition routes |
+| `make signoff` | The sign-off command on both levels, then the own checks (check_floorplan, check_clocks, scan_shift, flat_timing, xcheck); with `-j2` the tile is synthesized, floorplanned and placed while the partition routes; `BACKEND_CORES` sets the threads of the clock-tree to finish stages (run `make_signoff_1` used `-j2 NUM_CORES=7` and 14 for the tile's back end) |
 | `scripts/budget_table` | The specification's table of the partition budget in flat timing, from `scripts/flat_timing`'s output |
 
 Layout: `rtl/` RTL, `tb/` testbench and macro models, `model/` reference model,
