@@ -1,7 +1,7 @@
 Tile clock tree, sixth design: leaves halved until they lie within LEAF_SPAN
 ===========================================================================
 
-Three trials of the tile's clock-tree stage and one of make's global-route
+Four trials of the tile's clock-tree stage and one of make's global-route
 stage, judged on the global route's guides before any detailed route. They
 ran by hand, 4 threads each beside other runs, on copies of the placed tile
 of trial 6 of run ``agg_tile_cts_4`` (its ``7_place.odb``), with the partition
@@ -122,6 +122,20 @@ The halving fixes the leaf slew. The gates' clocks come 10 to 40 ps later
 than in trial 6, since the twins load the nets above them, and the same
 partial switch gates set the latest registers.
 
+Trial 12: a buffer at each clock gate's clock pin
+-------------------------------------------------
+
+Trial 9's script with a BUFx4 beside each of the 104 clock gates' clock pins
+after the builder, so that the nets above the gates drive buffers only; the
+balance then moves the buffers' inputs. On the estimate the gated registers
+reached 406.8 to 516.6 ps at SS and the passes did not settle (11 moves in
+the fourth). On the guides: clock slew at TT 47.8 ps, spine registers 448.0 /
+489.9 / 591.3 ps, spread 143.3 ps, partitions +7.9 to +10.7 ps. The partial
+switch's gates, which the balance had hung higher up the tree, received their
+clock 32 to 84 ps later on the guides than on the estimate (75 to 84 ps for
+six of the eight). Rejected: the further up a gate is fed, the longer its
+feed net and the larger the estimate's error on it.
+
 Choice
 ------
 
@@ -137,6 +151,9 @@ Open
 
 * The gated subtrees are timed 20 to 50 ps early by the tree stage's
   placement estimate, at the nets ahead of the gate and the first net behind
-  it. A balance of the gates on the global route's wires failed in the
+  it, and the balance makes it worse by feeding late gates over longer nets
+  (trial 12). The class means are small (+4.1 ps of wire delay on trunk nets
+  of 30 to 60 um); the error sits on single nets of 45 to 150 um, so no wire
+  value at placement removes it. A balance of the gates on the global route's wires failed in the
   router's incremental mode before (EST-0005, run ``agg_tile_cts_4``).
 * Global-route hold repair stalls at scan inputs behind the late gates.
