@@ -22,14 +22,15 @@ the tile's rule runs it, on trial 6's tree database; 1 h 30 min at 4 threads.
 
 * Before repair: setup -69.5 ps in func at SS, hold -31.8 ps in func at FF.
 * Setup repair: +15.8 ps in its last row.
-* Hold repair: 4,075 endpoints from -38.3 ps. From about the 50th iteration
-  the worst endpoint stayed at -24.8 ps, the scan input of
-  ``u_partial_switch/g_source[0].g_entry[2].entry[70]``, a register behind one
-  of the partial switch's late entry gates, driven by
+* Hold repair: 4,075 endpoints from -38.3 ps, visited one an iteration,
+  about one second each over six scenes. The worst endpoint,
+  the scan input of ``u_partial_switch/g_source[0].g_entry[2].entry[70]``,
+  a register behind one of the partial switch's late entry gates, driven by
   ``u_partial_switch/part_in_data[88]``, whose output also drives a pin of
-  ``u_part0``. The total stayed at -121.6 ps from about the 700th iteration to
-  beyond the 3,000th while the buffer count rose. Repair ended at -2.2 ps
-  after about 55 minutes (RSZ-0064), with 0.4% more area.
+  ``u_part0``, stood at -24.8 ps from about the 50th iteration, and the total
+  at -121.6 ps from about the 700th, until the repair came back to it after
+  the 4,075th; it then ended at -2.2 ps (RSZ-0064), after about 55 minutes
+  and with 0.4% more area.
 * After the last incremental route: setup -84.0 ps in func at SS, at
   ``scan_out[15]`` alone (1,260 ps from ``u_part3``'s clock pin to the west
   edge against the bound of 1,176 ps); hold -3.2 ps in func at FF. The stage
@@ -38,8 +39,9 @@ the tile's rule runs it, on trial 6's tree database; 1 h 30 min at 4 threads.
   which repairs setup once more, did not run: the trial's wrapper was
   stopped at that point.
 
-The stall costs most of an hour in the stage and comes from the scan hops
-into registers behind late gates; an earlier gated subtree removes its cause.
+Hold repair takes most of an hour of the stage, because the global route's
+estimate and margin of 15 ps leave about 4,000 endpoints, most of them scan
+hops, after the tree stage's repair to 10 ps on the placement estimate.
 
 Estimate against guides, trial 6
 --------------------------------
@@ -156,4 +158,5 @@ Open
   of 30 to 60 um); the error sits on single nets of 45 to 150 um, so no wire
   value at placement removes it. A balance of the gates on the global route's wires failed in the
   router's incremental mode before (EST-0005, run ``agg_tile_cts_4``).
-* Global-route hold repair stalls at scan inputs behind the late gates.
+* Global-route hold repair takes about an hour on the tile (4,075 endpoints
+  here, 3,719 in run ``make_signoff_1``).
