@@ -126,6 +126,12 @@ Weaknesses found and not yet fixed:
   writeback's gates 18 to 32 ps early against the global route's guides, and some
   gated subtrees up to 50 ps early (run `agg_tile_cts_5`); the spine's latest
   registers sit behind those gates.
+- Outside shift the scan outputs keep a bound of one period with
+  `-ignore_clock_latency`. A chain that ends in a partition is timed from the
+  partition's clock pin through its timing view, which holds the partition's own
+  clock insertion (about 278 ps at SS), while a spine chain is timed from its
+  register's clock pin. `scan_out[15]`, from `u_part3` to the west edge, read
+  -84.0 ps against it at one global route (run `agg_tile_cts_5`, trial 7).
 - The tree stage balances on the placement estimate. On the global route of an
   earlier tree of run `agg_tile_cts_4` the partitions came 44 ps later against the
   spine than on the estimate; balancing on the global route's wires stopped on the
