@@ -105,10 +105,11 @@ run `agg_tile_trim_1`):
   Neither change has been routed.
 - Tile clock tree (`agg_tile:clocks`, `check_clocks`): the routed tile's partitions
   at +89.6 to +124.4 ps from the spine's mean, and clock slew 78.5 ps at TT on 13
-  pins. On its global route's guides the new tree puts the partitions +9.1 to
-  +10.6 ps from the spine's mean, and misses by a little on the spine's spread
-  (105.6 ps), its latest register (555.5 ps against 540) and clock slew at TT
-  (73.1 ps) (run `agg_tile_cts_4`, trial 6); it is not routed.
+  pins. On its global route's guides the present tree (leaves halved until each
+  lies within 30 um) puts the partitions -11.1 to +2.6 ps from the spine's mean and
+  clock slew at TT at 47.5 ps, but misses the spine's spread (130.0 ps against 100)
+  and its latest register (588.8 ps against 540), behind the partial switch's entry
+  gates (run `agg_tile_cts_5`, trial 9); it is not routed.
 - Slew (`agg_tile:electrical`): 10 pins over 320 ps at SS.
 - Flat timing (`flat_timing`): setup -7.7 ps and hold -5.8 ps at 68 partition inputs,
   with the port reference that sign-off takes (run `constraints_scan_out_reference`).
