@@ -39,6 +39,7 @@ agg_part_route_8     agg_part  ECO            +46.8     0           +10.4      0
 agg_tile_cts_5       agg_tile  global route   -84.0     -84.0       -3.2       0         n/a    89,997
 make_signoff_1       agg_part  GDS, sign-off  +84.7     0           +10.4      0         0      10,905
 make_signoff_1       agg_tile  global route   n/a       n/a         -1.7       4 gcells  n/a    89,997
+agg_tile_grt_1       agg_tile  global route   +15.6     0           +9.5       0         n/a    90,555
 ===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -115,3 +116,8 @@ partition's sign-off (setup at SS, hold at FF, every mode; finish's design
 area), and the tile's global-route stage, which stopped on the overflow of
 its last incremental route after hold repair (hold where the repair ended,
 on the guides; area at the tree stage).
+
+The row of ``agg_tile_grt_1`` is the tile's global-route stage with the
+reroute on overflow, on run ``make_signoff_1``'s tree database, after the
+tile's own step: setup and hold are the worst over the six scenes on the
+guides; the area is the shared stage's, before the tile's own step.

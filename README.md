@@ -33,7 +33,9 @@ from a clean checkout of this flow (commits c6fad01 and 07f4539,
 threshold-voltage swaps, reads SIGNOFF PASS with 28 checks (setup +84.7 ps, hold
 +10.4 ps); the tile's global-route stage stopped after 1 h 26 min, when its last
 incremental route ended with overflow on 4 gcells, and saved nothing. That stage now
-keeps its database and routes again (`flow/reroute.tcl`). The table below is
+keeps its database and routes again (`flow/reroute.tcl`); on the same tree database it
+then ended with setup +15.6 ps and hold +9.5 ps in every scene on the guides (run
+`agg_tile_grt_1`), ready for a detailed route that has not yet run. The table below is
 therefore still of release 1.1, with the partition's new figures beside it.
 
 ## Targets and results
@@ -109,13 +111,16 @@ run `agg_tile_trim_1`):
   lies within 30 um) puts the partitions -11.1 to +2.6 ps from the spine's mean and
   clock slew at TT at 47.5 ps, but misses the spine's spread (130.0 ps against 100)
   and its latest register (588.8 ps against 540), behind the partial switch's entry
-  gates (run `agg_tile_cts_5`, trial 9); it is not routed.
+  gates (run `agg_tile_cts_5`, trial 9); on run `make_signoff_1`'s placement after the
+  global route's repairs: clock slew 49.2 ps at TT, spread 125.8 ps, latest register
+  569.7 ps, partitions +2.1 to +14.9 ps (run `agg_tile_grt_1`); it is not routed.
 - Slew (`agg_tile:electrical`): 10 pins over 320 ps at SS.
 - Flat timing (`flat_timing`): setup -7.7 ps and hold -5.8 ps at 68 partition inputs,
   with the port reference that sign-off takes (run `constraints_scan_out_reference`).
 - `make signoff` from a clean checkout (run `make_signoff_1`): the partition is
   signed off on the present flow, and the tile stopped at global route, so no tile
-  has yet been routed on the present flow. Measured stage times put the whole run
+  has yet been routed on the present flow (run `agg_tile_grt_1` carried that tile
+  through global route with the reroute on overflow). Measured stage times put the whole run
   over six hours: the partition's detailed route (63 minutes on 7 threads) held the
   tile from 14:41 to 15:45, and the tile's global route spends an hour in hold
   repair (3,719 endpoints over six scenes).
