@@ -69,7 +69,7 @@ tile's sign-off figures are those of run `agg_tile_trim_1` (flow commit b457283)
 | DRC, LVS | clean | partition: lvs, drc (40 of 196 windows) and routing pass; tile: lvs, drc (260 of 1,298 windows) and routing pass | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Flat timing, both levels, three modes | met in every mode | setup -7.7 ps at SS in func and bist (2 endpoints), hold -5.8 ps at FF at 68 partition inputs, -5.8 ps in shift (66); shift setup passes: FLAT TIMING FAIL | run `constraints_scan_out_reference` on the databases of run `agg_tile_trim_1` |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_7` |
-| CI time | about 20 minutes | 18 min 56 s on 8 cores in a clean clone of 73b62fd with an empty HOME, beside a tile global route (19 min 2 s for 9fa4a3c) | `.ci/run` |
+| CI time | about 20 minutes | 16 min 44 s on 8 cores in a clean clone of 1fee06c with an empty HOME, beside a tile global route (18 min 56 s for 73b62fd) | `.ci/run` |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
