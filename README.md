@@ -31,10 +31,10 @@ and a partition flow that routes once). Run `make_signoff_1` ran `make -j2 signo
 from a clean checkout of this flow (commits c6fad01 and 07f4539,
 `runs/make_signoff_1.rst`): the partition, routed once with an ECO of 7
 threshold-voltage swaps, reads SIGNOFF PASS with 28 checks (setup +84.7 ps, hold
-+10.4 ps); the tile's global-route stage stopped after 1 h 26 min, when its last
++10.4 ps) once `signoff --record` had renewed its figures in `runs/signoff.csv`; the tile's global-route stage stopped after 1 h 26 min, when its last
 incremental route ended with overflow on 4 gcells, and saved nothing. That stage now
 keeps its database and routes again (`flow/reroute.tcl`); on the same tree database it
-then ended with setup +15.6 ps and hold +9.5 ps in every scene on the guides (run
+then ended with setup +15.6 ps and hold +9.5 ps, the worst of its six scenes on the guides (run
 `agg_tile_grt_1`), ready for a detailed route that has not yet run. The table below is
 therefore still of release 1.1, with the partition's new figures beside it.
 
