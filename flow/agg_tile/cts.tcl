@@ -184,8 +184,11 @@ foreach {west east} $pins side {west east} {
 detailed_placement
 
 # TRUNK ROUTING RULE
-# Double width and spacing on the root, the H-tree and the partition branch.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Double spacing on the root, the H-tree and the partition branch, at the
+# layers' own width. At double width the detailed router was still left,
+# after eight iterations, with about 110 shapes of those nets on M4 and M5
+# that were not rectangles, where the kit allows rectangles only.
+create_ndr -name clock_trunk -width {M4:M7 *1} -spacing {M4:M7 *2}
 foreach net [concat $root $spine_net {*}$trunk_levels $branch_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
