@@ -143,11 +143,17 @@ build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_
 
 # The tile's ECO times every sign-off mode (flow/agg_tile/eco.tcl), after a
 # session that only extracts, and makes only changes that move no pin:
-# threshold-voltage swaps of the same footprint, so the routed wires stand.
-build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl)
+# threshold-voltage swaps of the same footprint, so the routed wires stand,
+# first on the clock tree's cells (flow/agg_tile/clock_balance.tcl), then on
+# setup and hold paths.
+# The clock balance's targets at SS in the functional mode are the
+# specification's tile bounds (latest register 540 ps, spread 100 ps) less
+# 10 ps for the step from the ECO's extraction to sign-off's.
+build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/eco.tcl flow/agg_tile/clock_balance.tcl)
 	rm -f build/agg_tile/10_eco_failed.odb
 	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco_extract) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=extract ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb
-	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=repair ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5
+	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=repair ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5 \
+	  CLOCK_INSERTION_TARGET=530 CLOCK_SPREAD_TARGET=90
 
 # The tile's detailed route.
 build/agg_tile/10_route.odb: build/agg_tile/9_global_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl)

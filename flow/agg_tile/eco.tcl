@@ -221,6 +221,16 @@ proc swap_pass {check target choices hold_margin setup_margin tried_name swapped
   return [llength $ends]
 }
 
+# CLOCK BALANCE
+# The tree's own cells take threshold-voltage swaps first, until the spine's
+# registers meet the insertion and spread targets at the slow corner in the
+# functional mode (flow/agg_tile/clock_balance.tcl), since every later swap
+# is judged against the clock it leaves.
+source $::env(PROJECT_ROOT)/flow/agg_tile/clock_balance.tcl
+lappend report_lines {*}[clock_balance func [lindex $corners 0] $::env(CLOCK_INSERTION_TARGET) \
+  $::env(CLOCK_SPREAD_TARGET) $::env(ECO_SETUP_TARGET) $margin]
+lappend report_lines {*}[slacks "after the clock balance"]
+
 set setup_target $::env(ECO_SETUP_TARGET)
 set sped {}
 set tried [dict create]
