@@ -184,7 +184,7 @@ proc clock_balance {mode corner insertion_target spread_target setup_target hold
   set trials 0
   set timing [guard]
   # Each trial times the whole tile, so their number is bounded.
-  for {set step 0} {$step < 100 && $trials < 250} {incr step} {
+  for {set step 0} {$step < 100 && $trials < 150} {incr step} {
     set before [shortfall $arrival $insertion_target $spread_target]
     if {$before <= 0} {
       break
@@ -226,7 +226,7 @@ proc clock_balance {mode corner insertion_target spread_target setup_target hold
         if {$swap eq ""} {
           continue
         }
-        if {[incr trials] > 250} {
+        if {[incr trials] > 150} {
           break
         }
         replace_cell $inst [lindex [get_lib_cells */$swap] 0]
@@ -258,6 +258,8 @@ proc clock_balance {mode corner insertion_target spread_target setup_target hold
           set done 1
           break
         }
+        puts [format "clock balance: %s %s to %s not kept (moved %.1f ps, shortfall %.1f to %.1f ps, slack %s)" \
+          $cell $master $swap $gain $before $after [expr {$holds ? "kept" : "lost"}]]
         replace_cell $inst [lindex [get_lib_cells */$master] 0]
       }
       if {$done} {
@@ -272,7 +274,7 @@ proc clock_balance {mode corner insertion_target spread_target setup_target hold
   set arrival [dict merge $arrival [measure [dict keys $arrival] $scene]]
   lassign [extremes $arrival] latest_pin latest earliest_pin earliest
   set line [format "clock balance after %d swaps in %d trials: %.1f to %.1f ps, spread %.1f ps (latest %s, earliest %s)" \
-    $kept [expr {min($trials, 250)}] $earliest $latest [expr {$latest - $earliest}] $latest_pin $earliest_pin]
+    $kept [expr {min($trials, 150)}] $earliest $latest [expr {$latest - $earliest}] $latest_pin $earliest_pin]
   puts $line
   lappend lines $line
   return $lines
