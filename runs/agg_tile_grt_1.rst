@@ -80,3 +80,15 @@ build/agg_tile/9_global_route.odb`` with the partition's final database of run
 This is the tree of trial 9 of run ``agg_tile_cts_5`` on the placement of run
 ``make_signoff_1``, after the global route's repairs; the spine's latest
 registers are again behind the partial switch's gates.
+
+Hold repair, read again
+-----------------------
+
+The stage's timestamped make log, read again after run ``agg_tile_route_8``:
+hold repair started at 17:59 on 3,719 endpoints with TNS -12,656.5 ps. By 18:17
+(iteration 860) TNS stood at -241.6 ps, worst -25.0 ps at the partial switch's
+``g_source[0].g_entry[2].entry[70]`` scan input. From there to 18:50 (iteration
+3,720) the worst stayed at -25.0 ps and the total between -241.6 and -240.2 ps,
+while the passes inserted several hundred buffers each without moving either; in
+its last passes (18:50 to 18:52) TNS fell to -1.7 ps, and 113 hold buffers
+remained. About 33 of the 55 minutes of hold repair brought no gain.

@@ -40,6 +40,7 @@ agg_tile_cts_5       agg_tile  global route   -84.0     -84.0       -3.2       0
 make_signoff_1       agg_part  GDS, sign-off  +84.7     0           +10.4      0         0      10,905
 make_signoff_1       agg_tile  global route   n/a       n/a         -1.7       4 gcells  n/a    89,997
 agg_tile_grt_1       agg_tile  global route   +15.6     0           +9.5       0         n/a    90,555
+agg_tile_route_8     agg_tile  GDS, sign-off  +5.5      0           +3.1       0         0      90,584
 ===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -121,3 +122,8 @@ The row of ``agg_tile_grt_1`` is the tile's global-route stage with the
 reroute on overflow, on run ``make_signoff_1``'s tree database, after the
 tile's own step: setup and hold are the worst over the six scenes on the
 guides; the area is the shared stage's, before the tile's own step.
+
+The row of ``agg_tile_route_8`` is the tile's detailed route on run
+``agg_tile_grt_1``'s global route (the trunk rule narrowed to the layers' width),
+the ECO with the clock balance, and finish: slacks are sign-off's over every mode
+(setup at SS, hold at FF); DRC counts the router's markers at the end.
