@@ -1,5 +1,5 @@
 Tile global route with the reroute on overflow (run agg_tile_grt_1)
-==================================================================
+===================================================================
 
 The tile's global-route rule of commit b549b6c, which keeps the stage's
 database and routes every net again when an incremental route ends with
