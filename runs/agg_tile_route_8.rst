@@ -174,7 +174,10 @@ figures::
 ``slack`` and ``clocks`` pass in every item but the pending list's own: their rows
 (from release 1.1) had nothing left to fail, which sign-off counts as a failure
 until a row is removed; both rows are removed (commit 8e4b51d), and no whole run
-has yet read the list without them. The run's figures went to
+has yet read the list without them. A run of ``--only slack,clocks,electrical``
+on the same layout with the present list (``--out`` of its own, started 01:20)
+read ``slack`` PASS with 63 of 63 items and ``electrical`` OPEN; its ``clocks`` had
+not ended when the session's runs were stopped at 01:34. The run's figures went to
 ``runs/signoff.csv``: setup +5.484 ps, hold +3.086 ps, cell area 12,627 um2, wire
 length 1,210,280 um, power 171.2 mW. ``electrical`` is open: 102 pins over
 320 ps at SS (61 at TT, 48 at FF) in every mode, the worst the test clock mux's

@@ -118,7 +118,8 @@ run `agg_tile_route_8`):
   sign-off on the partition's views reads +5.5 and +3.1 ps.
 - The tile's sign-off run read the pending list of release 1.1, so slack and clocks
   failed on rows with nothing under them. No whole sign-off run has read the present
-  list.
+  list; a run of slack, clocks and electrical with it read slack PASS and electrical
+  OPEN, and was stopped before clocks ended.
 - `make signoff` from a clean checkout within a session: the partition's run to its
   views took 1 h 35 min (run `make_signoff_1`), the tile's global route 1 h 38 min,
   of which hold repair took 55 minutes, the last half of it without gain (run
