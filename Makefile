@@ -132,14 +132,16 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 # ends with a step of its own: buffers on the hold endpoints that repair
 # leaves, and setup repaired once more after the last incremental route. The shared
 # stage's setup judgement is taken again at the end of that step, so a
-# database that it saved as failed goes on to the step.
+# database that it saved as failed goes on to the step. Its hold margin is
+# 10 ps more on paths launched in a partition, whose timing view gives the
+# late clock-to-output, and it repairs slew once more on the last guides.
 build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
 build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl flow/agg_tile/hold.tcl)
 	rm -f build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb
 	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=15 ROUTE_STEP=global || test -f build/agg_tile/9_global_route_failed.odb
 	if [ -f build/agg_tile/9_global_route.odb ]; then mv build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_repaired.odb; \
 	else mv build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb; fi
-	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend) NUM_CORES=$(BACKEND_CORES)
+	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend) NUM_CORES=$(BACKEND_CORES) VIEW_HOLD_MARGIN=10
 
 # The tile's ECO times every sign-off mode (flow/agg_tile/eco.tcl), after a
 # session that only extracts, and makes only changes that move no pin:

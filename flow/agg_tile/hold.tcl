@@ -38,6 +38,40 @@ source $::env(PROJECT_ROOT)/flow/reroute.tcl
 estimate_parasitics -global_routing
 puts [format "before: setup slack %.1f ps, hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# The placer's grid is built by a first legalization, which moves nothing
+# here. insert_buffer legalizes each new cell on it and crashes without it.
+global_route -start_incremental
+detailed_placement
+
+# SLEW ON THE LAST GUIDES
+# Hold repair and a full route after an overflow come after the global
+# route's repair of slew and capacitance, and leave pins over the slew limit
+# on the last guides, so slew and capacitance are repaired again here with the
+# same margins. repair_design leaves alone a net that case analysis holds
+# constant, and test_mode, with the clock gates' test enable behind it, is
+# constant in every mode, as is scan_en outside shift; sign-off still holds
+# their pins to the limit. Their case analysis is lifted for the repair and
+# set again to the values that the constraints gave each mode.
+set case_ports {test_mode scan_en}
+set case_values {}
+foreach mode $::env(REPAIR_MODES) {
+  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+  foreach port $case_ports {
+    set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+    if {$value in {0 1}} {
+      lappend case_values $mode $port $value
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+repair_design -slew_margin 25 -cap_margin 20 -verbose
+foreach {mode port value} $case_values {
+  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+  set_case_analysis $value [get_ports $port]
+}
+puts "case analysis set again: $case_values"
+report_check_types -max_slew -max_capacitance -violators
+
 # HOLD THAT REPAIR LEFT
 # repair_timing leaves a hold endpoint whose driver also feeds a path with
 # little setup slack, although the endpoint's own path has slack to spare (a
@@ -45,25 +79,36 @@ puts [format "before: setup slack %.1f ps, hold slack %.1f ps" [sta::worst_slack
 # under the margin takes buffers on its own pin, about 12 ps each at FF, while
 # its own setup slack allows. The paths are read in full before any other
 # query, since a new timing update frees them.
+#
+# A path launched inside a partition takes VIEW_HOLD_MARGIN more. The
+# partition's timing view holds one clock-to-output value for each arc, that
+# of the late analysis, which at FF lies about 9 ps above the early path that
+# hold depends on, so hold read on the view is that much optimistic.
 set picoseconds [sta::time_sta_ui 1e-12]
 set margin $::env(HOLD_SLACK_MARGIN)
+set view_margin $::env(VIEW_HOLD_MARGIN)
 set found {}
-foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max [expr {$margin * $picoseconds}]] {
+foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 4000 -endpoint_path_count 1 \
+    -slack_max [expr {($margin + $view_margin) * $picoseconds}]] {
   set pin [$path_end pin]
-  if {[sta::sta_to_db_pin $pin] ne "NULL"} {
-    lappend found [get_full_name $pin] [expr {[sta::time_sta_ui [$path_end slack]] / $picoseconds}]
+  if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+    continue
+  }
+  set start_pin [sta::sta_to_db_pin [get_property $path_end startpoint]]
+  set target $margin
+  if {$start_pin ne "NULL" && [[[$start_pin getInst] getMaster] isBlock]} {
+    set target [expr {$margin + $view_margin}]
+  }
+  set slack [expr {[sta::time_sta_ui [$path_end slack]] / $picoseconds}]
+  if {$slack < $target} {
+    lappend found [get_full_name $pin] $slack $target
   }
 }
 
-# The placer's grid is built by a first legalization, which moves nothing
-# here. insert_buffer legalizes each new cell on it and crashes without it.
-global_route -start_incremental
-detailed_placement
 set added 0
-foreach {name hold} $found {
+foreach {name hold target} $found {
   set setup [expr {[get_property [get_pins $name] slack_max] / $picoseconds}]
-  set count [expr {int(ceil(($margin - $hold) / 12.0))}]
+  set count [expr {int(ceil(($target - $hold) / 12.0))}]
   if {($setup - 100) / 40.0 < $count} {
     set count [expr {max(0, int(($setup - 100) / 40.0))}]
   }
@@ -72,7 +117,7 @@ foreach {name hold} $found {
     insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${tag}_buffer -net_name ${tag}_net
   }
-  puts [format "%s: hold %.1f ps, setup %.1f ps, %d buffers" $name $hold $setup $count]
+  puts [format "%s: hold %.1f ps (target %.1f), setup %.1f ps, %d buffers" $name $hold $target $setup $count]
 }
 puts "buffers on hold endpoints that repair left: $added"
 
