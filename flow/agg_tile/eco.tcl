@@ -122,6 +122,7 @@ proc slew_count {} {
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set report_lines [slacks "before the ECO"]
+lappend report_lines "slew violations over all scenes before the ECO: [slew_count]"
 
 # FASTER THRESHOLD VOLTAGES
 # Along each setup path under ECO_SETUP_TARGET, every driver is tried at the
@@ -168,9 +169,12 @@ proc swap_keeps_timing {before after hold_margin setup_margin} {
 }
 
 # One pass of swaps along the paths under a target. Path objects go stale at
-# the first swap, so names are taken first.
+# the first swap, so names are taken first. A swap is also undone where it
+# adds a pin over the slew limit, since a slower cell drives its net more
+# weakly and nothing after detailed route repairs slew.
 proc swap_pass {check target choices hold_margin setup_margin tried_name swapped_name} {
   upvar $tried_name tried $swapped_name swapped
+  set slews [slew_count]
   set slack [expr {$check eq "max" ? "slack_max" : "slack_min"}]
   set ends [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $target]
@@ -208,8 +212,10 @@ proc swap_pass {check target choices hold_margin setup_margin tried_name swapped
         replace_cell $inst [lindex [get_lib_cells */$cell] 0]
         sta::find_requireds
         if {[get_property $endpoint $slack] > $end_slack
-            && [swap_keeps_timing $timing [pin_slacks $inst] $hold_margin $setup_margin]} {
+            && [swap_keeps_timing $timing [pin_slacks $inst] $hold_margin $setup_margin]
+            && [slew_count] <= $slews} {
           set master $cell
+          set slews [slew_count]
           lappend swapped [get_full_name $inst]
         } else {
           replace_cell $inst [lindex [get_lib_cells */$master] 0]
@@ -278,7 +284,7 @@ sta::find_requireds
 lappend report_lines {*}[slacks "after [llength $swapped] slower threshold voltage swaps"]
 
 # SAVE
-lappend report_lines "slew violations over all scenes, not repaired here: [slew_count]"
+lappend report_lines "slew violations over all scenes after the swaps: [slew_count]"
 save_stage $output
 set report $::env(BUILD_DIR)/${stem}.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report
