@@ -126,6 +126,21 @@ The largest move is 36.9 ps at SS, 27.1 ps at TT and 21.5 ps at FF, on the final
 partition of run ``agg_part_route_7``. A parent that uses these views with another
 clock transition at the pin should write them again with its own.
 
+Two limits of the models remain, measured on the partition of run ``make_signoff_1``
+at FF (run ``agg_tile_route_9``):
+
+* Each output keeps one delay table, that of the late analysis. From ``clk_core`` to
+  ``part_out_data[52]`` the late path takes 227.4 ps and the early one 218.4 ps, so a
+  parent's hold check on a path launched in the partition reads about 9 ps
+  optimistic. The tile's global route gives those endpoints 10 ps more hold margin
+  than the rest (``VIEW_HOLD_MARGIN`` in ``flow/agg_tile/hold.tcl``).
+* Each input's setup value is taken at an ideal transition. At ``row_index[1]`` the
+  setup value is -72.5 ps at an ideal transition and -55.9 ps at 100 ps, so a
+  parent reads setup into a slow pin optimistic by some picoseconds for each ten of
+  transition. The tile repairs the transition at every partition pin with a 25%
+  margin on the last global route, and flat timing (``scripts/flat_timing``) is the
+  check of these paths.
+
 .. list-table::
    :header-rows: 1
 

@@ -41,6 +41,8 @@ make_signoff_1       agg_part  GDS, sign-off  +84.7     0           +10.4      0
 make_signoff_1       agg_tile  global route   n/a       n/a         -1.7       4 gcells  n/a    89,997
 agg_tile_grt_1       agg_tile  global route   +15.6     0           +9.5       0         n/a    90,555
 agg_tile_route_8     agg_tile  GDS, sign-off  +5.5      0           +3.1       0         0      90,584
+agg_tile_grt_2       agg_tile  global route   n/a       n/a         n/a        0         n/a    n/a
+agg_tile_route_9     agg_tile  GDS, sign-off  +23.8     0           +0.6       0         0      90,760
 ===================  ========  =============  ========  ==========  =========  ========  =====  ==========
 
 Slacks are at the SS corner in the functional mode, with ideal clocks (placement runs), 5%
@@ -127,3 +129,12 @@ The row of ``agg_tile_route_8`` is the tile's detailed route on run
 ``agg_tile_grt_1``'s global route (the trunk rule narrowed to the layers' width),
 the ECO with the clock balance, and finish: slacks are sign-off's over every mode
 (setup at SS, hold at FF); DRC counts the router's markers at the end.
+
+The row of ``agg_tile_grt_2`` is a trial of the tile's global-route stage with
+a cap on hold repair's iterations, stopped in its hold repair; nothing of it
+was kept.
+
+The row of ``agg_tile_route_9`` is the global route's last step again on run
+``agg_tile_grt_1``'s repaired database, the detailed route, the ECO and finish
+(release 1.2's tile): slacks are sign-off's over every mode (setup at SS, hold at
+FF); DRC counts the router's markers at the end.
