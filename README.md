@@ -19,14 +19,15 @@ south.
 **The design is not signed off.** The last release is 1.2 (`runs/release_1_2.rst`,
 made from a clean clone of commit 7b05f10): the partition reads SIGNOFF PASS at the
 release bars with 29 checks passed (run `make_signoff_1`'s databases); the tile (run
-`agg_tile_route_9`) reads SIGNOFF FAIL at the release bars with 29 checks passed, failing only electrical: 14 pins over the 320 ps
-slew limit at FF, up to 328.7 ps, all on one net in the gather queue. The tile meets
-timing in every mode and corner in sign-off (setup +23.8 ps at SS, hold +0.6 ps at
-FF) and passes clocks, drc, lvs, routing, ir and equiv; `check_clocks`,
-`check_floorplan`, `scan_shift`, `bist_paths`, `xcheck.sh` and `flat_timing` pass on both
-levels' final databases.
+`agg_tile_route_9`) reads SIGNOFF FAIL at the release bars with 29 checks passed,
+failing only electrical: 14 pins over the 320 ps slew limit at FF, up to 328.7 ps, all
+on one net in the gather queue. The tile meets timing in every mode and corner in
+sign-off (setup +23.8 ps at SS, hold +0.6 ps at FF) and passes clocks, drc, lvs,
+routing, ir and equiv; `check_clocks`, `check_floorplan`, `scan_shift`, `bist_paths`,
+`xcheck.sh` and `flat_timing` pass on both levels' final databases.
 
-The flow routes each level once (the read buffer's clock gates enabled from registers,
+Since release 1.1 the RTL, constraints and flow have changed so that each level routes
+once (the read buffer's clock gates enabled from registers,
 scan outputs bounded outside shift, partition views with the tile's clock transition and
 derated checks, a tile tree with a routed trunk and partition branch, a global route
 whose last step repairs slew on the final guides and buffers the hold endpoints that
@@ -111,7 +112,7 @@ Closed:
 - Each of the own checks has been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 
-Open, each under its row in `signoff/pending` with its figure and attempts:
+Open (slew under its row in `signoff/pending`, with its figure and attempts):
 - Slew (`agg_tile:electrical`): 14 pins over 320 ps at FF, up to 328.7 ps, all loads
   of one net in the gather queue (run `agg_tile_route_9`; 102 pins in run
   `agg_tile_route_8`). The global route's estimate read no pin over the limit; the net
