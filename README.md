@@ -71,7 +71,7 @@ is the tile of release 1.0.
 | DRC, LVS | clean | partition: lvs, drc and routing pass; tile: lvs, drc (260 windows, no violation) and routing pass | release 1.2 |
 | Flat timing, both levels, three modes | met in every mode | setup +10.7 ps at SS (func and bist, at `u_part0/row_index_q[1]`), hold +0.6 ps at FF (func, bist and shift); FLAT TIMING PASS | release 1.2 |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | release 1.2 |
-| CI time | about 20 minutes | 17 min 33 s on 8 cores in a clean clone of a580ddc with an empty HOME, at the lowest priority beside a tile detailed route on 14 threads (16 min 44 s for 1fee06c) | `.ci/run` |
+| CI time | about 20 minutes | 22 min 55 s on 8 cores in a clean clone of 64e030b (release 1.2) with an empty HOME, beside a sign-off run on 6 threads; 17 min 33 s for a580ddc at the lowest priority beside a detailed route | `.ci/run` |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
 timing views, are estimates.
