@@ -252,5 +252,3 @@ What remains
 * The global route's hold repair still stalls (run ``agg_tile_grt_2``), and the
   detailed route takes 2 to 3 hours: a clean ``make signoff`` does not yet fit a
   session.
-* ``runs/signoff.csv`` still holds run ``agg_tile_route_8``'s tile figures; a
-  run with ``--record`` on this tile was not made.

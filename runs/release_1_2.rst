@@ -48,6 +48,11 @@ A first start of the tile's run with ``--record`` as well was refused
 run of your own``) and ran nothing; the run above followed at once. The
 tile's ``record`` check compared this run's figures with those of run
 ``agg_tile_route_8`` in ``runs/signoff.csv`` and passed (17 of 17 within 2%).
+After the release run, the same clone renewed the tile's figures in
+``runs/signoff.csv`` on the same databases (SIGNOFF PARTIAL, 4 passed)::
+
+   signoff run signoff/agg_tile.toml --only placement,routing,power,slack --record \
+     --out build/record_1_2/agg_tile -j 6
 
 Verdicts
 --------
@@ -98,6 +103,4 @@ Open at this release
   release, since the measured stage times add up to more than six hours (runs
   ``make_signoff_1``, ``agg_tile_grt_1``, ``agg_tile_grt_2``,
   ``agg_tile_route_9``).
-* ``runs/signoff.csv`` keeps run ``agg_tile_route_8``'s tile figures; this
-  tile's are within 2% of them but not recorded.
 * ``make handoff`` was not rebuilt for these databases.

@@ -15,16 +15,16 @@ agg_part,timed_endpoints,73233
 agg_part,wire_length_um,300261
 agg_tile,bench_macs_per_cycle,14.26
 agg_tile,bench_mbist_cycles,41429
-agg_tile,cell_area_um2,12626.9
+agg_tile,cell_area_um2,12802.8
 agg_tile,core_area_um2,122554
 agg_tile,die_area_um2,124275
 agg_tile,excepted_endpoints,1534
 agg_tile,exceptions,11
-agg_tile,hold_slack_ns,0.003086
+agg_tile,hold_slack_ns,0.000558
 agg_tile,max_delays_ns,1.176
 agg_tile,period_ns,1.176
-agg_tile,power_mw,171.182
-agg_tile,setup_slack_ns,0.005484
+agg_tile,power_mw,171.378
+agg_tile,setup_slack_ns,0.023775
 agg_tile,synth_cells,67982
 agg_tile,timed_endpoints,112241
-agg_tile,wire_length_um,1.21028e+06
+agg_tile,wire_length_um,1.21108e+06

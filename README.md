@@ -124,8 +124,6 @@ Open (slew under its row in `signoff/pending`, with its figure and attempts):
   and its detailed route 2 h 4 min to 3 h 1 min (runs `agg_tile_route_8` and
   `agg_tile_route_9`); with the tree, ECO, finish and sign-off the whole run is over
   six hours. Release 1.2 was therefore made from the best routed databases.
-- `runs/signoff.csv` holds the tile's figures of run `agg_tile_route_8`; a run with
-  `--record` on release 1.2's tile has not been made (a release run can't record).
 
 Weaknesses found and not yet fixed:
 - `check_clocks` does not compare its register count with the netlist, and its setup
