@@ -134,7 +134,8 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 # stage's setup judgement is taken again at the end of that step, so a
 # database that it saved as failed goes on to the step. Its hold margin is
 # 10 ps more on paths launched in a partition, whose timing view gives the
-# late clock-to-output, and it repairs slew once more on the last guides.
+# late clock-to-output. It repairs slew once more on the last guides, and
+# splits a wide net whose far loads its wire slows.
 build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
 build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl flow/agg_tile/hold.tcl)
 	rm -f build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb

@@ -65,6 +65,98 @@ foreach mode $::env(REPAIR_MODES) {
   }
 }
 repair_design -slew_margin 25 -cap_margin 20 -verbose
+
+# SLEW AT FAR LOADS
+# repair_design judges a net's slew at its driver, and the estimate reads a
+# wide net's far loads light: 89 gather-queue loads behind one BUFx10 read
+# 213 ps on the estimate and 329 ps after routing, against 106 ps at the
+# driver. A net with a load at 180 ps or more, of which the wire adds 90 ps or
+# more to its driver's slew, is split by location into groups of at most 24
+# loads, each behind a buffer at the group's centre. A group of fewer than four
+# loads has its buffer halfway from the driver instead, to halve a long wire.
+proc split_loads {loads} {
+  if {[llength $loads] <= 24} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+proc far_load_nets {limit wire_limit scene_corner} {
+  foreach mode $::env(REPAIR_MODES) {
+    sta::set_cmd_scene [sta::find_scene ${mode}_$scene_corner]
+    set_max_transition $limit [current_design]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes [get_scenes]
+  set report [sta::redirect_string_end]
+  foreach mode $::env(REPAIR_MODES) {
+    sta::set_cmd_scene [sta::find_scene ${mode}_$scene_corner]
+    set_max_transition 320 [current_design]
+  }
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $nets $net] >= 0} {
+      continue
+    }
+    set driver_slew 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set driver_slew [get_property [get_pins [pin_name $driver]] slew_max]
+      }
+    }
+    if {$slew - $driver_slew >= $wire_limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set split 0
+foreach net [far_load_nets 180 90 [lindex $corners 0]] {
+  set loads {}
+  set driver {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [pin_name $iterm] $x $y]
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    }
+  }
+  set groups [split_loads $loads]
+  puts "[$net getName]: [llength $loads] loads in [llength $groups] groups"
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    if {[llength $group] < 4 && [llength $driver]} {
+      set x [expr {($x + [lindex $driver 0]) / 2}]
+      set y [expr {($y + [lindex $driver 1]) / 2}]
+    }
+    set tag far_load_[incr split]
+    insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [microns $x] [microns $y]] -buffer_name ${tag}_buffer -net_name ${tag}_net
+  }
+}
+puts "buffers on far loads: $split"
+puts "far-load nets left: [llength [far_load_nets 180 90 [lindex $corners 0]]]"
 foreach {mode port value} $case_values {
   sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
   set_case_analysis $value [get_ports $port]
