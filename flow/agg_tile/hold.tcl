@@ -69,11 +69,12 @@ repair_design -slew_margin 25 -cap_margin 20 -verbose
 # SLEW AT FAR LOADS
 # repair_design judges a net's slew at its driver, and the estimate reads a
 # wide net's far loads light: 89 gather-queue loads behind one BUFx10 read
-# 213 ps on the estimate and 329 ps after routing, against 106 ps at the
-# driver. A net with a load at 180 ps or more, of which the wire adds 90 ps or
-# more to its driver's slew, is split by location into groups of at most 24
-# loads, each behind a buffer at the group's centre. A group of fewer than four
-# loads has its buffer halfway from the driver instead, to halve a long wire.
+# 213 ps on the estimate and 329 ps after routing at FF, against 15 ps at the
+# driver. At FF, where the wire sets such slews, a net with a load at 180 ps or
+# more is split by location into groups of at most 24 loads, each behind a
+# buffer at the group's centre. A group of fewer than four loads has its
+# buffer halfway from the driver instead, to halve a long wire. The split is
+# made again after the last incremental route.
 proc split_loads {loads} {
   if {[llength $loads] <= 24} {
     return [list $loads]
@@ -87,21 +88,25 @@ proc split_loads {loads} {
   return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
 }
 
-proc far_load_nets {limit wire_limit scene_corner} {
+proc pin_name {iterm} {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc far_load_nets {limit corner} {
   foreach mode $::env(REPAIR_MODES) {
-    sta::set_cmd_scene [sta::find_scene ${mode}_$scene_corner]
+    sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
     set_max_transition $limit [current_design]
   }
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes [get_scenes]
+  report_check_types -max_slew -violators -scenes [get_scenes *_$corner]
   set report [sta::redirect_string_end]
   foreach mode $::env(REPAIR_MODES) {
-    sta::set_cmd_scene [sta::find_scene ${mode}_$scene_corner]
+    sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
     set_max_transition 320 [current_design]
   }
   set nets {}
   foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
     set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -109,54 +114,45 @@ proc far_load_nets {limit wire_limit scene_corner} {
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $nets $net] >= 0} {
-      continue
-    }
-    set driver_slew 0
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set driver_slew [get_property [get_pins [pin_name $driver]] slew_max]
-      }
-    }
-    if {$slew - $driver_slew >= $wire_limit} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }
   }
   return $nets
 }
 
-proc pin_name {iterm} {
-  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+proc split_far_loads {pass} {
+  set split 0
+  foreach net [far_load_nets 180 fast] {
+    set loads {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [pin_name $iterm] $x $y]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      }
+    }
+    set groups [split_loads $loads]
+    puts "[$net getName]: [llength $loads] loads in [llength $groups] groups"
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      if {[llength $group] < 4 && [llength $driver]} {
+        set x [expr {($x + [lindex $driver 0]) / 2}]
+        set y [expr {($y + [lindex $driver 1]) / 2}]
+      }
+      set tag far_load_${pass}_[incr split]
+      insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [microns $x] [microns $y]] -buffer_name ${tag}_buffer -net_name ${tag}_net
+    }
+  }
+  puts "buffers on far loads, pass $pass: $split"
+  puts "far-load nets left: [llength [far_load_nets 180 fast]]"
 }
 
-set split 0
-foreach net [far_load_nets 180 90 [lindex $corners 0]] {
-  set loads {}
-  set driver {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {[$iterm isInputSignal]} {
-      lappend loads [list [pin_name $iterm] $x $y]
-    } elseif {[$iterm isOutputSignal]} {
-      set driver [list $x $y]
-    }
-  }
-  set groups [split_loads $loads]
-  puts "[$net getName]: [llength $loads] loads in [llength $groups] groups"
-  foreach group $groups {
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    if {[llength $group] < 4 && [llength $driver]} {
-      set x [expr {($x + [lindex $driver 0]) / 2}]
-      set y [expr {($y + [lindex $driver 1]) / 2}]
-    }
-    set tag far_load_[incr split]
-    insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] -buffer_cell BUFx4_ASAP7_75t_R \
-      -location [list [microns $x] [microns $y]] -buffer_name ${tag}_buffer -net_name ${tag}_net
-  }
-}
-puts "buffers on far loads: $split"
-puts "far-load nets left: [llength [far_load_nets 180 90 [lindex $corners 0]]]"
+split_far_loads 1
 foreach {mode port value} $case_values {
   sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
   set_case_analysis $value [get_ports $port]
@@ -217,6 +213,13 @@ puts "buffers on hold endpoints that repair left: $added"
 # The global route's last incremental route follows its hold repair and can
 # take setup well below the margin, so setup is repaired once more here.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+detailed_placement
+end_incremental_route $::env(BUILD_DIR)/9_congestion.rpt 9_hold
+
+# FAR LOADS ON THE LAST GUIDES
+estimate_parasitics -global_routing
+global_route -start_incremental
+split_far_loads 2
 detailed_placement
 end_incremental_route $::env(BUILD_DIR)/9_congestion.rpt 9_hold
 check_placement -verbose
