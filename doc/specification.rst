@@ -546,6 +546,15 @@ route's repairs follow from the same measurement:
 * Slew and capacitance are repaired with 25% and 20% of margin. On the fitted
   values, 99% of the nets over 100 ps of slew grew by at most 21% once extracted,
   and the capacitance of 99% of the nets over 10 fF by at most 17%.
+* The slew margin does not cover the far loads of a wide net, where the wire
+  sets the slew and the repair judges the net at its driver. On run
+  agg_tile_route_9 one gather-queue net of 89 loads read 213 ps at its farthest
+  loads on the estimate and 329 ps once extracted at FF (a factor of 1.54), while
+  the next four nets, at 220 to 254 ps on the estimate, grew by factors of 1.08 to
+  1.32. The global route's last
+  step therefore splits every net with a load at 180 ps or more at FF into groups
+  of at most 24 loads behind buffers, so that even that factor leaves a far load
+  under 280 ps.
 * Hold is repaired to 15 ps. 99% of the endpoints near failing lost at most 9 ps
   of hold from the estimate to extraction, away from the partitions' inputs, whose
   larger error came from the late partition clock.
