@@ -118,12 +118,15 @@ Open (slew under its row in `signoff/pending`, with its figure and attempts):
   `agg_tile_route_8`). The global route's estimate read no pin over the limit; the net
   routed slower, and a faster threshold voltage on its driver alone leaves 11.
 - `make signoff` from a clean checkout within a session: the partition's run to its
-  views took 1 h 35 min (run `make_signoff_1`), the tile's global route 1 h 38 min,
-  of which hold repair took 55 minutes, the last half of it without gain (run
-  `agg_tile_grt_1`; a cap on its iterations did not bound it, run `agg_tile_grt_2`),
-  and its detailed route 2 h 4 min to 3 h 1 min (runs `agg_tile_route_8` and
-  `agg_tile_route_9`); with the tree, ECO, finish and sign-off the whole run is over
-  six hours. Release 1.2 was therefore made from the best routed databases.
+  views took 1 h 35 min (run `make_signoff_1`, its detailed route on 7 threads), the
+  tile's global route 1 h 38 min, of which hold repair took 55 minutes (run
+  `agg_tile_grt_1`), and its detailed route 2 h 4 min to 3 h 1 min (runs
+  `agg_tile_route_8` to `agg_tile_route_10`); with the tree, ECO, finish and sign-off
+  the whole run is over six hours. Two ways to shorten it were measured and not
+  taken: partition views from the global route, which came 29 to 45 ps off the final
+  views on the kit's wire values and up to 12 ps off on a fitted model (run
+  `agg_part_early_views_1`), and larger M2 and M3 global-route adjustments, which
+  overflowed (run `agg_tile_grt_3`).
 
 Weaknesses found and not yet fixed:
 - `check_clocks` does not compare its register count with the netlist, and its setup
