@@ -18,26 +18,36 @@ south.
 
 **The design is not signed off.** The last release is 1.2 (`runs/release_1_2.rst`,
 made from a clean clone of commit 7b05f10): the partition reads SIGNOFF PASS at the
-release bars with 29 checks passed (run `make_signoff_1`'s databases); the tile (run
-`agg_tile_route_9`) reads SIGNOFF FAIL at the release bars with 29 checks passed,
-failing only electrical: 14 pins over the 320 ps slew limit at FF, up to 328.7 ps, all
-on one net in the gather queue. The tile meets timing in every mode and corner in
-sign-off (setup +23.8 ps at SS, hold +0.6 ps at FF) and passes clocks, drc, lvs,
-routing, ir and equiv; `check_clocks`, `check_floorplan`, `scan_shift`, `bist_paths`,
-`xcheck.sh` and `flat_timing` pass on both levels' final databases.
+release bars with 29 checks passed (run `make_signoff_1`'s databases, passed again
+with sign-off 1.6d on commit 68cecba); the tile (run `agg_tile_route_9`) reads
+SIGNOFF FAIL at the release bars with 29 checks passed, failing only electrical: 14
+pins over the 320 ps slew limit at FF, up to 328.7 ps, all on one net in the gather
+queue. The tile meets timing in every mode and corner in sign-off (setup +23.8 ps at
+SS, hold +0.6 ps at FF) and passes clocks, drc, lvs, routing, ir and equiv;
+`check_clocks`, `check_floorplan`, `scan_shift`, `bist_paths`, `xcheck.sh` and
+`flat_timing` pass on both levels' final databases.
+
+Since release 1.2 the global route's last step splits wide nets whose far loads the
+wire slows, which is what left that net over the limit (`runs/agg_tile_route_10.rst`).
+Run `agg_tile_route_10` routed the tile again with it: detailed route clean, and on
+the ECO's extraction no pin over the slew limit in any scene, setup +17.2 ps at SS
+and hold +0.6 ps at FF. A run of sign-off's electrical and slack checks
+alone on its final databases passed both (19 and 63 items; sign-off 1.6d, commit
+68cecba). Its full sign-off at the release bars and the own checks have not run, so
+there is no release from it yet.
 
 Since release 1.1 the RTL, constraints and flow have changed so that each level routes
 once (the read buffer's clock gates enabled from registers,
 scan outputs bounded outside shift, partition views with the tile's clock transition and
 derated checks, a tile tree with a routed trunk and partition branch, a global route
-whose last step repairs slew on the final guides and buffers the hold endpoints that
-repair leaves, and an ECO of threshold-voltage swaps only). The release's tile was made
-from run `make_signoff_1`'s tree through run `agg_tile_grt_1`'s global route, with the
-global route's last step, detailed route, ECO and finish of run `agg_tile_route_9` on
-commits 851d035 and 194e189. No `make signoff` from a clean checkout has yet carried
-both levels through in one run: the measured stage times add up to more than six hours
-(`runs/make_signoff_1.rst`, `runs/agg_tile_route_9.rst`). `runs/history.rst` tells the
-steps to release 1.1.
+whose last step repairs slew on the final guides, splits wide nets and buffers the hold
+endpoints that repair leaves, and an ECO of threshold-voltage swaps only). The release's
+tile was made from run `make_signoff_1`'s tree through run `agg_tile_grt_1`'s global
+route, with the global route's last step, detailed route, ECO and finish of run
+`agg_tile_route_9` on commits 851d035 and 194e189. No `make signoff` from a clean
+checkout has yet carried both levels through in one run: the measured stage times add
+up to more than six hours (`runs/make_signoff_1.rst`, `runs/agg_tile_route_10.rst`).
+`runs/history.rst` tells the steps to release 1.1.
 
 ## Targets and results
 
@@ -50,7 +60,7 @@ is the tile of release 1.0.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks passed (release 1.2; also release 1.1) | release 1.2 (run `make_signoff_1`) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL at the release bars, not signed off: 29 checks pass, among them slack, clocks, drc, lvs, routing, ir, equiv and record; electrical fails with 14 pins over 320 ps at FF, up to 328.7 ps, on one net (release 1.1: 27 pass, FAIL on slack, clocks and electrical) | release 1.2 (run `agg_tile_route_9`) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL at the release bars, not signed off: 29 checks pass, among them slack, clocks, drc, lvs, routing, ir, equiv and record; electrical fails with 14 pins over 320 ps at FF, up to 328.7 ps, on one net (release 1.1: 27 pass, FAIL on slack, clocks and electrical). Run `agg_tile_route_10`: electrical and slack pass in a run of those two checks alone (setup +17.2 ps, hold +0.6 ps); its other checks have not run | release 1.2 (run `agg_tile_route_9`); run `agg_tile_route_10` |
 | Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +84.7 ps setup at SS, +10.4 ps hold at FF, every mode | release 1.2 |
 | Core clock, tile | 850 MHz at SS, hold at FF | setup +23.8 ps at SS in func and bist, +196.9 ps in shift; hold +0.6 ps at FF in every mode (sign-off `slack` passes) | release 1.2 |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | run `agg_tile_throughput` (bench run `workload`) |
@@ -112,11 +122,12 @@ Closed:
 - Each of the own checks has been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 
-Open (slew under its row in `signoff/pending`, with its figure and attempts):
-- Slew (`agg_tile:electrical`): 14 pins over 320 ps at FF, up to 328.7 ps, all loads
-  of one net in the gather queue (run `agg_tile_route_9`; 102 pins in run
-  `agg_tile_route_8`). The global route's estimate read no pin over the limit; the net
-  routed slower, and a faster threshold voltage on its driver alone leaves 11.
+Open:
+- Slew (`agg_tile:electrical`) on release 1.2's tile: 14 pins over 320 ps at FF, up to
+  328.7 ps, on one gather-queue net (run `agg_tile_route_9`). The fix at the global
+  route left no pin over the limit on run `agg_tile_route_10`'s extraction; a run of sign-off's
+  electrical and slack checks alone passed both on its final databases. Its full
+  sign-off and own checks have not run.
 - `make signoff` from a clean checkout within a session: the partition's run to its
   views took 1 h 35 min (run `make_signoff_1`, its detailed route on 7 threads), the
   tile's global route 1 h 38 min, of which hold repair took 55 minutes (run
@@ -126,7 +137,8 @@ Open (slew under its row in `signoff/pending`, with its figure and attempts):
   taken: partition views from the global route, which came 29 to 45 ps off the final
   views on the kit's wire values and up to 12 ps off on a fitted model (run
   `agg_part_early_views_1`), and larger M2 and M3 global-route adjustments, which
-  overflowed (run `agg_tile_grt_3`).
+  overflowed (run `agg_tile_grt_3`); buffering every hold endpoint on its own pin
+  at the global route took as long as the hold repair (run `agg_tile_grt_4`).
 
 Weaknesses found and not yet fixed:
 - `check_clocks` does not compare its register count with the netlist, and its setup
