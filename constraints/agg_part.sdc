@@ -1,6 +1,6 @@
 # MODE
-# The flow runs with no mode set and leaves scan_en free, so that shift paths
-# get their hold repair at the functional clock.
+# The flow runs with no mode set, so that the scan data paths get their hold
+# repair at the functional clock.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -24,10 +24,8 @@ if {$mode eq "shift"} {
   # Functional and memory test operation never raise test_mode.
   set_case_analysis 0 [get_ports test_mode]
 }
-if {$mode in {func bist}} {
-  # Scan flops capture their functional input outside shift.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en needs no case analysis: the scan flops' shift enable is scan_en AND
+# test_mode, so with test_mode held low here scan_en reaches no register.
 
 # The BIST select is a register. A constant on its output would leave the
 # select's own path untimed in every mode, so func and bist both time the two
@@ -65,8 +63,8 @@ set_input_delay {*}$reference -min 0 $data_inputs
 set_output_delay {*}$reference -max $outside [all_outputs]
 set_output_delay {*}$reference -min 0 [all_outputs]
 
-# The flow times scan_en from the clock edge, because shift runs at a tenth of
-# the functional clock and only that period binds the flow.
+# scan_en is timed in shift alone, where test_mode is high. In the flow's own
+# mode, with test_mode held low, it reaches no register.
 set scan_budget [expr {$mode eq "implement" ? 0 : $outside}]
 set_input_delay {*}$reference -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$reference -min 0 [get_ports scan_en]

@@ -1,6 +1,6 @@
 # MODE
-# The flow runs with no mode set and leaves scan_en free, so that shift paths
-# get their hold repair at the functional clock.
+# The flow runs with no mode set, so that the scan data paths get their hold
+# repair at the functional clock.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -35,10 +35,8 @@ if {$mode eq "shift"} {
   # Functional and memory test operation never raise test_mode.
   set_case_analysis 0 [get_ports test_mode]
 }
-if {$mode in {func bist}} {
-  # Scan flops capture their functional input outside shift.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en needs no case analysis: the scan flops' shift enable is scan_en AND
+# test_mode, so with test_mode held low here scan_en reaches no register.
 
 # The BIST select is a register. A constant on its output would leave the
 # select's own path untimed in every mode, so func and bist both time the two
@@ -99,7 +97,7 @@ set scan_budget [expr {0.4 * $core_period}]
 # agg_tile_route_2). The synthesized netlist has no scan flops yet, and so no
 # such path into the spine.
 # The flow's own mode keeps the shift timing for hold repair, without setup
-# at the functional period, as for scan_en below.
+# at the functional period.
 if {$mode in {shift implement}} {
   set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_in*]
   set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
@@ -117,10 +115,11 @@ set enable_budget [expr {$mode eq "implement" ? 0 : $scan_budget}]
 set_input_delay {*}$core_reference -max $enable_budget [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
-# In the flow's own mode scan_en keeps its hold repair but not its setup: its
-# tree into the four partitions takes about two functional periods, and only
-# shift, at ten times the period, raises it. The sign-off modes carry no such
-# exception and time this setup in shift.
+# In the flow's own mode test_mode is held low, so scan_en reaches no
+# register there; the global route's repair and sign-off time its tree into
+# the spine and the four partitions in shift, where its setup takes about two
+# functional periods of the ten that shift gives. The false path keeps the
+# flow's own mode free of that setup should test_mode ever be freed in it.
 if {$mode eq "implement"} {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -3,11 +3,35 @@ open_stage 5_power.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# SHIFT ENABLE
+# The scan flops shift only with scan_en and test_mode both high (interface
+# document, section Test mode), so their SE pins take scan_en AND test_mode
+# from one gate, on the net scan_shift. With test_mode low a raised scan_en
+# changes no state.
+set scan_shift [odb::dbNet_create $block scan_shift]
+set scan_gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_shift_gate]
+# The RTL reads scan_en nowhere in the partition, so its port may have no net yet.
+foreach {pin port} {A scan_en B test_mode} {
+  set bterm [$block findBTerm $port]
+  if {[$bterm getNet] eq "NULL"} {
+    $bterm connect [odb::dbNet_create $block $port]
+  }
+  [$scan_gate findITerm $pin] connect [$bterm getNet]
+}
+[$scan_gate findITerm Y] connect $scan_shift
+set scan_enable $scan_shift
+# At the tile the partitions' scan_en pins take the same net, so that a
+# partition sees scan_en only in test mode, as its own gate also ensures.
+foreach partition [insts_of_master agg_part] {
+  set pin [$partition findITerm scan_en]
+  $pin disconnect
+  $pin connect $scan_shift
+}
+
 # SCAN FLOPS
 # ASAP7 has no scan twin of DFFHQx4, which synthesis never uses here. Each
 # DFFHQN becomes the SDFH of its drive and Vt, whose QN and D keep their
 # meaning. Flops with an asynchronous reset have no twin and stay off the chains.
-set scan_enable [[$block findBTerm scan_en] getNet]
 set flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQN(x[0-9])(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> drive vt]} {

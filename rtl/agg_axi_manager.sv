@@ -3,7 +3,7 @@ module agg_axi_manager (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_async_n,           // rst_core_n pin, forces valids and readies low
-  input  logic         test_en,               // scan_en or test_mode, opens the clock gates
+  input  logic         test_en,               // test_mode, opens the clock gates
 
   // row scheduler reads (ARID 0 row pointers, 1 edges)
   input  logic         rs_ar_valid,

@@ -2,7 +2,7 @@
 module agg_gather_queue (
   input  logic               clk,
   input  logic               rst_n,              // engine reset, the flush included
-  input  logic               test_en,            // scan_en or test_mode, opens the clock gates
+  input  logic               test_en,            // test_mode, opens the clock gates
 
   // RUN
   input  logic               run_start,          // one cycle
@@ -411,19 +411,39 @@ module agg_gather_queue (
   logic        retry_go;
   logic [1:0]  macro_free;
 
+  // Both choices go round robin: the lowest-numbered candidate above the entry
+  // served last, else the lowest-numbered one. A fetch owner gets its address
+  // after at most 31 others, and a pending entry its lookup after at most 31
+  // other retries, whatever the other entries do.
+  logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] address_above;      // entries above the last one given an address
+  logic [ENTRIES-1:0] retry_above;        // entries above the last one retried
+  logic [ENTRIES-1:0] address_upper;
+  logic [ENTRIES-1:0] retry_upper;
+  logic [4:0]         address_low;
+  logic [4:0]         address_high;
+  logic [4:0]         retry_low;
+  logic [4:0]         retry_high;
+
   always_comb begin
-    address_entry = 5'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (need_address[e]) address_entry = 5'(e);
+    for (int e = 0; e < ENTRIES; e++) begin
+      pending[e] = (state[e] == PENDING);
     end
-    retry_found = 1'b0;
-    retry_entry = 5'd0;
+    address_upper = need_address & address_above;
+    retry_upper = pending & retry_above;
+    address_low = 5'd0;
+    address_high = 5'd0;
+    retry_low = 5'd0;
+    retry_high = 5'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (state[e] == PENDING) begin
-        retry_found = 1'b1;
-        retry_entry = 5'(e);
-      end
+      if (need_address[e]) address_low = 5'(e);
+      if (address_upper[e]) address_high = 5'(e);
+      if (pending[e]) retry_low = 5'(e);
+      if (retry_upper[e]) retry_high = 5'(e);
     end
+    address_entry = (|address_upper) ? address_high : address_low;
+    retry_found = |pending;
+    retry_entry = (|retry_upper) ? retry_high : retry_low;
   end
 
   // A lookup may enter a macro unless a fill owns its address register.
@@ -449,6 +469,20 @@ module agg_gather_queue (
 
   assign read_index = entry_index[read_entry];
   assign read_tag = entry_tag[read_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_above <= '1;
+      retry_above <= '1;
+    end else begin
+      if (address_load) begin
+        address_above <= ~((ENTRIES'(2) << address_entry) - ENTRIES'(1));
+      end
+      if (retry_go) begin
+        retry_above <= ~((ENTRIES'(2) << retry_entry) - ENTRIES'(1));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fill_capture) begin

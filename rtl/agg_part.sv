@@ -116,7 +116,7 @@ module agg_part #(
 
   logic test_enable;
 
-  assign test_enable = scan_en | test_mode;
+  assign test_enable = test_mode;
 
   // PORT REGISTERS
   logic         cmd_valid_q;

@@ -2,7 +2,7 @@
 module agg_partial_switch (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_en,             // scan_en or test_mode, opens the clock gates
+  input  logic              test_en,             // test_mode, opens the clock gates
 
   // from partition p (part_out port registers)
   input  logic [3:0]        part_out_valid,

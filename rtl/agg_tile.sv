@@ -72,7 +72,7 @@ module agg_tile (
     .clk_out(clk_fabric_domain)
   );
 
-  assign test_en = scan_en | test_mode;
+  assign test_en = test_mode;
 
   // RESET SYNCHRONIZERS
   logic core_rst_n;                         // core reset on clk_core

@@ -2,7 +2,7 @@
 module agg_writeback (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_en,             // scan_en or test_mode, opens the clock gates
+  input  logic              test_en,             // test_mode, opens the clock gates
 
   // run configuration
   input  logic [39:0]       cfg_out_base,
