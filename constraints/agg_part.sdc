@@ -20,12 +20,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 if {$mode eq "shift"} {
   # Shift and capture run with every clock gate open.
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$mode in {func bist}} {
   # Functional and memory test operation never raise test_mode.
   set_case_analysis 0 [get_ports test_mode]
 }
 # scan_en needs no case analysis: the scan flops' shift enable is scan_en AND
-# test_mode, so with test_mode held low here scan_en reaches no register.
+# test_mode, so with test_mode low scan_en reaches no register. The flow's own
+# mode leaves test_mode free and unclocked, so that the shift enable's tree
+# from scan_en gets its hold repair at the functional clock.
 
 # The BIST select is a register. A constant on its output would leave the
 # select's own path untimed in every mode, so func and bist both time the two
@@ -63,8 +65,8 @@ set_input_delay {*}$reference -min 0 $data_inputs
 set_output_delay {*}$reference -max $outside [all_outputs]
 set_output_delay {*}$reference -min 0 [all_outputs]
 
-# scan_en is timed in shift alone, where test_mode is high. In the flow's own
-# mode, with test_mode held low, it reaches no register.
+# The flow times scan_en from the clock edge, because shift runs at a tenth of
+# the functional clock and only that period binds the flow.
 set scan_budget [expr {$mode eq "implement" ? 0 : $outside}]
 set_input_delay {*}$reference -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$reference -min 0 [get_ports scan_en]
