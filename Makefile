@@ -173,7 +173,7 @@ build/agg_part/agg_part.lef build/agg_part/agg_part.lib &: build/agg_part/7_plac
 	$(call stage,agg_part,flow/views.tcl,8_views)
 
 # The partition's timing views take the tile's clock transition at its pin.
-$(foreach corner,slow typical fast,build/agg_part/views/agg_part_$(corner).lib): $(call sum,flow/agg_part/view_clock.tcl)
+$(foreach mode,implement shift,$(foreach corner,slow typical fast,build/agg_part/views/$(mode)/agg_part_$(corner).lib)): $(call sum,flow/agg_part/view_clock.tcl)
 
 # PIN ORDER
 # The pin-order files are generated from the RTL's port lists and committed,

@@ -30,6 +30,23 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# SHIFT MODEL
+# The flow's own mode is not one that the chip times. At the tile it holds
+# test_mode low, so scan_en reaches no register, and it makes the scan pins
+# false paths for setup. So each corner also gets a model written in shift,
+# which gives the views their scan pins. test_mode is left free there, not
+# held high, because OpenSTA passes no rising edge through an ICG cell whose
+# SE is held at 1, and every register behind a clock gate would go untimed.
+# Free, it still passes scan_en through the shift gate, and the tile's test
+# clock mux passes clk_core alone, since shift defines no clk_fabric.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "implement"}]
+if {$mode ni {implement shift}} {
+  error "views are written in implement or shift, not $mode"
+}
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 read_spef $::env(BUILD_DIR)/final.spef
 
 # A partition's clock pin takes the transition that the tile gives it at
@@ -41,15 +58,21 @@ if {[file exists $clock_file]} {
 }
 
 # VIEWS
+# Each mode's model goes to a folder of its own, and the view of the corner
+# is merged from the two.
 set views $::env(BUILD_DIR)/views
-file mkdir $views
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $views/$::env(DESIGN_NAME)_$corner.lib
+file mkdir $views/$mode
+set model $views/$mode/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $model
 
 source $::env(PROJECT_ROOT)/flow/view_limits.tcl
-limit_input_transition $views/$::env(DESIGN_NAME)_$corner.lib
-shift_input_checks $views/$::env(DESIGN_NAME)_$corner.lib [derate_shifts]
-if {$corner eq "slow"} {
+limit_input_transition $model
+shift_input_checks $model [derate_shifts]
+
+# The abstract and the pin order are written once, in the slow corner's
+# session of the flow's own mode.
+set abstract [expr {$corner eq "slow" && $mode eq "implement"}]
+if {$abstract} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
   full_obstructions $views/$::env(DESIGN_NAME).lef
 }
@@ -57,7 +80,7 @@ if {$corner eq "slow"} {
 # PIN ORDER
 # One line a signal port, edge by edge, west to east on the south and north edges and
 # south to north on the others, with the layer and the pin's centre in um.
-if {$corner eq "slow"} {
+if {$abstract} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set rows {}
