@@ -3,9 +3,9 @@ Integration notes
 
 ``agg_tile`` is one tile of the accelerator's grid: the spine logic placed flat along
 the south, with four copies of the hardened partition ``agg_part`` in a row along the
-north. Both levels are routed to GDS on the present RTL. The partition is signed off; the
-tile is not, and its open items are listed at the end. The ports and registers are described in the interface document and
-the design in the specification.
+north. Both levels are routed to GDS (release 1.2). The partition is signed off and the
+tile is not, and its open items are listed at the end. The ports and registers are
+described in the interface document and the design in the specification.
 
 Every figure quoted here from a layout stands in the table of section Figures, with the
 run that gave it. The layout will change (clock tree, power grid, chain balance), so the
@@ -29,17 +29,19 @@ AXI4 port
 * The budget at the pins is 530 ps for inputs and outputs, counted from the mean clock
   arrival at the tile's port registers.
 * Reads of different IDs may return out of order. Reads of one ID must return in
-  order. The tile has at most 32 line fetches (IDs 32 to 63), one edge stream (ID 1)
-  and one row-pointer stream (ID 0) outstanding.
+  order. The tile has at most 32 line fetches (IDs 32 to 63), at most 8 edge bursts
+  (ID 1) and one row-pointer read (ID 0) outstanding.
 * The router shares ``rst_core_n`` with the tile. A core reset abandons every AXI
   transfer in flight, so the router must be reset with it.
 
 AHB-Lite port
 -------------
 
-The AHB-Lite budget is 1.1 ns at the pins, for a distant bridge. After ``rst_fabric_n``
-rises, ``ahb_hreadyout`` stays low for up to 8 ``clk_fabric`` cycles, and the bridge
-must accept wait states in that window.
+The AHB-Lite budget is 1.1 ns at the pins, for a distant bridge. ``rst_fabric_n`` is
+the AHB-Lite bus reset, so the bridge must share it, and a transfer in progress when it
+falls is abandoned. ``ahb_hreadyout`` is low in reset, which departs from the AHB rule
+that HREADYOUT is high in reset, and stays low for up to 8 ``clk_fabric`` cycles after
+``rst_fabric_n`` rises, so the bridge must accept wait states in that window.
 
 Clocks
 ------
@@ -83,6 +85,10 @@ Scan
   19 run through the spine.
 * ``test_mode`` must be tied low in functional use. With ``test_mode`` high the whole
   tile runs on ``clk_core``, and ``scan_en`` selects shift.
+* ``scan_en`` acts only while ``test_mode`` is high, since the scan flops' shift enable
+  is ``scan_en`` AND ``test_mode`` and the clock gates' test enable is ``test_mode``
+  alone. With ``test_mode`` low, ``scan_en`` may be a test net shared with other
+  blocks and may toggle.
 * The chains shift at up to 100 MHz, with a 4 ns budget on the scan pins. A load takes
   as many cycles as the longest chain.
 
@@ -193,12 +199,11 @@ group.
 Figures
 -------
 
-The partition's figures come from run ``agg_part_route_7`` and the tile's from run
-``agg_tile_trim_1`` (the routed tile of run ``agg_tile_route_7`` after the tile's
-ECO stages), both on the present RTL. The bench figures come from the bench
-runs named. Clock figures are at SS. Timing, power and IR rest on the SRAM macros'
-typical-only models, and the tile's on the partition's timing views, so they are
-estimates.
+The figures are those of release 1.2: the partition of run ``make_signoff_1`` and the
+tile of run ``agg_tile_route_9``, read by sign-off at the release bars and by the own
+scripts. The bench figures come from the bench runs named. Clock figures are at SS.
+Timing, power and IR rest on the SRAM macros' typical-only models, and the tile's on
+the partition's timing views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -212,83 +217,75 @@ estimates.
      - 136.7 x 137.2 um
      - 587.1 x 211.7 um, spine 72 um high, channels 10 um
      - ``scripts/check_floorplan``
-   * - Signal pins
-     - 856, south edge
-     - 705 south, 132 west
-     - ``LEVEL.pins``
    * - ``clk_core`` register insertion, min / mean / max
-     - 234.9 / 278.2 / 302.7 ps
-     - spine 423.8 / 476.6 / 573.7 ps; SRAMs 458.5 to 465.0 ps
+     - 235.6 / 278.6 / 303.7 ps
+     - spine 427.9 / 467.3 / 513.0 ps
      - ``scripts/check_clocks``
-   * - Partition register mean against the spine's
+   * - Partition registers against the spine's mean
      - 
-     - +89.6, +124.4, +114.8, +103.6 ps (``u_part0`` to ``u_part3``; clock pins at
-       288.0 to 322.8 ps), latest partition register 625.5 ps
+     - +21.0 to +36.8 ps, latest partition register 529.2 ps
      - ``scripts/check_clocks``
-   * - ``clk_fabric`` register insertion, min / mean / max
-     - 
-     - 285.8 / 290.3 / 293.7 ps
+   * - Clock slew at TT
+     - 22.7 ps
+     - 43.1 ps
      - ``scripts/check_clocks``
-   * - Setup slack at SS, hold slack at FF
-     - +95.4 ps, +4.8 ps
-     - -7.7 ps, +13.1 ps (shift setup passes; scan outputs -14.4 ps outside
-       shift)
+   * - Setup slack at SS, func and bist / shift
+     - +84.7 / +2,367.6 ps
+     - +23.8 / +196.9 ps
      - sign-off ``slack``
-   * - Flat timing of both levels, setup at SS, hold at FF
+   * - Hold slack at FF, every mode
+     - +10.4 ps
+     - +0.6 ps
+     - sign-off ``slack``
+   * - Pins over the 320 ps slew limit
+     - none
+     - 14 at FF, up to 328.7 ps, on one net
+     - sign-off ``electrical``
+   * - Flat timing of both levels, every mode
      - 
-     - -89.5 ps, -26.8 ps (shift: +223.3 ps setup, -5.8 ps hold)
+     - setup +10.7 ps at SS, hold +0.6 ps at FF
      - ``scripts/flat_timing``
    * - Power on the workload, TT
-     - 31.8 mW
-     - 170.4 mW
+     - 31.9 mW
+     - 171.4 mW
      - sign-off ``power``
    * - Static IR drop, VDD / VSS
      - 0.27% / 0.25%
-     - 1.33% / 1.90%
+     - 1.34% / 1.90%
      - sign-off ``ir``
-   * - Scan chain lengths
-     - 2,527 and 2,528
-     - 2,761 and 2,762 in all 20 tile chains
+   * - Scan chains
+     - 4 chains, 10,110 flops
+     - 20 chains of 2,761 and 2,762 flops
      - ``scripts/check_floorplan``
+   * - Read data and pin registers of the 17 macros
+     - 
+     - all 17 pass on both levels' final netlists
+     - ``scripts/bist_paths``
    * - March C- on all 17 macros
      - 
      - 41,429 cycles
      - bench run ``bist``
-   * - Read data and pin registers of the 17 macros
-     - 3 macros pass
-     - 5 macros pass
-     - ``scripts/bist_paths``
    * - Sustained throughput
      - 
      - 14.26 multiply-accumulates a cycle
      - bench run ``workload``
 
-The hand-off views were built by ``make handoff`` from the final databases of both
-levels on the present RTL: the partition's of run ``agg_part_route_7``, the tile's of run
-``agg_tile_trim_1``.
+``make handoff`` has not been run on these databases. The hand-off views last built are
+those of release 1.1 (runs ``agg_part_route_7`` and ``agg_tile_trim_1``).
 
 Limitations
 -----------
 
-These stand at the tile's sign-off run (run ``agg_tile_trim_1``), each with its
-figure in the table above or in the sign-off pending list.
-
-* Timing is not met at the tile: setup at SS in the functional and BIST modes by
-  7.7 ps on two AXI-input paths (``m_axi_rvalid`` into a read-buffer clock gate's
-  enable), and one scan output outside shift (14.4 ps against this project's own 40%
-  share). Hold at FF (+13.1 ps) and setup in shift are met in every mode.
-* The routed clock tree reaches the partitions' clock pins 100 to 140 ps later than
-  its estimate, so their registers come 90 to 124 ps after the spine's mean, and the
-  spine's registers spread over 150 ps with up to 574 ps of insertion. Clock slew at TT
-  is 78.5 ps on 13 pins.
-* 10 pins are over the 320 ps slew limit at SS: three clock pins, the test clock mux's
-  inverter, an inverter with the four buffers that the trim split onto it, and one
-  repeater's input.
-* Flat timing across both levels fails: setup -89.5 ps, hold -26.8 ps, and the
-  partition budget held in 39 to 64 of 64 groups. Most of it comes from the port
-  budgets' reference, which in flat timing is a late partition register; the rest is
-  hold at the partitions' inputs, which their models understate (above).
-* The tile's ECO rebuilt placement's buffer chains on ``scan_en``, ``test_mode`` and
-  the clock gates' test enable as trees, and added 1,869 hold buffers and 623 others
-  before a new detailed route of the whole tile. Its trim stage added 525 hold buffers
-  and 252 others, and routed the tile again.
+* The tile is not signed off. Its sign-off fails only electrical, with 14 pins over the
+  320 ps slew limit at FF (up to 328.7 ps, SS and TT pass), all loads of one net in
+  the gather queue. Run ``agg_tile_route_10`` routed the tile again with that net
+  split, and sign-off's electrical and slack checks alone pass on its final databases
+  (setup +17.2 ps at SS, hold +0.6 ps at FF). Its full sign-off and the own checks
+  have not run.
+* The hand-off views are not of release 1.2 (above).
+* Release 1.2 was laid out from the RTL before two changes that the RTL now holds: the
+  gather queue's round-robin choice of fetch owner and tag retry, and the clock gates'
+  test enable from ``test_mode`` alone, with the scan flops' shift enable gated by
+  ``test_mode``.
+* ``make signoff`` from a clean checkout has not yet carried both levels through in
+  one run, since the measured stage times add up to more than six hours.

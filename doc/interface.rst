@@ -28,7 +28,9 @@ All AXI and core-side ports are on ``clk_core``. The AHB-Lite port and ``irq`` a
    * - ``clk_fabric``
      - in
      - 1
-     - Fabric clock, 500 MHz, asynchronous to ``clk_core``
+     - Fabric clock, 500 MHz, asynchronous to ``clk_core``. It may stop at any time
+       outside reset. A run goes on, and its DONE and ``irq`` appear once the clock
+       runs again
    * - ``rst_core_n``
      - in
      - 1
@@ -78,7 +80,7 @@ All AXI and core-side ports are on ``clk_core``. The AHB-Lite port and ``irq`` a
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable
+     - Scan shift enable, acting only while ``test_mode`` is high
    * - ``test_mode``
      - in
      - 1
@@ -95,14 +97,17 @@ reads of different IDs may return in any order. Every write uses ID 0, two beats
 covers one result row, with every byte strobe set.
 
 The engine holds ``rready`` low only while a feature line waits to be written into its
-bank, which lasts at most about two edge times (32 cycles), and while the edge writer's
-two-beat buffer is full. It never holds ``rready`` low waiting for another read. ``bready`` is high outside reset, except for 4 cycles of the engine flush that follows
-an error response, when no write is outstanding.
+bank, for at most 19 cycles with four lanes, 21 with two and 22 with three, and while the
+edge writer's two-beat buffer is full. It never holds ``rready`` low waiting for another
+read. ``bready`` is high outside reset, except for 4 cycles of the engine flush that
+follows an error response, when no write is outstanding.
 
-A response other than OKAY on R or B ends the run with an error. The engine stops
-issuing, takes every outstanding response, discards whatever the failed read was to
-bring, writes no further result, and then sets DONE and ERROR. Results written before
-the error stand. The cache is marked invalid.
+A response other than OKAY on R or B ends the run with an error. The engine queues no
+new request after the error response. Requests then on the bus, and at most one further
+read and one result write already queued at the port, still go out, and their responses
+are taken and discarded. Whatever the failed read was to bring is discarded, and the
+engine then sets DONE and ERROR. Results written before the error stand. The cache is
+marked invalid.
 
 Memory formats
 --------------
@@ -157,14 +162,16 @@ Rounding is to nearest, ties to even, in FP32. A BF16 input whose exponent field
 zero reads as a zero of its sign. A result below the smallest normal FP32 number after
 rounding becomes a zero of its sign, and one above the largest becomes an infinity of
 its sign. A NaN input, ``inf * 0`` and ``inf - inf`` give the NaN 0x7FC00000. The max of
-a NaN and anything is that NaN, and ``max(+0, -0)`` is +0. An exact sum of zero is +0.
+a NaN and anything is that NaN, and ``max(+0, -0)`` is +0. An exact sum of zero is +0,
+except that -0 + -0 is -0, as in IEEE 754.
 
 Registers
 ---------
 
 The registers are 32 bits wide and take only aligned 32-bit accesses. Any other size
 or a misaligned address gets an ERROR response. A write completes with no wait state and
-a read with one. Offsets not listed read as 0 and ignore writes.
+a read with one. Offsets not listed read as 0 and ignore writes. A write to an RO
+register is ignored with OKAY, and a WO register reads as 0.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +253,8 @@ a read with one. Offsets not listed read as 0 and ignore writes.
      - MACS
      - RO
      - 0
-     - Multiply-accumulates of the last run (16 for each edge), low 32 bits
+     - Multiply-accumulates of the last run (16 for each edge), low 32 bits. After a run
+       that ends with ERROR, MACS counts the products issued before the run stopped
    * - 0x048
      - BIST_CTRL
      - WO
@@ -285,11 +293,11 @@ Numbers 17 to 31 are refused (REFUSED set, nothing runs).
 Running
 -------
 
-Software writes the configuration registers, then CTRL with START. The start crosses
-to the core domain, which copies the configuration and sets BUSY. Unless KEEP_CACHE is
-written and CACHE_VALID is set, the engine first invalidates every cache tag (128
-cycles, both tag macros at once). At the end it sets DONE and clears BUSY, and ``irq`` rises if enabled. CYCLES
-then holds the run's length.
+Software writes the configuration registers, then CTRL with START. BUSY reads 1 from
+the START write on. The start crosses to the core domain, which copies the
+configuration. Unless KEEP_CACHE is written and CACHE_VALID is set, the engine first
+invalidates every cache tag (128 cycles, both tag macros at once). At the end it sets
+DONE and clears BUSY, and ``irq`` rises if enabled. CYCLES then holds the run's length.
 
 KEEP_CACHE may be set only when the feature table, ``FEAT`` and ``FEAT_STRIDE`` are the
 same as in the previous run. CACHE_VALID is set when a run ends without error and is cleared by a core reset, by BIST on a cache data or tag macro (numbers 3p, 3p + 1, 14,
@@ -298,9 +306,10 @@ as if KEEP_CACHE were 0.
 
 A run that makes any lookup ends only after its invalidation. A run that makes none
 (zero rows, or rows with no edges) can set DONE and CACHE_VALID while the 128-cycle tag
-sweep goes on; a run of zero rows ends after about 12 cycles. The
-sweep still holds off every lookup and fill of a following run, and a BIST run on a
-tag macro takes the macro from it, so no result depends on this.
+sweep goes on. A run of zero rows sets DONE about 12 ``clk_core`` cycles after the
+START write, and CYCLES reads 3. The sweep still holds off every lookup and fill of a
+following run, and a BIST run on a tag macro takes the macro from it, so no result
+depends on this.
 
 A memory BIST run is started by writing BIST_CTRL with the macro number and START. It
 runs March C- (10 operations a word) at the core clock on that one macro, then sets
@@ -317,12 +326,14 @@ Where requests meet
    * - Case
      - Outcome
    * - START while BUSY, BIST_BUSY or a start not yet taken by the core
-     - Refused: REFUSED is set, the running work goes on unchanged
+     - Refused with an OKAY response. REFUSED is set, and the running work goes on
+       unchanged
    * - BIST START while BUSY, BIST_BUSY or a start pending
-     - Refused: REFUSED is set
+     - Refused with an OKAY response. REFUSED is set
    * - Write to MODE through OUT_STRIDE while BUSY or a start is pending
      - ERROR response, register unchanged. The running work copied its
-       configuration at its start
+       configuration at its start. BIST_BUSY and a pending BIST start do not block
+       these writes
    * - Write to CTRL or BIST_CTRL while the core domain is in reset (CORE_RESET)
      - ERROR response, nothing starts
    * - Write of 1 to a W1C bit in the cycle in which the core sets it
@@ -331,8 +342,8 @@ Where requests meet
      - Each edge contributes its own product. The line is fetched at most once while
        it stays in the cache. The result does not depend on the order of fetches
    * - Two edges whose neighbors share a cache index (``u`` and ``u + 512``)
-     - Both are correct. The lines evict each other and may be fetched again, which
-       costs time only
+     - Both are correct, and the run ends. The lines evict each other and may be
+       fetched again, which costs time only
    * - A fetch returns for a line while hits on the line it replaces are queued or
        being read
      - The fill waits until every hit already issued on that index has read its four
@@ -368,30 +379,40 @@ cycles of the slower clock.
        ``m_axi_arvalid``, ``awvalid``, ``wvalid``, ``rready`` and ``bready`` go low at
        once, driven by the reset pin itself, and stay low until the core's internal
        reset ends. Outstanding AXI transfers are abandoned, which the router, sharing
-       ``rst_core_n``, also resets. The fabric registers keep their values. STATUS
-       shows CORE_RESET, and BUSY and BIST_BUSY read 0. CTRL and BIST_CTRL writes get
-       ERROR until CORE_RESET clears
+       ``rst_core_n``, also resets. The fabric registers keep their values. DONE,
+       ERROR, REFUSED, BIST_DONE, BIST_FAIL, CYCLES, MACS and BIST_CYCLES keep their
+       values too, and ``irq`` with them. STATUS shows CORE_RESET, and BUSY and
+       BIST_BUSY read 0. CTRL and BIST_CTRL writes get ERROR until CORE_RESET clears
    * - ``rst_fabric_n`` low
      - Every register of the AHB-Lite block returns to its reset value. ``irq`` and
        ``ahb_hreadyout`` go low at once and stay low until the fabric's internal reset
-       ends, so no transfer is accepted while the registers are in reset. A run or BIST
-       run in progress continues on its copied configuration; its DONE is not reported
+       ends, so no transfer is accepted while the registers are in reset. This departs
+       from the AHB rule that HREADYOUT is high in reset, so an interconnect that
+       selects the tile's HREADYOUT in that window sees wait states. A run or BIST run
+       in progress continues on its copied configuration, and its DONE is not reported
        (STATUS after the reset shows BUSY until it ends and then neither DONE nor
-       ``irq``)
+       ``irq``). CYCLES and MACS stay at 0. A START written less than 2 ``clk_core``
+       cycles before ``rst_fabric_n`` falls either runs with the configuration written
+       or is dropped. STATUS after the reset shows BUSY while such a run goes on
    * - Both low
      - Both effects
 
 An AHB-Lite transfer in the first cycle after ``rst_fabric_n`` rises is held with
 ``hreadyout`` low until the registers can take it, and then completes normally.
+``rst_fabric_n`` is the AHB-Lite bus reset, so the manager must be reset with it, and a
+transfer in progress when it falls is abandoned.
 
 Test mode
 ---------
 
 With ``test_mode`` high, the fabric domain is clocked by ``clk_core``, so both domains
-shift on one clock, and ``scan_en`` selects shift. There are 20 chains, ``scan_in[k]``
-to ``scan_out[k]``. Chains 0 to 15 run through the partitions (chain ``4p + i`` is
-chain ``i`` of ``u_partp``) and chains 16 to 19 through the spine. Chain lengths are
-given in the specification. ``test_mode`` must be 0 in functional use.
+shift on one clock, and ``scan_en`` selects shift. ``scan_en`` acts only while
+``test_mode`` is high. The clock gates' test enable is ``test_mode`` alone, and the scan
+flops shift on ``scan_en`` AND ``test_mode``, so with ``test_mode`` low ``scan_en`` has
+no effect. There are 20 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 run
+through the partitions (chain ``4p + i`` is chain ``i`` of ``u_partp``) and chains 16 to
+19 through the spine. Chain lengths are given in the specification. ``test_mode`` must
+be 0 in functional use.
 
 A scan output carries data only in shift, that is with ``test_mode`` high. Each
 ``scan_out[k]`` is driven, through buffers, by the last flop of chain ``k``, an

@@ -164,10 +164,11 @@ before writing its RTL (section Protocol models). Its rules are these.
   and every hit already issued on that index has read its fourth word. Meanwhile no
   unpinned hit on that index starts, and those left become misses at the commit. With
   four lanes the fill waits at most 18 cycles (its first beat is held on R for 19),
-  which an assertion in the gather queue checks. With fewer lanes, a list that the
-  fill waits for takes the lane ahead of the lane's other list, and two such lists on
-  one lane take turns, so the wait is at most about two edge times. Pinned heads must
-  stay free to issue, or the fill and the head wait for each other.
+  which an assertion in the gather queue checks. With fewer lanes, the list that the
+  fill waits for in a partition takes its lane ahead of the lane's other list, which
+  may have taken the lane just before the pins, so the fill waits at most 20 cycles
+  with two lanes and 21 with three. Pinned heads must stay free to issue, or the fill
+  and the head wait for each other.
 * The fill's R beat stays on R until its second half has been written into the bank.
   There is no separate fill buffer. Edge beats and other fills wait behind it, which
   the message model allows because the wait never depends on R.
@@ -188,8 +189,18 @@ before writing its RTL (section Protocol models). Its rules are these.
 * A miss looks its line up again after a fill of its tag macro completes. A lookup that
   matches a fetch in flight joins it, and one that matches in the fetch's completion
   cycle counts as a hit.
-* The fetch address ``FEAT + u * FEAT_STRIDE`` is formed two bits of ``u`` a cycle, so
-  the queue starts at most one fetch every 18 cycles. Hits are not limited by this.
+* The fetch address ``FEAT + u * FEAT_STRIDE`` is formed two bits of ``u`` a cycle. It
+  takes 18 cycles, and the next one starts in the cycle after the AXI manager takes
+  it, so the queue requests at most one fetch every 19 cycles. Hits are not limited by
+  this.
+* The queue chooses both the fetch owner that gets the next line address and the
+  pending entry that gets the next tag retry round robin, taking the lowest-numbered
+  candidate above the entry served last, or else the lowest-numbered one. So a fetch
+  owner gets its address after at most 31 other addresses (each takes 18 cycles to
+  form, plus any wait on ARREADY), and a pending entry its retry after at most 31
+  other retries, whatever the other entries do. With a fixed lowest-first choice,
+  misses whose lines evict each other on one index could keep the higher entries from
+  ever getting an address.
 
 Edge lists
 ----------
@@ -294,6 +305,9 @@ Sustained throughput
 The bench run ``workload`` (512 rows of 16 to 64 edges over the 512 cached lines, the
 keep-cache run, measured from the start write to ``irq``) gives 14.26 multiply-accumulates
 a cycle (run ``agg_tile_throughput``), and 14.22 to 14.35 with the bench's seeds 2 to 6.
+It is measured with the bench's memory giving each read a latency of 24 to 40
+``clk_core`` cycles from its AR, returning reads in order and holding every ready high,
+since the hit-only run still reads row pointers and edges.
 Every lane cycle of that run is accounted for in the run's record. The products a cycle
 that are lost go mostly to the edge path, where the writer shares the two edge-list
 macros with the reads:
@@ -318,6 +332,12 @@ Four parts of the design serve this figure: the read-ahead of row pointers, the 
 of the partition with the most free list words, the issue register of each list, and
 the close folded into the last word of an edge.
 
+Rows follow each other at most one every 18 ``clk_core`` cycles, whatever their degree,
+because the write-back takes at least 9 cycles to read each of a row's two result beats
+from its macro. The result writes into that macro delay those reads, and runs of 512
+rows of 0, 1 or 4 edges at the workload's latency took 25.4 to 26.3 cycles a row, so a
+graph of short rows runs well below 14 multiply-accumulates a cycle.
+
 Clocks, resets and test
 -----------------------
 
@@ -339,8 +359,11 @@ Clocks, resets and test
   on the reset less the 1.1 ns output budget), which no cell meets.
 * The core copies the run configuration at its synchronized start, so a fabric reset
   alone does not disturb a run.
-* In ``test_mode``, ``agg_clock_mux`` clocks the fabric domain from ``clk_core``, and
-  clock gates take ``scan_en`` on their test enable.
+* In ``test_mode``, ``agg_clock_mux`` clocks the fabric domain from ``clk_core``. The
+  clock gates' test enable is ``test_mode`` alone. The scan stage gives each level one
+  gate for the scan flops' shift enable, ``scan_en`` AND ``test_mode``, and at the tile
+  the partitions' ``scan_en`` pins take that same signal, so with ``test_mode`` low
+  ``scan_en`` changes no state.
 * There are 20 chains. Chain ``4k + i`` runs through a segment of 199 spine flops and
   then chain ``i`` of ``u_partk``, and chains 16 to 19 run through the rest of the
   spine. The segments bring all 20 to about 2,719 flops, so the tile's chains are
@@ -436,14 +459,14 @@ Wire sets the delays. On the global route's guides a stage of the partition
 branch takes 28 to 31 ps in its BUFx16f and 9 to 28 ps in its wire at SS.
 The arrivals at SS of the present tree (run agg_tile_cts_4, trial 6) are:
 
-========================================  =====================  ==============
+=========================================  =====================  ===================
 Point                                      Tree stage's estimate  Global route
-========================================  =====================  ==============
+=========================================  =====================  ===================
 spine registers                            445.5 to 510.5 ps      449.9 to 555.5 ps
 spine registers' mean                      477.1 ps               489.8 ps
 SRAM clock pins                            not read               485.3 to 498.9 ps
 partition clock pins                       200.8 to 202.7 ps      220.7 to 222.2 ps
-========================================  =====================  ==============
+=========================================  =====================  ===================
 
 The partitions set the spine's mean. The shortest wire from the port to the
 outer partition pins is 316 um, and the partition branch reaches its pins in
