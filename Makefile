@@ -213,11 +213,18 @@ check-floorplan: build/agg_part/flow_checks.ok
 # share the other half. Each part's output is printed whole when it ends.
 HALF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
-.PHONY: $(addprefix ci-,$(LEVELS)) ci-flow
+.PHONY: $(addprefix ci-,$(LEVELS)) ci-flow budget-check
 $(addprefix ci-,$(LEVELS)): ci-%:
 	signoff run signoff/$*.toml --only $(ONLY) --out build/ci/$* -j $(HALF_CORES)
 
+# The committed budget must be what its generator writes now.
+budget-check:
+	mkdir -p build
+	scripts/part_budget -out build/agg_part_budget.sdc
+	diff -u constraints/agg_part_budget.sdc build/agg_part_budget.sdc
+
 ci-flow:
+	$(MAKE) budget-check
 	$(MAKE) ci-agg_part
 	$(MAKE) agg_part-place NUM_CORES=$(HALF_CORES)
 	$(MAKE) agg_part-early agg_tile-early NUM_CORES=$(HALF_CORES)
@@ -265,7 +272,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 handoff_files = build/$(1)/final.gds build/$(1)/final.v $(call view_files,$(1)) build/$(1)/views/$(1).pins \
   build/$(1)/views/$(1)_supply.v $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).spef) \
   $(foreach mode,$(MODES),build/$(1)/views/$(1)_$(mode).sdc) \
-  $(wildcard flow/$(1)/pin_order_*.txt constraints/$(1)_budget.sdc)
+  $(wildcard flow/$(1)/pin_order_*.txt) $(if $(filter agg_part,$(1)),build/agg_part/views/agg_part_budget.sdc)
+
+# The handed-off budget is written by its generator, with the reference pin
+# that the func constraints resolved on the final layout in place of
+# sign-off's own procedure.
+build/agg_part/views/agg_part_budget.sdc: build/agg_part/views/agg_part_func.sdc $(call sum,scripts/part_budget rtl/agg_part.sv)
+	scripts/part_budget -resolve $< -out $@
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	rm -rf build/handoff

@@ -8,13 +8,13 @@ set_max_transition 320 [get_ports {rst_core_n}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in[*]}]
 set_max_transition 320 [get_ports {scan_en scan_in[*]}]
 set_load 4 [get_ports {scan_out[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {cmd_valid cmd_read cmd_index[*] cmd_word[*] cmd_dest[*] cmd_weight[*] cmd_slot[*] cmd_ctx}]
-set_max_transition 320 [get_ports {cmd_valid cmd_read cmd_index[*] cmd_word[*] cmd_dest[*] cmd_weight[*] cmd_slot[*] cmd_ctx}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {cmd_valid cmd_read cmd_index[*] cmd_word[*] cmd_dest[*] cmd_weight[*] cmd_slot[*] cmd_ctx cmd_close}]
+set_max_transition 320 [get_ports {cmd_valid cmd_read cmd_index[*] cmd_word[*] cmd_dest[*] cmd_weight[*] cmd_slot[*] cmd_ctx cmd_close}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {fill_valid fill_index[*] fill_half fill_data[*]}]
 set_max_transition 320 [get_ports {fill_valid fill_index[*] fill_half fill_data[*]}]
-set_load 4 [get_ports {xbar_out_valid xbar_out_read xbar_out_data[*] xbar_out_dest[*] xbar_out_weight[*] xbar_out_slot[*] xbar_out_ctx xbar_out_word[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {xbar_in_valid xbar_in_read xbar_in_data[*] xbar_in_bank[*] xbar_in_weight[*] xbar_in_slot[*] xbar_in_ctx xbar_in_word[*]}]
-set_max_transition 320 [get_ports {xbar_in_valid xbar_in_read xbar_in_data[*] xbar_in_bank[*] xbar_in_weight[*] xbar_in_slot[*] xbar_in_ctx xbar_in_word[*]}]
+set_load 4 [get_ports {xbar_out_valid xbar_out_read xbar_out_data[*] xbar_out_dest[*] xbar_out_weight[*] xbar_out_slot[*] xbar_out_ctx xbar_out_close xbar_out_word[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {xbar_in_valid xbar_in_read xbar_in_data[*] xbar_in_bank[*] xbar_in_weight[*] xbar_in_slot[*] xbar_in_ctx xbar_in_close xbar_in_word[*]}]
+set_max_transition 320 [get_ports {xbar_in_valid xbar_in_read xbar_in_data[*] xbar_in_bank[*] xbar_in_weight[*] xbar_in_slot[*] xbar_in_ctx xbar_in_close xbar_in_word[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {row_valid row_slot[*] row_chunk[*] row_home row_home_part[*] row_home_slot[*] row_mode[*] row_degree[*] row_index[*]}]
 set_max_transition 320 [get_ports {row_valid row_slot[*] row_chunk[*] row_home row_home_part[*] row_home_slot[*] row_mode[*] row_degree[*] row_index[*]}]
 set_load 4 [get_ports {row_ctx_free[*] row_ctx_free_id[*] row_free_valid row_free_part[*] row_free_slot[*]}]
@@ -50,20 +50,20 @@ set_output_delay {*}$budget_reference -max $budget_outside [get_ports {scan_out[
 set_output_delay {*}$budget_reference -min 0 [get_ports {scan_out[*]}]
 
 # CACHE BANK COMMAND (INPUTS)
-set_input_delay {*}$budget_reference -max $budget_outside [get_ports {cmd_valid cmd_read cmd_index[*] cmd_word[*] cmd_dest[*] cmd_weight[*] cmd_slot[*] cmd_ctx}]
-set_input_delay {*}$budget_reference -min 0 [get_ports {cmd_valid cmd_read cmd_index[*] cmd_word[*] cmd_dest[*] cmd_weight[*] cmd_slot[*] cmd_ctx}]
+set_input_delay {*}$budget_reference -max $budget_outside [get_ports {cmd_valid cmd_read cmd_index[*] cmd_word[*] cmd_dest[*] cmd_weight[*] cmd_slot[*] cmd_ctx cmd_close}]
+set_input_delay {*}$budget_reference -min 0 [get_ports {cmd_valid cmd_read cmd_index[*] cmd_word[*] cmd_dest[*] cmd_weight[*] cmd_slot[*] cmd_ctx cmd_close}]
 
 # LINE FILL (INPUTS)
 set_input_delay {*}$budget_reference -max $budget_outside [get_ports {fill_valid fill_index[*] fill_half fill_data[*]}]
 set_input_delay {*}$budget_reference -min 0 [get_ports {fill_valid fill_index[*] fill_half fill_data[*]}]
 
 # WORD TO THE CROSSBAR (OUTPUTS)
-set_output_delay {*}$budget_reference -max $budget_outside [get_ports {xbar_out_valid xbar_out_read xbar_out_data[*] xbar_out_dest[*] xbar_out_weight[*] xbar_out_slot[*] xbar_out_ctx xbar_out_word[*]}]
-set_output_delay {*}$budget_reference -min 0 [get_ports {xbar_out_valid xbar_out_read xbar_out_data[*] xbar_out_dest[*] xbar_out_weight[*] xbar_out_slot[*] xbar_out_ctx xbar_out_word[*]}]
+set_output_delay {*}$budget_reference -max $budget_outside [get_ports {xbar_out_valid xbar_out_read xbar_out_data[*] xbar_out_dest[*] xbar_out_weight[*] xbar_out_slot[*] xbar_out_ctx xbar_out_close xbar_out_word[*]}]
+set_output_delay {*}$budget_reference -min 0 [get_ports {xbar_out_valid xbar_out_read xbar_out_data[*] xbar_out_dest[*] xbar_out_weight[*] xbar_out_slot[*] xbar_out_ctx xbar_out_close xbar_out_word[*]}]
 
 # WORD FROM THE CROSSBAR (INPUTS)
-set_input_delay {*}$budget_reference -max $budget_outside [get_ports {xbar_in_valid xbar_in_read xbar_in_data[*] xbar_in_bank[*] xbar_in_weight[*] xbar_in_slot[*] xbar_in_ctx xbar_in_word[*]}]
-set_input_delay {*}$budget_reference -min 0 [get_ports {xbar_in_valid xbar_in_read xbar_in_data[*] xbar_in_bank[*] xbar_in_weight[*] xbar_in_slot[*] xbar_in_ctx xbar_in_word[*]}]
+set_input_delay {*}$budget_reference -max $budget_outside [get_ports {xbar_in_valid xbar_in_read xbar_in_data[*] xbar_in_bank[*] xbar_in_weight[*] xbar_in_slot[*] xbar_in_ctx xbar_in_close xbar_in_word[*]}]
+set_input_delay {*}$budget_reference -min 0 [get_ports {xbar_in_valid xbar_in_read xbar_in_data[*] xbar_in_bank[*] xbar_in_weight[*] xbar_in_slot[*] xbar_in_ctx xbar_in_close xbar_in_word[*]}]
 
 # CHUNK DESCRIPTOR (INPUTS)
 set_input_delay {*}$budget_reference -max $budget_outside [get_ports {row_valid row_slot[*] row_chunk[*] row_home row_home_part[*] row_home_slot[*] row_mode[*] row_degree[*] row_index[*]}]

@@ -185,7 +185,8 @@ at FF (run ``agg_tile_route_9``):
      - Pin order of each edge as planned from the RTL's port lists, committed
    * - ``agg_part_budget.sdc``
      - 
-     - The partition's port budget by port group, committed
+     - The partition's port budget by port group, written by its generator with the
+       reference pin of ``agg_part_func.sdc``
 
 Partition port budget
 ---------------------
