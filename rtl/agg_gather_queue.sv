@@ -413,9 +413,13 @@ module agg_gather_queue (
 
   // Both choices go round robin: the lowest-numbered candidate above the entry
   // served last, else the lowest-numbered one. A fetch owner gets its address
-  // after at most 31 others, and a pending entry its lookup after at most 31
-  // other retries, whatever the other entries do.
+  // after at most 31 others. Pending list heads are retried ahead of other
+  // entries, since after a fill the first miss on an index owns the next fetch
+  // there, and second entries that won it in turn kept the heads behind them
+  // waiting for ever. A pending head gets its lookup after at most 15 others.
   logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] pending_head;
+  logic [ENTRIES-1:0] retry_candidates;
   logic [ENTRIES-1:0] address_above;      // entries above the last one given an address
   logic [ENTRIES-1:0] retry_above;        // entries above the last one retried
   logic [ENTRIES-1:0] address_upper;
@@ -428,9 +432,11 @@ module agg_gather_queue (
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       pending[e] = (state[e] == PENDING);
+      pending_head[e] = pending[e] & (e[0] == head[e[4:1]]);
     end
+    retry_candidates = (|pending_head) ? pending_head : pending;
     address_upper = need_address & address_above;
-    retry_upper = pending & retry_above;
+    retry_upper = retry_candidates & retry_above;
     address_low = 5'd0;
     address_high = 5'd0;
     retry_low = 5'd0;
@@ -438,7 +444,7 @@ module agg_gather_queue (
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (need_address[e]) address_low = 5'(e);
       if (address_upper[e]) address_high = 5'(e);
-      if (pending[e]) retry_low = 5'(e);
+      if (retry_candidates[e]) retry_low = 5'(e);
       if (retry_upper[e]) retry_high = 5'(e);
     end
     address_entry = (|address_upper) ? address_high : address_low;
