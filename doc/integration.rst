@@ -285,7 +285,7 @@ Limitations
   have not run.
 * The hand-off views are not of release 1.2 (above).
 * Release 1.2 was laid out from the RTL before two changes that the RTL now holds: the
-  gather queue's round-robin choice of fetch owner and tag retry, and the clock gates'
+  gather queue's choice of fetch owner and tag retry, and the clock gates'
   test enable from ``test_mode`` alone, with the scan flops' shift enable gated by
   ``test_mode``.
 * ``make signoff`` from a clean checkout has not yet carried both levels through in

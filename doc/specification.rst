@@ -193,14 +193,20 @@ before writing its RTL (section Protocol models). Its rules are these.
   takes 18 cycles, and the next one starts in the cycle after the AXI manager takes
   it, so the queue requests at most one fetch every 19 cycles. Hits are not limited by
   this.
-* The queue chooses both the fetch owner that gets the next line address and the
-  pending entry that gets the next tag retry round robin, taking the lowest-numbered
-  candidate above the entry served last, or else the lowest-numbered one. So a fetch
-  owner gets its address after at most 31 other addresses (each takes 18 cycles to
-  form, plus any wait on ARREADY), and a pending entry its retry after at most 31
-  other retries, whatever the other entries do. With a fixed lowest-first choice,
-  misses whose lines evict each other on one index could keep the higher entries from
-  ever getting an address.
+* The queue chooses the fetch owner that gets the next line address round robin,
+  taking the lowest-numbered candidate above the entry served last, or else the
+  lowest-numbered one. So a fetch owner gets its address after at most 31 other
+  addresses (each takes 18 cycles to form, plus any wait on ARREADY), whatever the
+  other entries do.
+* Tag retries go to pending list heads first, round robin among them, and to other
+  pending entries only when no head is pending, round robin among those. A pending
+  head gets its lookup after at most 15 other retries. After a fill, the first miss
+  on an index becomes the owner of its next fetch, so the heads must come first: a
+  second entry that won that race in turn with another list's second entry would
+  keep the heads waiting on that index for ever.
+* Together these make every run end when lines on one index evict each other. The
+  list heads issue in turn, since a head that hits when a fill of its index arrives
+  is pinned, and a head that misses owns or joins the next fetch of its line.
 
 Edge lists
 ----------
