@@ -84,7 +84,7 @@ driver = "BUFx4_ASAP7_75t_R"
 hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every spine flop for its scan twin after synthesis and stitches by location a segment of spine flops ahead of each partition chain, and chains 16 to 19 through the rest; so each partition's scan_in pins are driven from the end of its segment in the layout and from the tile's scan_in ports in the RTL. They are the partitions' scan data inputs, which a partition selects only while scan_en is 1, so with scan_en held at 0 they are held too; scripts/scan_shift shifts every chain through the segments and partitions"
+reason = "the flow swaps every spine flop for its scan twin after synthesis and stitches by location a segment of spine flops ahead of each partition chain, and chains 16 to 19 through the rest; so each partition's scan_in pins are driven from the end of its segment in the layout and from the tile's scan_in ports in the RTL. They are the partitions' scan data inputs, which a partition selects only while its scan_en pin is 1. The flow drives the partitions' scan_en pins, like the spine's scan flops, from scan_en AND test_mode, so with scan_en held at 0 they are held too; scripts/scan_shift shifts every chain through the segments and partitions"
 
 # FIXED PORTS
 # The interface specification (section AXI4 manager) fixes these fields:
