@@ -84,7 +84,9 @@
       "+test=bist",
       "+test=bist_fault +mem_fault=u_part1",
       "+test=bist_cache",
-      "+test=random"
+      "+test=random",
+      "+test=evictions",
+      "+test=scan_en"
     ]
   },
   "spec": "doc/specification.rst",

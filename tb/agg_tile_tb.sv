@@ -57,6 +57,7 @@ module agg_tile_tb;
   logic   clk_core = 0;
   logic   clk_fabric = 0;
   logic   test_mode = 0;
+  logic   scan_en = 0;
   logic   ahb_clock;
   logic   rst_core_n = 1;
   logic   rst_fabric_n = 1;
@@ -166,7 +167,7 @@ module agg_tile_tb;
     .irq            (irq),
     .scan_in        (20'h0),
     .scan_out       (scan_out),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .test_mode      (test_mode)
   );
 
@@ -488,8 +489,12 @@ module agg_tile_tb;
     start_time = $realtime;
   endtask
 
+  int run_limit = 0;   // cycle bound of every run, 0 for the default
+
   function automatic int job_timeout(int job);
     int longest = 0;
+    if (run_limit > 0)
+      return run_limit;
     for (int index = 0; index < param_key.size(); index++)
       if (param_key[index] == PARAM_DELAY && param_job[index] == job && param_c[index] > longest)
         longest = param_c[index];
@@ -1386,6 +1391,60 @@ module agg_tile_tb;
     end
   endtask
 
+  // EVICTIONS
+  // Sixteen lines on two indices of every bank evict each other, and the
+  // subordinate answers every read 7 cycles after its AR handshake, oldest
+  // first, with B 2 cycles after the last W beat. Every fetch owner must still
+  // get its address, so the run ends. It takes about 1,800 cycles, 7 an edge,
+  // and the bound allows 16 an edge.
+  localparam int EVICTION_LIMIT = 4096;
+
+  task automatic test_evictions();
+    longint cycles;
+    int latency = 7;
+    int fetches;
+    load_case("evictions");
+    void'($value$plusargs("axi_latency=%d", latency));
+
+    // The model's latencies count to the edge that raises rvalid or bvalid,
+    // one before the handshake.
+    u_memory.set_timing(latency - 1, latency - 1, 100, 100, 0, 0);
+    u_memory.write_latency_min = 1;
+    u_memory.write_latency_max = 1;
+    run_limit = EVICTION_LIMIT;
+    fetches = u_memory.fetch_count;
+    run_job(0, 0, cycles);
+    $display("evictions: %0d cycles with reads answered after %0d, %0d line fetches for 16 lines",
+             cycles, latency, u_memory.fetch_count - fetches);
+  endtask
+
+  // SCAN ENABLE IN FUNCTIONAL USE
+  // scan_en may rise while test_mode is low, since another block's test can
+  // drive the shared net. It must change nothing.
+  task automatic test_scan_en();
+    longint cycles;
+    int writes;
+    int written;
+    load_case("scan_en");
+    u_memory.set_timing(30, 60, 100, 100, 1, 0);
+    program_job(0);
+    prepare_output(0);
+    writes = u_memory.b_count;
+    start_job(0, 0);
+    core_cycles(300);
+    #0.1;
+    written = u_memory.b_count - writes;
+    if (irq || written >= job_rows[0])
+      fail("the run ended before scan_en rose");
+    scan_en = 1;
+    @(posedge clk_core);
+    #0.1;
+    scan_en = 0;
+    post(COMMAND_FINISH, 0, 0, 0, 0, cycles);
+    check(0);
+    $display("scan_en: high for one cycle after %0d rows of %0d, run of %0d cycles", written, job_rows[0], cycles);
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us = 600.0;
@@ -1421,6 +1480,8 @@ module agg_tile_tb;
       "bist_fault": test_bist(1);
       "bist_cache": test_bist_cache();
       "random": test_random();
+      "evictions": test_evictions();
+      "scan_en": test_scan_en();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += u_axi_checker.errors + u_ahb_checker.errors + u_ahb.errors;

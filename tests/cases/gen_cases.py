@@ -499,10 +499,38 @@ def case_random():
     return case
 
 
+def case_evictions():
+    # sixteen lines on indices 5 and 6 of every bank, tags 0 and 1, which evict each other
+    rng = random.Random(10)
+    case = CaseFile("evictions", 10)
+    rows = [
+        "26 537 539 535 532 20 27 535 534 535 24 24 536 533 26 24 538 533 536 20 20 533 27 532 22 26 539 21 534 22 537 533"
+        " 24 20 535 21 536 27 24 532 535 21 535 20 532 537 27 536 20 535 538 23 539 27 537 24 537 27 533 536 25 534 535 24",
+        "21 539 536 538 20 533 20 536 20 22 23 539 24 20 537 24 533 537 23 535 534 534 539 537 537 27 26 532 537 25 26 23"
+        " 23 26 537 536 535 27 535 21 26 532 535 536 27 532 23 537 537 532 539 539 23 533 536 537 25 538 27 20 24 536 537 22",
+        "20 536 532 537 538 533 532 24 24 24 536 24 537 534 533 25 23 537 22 532 21 532 25 23 24 532 535 26 536 26 24 532"
+        " 20 25 24 534 537 21 22 537 538 21 533 532 25 21 20 26 25 21 533 24 25 26 535 536 535 534 537 21 27 24 23 536",
+        "23 538 536 26 532 27 26 532 27 20 532 538 532 24 23 25 535 21 538 26 20 533 27 537 533 537 27 533 535 534 532 537"
+        " 539 536 533 534 25 537 535 25 23 534 532 534 20 534 20 536 539 539 22 532 538 537 26 535 26 539 532 26 536 27 532 24",
+    ]
+    rows = [[(int(node), typical_bf16(rng)) for node in row.split()] for row in rows]
+    graph = Graph(rng, rows, {}, edge_offset=0)
+    case.job(graph, MODE_SUM, case.place_graph(graph, 32))
+    return case
+
+
+def case_scan_en():
+    rng = random.Random(11)
+    case = CaseFile("scan_en", 11)
+    graph = Graph(rng, random_rows(rng, 8, (4, 10), range(100)), {})
+    case.job(graph, MODE_SUM, case.place_graph(graph, 64))
+    return case
+
+
 def main():
     total = 0
     for build in (case_workload, case_misses, case_split, case_modes, case_axi, case_resets,
-                  case_bist, case_bist_cache, case_random):
+                  case_bist, case_bist_cache, case_random, case_evictions, case_scan_en):
         path = build().write()
         size = os.path.getsize(path)
         total += size
