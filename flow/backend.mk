@@ -54,7 +54,8 @@ $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
 scan_pins = 'scan_in*' scan_en 'scan_out*'
 view_exempt_agg_part = 'test_mode=held by case analysis in every mode' 'VDD=supply' 'VSS=supply'
 view_exempt_agg_tile = $(view_exempt_agg_part) \
-  'rst_*_n=asynchronous reset with no hold relation in any mode'
+  'rst_*_n=asynchronous reset with no hold relation in any mode' \
+  'ahb_htrans[0]=read by no logic' 'm_axi_bid*=read by no logic'
 define views
 build/$(1)/views/implement/$(1)_%.lib: build/$(1)/final.odb $(call settings,$(1)) $(call sum,flow/abstract.tcl flow/view_limits.tcl)
 	$$(call stage,$(1),flow/abstract.tcl,12_views_$$*) VIEW_CORNER=$$* SIGNOFF_MODE=implement
