@@ -120,6 +120,7 @@ build/%/flow_checks.ok: build/%/7_place.odb $(call sum,flow/checks.tcl)
 	touch $@
 
 include flow/backend.mk
+include flow/views.mk
 
 # The tile builds its tree with a script of its own, which gives the
 # partitions a trunk balanced to the spine's registers.
