@@ -26,8 +26,8 @@ if {$mode eq "shift"} {
 }
 # scan_en needs no case analysis: the scan flops' shift enable is scan_en AND
 # test_mode, so with test_mode low scan_en reaches no register. The flow's own
-# mode leaves test_mode free and unclocked, so that the shift enable's tree
-# from scan_en gets its hold repair at the functional clock.
+# mode leaves test_mode free, so that the shift enable's tree from scan_en gets
+# its hold repair at the functional clock.
 
 # The BIST select is a register. A constant on its output would leave the
 # select's own path untimed in every mode, so func and bist both time the two
@@ -70,3 +70,10 @@ set_output_delay {*}$reference -min 0 [all_outputs]
 set scan_budget [expr {$mode eq "implement" ? 0 : $outside}]
 set_input_delay {*}$reference -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$reference -min 0 [get_ports scan_en]
+
+# In the flow's own mode test_mode is free, and it is timed from the clock
+# edge like scan_en, so that the clock gates' test enables are constrained.
+if {$mode eq "implement"} {
+  set_input_delay {*}$reference -max 0 [get_ports test_mode]
+  set_input_delay {*}$reference -min 0 [get_ports test_mode]
+}
