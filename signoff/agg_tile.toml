@@ -69,6 +69,15 @@ modes = ["shift"]
 output_ns = [0.0, 1.1]
 load_ff = 8
 
+# Outside shift scan_en reaches no register, since the scan flops' shift
+# enable is scan_en AND test_mode, and the SDC keeps its shift budget of 40%
+# of the period from the clock reference.
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4704]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
