@@ -268,7 +268,7 @@ the partition's timing views, so they are estimates.
      - bench run ``bist``
    * - Sustained throughput
      - 
-     - 14.26 multiply-accumulates a cycle
+     - 14.26 multiply-accumulates a cycle (14.11 on the present RTL)
      - bench run ``workload``
 
 ``make handoff`` has not been run on these databases. The hand-off views last built are

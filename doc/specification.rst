@@ -309,8 +309,11 @@ Sustained throughput
 --------------------
 
 The bench run ``workload`` (512 rows of 16 to 64 edges over the 512 cached lines, the
-keep-cache run, measured from the start write to ``irq``) gives 14.26 multiply-accumulates
-a cycle (run ``agg_tile_throughput``), and 14.22 to 14.35 with the bench's seeds 2 to 6.
+keep-cache run, measured from the start write to ``irq``) gives 14.11 multiply-accumulates
+a cycle, and 14.21 to 14.28 with the bench's seeds 2 to 6. The lane-cycle account
+below is of run ``agg_tile_throughput`` (14.26), before the gather queue's round-robin
+choices. The measured run fetches no line, so those choices reach it only through the
+cold run before it, which now ends at cycle 30,951 instead of 31,303.
 It is measured with the bench's memory giving each read a latency of 24 to 40
 ``clk_core`` cycles from its AR, returning reads in order and holding every ready high,
 since the hit-only run still reads row pointers and edges.

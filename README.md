@@ -27,14 +27,36 @@ SS, hold +0.6 ps at FF) and passes clocks, drc, lvs, routing, ir and equiv;
 `check_clocks`, `check_floorplan`, `scan_shift`, `bist_paths`, `xcheck.sh` and
 `flat_timing` pass on both levels' final databases.
 
-Since release 1.2 the global route's last step splits wide nets whose far loads the
-wire slows, which is what left that net over the limit (`runs/agg_tile_route_10.rst`).
-Run `agg_tile_route_10` routed the tile again with it: detailed route clean, and on
-the ECO's extraction no pin over the slew limit in any scene, setup +17.2 ps at SS
-and hold +0.6 ps at FF. A run of sign-off's electrical and slack checks
-alone on its final databases passed both (19 and 63 items; sign-off 1.6d, commit
-68cecba). Its full sign-off at the release bars and the own checks have not run, so
-there is no release from it yet.
+Since release 1.2 the RTL has changed in two ways that change both levels'
+netlists, so release 1.2's layouts are of an earlier RTL:
+- The gather queue gives fetch owners their line addresses round robin and
+  retries pending list heads first. With lowest-first choices, lines on one cache
+  index that evicted each other could fetch for ever and the run never ended
+  (bench run `evictions`, from a fixed read latency of 7 cycles).
+- `scan_en` acts only while `test_mode` is high. The clock gates' test enable
+  is `test_mode` alone, and the scan stage adds one AND cell at each level, so
+  that the scan flops' SE (and, at the tile, the partitions' `scan_en` pins) is
+  `scan_en` AND `test_mode` (bench run `scan_en`, and a stretch of
+  `scripts/scan_shift` with `test_mode` low and `scan_en` high).
+
+The timing views now take their scan pins from a model written in shift
+(`scripts/merge_views`, checked by `scripts/view_arcs`), and the partition's
+port budget is regenerated, checked against its generator in CI and handed off
+with its reference pin resolved.
+
+Both levels are being laid out again on these changes. The partition (run
+`agg_part_route_9`, `runs/agg_part_route_9.rst`) reads SIGNOFF FAIL with 28
+checks passed, failing only `record`: the SDC's exception count fell from 3 to 2
+with the scan_en change. Its figures were renewed and a full run since has not
+run. Its own checks pass. The tile (run `agg_tile_route_11`,
+`runs/agg_tile_route_11.rst`) has its tree (setup +15.5 ps at SS, hold +9.3 ps
+at FF) and was in its global route when this was committed, so its routing,
+sign-off and own checks have not run.
+
+Between release 1.2 and these changes, run `agg_tile_route_10` routed release
+1.2's tile again with the global route's split of wide nets
+(`runs/agg_tile_route_10.rst`), and sign-off's electrical and slack checks alone
+passed on it. That layout is of the earlier RTL and was not carried further.
 
 Since release 1.1 the RTL, constraints and flow have changed so that each level routes
 once (the read buffer's clock gates enabled from registers,
@@ -51,7 +73,10 @@ up to more than six hours (`runs/make_signoff_1.rst`, `runs/agg_tile_route_10.rs
 
 ## Targets and results
 
-Measured figures are of the run that the source names: release 1.2 is run
+The partition's rows come from run `agg_part_route_9` on the present RTL where it
+has measured them; the tile's rows are of release 1.2, whose layout is of the RTL
+before the gather queue's and scan enable's changes. Measured figures are of the
+run that the source names: release 1.2 is run
 `make_signoff_1`'s partition and run `agg_tile_route_9`'s tile (sign-off at the release
 bars and the own scripts in a clean clone of commit 7b05f10); release 1.1's are runs
 `agg_part_route_7` and `agg_tile_trim_1` (flow commit b457283); run `agg_tile_route_7`
@@ -59,25 +84,25 @@ is the tile of release 1.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks passed (release 1.2; also release 1.1) | release 1.2 (run `make_signoff_1`) |
+| Partition sign-off | SIGNOFF PASS | Present RTL: SIGNOFF FAIL, 28 checks passed, `record` failed on the exception count (3 to 2), since renewed. Release 1.2: SIGNOFF PASS at the release bars, 29 checks passed | run `agg_part_route_9` (commit f6c3a1a); release 1.2 (run `make_signoff_1`) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL at the release bars, not signed off: 29 checks pass, among them slack, clocks, drc, lvs, routing, ir, equiv and record; electrical fails with 14 pins over 320 ps at FF, up to 328.7 ps, on one net (release 1.1: 27 pass, FAIL on slack, clocks and electrical). Run `agg_tile_route_10`: electrical and slack pass in a run of those two checks alone (setup +17.2 ps, hold +0.6 ps); its other checks have not run | release 1.2 (run `agg_tile_route_9`); run `agg_tile_route_10` |
-| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +84.7 ps setup at SS, +10.4 ps hold at FF, every mode | release 1.2 |
+| Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +85.2 ps setup at SS, +11.0 ps hold at FF, every mode (release 1.2: +84.7 and +10.4 ps) | run `agg_part_route_9` |
 | Core clock, tile | 850 MHz at SS, hold at FF | setup +23.8 ps at SS in func and bist, +196.9 ps in shift; hold +0.6 ps at FF in every mode (sign-off `slack` passes) | release 1.2 |
-| Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.26 | run `agg_tile_throughput` (bench run `workload`) |
+| Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.11 on the present RTL, 14.21 to 14.28 over seeds 2 to 6 (14.26 before the gather queue's change, run `agg_tile_throughput`) | bench run `workload`, sign-off 1.6d on commit febd2e6 |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` |
 | Bench, bit exact against the reference model | every run passes | every item passes (13 at the partition with its own testbench, 14 at the tile); every gate-level run on both final netlists | runs `agg_part_route_7`, `agg_tile_route_7`, `agg_part_bench_1` |
 | Coverage from RTL freeze | 90% of lines and branches, in CI | partition 99.77% / 99.70%, tile 99.86% / 99.63% | runs `agg_part_bench_1`, `agg_tile_throughput` |
 | Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | release 1.2 |
-| Partition size | at most 44,000 cells | 39,589 synthesized | run `agg_part_route_7` |
+| Partition size | at most 44,000 cells | 39,725 synthesized | run `agg_part_route_9` |
 | Spine size | at most 64,000 cells | 67,990 synthesized (Yosys's count), 67,981 by sign-off's count; sign-off's `size` check passes | run `agg_tile_route_7` |
 | Outline, frozen at RTL freeze | partition 18,760 um2, tile 124,300 um2 | partition 136.7 x 137.2 um (18,754 um2), tile 587.1 x 211.7 um (124,275 um2) (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
 | SLVT share | at most 32% | 12.0% partition, 10.1% tile (`scripts/check_floorplan`) | release 1.2 |
-| Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 68.1 ps, insertion 303.7 ps, slew 22.7 ps at TT (`scripts/check_clocks`, passed) | release 1.2 |
+| Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 79.5 ps, insertion 305.2 ps, slew 22.2 ps at TT (`scripts/check_clocks`, passed) | run `agg_part_route_9` |
 | Tile clock tree | spread at most 100 ps, insertion at most 540 ps at SS, balanced to the partitions' registers | spine registers 427.9 / 467.3 / 513.0 ps (min / mean / max) at SS, spread 85.1 ps; partitions' registers +21.0 to +36.8 ps from the spine's mean, with up to 529.2 ps of insertion; clock slew 43.1 ps at TT (`scripts/check_clocks`, passed) | release 1.2 |
 | Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,761 and 2,762 flops (0.0% apart), each shifted through (`scripts/check_floorplan`, `scripts/scan_shift`) | release 1.2 |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS); tile 1.34% / 1.90% (sign-off's `ir`) | release 1.2 |
-| Power on the workload, TT | estimate | partition 31.9 mW, tile 171.4 mW with four partitions | release 1.2 |
+| Power on the workload, TT | estimate | partition 31.8 mW (run `agg_part_route_9`), tile 171.4 mW with four partitions (release 1.2) | as named |
 | DRC, LVS | clean | partition: lvs, drc and routing pass; tile: lvs, drc (260 windows, no violation) and routing pass | release 1.2 |
 | Flat timing, both levels, three modes | met in every mode | setup +10.7 ps at SS (func and bist, at `u_part0/row_index_q[1]`), hold +0.6 ps at FF (func, bist and shift); FLAT TIMING PASS | release 1.2 |
 | Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | release 1.2 |
@@ -97,8 +122,9 @@ Closed:
 - The self-checking testbench, the partition's own testbench and the bit-exact
   reference model. Every run passes, on the RTL and on both final netlists.
 - Coverage and mutants at both levels.
-- Throughput: 14.26 multiply-accumulates a cycle against 14, and 14.22 to 14.35 over
-  seeds 2 to 6 (run `agg_tile_throughput`).
+- Throughput: 14.11 multiply-accumulates a cycle against 14 on the present RTL, and
+  14.21 to 14.28 over seeds 2 to 6 (bench run `workload`; 14.26 and 14.22 to 14.35
+  before the gather queue's change, run `agg_tile_throughput`).
 - The partition, signed off in the frozen outline with its own checks passing
   (release 1.2, run `make_signoff_1`; release 1.1, run `agg_part_route_7`).
 - Release 1.2's tile (run `agg_tile_route_9`): timing in sign-off in every mode and
@@ -119,10 +145,25 @@ Closed:
 - `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and the SDC of
   each mode for both levels, with the partition budgets and the pin-order files
   (built for release 1.1's databases, not yet for release 1.2's).
+- The gather queue's fetch and retry choices and `scan_en`'s gating by
+  `test_mode`, with bench runs `evictions` and `scan_en` that fail on the RTL
+  before them and pass on the present RTL, and the scan shift simulation's
+  stretch with `test_mode` low (`runs/agg_part_route_9.rst` for the partition).
+- Timing views with the scan pins' setup and hold arcs taken from a model in
+  shift (`scripts/merge_views`, `scripts/view_arcs`, which fails the flow's own
+  model of the tile), and the partition's port budget checked against its
+  generator in CI (`make budget-check`).
 - Each of the own checks has been seen to fail on a planted bad input
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 
 Open:
+- The layout of the present RTL. The partition (run `agg_part_route_9`) fails
+  sign-off only on `record`, whose exception count was renewed after the run; a full
+  run after the renewal is still to come. It was laid out before commit febd2e6,
+  which adds an input delay on `test_mode` in the flow's own mode, so a make on main
+  lays it out again from placement. The tile (run `agg_tile_route_11`) is through
+  its tree; its global route, detailed route, ECO, sign-off, the own checks, flat
+  timing and the hand-off files are still to run.
 - Slew (`agg_tile:electrical`) on release 1.2's tile: 14 pins over 320 ps at FF, up to
   328.7 ps, on one gather-queue net (run `agg_tile_route_9`). The fix at the global
   route left no pin over the limit on run `agg_tile_route_10`'s extraction; a run of sign-off's
@@ -141,6 +182,16 @@ Open:
   at the global route took as long as the hold repair (run `agg_tile_grt_4`).
 
 Weaknesses found and not yet fixed:
+- The bench runs with four lanes only, since `LANES` is a constant of
+  `rtl/agg_pkg.sv`. Runs `evictions`, `scan_en`, `misses` (seeds 1 to 12) and
+  `random` were run with two lanes on an edited copy, outside CI.
+- The mutant check's last runs (CI, sign-off 1.6d) left survivors in unchanged
+  modules: a remainder bit of the reciprocal stuck at 0, a constant bit of the
+  partition's `slot_mode` reset, the tag array's clock enable stuck at 1 and a lane
+  gate's enable in reset stuck at 0. None has a better test yet.
+- The round-robin address choice lengthened the path into the gather queue's
+  `need_address` registers; the tile's tree stage took 43 minutes, most of it in
+  repair_timing there (run `agg_tile_route_11`).
 - `check_clocks` does not compare its register count with the netlist, and its setup
   and hold lines are of the functional mode only.
 - The tree stage's estimate reads the clock of the partial switch's and the
