@@ -73,3 +73,16 @@ placed abstract with one pin of ``fill_data[0]`` moved by 96 nm fails it:
 
    p.lef bad.lef differ: byte 7653, line 417
    cmp exit 1
+
+The timing views' checks, added with the views' shift model (commits 5307c99
+and 68cd84c), each failed once on a bad input, by hand outside the flow:
+``scripts/view_arcs`` on the flow's own model of the placed tile (scan_en
+without arcs, ``scan_in[19:0]`` with hold only: 21 inputs missing), and
+``scripts/merge_views`` on a pin pattern that matched nothing, an unclosed
+group, an unreadable line inside a pin and a group missing from the source
+model. ``make budget-check`` fails on the partition budget of 46440e4, whose
+diff shows ``cmd_close``, ``xbar_in_close`` and ``xbar_out_close`` missing.
+``scripts/scan_shift --bad tests/cases/scan_shift_gate_bad.sed`` (the shift
+enable's gate fed ``scan_en`` on both inputs) fails the stretch with
+``test_mode`` low on all four chains of the partition's scan-stage netlist,
+from stretch cycle 2 or 4, while the shift itself passes (commit 8940b78).
