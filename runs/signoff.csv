@@ -5,7 +5,7 @@ agg_part,cell_area_um2,8039.6
 agg_part,core_area_um2,18166.7
 agg_part,die_area_um2,18753.6
 agg_part,excepted_endpoints,0
-agg_part,exceptions,3
+agg_part,exceptions,2
 agg_part,hold_slack_ns,0.010412
 agg_part,period_ns,1.176
 agg_part,power_mw,31.928
