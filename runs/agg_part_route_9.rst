@@ -6,8 +6,8 @@ clock gates' test enable is ``test_mode`` alone, and the scan stage adds one
 AND cell, ``scan_shift_gate``, so that every scan flop's SE is ``scan_en`` AND
 ``test_mode``. The flow's own mode now leaves ``test_mode`` free, so that the
 tree from ``scan_en`` through the gate keeps its hold repair at the functional
-clock. We laid the partition out again from synthesis with these changes,
-signed it off and ran the own checks.
+clock. The partition was laid out again from synthesis with these changes,
+then signed off, and the own checks were run on it.
 
 Checkout and commands
 ---------------------
@@ -93,7 +93,16 @@ lvs, drc, ir, routing, gatesim (24 items), bench and mutants. The figure was
 renewed with ``signoff run signoff/agg_part.toml --only exceptions --record``
 into ``runs/signoff.csv``. A second full run after the renewal
 (``signoff run signoff/agg_part.toml -j 4``, 00:26 to 01:21) read SIGNOFF PASS with
-29 checks passed. The release bars were not run.
+29 checks passed.
+
+At the release bars, ``signoff run signoff/agg_part.toml --release -j 4 --out
+build/signoff/agg_part_release`` (sign-off 1.6d, 02:07 to 03:05 on the next
+day, beside the tile's global route) read::
+
+   SIGNOFF PASS agg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as the second run (setup +85.2 ps, hold +11.0 ps,
+14.11 multiply-accumulates a cycle, 41,429 BIST cycles, 2 exceptions).
 
 Own checks
 ----------
@@ -111,8 +120,21 @@ and ``final.v``):
 * ``scripts/bist_paths build/agg_part/final.v``: every read-data bit of the
   three macros goes to its capture register.
 
+Hand-off files
+--------------
+
+The partition's hand-off files were built from this run's final database by
+the Makefile's rules (``make -j2`` of the func, shift and bist SDC, the
+supply netlist with the three SPEF files, and the budget, 02:04 to 02:07 on
+the next day). The handed-off budget, ``agg_part_budget.sdc`` from
+``scripts/part_budget -resolve``, names 16 port groups, ``cmd_close``,
+``xbar_in_close`` and ``xbar_out_close`` among them, and takes its reference
+from the pin that ``agg_part_func.sdc`` resolved
+(``g_lane[1].u_lane/g_context[0].g_feature[10].value[19]$_DFF_P_/CLK``); it
+sources no file of the sign-off tool. The tile's hand-off files wait for the
+routed tile, so ``make handoff`` as a whole has not run.
+
 Not run
 -------
 
-* The partition's hand-off files (``make handoff``) were not built.
 * Flat timing with the tile, which needs the routed tile.
