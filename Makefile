@@ -159,9 +159,15 @@ build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile)
 	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=repair ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5 \
 	  CLOCK_INSERTION_TARGET=530 CLOCK_SPREAD_TARGET=90
 
-# The tile's detailed route.
-build/agg_tile/10_route.odb: build/agg_tile/9_global_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl)
-	$(call stage,agg_tile,flow/route.tcl,10_route) $(backend) ROUTE_STEP=detailed NUM_CORES=$(BACKEND_CORES)
+# The tile's detailed route runs in two stages, each of which saves its
+# database (flow/agg_tile/route_split.tcl): the first routes every net and
+# stops after the router's iteration 1, the second repairs from those wires.
+# The router takes its existing wires as they are, so the second stage goes
+# on with the repair iterations.
+build/agg_tile/10_route_first.odb: build/agg_tile/9_global_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
+	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route_first) $(backend) ROUTE_PART=first ROUTE_END_ITERATION=1 NUM_CORES=$(BACKEND_CORES)
+build/agg_tile/10_route.odb: build/agg_tile/10_route_first.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
+	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route) $(backend) ROUTE_PART=rest NUM_CORES=$(BACKEND_CORES)
 
 build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_eco.odb build/agg_part/final.gds build/agg_part/views/agg_part.lef $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
 	cmp build/agg_part/agg_part.lef build/agg_part/views/agg_part.lef
