@@ -161,11 +161,11 @@ build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile)
 
 # The tile's detailed route runs in two stages, each of which saves its
 # database (flow/agg_tile/route_split.tcl): the first routes every net and
-# stops after the router's iteration 1, the second repairs from those wires.
+# stops after the router's first iteration, the second repairs from those wires.
 # The router takes its existing wires as they are, so the second stage goes
 # on with the repair iterations.
 build/agg_tile/10_route_first.odb: build/agg_tile/9_global_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
-	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route_first) $(backend) ROUTE_PART=first ROUTE_END_ITERATION=1 NUM_CORES=$(BACKEND_CORES)
+	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route_first) $(backend) ROUTE_PART=first ROUTE_END_ITERATION=0 NUM_CORES=$(BACKEND_CORES)
 build/agg_tile/10_route.odb: build/agg_tile/10_route_first.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
 	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route) $(backend) ROUTE_PART=rest NUM_CORES=$(BACKEND_CORES)
 
