@@ -159,12 +159,17 @@ build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile)
 	$(call stage,agg_tile,flow/agg_tile/eco.tcl,10_eco) $(backend) NUM_CORES=$(BACKEND_CORES) ECO_STEP=repair ECO_INPUT=10_route.odb ECO_OUTPUT=10_eco.odb ECO_HOLD_MARGIN=10 ECO_SETUP_TARGET=5 \
 	  CLOCK_INSERTION_TARGET=530 CLOCK_SPREAD_TARGET=90
 
+# Before the detailed route, the clock cells that clock nothing (a clone that
+# the tree builder left without loads, and the tree buffers that fed only it)
+# are removed (flow/agg_tile/trim.tcl).
 # The tile's detailed route runs in two stages, each of which saves its
 # database (flow/agg_tile/route_split.tcl): the first routes every net and
 # stops after the router's first iteration, the second repairs from those wires.
 # The router takes its existing wires as they are, so the second stage goes
 # on with the repair iterations.
-build/agg_tile/10_route_first.odb: build/agg_tile/9_global_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
+build/agg_tile/9_trim.odb: build/agg_tile/9_global_route.odb $(call settings,agg_tile) $(call sum,flow/agg_tile/trim.tcl)
+	$(call stage,agg_tile,flow/agg_tile/trim.tcl,9_trim)
+build/agg_tile/10_route_first.odb: build/agg_tile/9_trim.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
 	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route_first) $(backend) ROUTE_PART=first ROUTE_END_ITERATION=0 NUM_CORES=$(BACKEND_CORES)
 build/agg_tile/10_route.odb: build/agg_tile/10_route_first.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
 	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route) $(backend) ROUTE_PART=rest NUM_CORES=$(BACKEND_CORES)
