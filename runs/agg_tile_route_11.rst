@@ -53,11 +53,77 @@ The global route's first timing, before its repairs::
    before repair: func_slow setup slack -80.5 ps, hold slack -27.7 ps
    before repair: func_fast setup slack 342.2 ps, hold slack -62.2 ps
 
-Its slew repair was running over 86,808 nets (10,000 done in ten minutes)
-when this record was written.
+Global route
+------------
+
+The stage was stopped by the end of the session that began it, in its slew
+repair, and was run again whole in the next session (01:55 to 05:54, 14
+threads, in the same worktree with the build folder kept)::
+
+   make build/agg_tile/final.gds NUM_CORES=7 BACKEND_CORES=14
+
+From its log (``9_global_route.log`` and ``9_hold.log``):
+
+* Pin access 5 min 16 s; routing 55 min 57 s, with 29 of the router's extra
+  iterations to remove overflow, ending with none (30.30% of the resources,
+  1,386,781 um).
+* Slew and capacitance: 609 and 3 violations, 969 buffers on 587 nets, 44
+  cells resized.
+* Setup: 176 endpoints from -79.0 ps (``u_gather_queue/u_tags`` macro
+  address); 48 buffers, 220 cells resized (167 by threshold voltage), 37 pin
+  swaps, 5 clones; +15.1 ps. The repair stood at -22.9 ps from about its 80th
+  to its 400th iteration.
+* Hold: 4,133 endpoints, 329 buffers; the worst stood at -35.5 ps
+  (``u_writeback/g_source[1].read_ptr[1]``, a scan input) for most of the
+  repair, and the total at -650.1 ps from about its 1,350th iteration to its
+  end. It ended at -23.3 ps at FF.
+* The tile's own last step (``flow/agg_tile/hold.tcl``): 26 slew violations,
+  40 buffers; 244 buffers on far loads; 51 buffers on hold endpoints that
+  repair left; setup repair on 22 endpoints (12 buffers, 40 resized).
+
+Worst slack in each scene at the end (global route's estimate, ps)::
+
+   shift_slow    setup 237.1   hold 31.3
+   shift_fast    setup 392.0   hold 12.4
+   shift_typical setup 334.6   hold 23.3
+   func_slow     setup  15.2   hold 19.2
+   func_fast     setup 296.8   hold 10.1
+   func_typical  setup 220.9   hold 19.5
+
+Design area 90,661 um2 (74%) after the repairs.
+
+One pin stayed over the slew limit, in the step's report after its slew
+repair: ``clone_1_clk_core_gates_2_buffer/A`` at 449.5 ps against 320 ps.
+Read in the databases, that cell is the tree builder's clone of the gates'
+buffer ``clk_core_gates_2_buffer``. Its output net reaches no pin, and the
+tree stage had joined its input to a leaf net of the spine's tap
+``clk_core_spine_3_2``, which two BUFx8 tree buffers drove for it alone, 212
+um from the last of them. It was so already in the tree stage's database.
+``repair_design`` does not repair clock nets. A stage after the global route,
+``flow/agg_tile/trim.tcl`` (``9_trim``), now removes clock cells whose output
+clock net reaches no pin, again until none is left: here the clone and the
+two tree buffers (06:05). The tree stage's handling of clones is unchanged.
+The same search found three cells of the netlist whose signal nets reach no
+pin (``u_axi_manager/_3571_``, ``u_edge_list/_21241_``,
+``u_gather_queue/_28409_``); they are left as they are.
+
+Detailed route
+--------------
+
+The detailed route runs in two stages that each save their database
+(``flow/agg_tile/route_split.tcl``): the first routes every net and stops after
+the router's iteration 0, the second reads those wires and repairs from them.
+On the flow's gcd example the second stage kept the first stage's wires (the
+same wire length and via count through its iterations 0 to 2) and ended with
+no violation from its iteration 3.
+
+A first start of the route (05:55, 15 threads) was stopped at 06:02, in its
+iteration 0, once the clone above was found. The two-stage route started at
+06:05 on 15 threads::
+
+   make build/agg_tile/10_route.odb NUM_CORES=7 BACKEND_CORES=15
 
 Not run yet
 -----------
 
-The global route's repairs and last step, detailed route, ECO, finish, the
-tile's views, sign-off, the own checks and flat timing.
+See the end of this record for where the run stood when it was committed.

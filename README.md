@@ -49,9 +49,10 @@ Both levels are being laid out again on these changes. The partition (run
 checks passed, also at the release bars, after its recorded exception count was
 renewed (3 to 2, from the scan_en change); its own checks pass and its hand-off
 files are built. The tile (run `agg_tile_route_11`,
-`runs/agg_tile_route_11.rst`) has its tree (setup +15.5 ps at SS, hold +9.3 ps
-at FF) and was in its global route when this was committed, so its routing,
-sign-off and own checks have not run.
+`runs/agg_tile_route_11.rst`) has its tree and its global route (setup +15.2 ps
+at SS, hold +10.1 ps at FF on the global route's estimate) and was in its
+detailed route when this was committed, so its ECO, sign-off, views, own checks
+and hand-off files have not run.
 
 Between release 1.2 and these changes, run `agg_tile_route_10` routed release
 1.2's tile again with the global route's split of wide nets
@@ -161,8 +162,9 @@ Open:
   SIGNOFF PASS at the release bars. It was laid out before commit febd2e6,
   which adds an input delay on `test_mode` in the flow's own mode, so a make on main
   lays it out again from placement. The tile (run `agg_tile_route_11`) is through
-  its tree; its global route, detailed route, ECO, sign-off, the own checks, flat
-  timing and the hand-off files are still to run.
+  its global route; its detailed route (in two stages since commit eb850fe),
+  ECO, finish, sign-off, views, the own checks, flat timing and the hand-off
+  files are still to run.
 - Slew (`agg_tile:electrical`) on release 1.2's tile: 14 pins over 320 ps at FF, up to
   328.7 ps, on one gather-queue net (run `agg_tile_route_9`). The fix at the global
   route left no pin over the limit on run `agg_tile_route_10`'s extraction; a run of sign-off's
@@ -191,6 +193,14 @@ Weaknesses found and not yet fixed:
 - The round-robin address choice lengthened the path into the gather queue's
   `need_address` registers; the tile's tree stage took 43 minutes, most of it in
   repair_timing there (run `agg_tile_route_11`).
+- The tile's tree stage can leave a clone of a gates' buffer with no load and
+  its input on a distant leaf net (run `agg_tile_route_11`: 449.5 ps of slew at
+  a pin that clocks nothing). The stage `flow/agg_tile/trim.tcl` removes such
+  cells after the global route; the tree stage itself is unchanged. Three
+  netlist cells whose signal nets reach no pin are left in the layout.
+- The detailed route's second stage goes on from the first stage's wires; that
+  the router keeps them and repairs from them was seen on the flow's gcd
+  example only, before the tile's run.
 - `check_clocks` does not compare its register count with the netlist, and its setup
   and hold lines are of the functional mode only.
 - The tree stage's estimate reads the clock of the partial switch's and the
