@@ -123,7 +123,36 @@ iteration 0, once the clone above was found. The two-stage route started at
 
    make build/agg_tile/10_route.odb NUM_CORES=7 BACKEND_CORES=15
 
+The first stage (``10_route_first``): pin access 5 min 17 s, track
+assignment, then the router's iteration 0 from 06:11 to 07:07 (its last tenth
+took 17 minutes), 54,359 violations and 1,198,253 um of wire
+(run ``agg_tile_route_9``'s iteration 0: 59,416 in 33.9 minutes on 12
+threads of the earlier machine). Its database is saved.
+
+The second stage (``10_route``) did not get past its start. Its iteration 0
+stopped at once with::
+
+   [ERROR DRT-1231] Pin u_writeback/g_source\[0\].g_entry\[0\].entry\[6\]$_DFF_P_/SI does not have access point
+
+A second start with ``-no_pin_access`` (the access points that the first
+stage kept in the database), run with ``make -o
+build/agg_tile/10_route_first.odb`` so that the first stage stood, stopped
+with the same message; that change is not committed. A session on the first
+stage's database read a preferred access point on every one of the 302,904
+signal pins of the tile's cells, so the message does not come from a pin
+that lacks one in the database. On the gcd example neither form failed. A
+scripted retry that destroys the wires of the net named in the message and
+starts the route again in the same session was started when this record was
+committed; its outcome is not known here.
+
+So the two-stage route is not yet shown to work on the tile. If the second
+stage cannot be made to run, the route goes back to one stage, which on this
+machine would take several hours: iteration 0 alone took 56 minutes here,
+against 33.9 minutes in run ``agg_tile_route_9``, whose whole route took
+3 h 1 min.
+
 Not run yet
 -----------
 
-See the end of this record for where the run stood when it was committed.
+The detailed route's second stage, the ECO, finish, the tile's views,
+sign-off, the own checks, flat timing and the hand-off files.
