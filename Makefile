@@ -162,17 +162,12 @@ build/agg_tile/10_eco.odb: build/agg_tile/10_route.odb $(call settings,agg_tile)
 # Before the detailed route, the clock cells that clock nothing (a clone that
 # the tree builder left without loads, and the tree buffers that fed only it)
 # are removed (flow/agg_tile/trim.tcl).
-# The tile's detailed route runs in two stages, each of which saves its
-# database (flow/agg_tile/route_split.tcl): the first routes every net and
-# stops after the router's first iteration, the second repairs from those wires.
-# The router takes its existing wires as they are, so the second stage goes
-# on with the repair iterations.
 build/agg_tile/9_trim.odb: build/agg_tile/9_global_route.odb $(call settings,agg_tile) $(call sum,flow/agg_tile/trim.tcl)
 	$(call stage,agg_tile,flow/agg_tile/trim.tcl,9_trim)
-build/agg_tile/10_route_first.odb: build/agg_tile/9_trim.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
-	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route_first) $(backend) ROUTE_PART=first ROUTE_END_ITERATION=0 NUM_CORES=$(BACKEND_CORES)
-build/agg_tile/10_route.odb: build/agg_tile/10_route_first.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_split.tcl)
-	$(call stage,agg_tile,flow/agg_tile/route_split.tcl,10_route) $(backend) ROUTE_PART=rest NUM_CORES=$(BACKEND_CORES)
+
+# The tile's detailed route, from the trimmed database.
+build/agg_tile/10_route.odb: build/agg_tile/9_trim.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_detailed.tcl)
+	$(call stage,agg_tile,flow/agg_tile/route_detailed.tcl,10_route) $(backend) NUM_CORES=$(BACKEND_CORES)
 
 build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_eco.odb build/agg_part/final.gds build/agg_part/views/agg_part.lef $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
 	cmp build/agg_part/agg_part.lef build/agg_part/views/agg_part.lef

@@ -110,8 +110,8 @@ pin (``u_axi_manager/_3571_``, ``u_edge_list/_21241_``,
 Detailed route
 --------------
 
-The detailed route runs in two stages that each save their database
-(``flow/agg_tile/route_split.tcl``): the first routes every net and stops after
+The detailed route was run in two stages that each save their database
+(``flow/agg_tile/route_split.tcl`` of commits eb850fe to 543bd84): the first routes every net and stops after
 the router's iteration 0, the second reads those wires and repairs from them.
 On the flow's gcd example the second stage kept the first stage's wires (the
 same wire length and via count through its iterations 0 to 2) and ended with
@@ -141,18 +141,23 @@ with the same message; that change is not committed. A session on the first
 stage's database read a preferred access point on every one of the 302,904
 signal pins of the tile's cells, so the message does not come from a pin
 that lacks one in the database. On the gcd example neither form failed. A
-scripted retry that destroys the wires of the net named in the message and
-starts the route again in the same session was started when this record was
-committed; its outcome is not known here.
+scripted retry, meant to destroy the wires of the net named in the message
+and start the route again in the same session (``catch`` around
+``detailed_route``), could not: after the message the route went on to about
+a tenth of its workers, and the command then failed with ``DRT-1231`` alone,
+without the pin's name, after a second pin had met it
+(``u_xbar/xbar_in_data\[68\]$_DFF_P_/D``). Each try costs about ten minutes,
+so the retry was not taken further.
 
-So the two-stage route is not yet shown to work on the tile. If the second
-stage cannot be made to run, the route goes back to one stage, which on this
-machine would take several hours: iteration 0 alone took 56 minutes here,
-against 33.9 minutes in run ``agg_tile_route_9``, whose whole route took
-3 h 1 min.
+The two-stage route does not work on the tile, and the Makefile went back to
+one stage, ``flow/agg_tile/route_detailed.tcl`` from the trimmed database
+(commit after 543bd84), which has not run. On this machine the whole route
+would take several hours: iteration 0 alone took 56 minutes here, against
+33.9 minutes in run ``agg_tile_route_9``, whose whole route took 3 h 1 min.
+The first stage's database is kept in the build folder, outside the flow.
 
 Not run yet
 -----------
 
-The detailed route's second stage, the ECO, finish, the tile's views,
+The detailed route, the ECO, finish, the tile's views,
 sign-off, the own checks, flat timing and the hand-off files.

@@ -162,7 +162,7 @@ Open:
   SIGNOFF PASS at the release bars. It was laid out before commit febd2e6,
   which adds an input delay on `test_mode` in the flow's own mode, so a make on main
   lays it out again from placement. The tile (run `agg_tile_route_11`) is through
-  its global route; its detailed route (in two stages since commit eb850fe),
+  its global route; its detailed route,
   ECO, finish, sign-off, views, the own checks, flat timing and the hand-off
   files are still to run.
 - Slew (`agg_tile:electrical`) on release 1.2's tile: 14 pins over 320 ps at FF, up to
@@ -198,9 +198,11 @@ Weaknesses found and not yet fixed:
   a pin that clocks nothing). The stage `flow/agg_tile/trim.tcl` removes such
   cells after the global route; the tree stage itself is unchanged. Three
   netlist cells whose signal nets reach no pin are left in the layout.
-- The detailed route's second stage goes on from the first stage's wires; that
-  the router keeps them and repairs from them was seen on the flow's gcd
-  example only, before the tile's run.
+- The tile's detailed route is one run of several hours on this machine
+  (iteration 0 alone took 56 minutes in run `agg_tile_route_11`). A route in
+  two stages, the second going on from the first's wires, failed on the tile
+  with DRT-1231 (a pin without an access point), so the flow routes in one
+  stage.
 - `check_clocks` does not compare its register count with the netlist, and its setup
   and hold lines are of the functional mode only.
 - The tree stage's estimate reads the clock of the partial switch's and the
