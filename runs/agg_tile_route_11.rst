@@ -151,7 +151,7 @@ so the retry was not taken further.
 
 The two-stage route does not work on the tile, and the Makefile went back to
 one stage, ``flow/agg_tile/route_detailed.tcl`` from the trimmed database
-(commit after 543bd84), which has not run. On this machine the whole route
+(commit 87dcc04), which has not run. On this machine the whole route
 would take several hours: iteration 0 alone took 56 minutes here, against
 33.9 minutes in run ``agg_tile_route_9``, whose whole route took 3 h 1 min.
 The first stage's database is kept in the build folder, outside the flow.
