@@ -156,8 +156,44 @@ would take several hours: iteration 0 alone took 56 minutes here, against
 33.9 minutes in run ``agg_tile_route_9``, whose whole route took 3 h 1 min.
 The first stage's database is kept in the build folder, outside the flow.
 
+Detailed route, ECO and finish
+------------------------------
+
+The one-stage route of commit 87dcc04 ran in the next session, in the same
+worktree with the build folder kept (flow files as at 905bee7), from the
+trimmed database, on 15 threads alone on the machine::
+
+   make build/agg_tile/final.gds NUM_CORES=7 BACKEND_CORES=15
+
+From ``10_route.log``, ``10_eco.log``, ``10_eco.rpt`` and ``final.rpt``:
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          54,359 (56 min 37 s, the same count as the first stage above)
+1          11,109 (1 h 17 min 7 s)
+2           8,891 (61 min 44 s)
+3             523 (40 min 28 s)
+4              79 (18 min 13 s)
+5               6 (8 min 47 s)
+6               4 (3 min 27 s)
+7               4 (3 min 45 s)
+8               0 (19 min 3 s)
+=========  ==========
+
+* Detailed route: 4 h 49 min 22 s in all, peak memory 28.4 GB, no violation,
+  no antenna net (the kit's LEF has no antenna rules); design area 90,699 um2
+  (74%). Saved at 13:56.
+* ECO (13:56 to 14:17): clock balance by 10 threshold-voltage swaps of tree
+  cells, spine registers 432.2 to 517.3 ps at SS (spread 108.2 to 85.0 ps);
+  21 faster swaps (func_slow setup -19.1 to +5.3 ps); 72 slower swaps (hold at
+  FF +1.3 to +9.2 ps in func, +1.7 to +8.3 ps in shift); no slew violation in
+  any scene.
+* Finish (14:17 to 14:23): fill, GDS, extraction. Extracted timing in the
+  flow: setup +5.3 ps at slow, hold +9.2 ps at fast, setup TNS 0.
+
 Not run yet
 -----------
 
-The detailed route, the ECO, finish, the tile's views,
-sign-off, the own checks, flat timing and the hand-off files.
+Sign-off, the tile's views, the own checks, flat timing, the hand-off files
+and the layout picture, on this layout.

@@ -50,9 +50,12 @@ checks passed, also at the release bars, after its recorded exception count was
 renewed (3 to 2, from the scan_en change); its own checks pass and its hand-off
 files are built. The tile (run `agg_tile_route_11`,
 `runs/agg_tile_route_11.rst`) has its tree and its global route (setup +15.2 ps
-at SS, hold +10.1 ps at FF on the global route's estimate). Its detailed
-route has not run to its end, so its ECO, sign-off, views, own checks and
-hand-off files have not run.
+at SS, hold +10.1 ps at FF on the global route's estimate), and its detailed
+route, ECO and finish have run (layout of flow commit 905bee7): the detailed
+route ended with no violation after 4 h 49 min on 15 threads, and the finish
+stage's extracted timing reads setup +5.3 ps at SS and hold +9.2 ps at FF.
+Sign-off, the views, the own checks and the hand-off files have not run on
+that layout, so the tile is not signed off.
 
 Between release 1.2 and these changes, run `agg_tile_route_10` routed release
 1.2's tile again with the global route's split of wide nets
