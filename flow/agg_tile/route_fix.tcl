@@ -56,15 +56,24 @@ puts $file "UNITS DISTANCE MICRONS [$block getDefUnits] ;\nNETS 1 ;\n- $name$rou
 close $file
 
 # New route and check
-set counts [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getRows]] [$block getDieArea]]
+# Reading a DEF into the floorplan sets the core area from the rows, which
+# lie in the spine alone, so the floorplan's core area is put back.
+proc outline {block} {
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  return [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getRows]] \
+    [$core xMin] [$core yMin] [$core xMax] [$core yMax] [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
+set before [outline $block]
+set core [$block getCoreArea]
 odb::dbWire_destroy [[$block findNet $name] getWire]
 read_def -floorplan_initialize $fixed
 if {[[$block findNet $name] getWire] eq "NULL"} {
   error "routing fix: $name has no route after reading $fixed"
 }
-set after [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getRows]] [$block getDieArea]]
-if {[lrange $counts 0 2] ne [lrange $after 0 2]} {
-  error "routing fix: instances, nets and rows went from [lrange $counts 0 2] to [lrange $after 0 2]"
+$block setCoreArea $core
+if {[outline $block] ne $before} {
+  error "routing fix: counts, core and die went from ($before) to ([outline $block])"
 }
 drt::check_drc -box $box -output_file $::env(BUILD_DIR)/10_fix_drc.rpt -marker_name route_fix
 set markers [[$block findMarkerCategory route_fix] getMarkerCount]
