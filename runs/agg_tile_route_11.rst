@@ -6,9 +6,7 @@ pending list heads retried first) and in the test enable (the clock gates'
 test enable is ``test_mode`` alone, and the scan stage's AND cell gives the
 scan flops and the partitions' ``scan_en`` pins ``scan_en`` AND
 ``test_mode``). So the tile is laid out again from synthesis, on the
-partition of run ``agg_part_route_9``. This record covers the stages that had
-run when the session's work was committed; the run goes on from the global
-route.
+partition of run ``agg_part_route_9``.
 
 Checkout and commands
 ---------------------
@@ -192,8 +190,194 @@ iteration  violations
 * Finish (14:17 to 14:23): fill, GDS, extraction. Extracted timing in the
   flow: setup +5.3 ps at slow, hold +9.2 ps at fast, setup TNS 0.
 
-Not run yet
+Sign-off, first run
+-------------------
+
+``signoff run signoff/agg_tile.toml -j 8`` on that finish (15:58 to 17:58)::
+
+   FAIL  routing      5 of 7 items passed
+         fail rules/Lef58EolKeepOut/M4: 1 ... VDD and net25302 at 563.120 62.925 um
+         fail rules/Metal_Spacing/M4: 1 ... VDD and net25302 at 563.120 62.925 um
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 792 of 14891 registers' next states differ from the RTL: u_mbist.address[0], ...
+         fail macros: 10 of 2405 macro inputs differ from the RTL: u_part1/cmd_dest[0], u_part0/cmd_dest[0], ...
+   FAIL  drc          3 of 4 items passed
+         fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (563.12, 62.92) in agg_tile, (563.12, 62.93) in agg_tile
+   FAIL  record       16 of 17 items passed
+         fail exceptions: 10, recorded as 11 (within 0.02)
+   SIGNOFF FAIL agg_tile (not signed off): 26 passed; failed: rtl, routing, drc, record
+
+Every timing, electrical, clock, power, IR, LVS, equivalence and bench check
+passed: setup +5.3 ps at SS, hold +9.2 ps at FF, 171.47 mW on the workload.
+
+* ``routing`` and ``drc`` mark one place. The detailed route ended net25302's
+  M4 wire at y 62.940 um in a via down to M3 at x 563.049 um, and two patches
+  carried the M4 on to 563.121 um, 6 nm above the M4 pad of a VDD via stack
+  (M2 rail to the M5 strap at x 563.11 to 563.23 um). The router counted no
+  violation there; ``drt::check_drc`` on the routed database reports the
+  same two as sign-off.
+* ``record``: the func and bist modes no longer hold ``scan_en`` at 0, so
+  the tile has one exception fewer, as the partition had (3 to 2).
+* ``rtl`` left 792 registers and 10 macro inputs unmatched:
+  ``u_mbist.state``, ``u_mbist.address``, ``u_mbist.last_address[5:0]``,
+  the write-back's read pointers and ``take_row_q``, four partial-switch
+  source bits and the edge-list SRAMs' write data bits 60 to 63, with
+  ``u_mbist.state`` listed both as only in the RTL and only in the netlist.
+  The second run below passed it on the same netlist (the routing fix
+  changes wires only), with 7 items against 6 here. The cause of the
+  difference is not found. This run shared the machine with the views, the
+  own checks and, during its ``rtl`` check, the detailed-route trial below.
+
+Routing fix
 -----------
 
-Sign-off, the tile's views, the own checks, flat timing, the hand-off files
-and the layout picture, on this layout.
+A first try removed the net's wires and ran ``detailed_route`` on the ECO's
+database with an M4 obstruction over the pad. The router does not route
+incrementally here: it assigned tracks for every net and its iteration 0 was
+at 30% with 346 violations after 26 minutes, so it was stopped.
+
+The stage ``flow/agg_tile/route_fix.tcl`` (``10_fix``) now edits the route:
+it writes the ECO database's DEF, moves the net's M3 jog between its M4
+tracks at y 62.940 and 62.796 um from x 563.049 to 562.509 um (15 M3 tracks
+west), drops the two patches, reads the net back and runs
+``drt::check_drc`` on the box (558, 61) to (568, 64.5) um, stopping on any
+marker. Each of the jog's 74 positions from 560.385 to 563.013 um was read
+back and checked in this way first: 40 were clean, and 562.509 um lies
+inside the clean stretch of eight tracks from 562.329 to 562.581 um. The same check
+on the unedited route reports the two markers that sign-off reported, so the
+stage's check is seen to fail on the bad route::
+
+   routing fix: net25302 routed again, 0 violations in (558000 61000 568000 64500) nm
+
+Finish ran again from ``10_fix.odb`` (18:31 to 18:38), with the flow's
+extracted timing unchanged: setup +5.3 ps at SS, hold +9.2 ps at FF.
+
+Sign-off, second run
+--------------------
+
+``signoff run signoff/agg_tile.toml -j 8`` on the finish of ``10_fix.odb``
+(19:02 to 20:36), with the exception count renewed in ``runs/signoff.csv``
+by ``signoff run signoff/agg_tile.toml --only exceptions --record`` (11 to
+10) while it ran::
+
+   PASS  slack        63 of 63 items passed, 1264 s
+   PASS  ir           2 of 2 items passed, 1679 s
+   PASS  lvs          7 of 7 items passed, 1710 s
+   PASS  routing      6 of 6 items passed, 2741 s
+   PASS  rtl          7 of 7 items passed, 4760 s
+         note: not a full proof: 28 of 47581 compare points rest on 20000 random cycles (u_axi_manager.ar_skid_addr[0], ...)
+   PASS  drc          3 of 3 items passed, 5133 s
+   FAIL  record       16 of 17 items passed, 0 s
+         fail core_area_um2: 41062, recorded as 1.2255e+05 (within 2.45e+03)
+   SIGNOFF FAIL agg_tile (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Figures: setup +5.3 ps at SS, hold +9.2 ps at FF, 68,045 synthesized cells
+(sign-off's count), 171.47 mW on the workload at TT, static IR drop 1.34% on
+VDD and 1.89% on VSS, wire length 1.196 m; the ``drc`` deck ran on 260 of
+the die's 1,298 windows.
+
+``record`` failed on the core area. Reading the net's DEF into the floorplan
+(``read_def -floorplan_initialize``) had set the block's core area from the
+rows, which lie in the spine alone: (1.08, 1.08) to (586.008, 71.28) um in
+``10_fix.odb`` against (1.08, 1.08) to (586.008, 210.6) um in ``10_eco.odb``.
+``check_floorplan``, which reads the die outline, passed on it. The stage
+now keeps the core area, restores it after the read and stops if the
+instance, net and row counts, the core or the die differ from before; it
+and finish ran again (20:37), and ``10_fix.odb`` and ``final.odb`` have the
+floorplan's core area. The whole sign-off has not run on that database.
+``signoff run signoff/agg_tile.toml --only placement,record`` on the mended
+database (20:40 to 20:44) passed both, with ``core_area_um2=1.2255e+05``;
+that run is no sign-off::
+
+   PASS  record       4 of 4 items passed, 0 s
+   SIGNOFF PARTIAL agg_tile (not signed off): 2 passed; not run: ...
+
+Views
+-----
+
+The tile's views are written from the final database, one corner a session,
+in the flow's own mode (``implement``) and in ``shift``, and merged so that
+the scan pins take the shift model's arcs (``make agg_tile-views``).
+``scripts/view_arcs`` lists every input pin's checks; from
+``agg_tile_slow.arcs``, with the last line of each corner::
+
+     complete scan_en                  hold_rising(clk_core) setup_rising(clk_core)
+     complete scan_in[0]               hold_rising(clk_core) setup_rising(clk_core)
+     complete scan_in[19]              hold_rising(clk_core) setup_rising(clk_core)
+     complete ahb_hwrite               hold_rising(clk_fabric) setup_rising(clk_fabric)
+     exempt   test_mode                none  [held by case analysis in every mode]
+     exempt   rst_core_n               setup_rising(clk_core) setup_rising(clk_fabric)  [asynchronous reset with no hold relation in any mode]
+   PASS build/agg_tile/views/agg_tile_slow.lib.merged: 344 complete, 2 clock, 12 exempt, 0 missing
+   PASS build/agg_tile/views/agg_tile_typical.lib.merged: 344 complete, 2 clock, 12 exempt, 0 missing
+   PASS build/agg_tile/views/agg_tile_fast.lib.merged: 344 complete, 2 clock, 12 exempt, 0 missing
+
+Every input of each view, the 20 ``scan_in`` pins and ``scan_en`` among
+them, has a setup and a hold arc; the 12 exempt pins are the two supplies,
+``test_mode``, the two asynchronous resets, ``ahb_htrans[0]`` and the six
+``m_axi_bid`` bits, which no logic reads. The views were written again on
+each finish, the last time on the mended core area, with the same counts.
+
+Own checks
+----------
+
+``check_floorplan``, ``check_clocks``, ``bist_paths``, ``scan_shift`` and
+``xcheck.sh`` ran first on the finish before the routing fix (15:59 to
+16:39), and ``flat_timing`` (``-jobs 2 -threads 2``) after the views.
+``check_floorplan``, ``check_clocks``, ``bist_paths``, ``scan_shift`` and
+``flat_timing`` ran again on the fixed finish (19:44 on), with the same
+figures, and ``check_floorplan`` passed once more on the last finish, whose
+netlist and wires are those of the fixed finish with the core area mended:
+
+=========================  ===========  ==========================================
+script                     verdict      figures
+=========================  ===========  ==========================================
+``check_floorplan``        passed       outline 587.1 x 211.7 um, SLVT 9.9%,
+                                        channels 10.01 um, 20 chains of 2,764
+                                        and 2,765 flops
+``check_clocks agg_tile``  4 failed     spine 432.2 / 474.2 / 517.3 ps at SS,
+                                        spread 85.1 ps; partitions +29.5 to
+                                        +44.5 ps; partitions' latest registers
+                                        at 542.1 to 557.1 ps against 540 ps
+``bist_paths``             BIST PATHS   17 macros
+                           PASS
+``scan_shift``             SCAN SHIFT   20 chains; scan_en with test_mode low
+                           PASS         changed nothing in any chain
+``xcheck.sh``              XCHECK PASS  317 samples after reset, no unknown
+                                        control output
+``flat_timing``            FLAT TIMING  setup +5.3 ps at SS (func and bist, at
+                           PASS         ``u_writeback/send_data[17]``), hold
+                                        +9.2 ps at FF (func and bist), shift
+                                        +277.5 / +10.0 ps
+=========================  ===========  ==========================================
+
+``check_clocks`` fails the tile's insertion bound of 540 ps at SS (the
+specification's Tile clock tree) at the partitions' registers: each
+partition pin's arrival plus the routed partition's latest register (305.2
+ps)::
+
+   FAIL SS u_part0 register insertion              544.6 ps, at most 540 ps
+   FAIL SS u_part1 register insertion              557.1 ps, at most 540 ps
+   FAIL SS u_part2 register insertion              546.5 ps, at most 540 ps
+   FAIL SS u_part3 register insertion              542.1 ps, at most 540 ps
+
+The partition branch is all ``BUFx16f_ASAP7_75t_SL``, so no threshold-voltage
+swap can speed it. Its wires are slow: ``clk_core_partitions_west`` runs on
+M4 (145 um) and M5 (140 um, where about 40 um would reach its two loads),
+and jogs down to M2 and back 33 times, once at every M5 strap of the grid,
+whose via stacks from the M2 rails fill M4 there. At SS the stage from
+``clk_core_partitions_west_buffer`` to ``clk_core_u_part1_buffer`` takes 58.6
+ps of wire delay with 176 ps of slew at its end. Release 1.2's tile passed
+with 529.2 ps. A mend needs the branch kept on M6 or without the trunk rule's
+double spacing on M4, and the tree and route again; it stands in
+``signoff/pending`` as ``agg_tile:check_clocks:insertion``.
+
+Hand-off and picture
+--------------------
+
+``make -j2 handoff`` on each finish, the last on the mended core area, built
+the tile's SDC of each mode, supply netlist and SPEF of each corner, and
+copied both levels' files into ``build/handoff``: for the tile its GDS,
+netlist, LEF, pin list, Liberty and SPEF of three corners, the SDC of func,
+shift and bist and the two pin-order files; for the partition the same with
+its budget SDC (the ``*_close`` ports included). ``make
+runs/agg_tile_layout.png`` drew the picture in the README from the last GDS.

@@ -19,7 +19,7 @@ agg_tile,cell_area_um2,12802.8
 agg_tile,core_area_um2,122554
 agg_tile,die_area_um2,124275
 agg_tile,excepted_endpoints,1534
-agg_tile,exceptions,11
+agg_tile,exceptions,10
 agg_tile,hold_slack_ns,0.000558
 agg_tile,max_delays_ns,1.176
 agg_tile,period_ns,1.176

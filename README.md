@@ -11,8 +11,8 @@ memory BIST and 20 scan chains.
 
 ![Routed tile](runs/agg_tile_layout.png)
 
-The picture is the routed tile of run `agg_tile_route_9` (release 1.2) drawn from its
-GDS without wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four
+The picture is the routed tile of run `agg_tile_route_11` (the present RTL) drawn from
+its GDS without wells, implants and M3 up (`make runs/agg_tile_layout.png`): the four
 partitions along the north with their macros (white), and the spine's cells along the
 south.
 
@@ -44,18 +44,26 @@ The timing views now take their scan pins from a model written in shift
 port budget is regenerated, checked against its generator in CI and handed off
 with its reference pin resolved.
 
-Both levels are being laid out again on these changes. The partition (run
+Both levels are laid out again on these changes. The partition (run
 `agg_part_route_9`, `runs/agg_part_route_9.rst`) reads SIGNOFF PASS with 29
 checks passed, also at the release bars, after its recorded exception count was
 renewed (3 to 2, from the scan_en change); its own checks pass and its hand-off
 files are built. The tile (run `agg_tile_route_11`,
-`runs/agg_tile_route_11.rst`) has its tree and its global route (setup +15.2 ps
-at SS, hold +10.1 ps at FF on the global route's estimate), and its detailed
-route, ECO and finish have run (layout of flow commit 905bee7): the detailed
-route ended with no violation after 4 h 49 min on 15 threads, and the finish
-stage's extracted timing reads setup +5.3 ps at SS and hold +9.2 ps at FF.
-Sign-off, the views, the own checks and the hand-off files have not run on
-that layout, so the tile is not signed off.
+`runs/agg_tile_route_11.rst`) is routed, with an ECO of threshold-voltage swaps, a
+fix of one net's route (`flow/agg_tile/route_fix.tcl`) and finish. Its whole sign-off
+run on the fixed layout read SIGNOFF FAIL with 29 checks passed, among them slack
+(setup +5.3 ps at SS, hold +9.2 ps at FF in every mode), electrical, clocks, rtl,
+equiv, routing, drc, lvs and ir. It failed only record, on a core area that the
+fix's DEF read had reset (41,062 um2 against 122,554). The stage now restores the
+core area and finish ran again; sign-off's placement and record checks alone pass on
+that database (core area 1.2255e+05 um2), but the whole run has not been repeated,
+so the tile is not signed off. Its views carry setup and hold arcs on every input,
+the scan pins included, and the hand-off files are built. Of the own checks,
+`check_clocks` misses the specification's tile insertion bound at the partitions'
+registers (542.1 to 557.1 ps at SS against 540 ps), and `check_floorplan`,
+`scan_shift`, `bist_paths`, `xcheck.sh` and `flat_timing` pass. The layout is made
+with the flow files of commit 4721f00; the partition's was made before commit
+febd2e6 (below).
 
 Between release 1.2 and these changes, run `agg_tile_route_10` routed release
 1.2's tile again with the global route's split of wide nets
@@ -77,10 +85,9 @@ up to more than six hours (`runs/make_signoff_1.rst`, `runs/agg_tile_route_10.rs
 
 ## Targets and results
 
-The partition's rows come from run `agg_part_route_9` on the present RTL where it
-has measured them; the tile's rows are of release 1.2, whose layout is of the RTL
-before the gather queue's and scan enable's changes. Measured figures are of the
-run that the source names: release 1.2 is run
+The partition's rows come from run `agg_part_route_9` and the tile's from run
+`agg_tile_route_11`, both on the present RTL, where they have measured them.
+Measured figures are of the run that the source names: release 1.2 is run
 `make_signoff_1`'s partition and run `agg_tile_route_9`'s tile (sign-off at the release
 bars and the own scripts in a clean clone of commit 7b05f10); release 1.1's are runs
 `agg_part_route_7` and `agg_tile_trim_1` (flow commit b457283); run `agg_tile_route_7`
@@ -89,27 +96,27 @@ is the tile of release 1.0.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | Present RTL: SIGNOFF PASS at the release bars, 29 checks passed, after the exception count was renewed (3 to 2). Release 1.2: SIGNOFF PASS at the release bars, 29 checks passed | run `agg_part_route_9` (commit f6c3a1a); release 1.2 (run `make_signoff_1`) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL at the release bars, not signed off: 29 checks pass, among them slack, clocks, drc, lvs, routing, ir, equiv and record; electrical fails with 14 pins over 320 ps at FF, up to 328.7 ps, on one net (release 1.1: 27 pass, FAIL on slack, clocks and electrical). Run `agg_tile_route_10`: electrical and slack pass in a run of those two checks alone (setup +17.2 ps, hold +0.6 ps); its other checks have not run | release 1.2 (run `agg_tile_route_9`); run `agg_tile_route_10` |
+| Tile sign-off | SIGNOFF PASS | Present RTL: SIGNOFF FAIL, not signed off. 29 checks pass, among them slack, electrical, clocks, rtl, equiv, routing, drc, lvs and ir; record fails on the core area that the routing fix reset (mended, the whole run not yet repeated). Release 1.2: SIGNOFF FAIL at the release bars, 29 checks passed, electrical failed (14 pins over 320 ps at FF, up to 328.7 ps) | run `agg_tile_route_11`; release 1.2 (run `agg_tile_route_9`) |
 | Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +85.2 ps setup at SS, +11.0 ps hold at FF, every mode (release 1.2: +84.7 and +10.4 ps) | run `agg_part_route_9` |
-| Core clock, tile | 850 MHz at SS, hold at FF | setup +23.8 ps at SS in func and bist, +196.9 ps in shift; hold +0.6 ps at FF in every mode (sign-off `slack` passes) | release 1.2 |
+| Core clock, tile | 850 MHz at SS, hold at FF | setup +5.3 ps at SS, hold +9.2 ps at FF, every mode (sign-off `slack` passes; release 1.2: +23.8 and +0.6 ps) | run `agg_tile_route_11` |
 | Throughput, hit-only workload | at least 14 MAC a cycle (peak 16) | 14.11 on the present RTL, 14.21 to 14.28 over seeds 2 to 6 (14.26 before the gather queue's change, run `agg_tile_throughput`) | bench run `workload`, sign-off 1.6d on commit febd2e6 |
 | Memory BIST, 17 macros | under 50,000 cycles | 41,429 | bench run `bist` |
 | Bench, bit exact against the reference model | every run passes | every item passes (13 at the partition with its own testbench, 14 at the tile); every gate-level run on both final netlists | runs `agg_part_route_7`, `agg_tile_route_7`, `agg_part_bench_1` |
 | Coverage from RTL freeze | 90% of lines and branches, in CI | partition 99.77% / 99.70%, tile 99.86% / 99.63% | runs `agg_part_bench_1`, `agg_tile_throughput` |
-| Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`) | release 1.2 |
+| Four-state check after reset | no control output unknown | passes (`scripts/xcheck.sh`, 317 samples) | present RTL |
 | Partition size | at most 44,000 cells | 39,725 synthesized | run `agg_part_route_9` |
-| Spine size | at most 64,000 cells | 67,990 synthesized (Yosys's count), 67,981 by sign-off's count; sign-off's `size` check passes | run `agg_tile_route_7` |
+| Spine size | at most 64,000 cells | 68,045 synthesized by sign-off's count, over the target; sign-off's `size` check (at most 1.5 times) passes | run `agg_tile_route_11` |
 | Outline, frozen at RTL freeze | partition 18,760 um2, tile 124,300 um2 | partition 136.7 x 137.2 um (18,754 um2), tile 587.1 x 211.7 um (124,275 um2) (`scripts/check_floorplan`) | runs `agg_part_route_7`, `agg_tile_route_7` |
 | Channels between partitions | at most 12 um | 10 um | `scripts/check_floorplan` |
-| SLVT share | at most 32% | 12.0% partition, 10.1% tile (`scripts/check_floorplan`) | release 1.2 |
+| SLVT share | at most 32% | 12.0% partition (release 1.2), 9.9% tile (`scripts/check_floorplan`) | run `agg_tile_route_11` |
 | Partition clock tree | spread at most 100 ps, insertion at most 450 ps at SS | spread 79.5 ps, insertion 305.2 ps, slew 22.2 ps at TT (`scripts/check_clocks`, passed) | run `agg_part_route_9` |
-| Tile clock tree | spread at most 100 ps, insertion at most 540 ps at SS, balanced to the partitions' registers | spine registers 427.9 / 467.3 / 513.0 ps (min / mean / max) at SS, spread 85.1 ps; partitions' registers +21.0 to +36.8 ps from the spine's mean, with up to 529.2 ps of insertion; clock slew 43.1 ps at TT (`scripts/check_clocks`, passed) | release 1.2 |
-| Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,761 and 2,762 flops (0.0% apart), each shifted through (`scripts/check_floorplan`, `scripts/scan_shift`) | release 1.2 |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS); tile 1.34% / 1.90% (sign-off's `ir`) | release 1.2 |
-| Power on the workload, TT | estimate | partition 31.8 mW (run `agg_part_route_9`), tile 171.4 mW with four partitions (release 1.2) | as named |
-| DRC, LVS | clean | partition: lvs, drc and routing pass; tile: lvs, drc (260 windows, no violation) and routing pass | release 1.2 |
-| Flat timing, both levels, three modes | met in every mode | setup +10.7 ps at SS (func and bist, at `u_part0/row_index_q[1]`), hold +0.6 ps at FF (func, bist and shift); FLAT TIMING PASS | release 1.2 |
-| Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | release 1.2 |
+| Tile clock tree | spread at most 100 ps, insertion at most 540 ps at SS, balanced to the partitions' registers | spine registers 432.2 / 474.2 / 517.3 ps (min / mean / max) at SS, spread 85.1 ps; partitions' registers +29.5 to +44.5 ps from the spine's mean; clock slew 39.9 ps at TT. **Missed**: the partitions' latest registers at 542.1 to 557.1 ps of insertion (`scripts/check_clocks` fails 4 items; release 1.2 passed with 529.2 ps) | run `agg_tile_route_11` |
+| Scan chains | 4 per partition and 4 in the spine, within 10% | 20 chains of 2,764 and 2,765 flops (0.0% apart), each shifted through, none shifting with `test_mode` low (`scripts/check_floorplan`, `scripts/scan_shift`) | run `agg_tile_route_11` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.27% (VDD), 0.25% (VSS) (release 1.2); tile 1.34% (VDD), 1.89% (VSS) (sign-off's `ir`) | run `agg_tile_route_11` |
+| Power on the workload, TT | estimate | partition 31.8 mW (run `agg_part_route_9`), tile 171.5 mW with four partitions (run `agg_tile_route_11`) | as named |
+| DRC, LVS | clean | partition: lvs, drc and routing pass (run `agg_part_route_9`); tile: lvs, drc (260 windows, no violation) and routing pass after the fix of one net (the run before it failed routing and drc at one M4 spacing) | run `agg_tile_route_11` |
+| Flat timing, both levels, three modes | met in every mode | setup +5.3 ps at SS (func and bist, at `u_writeback/send_data[17]`), hold +9.2 ps at FF (func and bist), shift +277.5 / +10.0 ps; FLAT TIMING PASS | run `agg_tile_route_11` |
+| Memory read data to capture flop only | every read-data bit of the 17 macros | passes on both levels' final netlists (`scripts/bist_paths`) | run `agg_tile_route_11` |
 | CI time | about 20 minutes | 22 min 55 s on 8 cores in a clean clone of 64e030b (release 1.2) with an empty HOME, beside a sign-off run on 6 threads; 17 min 33 s for a580ddc at the lowest priority beside a detailed route | `.ci/run` |
 
 Figures that rest on the SRAM macros' typical-only Liberty, or on the partition's
@@ -139,16 +146,14 @@ Closed:
   and the detailed route ends clean with the trunk rule at double spacing and the
   layers' own width.
 - Flat timing of both levels in every mode (`scripts/flat_timing`, run
-  `agg_tile_route_9`): the global route's last step gives paths launched in a
-  partition 10 ps more hold margin, since the partition's view gives the late
-  clock-to-output (hold at the partial switch's entries from -6.2 to +0.6 ps or
-  better), and its slew repair buffered the long net on the spine's path into
-  `u_part0/row_index_q[1]` (setup from -21.3 to +10.7 ps).
-- `check_floorplan`, `scan_shift`, `bist_paths` and `xcheck.sh` on release 1.2's
-  databases.
+  `agg_tile_route_11`).
+- `check_floorplan`, `scan_shift`, `bist_paths` and `xcheck.sh` on the
+  present layouts (runs `agg_part_route_9` and `agg_tile_route_11`).
 - `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and the SDC of
-  each mode for both levels, with the partition budgets and the pin-order files
-  (built for release 1.1's databases, not yet for release 1.2's).
+  each mode for both levels, with the partition budget and the pin-order files,
+  built for the present layouts. Every input of the tile's and the partition's
+  views, the scan pins included, has its setup and hold arcs
+  (`runs/agg_tile_route_11.rst`, Views).
 - The gather queue's fetch and retry choices and `scan_en`'s gating by
   `test_mode`, with bench runs `evictions` and `scan_en` that fail on the RTL
   before them and pass on the present RTL, and the scan shift simulation's
@@ -161,18 +166,18 @@ Closed:
   (`runs/own_checks_bad_inputs.rst` and the records that added them).
 
 Open:
-- The layout of the present RTL. The partition (run `agg_part_route_9`) reads
-  SIGNOFF PASS at the release bars. It was laid out before commit febd2e6,
-  which adds an input delay on `test_mode` in the flow's own mode, so a make on main
-  lays it out again from placement. The tile (run `agg_tile_route_11`) is through
-  its global route; its detailed route,
-  ECO, finish, sign-off, views, the own checks, flat timing and the hand-off
-  files are still to run.
-- Slew (`agg_tile:electrical`) on release 1.2's tile: 14 pins over 320 ps at FF, up to
-  328.7 ps, on one gather-queue net (run `agg_tile_route_9`). The fix at the global
-  route left no pin over the limit on run `agg_tile_route_10`'s extraction; a run of sign-off's
-  electrical and slack checks alone passed both on its final databases. Its full
-  sign-off and own checks have not run.
+- Tile sign-off. The whole run on the fixed layout failed only record, on the core
+  area that the routing fix's DEF read had reset; the stage now restores it, and the
+  whole run has not been repeated on the mended database (run `agg_tile_route_11`).
+- The tile's insertion bound (`scripts/check_clocks`, pending row
+  `check_clocks:agg_tile:insertion`): the partitions' latest registers are clocked
+  542.1 to 557.1 ps after the port at SS against 540 ps. Weaknesses below give the
+  cause.
+- The partition (run `agg_part_route_9`) reads SIGNOFF PASS at the release bars. It
+  was laid out before commit febd2e6, which adds an input delay on `test_mode` in
+  the flow's own mode, so a make on main lays it out again from placement.
+- The tile's first sign-off run failed rtl (792 registers unmatched) on the netlist
+  that the next run passed with 7 items of 7; the cause is not found.
 - `make signoff` from a clean checkout within a session: the partition's run to its
   views took 1 h 35 min (run `make_signoff_1`, its detailed route on 7 threads), the
   tile's global route 1 h 38 min, of which hold repair took 55 minutes (run
@@ -201,6 +206,20 @@ Weaknesses found and not yet fixed:
   a pin that clocks nothing). The stage `flow/agg_tile/trim.tcl` removes such
   cells after the global route; the tree stage itself is unchanged. Three
   netlist cells whose signal nets reach no pin are left in the layout.
+- The tile's partition branch is routed on M4 with a jog down to M2 at every
+  M5 strap of the power grid (about 5.4 um apart), with detours of up to 34 um
+  south of its buffers' row: the net from `clk_core_partitions_west_buffer` to
+  `clk_core_u_part1_buffer` takes 58.6 ps at SS for about 95 um. This puts
+  the partitions' pins 237 to 252 ps after the port and their latest
+  registers past the 540 ps bound. The tree stage does not keep the branch
+  off M4.
+- The detailed router's own check passed an M4 patch 6 nm from a VDD via pad
+  that `drt::check_drc` and sign-off report; `flow/agg_tile/route_fix.tcl`
+  mends that one net by hand on the ECO's database, so a new route needs its
+  own check before sign-off.
+- `check_floorplan` reads the die outline and not the block's core area, so it
+  passed on the routing fix's first database, whose core area the DEF read had
+  reduced to the spine's rows; sign-off's record check found it.
 - The tile's detailed route is one run of several hours on this machine
   (iteration 0 alone took 56 minutes in run `agg_tile_route_11`). A route in
   two stages, the second going on from the first's wires, failed on the tile
