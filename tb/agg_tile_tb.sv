@@ -799,6 +799,14 @@ module agg_tile_tb;
     run_job(3, 0, cycles);
     if (late < 0 || u_memory.reads_of(param_a[late][39:0]) == 0 || cycles < 4000)
       fail("the late line of chunk 0 was not fetched late");
+    // four chunks of one row close together on one slow line, so that their
+    // partials meet at the home's side of the partial switch
+    for (int job = 4; job < 6; job++) begin
+      late = find_param(PARAM_DELAY, job);
+      run_job(job, 0, cycles);
+      if (late < 0 || u_memory.reads_of(param_a[late][39:0]) == 0 || cycles < 600)
+        fail($sformatf("the shared late line of job %0d was not fetched late", job));
+    end
   endtask
 
   // REGISTERS

@@ -355,6 +355,21 @@ def case_split():
     job, _ = case.job(graph, MODE_SUM, bases)
     case.param(PARAM_DELAY, job, a=bases["feat"] + 32 * late, c=4000)
     case.param(PARAM_NODE, job, a=late, c=0)
+
+    # Rows of four chunks whose last edges all read one slow line, so that the
+    # chunks close together and three partials reach the home's side of the
+    # partial switch at once: two of them wait there for the home while their
+    # sources go on to other jobs.
+    late = 901
+    rows = [[(rng.choice([u for u in range(512) if u != late]), typical_bf16(rng)) for _ in range(63)]
+            + [(late, typical_bf16(rng))] for _ in range(4)]
+    rows = [sum(rows, [])] + [[(rng.randrange(512), typical_bf16(rng)) for _ in range(5)]]
+    graph = Graph(rng, rows, {})
+    bases = case.place_graph(graph, 64)
+    for mode in (MODE_SUM, MODE_MAX):
+        job, _ = case.job(graph, mode, bases)
+        case.param(PARAM_DELAY, job, a=bases["feat"] + 64 * late, c=3000)
+        case.param(PARAM_NODE, job, a=late, c=0)
     return case
 
 
