@@ -804,7 +804,7 @@ module agg_tile_tb;
     for (int job = 4; job < 6; job++) begin
       late = find_param(PARAM_DELAY, job);
       run_job(job, 0, cycles);
-      if (late < 0 || u_memory.reads_of(param_a[late][39:0]) == 0 || cycles < 600)
+      if (late < 0 || u_memory.reads_of(param_a[late][39:0]) == 0 || cycles < 3000)
         fail($sformatf("the shared late line of job %0d was not fetched late", job));
     end
   endtask
