@@ -19,8 +19,12 @@ build/%/8_cts.odb: build/%/7_place.odb $(call settings,%) $(call sum,flow/backen
 # on setup far from met. It repairs hold to 16 ps, the largest step of a
 # near-failing hold endpoint from the global route's estimate to extraction
 # in the partition, so that the ECO after detailed routing needs only swaps.
-build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl)
-	$(call stage,$*,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=16 ROUTE_STEP=global
+# It then splits each net with a load at 130 ps or more at FF on the last
+# guides (flow/far_loads.tcl): the partition's widest scan-enable net read
+# 167.5 ps there and about 381 ps at sign-off, 2.3 times as much, so 130 ps
+# keeps such a net under the 320 ps limit.
+build/%/9_global_route.odb: build/%/8_cts.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl flow/far_loads.tcl)
+	$(call stage,$*,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=16 ROUTE_STEP=global FAR_LOAD_SLEW=130
 
 build/%/10_route.odb: build/%/9_global_route.odb $(call settings,%) $(call sum,flow/backend.mk flow/route.tcl)
 	$(call stage,$*,flow/route.tcl,10_route) $(backend) NUM_CORES=$(BACKEND_CORES) ROUTE_STEP=detailed

@@ -99,6 +99,21 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement
   end_incremental_route $congestion 9_global_route
+
+  # FAR LOADS ON THE LAST GUIDES
+  # With FAR_LOAD_SLEW set, wide nets whose far loads the wire slows are
+  # split (flow/far_loads.tcl), after the hold repair, whose buffers they
+  # only lengthen.
+  if {[info exists ::env(FAR_LOAD_SLEW)]} {
+    source $::env(PROJECT_ROOT)/flow/far_loads.tcl
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    split_far_loads $::env(FAR_LOAD_SLEW) fast 1
+    detailed_placement
+    end_incremental_route $congestion 9_global_route
+    estimate_parasitics -global_routing
+    puts "far-load nets left: [llength [far_load_nets $::env(FAR_LOAD_SLEW) fast]]"
+  }
   check_placement -verbose
   global_connect
 
