@@ -12,7 +12,7 @@ agg_part,power_mw,31.928
 agg_part,setup_slack_ns,0.084719
 agg_part,synth_cells,39589
 agg_part,timed_endpoints,73233
-agg_part,wire_length_um,300261
+agg_part,wire_length_um,307280
 agg_tile,bench_macs_per_cycle,14.26
 agg_tile,bench_mbist_cycles,41429
 agg_tile,cell_area_um2,12802.8

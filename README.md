@@ -65,6 +65,30 @@ registers (542.1 to 557.1 ps at SS against 540 ps), and `check_floorplan`,
 with the flow files of commit 4721f00; the partition's was made before commit
 febd2e6 (below).
 
+After that, a `make signoff` from a clean checkout of commit d4506e0 laid the
+partition out again with febd2e6's constraints, and it failed sign-off's
+electrical check: 45 scan-enable pins over the 320 ps slew limit, up to 375.8 ps
+at SS and 381.3 ps at FF, all behind one buffer of 85 loads that the global
+route's estimate read at 167.5 ps at FF. The partition's global route now splits
+every net with a load at 130 ps or more at FF on its last guides
+(`flow/far_loads.tcl`, 116 nets with 316 buffers). The partition laid out with it
+(run `agg_part_route_10`, `runs/agg_part_route_10.rst`, flow of commit 49d310d)
+passes sign-off's electrical check (worst slew 215.2 ps at SS, 152.6 ps at FF) and
+slack (setup +96.2 ps at SS, hold +11.1 ps at FF), and `check_floorplan` and
+`check_clocks` pass on it. Its whole sign-off run read SIGNOFF FAIL with 28
+checks passed, lvs, drc, routing, ir, equiv and gatesim among them, and failed only
+record, on a wire length 2.3% over the recorded one (307,280 against 300,261 um),
+which the far-load buffers add; the recorded figure is renewed, but the whole run
+has not been repeated, so the partition is not signed off. The tile of run `agg_tile_route_11`
+holds run `agg_part_route_9`'s partition and has not been laid out on the new
+one, so a make on main lays out both levels again, and the tile's results above
+are of the earlier partition.
+
+Bench run `split` now also makes partials wait at the spine's partial switch
+while their sources go on to other jobs (run `agg_tile_bench_2`); a switch that
+loads a held partial's fields in the wrong cycle passed every run before and
+fails `split` now.
+
 Between release 1.2 and these changes, run `agg_tile_route_10` routed release
 1.2's tile again with the global route's split of wide nets
 (`runs/agg_tile_route_10.rst`), and sign-off's electrical and slack checks alone
@@ -95,7 +119,7 @@ is the tile of release 1.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | Present RTL: SIGNOFF PASS at the release bars, 29 checks passed, after the exception count was renewed (3 to 2). Release 1.2: SIGNOFF PASS at the release bars, 29 checks passed | run `agg_part_route_9` (commit f6c3a1a); release 1.2 (run `make_signoff_1`) |
+| Partition sign-off | SIGNOFF PASS | Present flow (far-load split, run `agg_part_route_10`): SIGNOFF FAIL, 28 checks passed, electrical and slack among them; record failed on wire length (307,280 against 300,261 um), renewed, whole run not repeated. Before that flow, present RTL: SIGNOFF PASS at the release bars, 29 checks passed, after the exception count was renewed (3 to 2). Release 1.2: SIGNOFF PASS at the release bars, 29 checks passed | run `agg_part_route_10` (commit 49d310d); run `agg_part_route_9` (commit f6c3a1a); release 1.2 (run `make_signoff_1`) |
 | Tile sign-off | SIGNOFF PASS | Present RTL: SIGNOFF FAIL, not signed off. 29 checks pass, among them slack, electrical, clocks, rtl, equiv, routing, drc, lvs and ir; record fails on the core area that the routing fix reset (mended, the whole run not yet repeated). Release 1.2: SIGNOFF FAIL at the release bars, 29 checks passed, electrical failed (14 pins over 320 ps at FF, up to 328.7 ps) | run `agg_tile_route_11`; release 1.2 (run `agg_tile_route_9`) |
 | Core clock, partition | 850 MHz (1.176 ns) at SS, hold at FF | +85.2 ps setup at SS, +11.0 ps hold at FF, every mode (release 1.2: +84.7 and +10.4 ps) | run `agg_part_route_9` |
 | Core clock, tile | 850 MHz at SS, hold at FF | setup +5.3 ps at SS, hold +9.2 ps at FF, every mode (sign-off `slack` passes; release 1.2: +23.8 and +0.6 ps) | run `agg_tile_route_11` |
@@ -173,9 +197,12 @@ Open:
   `check_clocks:agg_tile:insertion`): the partitions' latest registers are clocked
   542.1 to 557.1 ps after the port at SS against 540 ps. Weaknesses below give the
   cause.
-- The partition (run `agg_part_route_9`) reads SIGNOFF PASS at the release bars. It
-  was laid out before commit febd2e6, which adds an input delay on `test_mode` in
-  the flow's own mode, so a make on main lays it out again from placement.
+- Partition sign-off on run `agg_part_route_10`: the whole run failed only record
+  (wire length); the figure is renewed and the whole run has not been repeated.
+- The tile on the partition of run `agg_part_route_10`: its layout, sign-off and
+  own checks have not run. The tile of run `agg_tile_route_11` holds run
+  `agg_part_route_9`'s partition, laid out before commit febd2e6 and before the
+  partition's far-load split.
 - The tile's first sign-off run failed rtl (792 registers unmatched) on the netlist
   that the next run passed with 7 items of 7; the cause is not found.
 - `make signoff` from a clean checkout within a session: the partition's run to its
@@ -191,6 +218,14 @@ Open:
   at the global route took as long as the hold repair (run `agg_tile_grt_4`).
 
 Weaknesses found and not yet fixed:
+- The far-load split is written twice: `flow/far_loads.tcl` for the partition's
+  own mode at 130 ps, and `flow/agg_tile/hold.tcl` for the tile's modes at
+  180 ps. The partition's threshold rests on one net of one layout (a factor of
+  2.3 from the global route's estimate to sign-off at FF), and the final slews of
+  the layout without the split were not measured here (its detailed route was
+  stopped); the failing figures are those of the clean-checkout run.
+- The tile's bench runs take 56 s together (sign-off's guide is 40 s), which
+  slows gate-level simulation and the mutant check.
 - The bench runs with four lanes only, since `LANES` is a constant of
   `rtl/agg_pkg.sv`. Runs `evictions`, `scan_en`, `misses` (seeds 1 to 12) and
   `random` were run with two lanes on an edited copy, outside CI.
