@@ -169,14 +169,9 @@ build/agg_tile/9_trim.odb: build/agg_tile/9_global_route.odb $(call settings,agg
 build/agg_tile/10_route.odb: build/agg_tile/9_trim.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/route_detailed.tcl)
 	$(call stage,agg_tile,flow/agg_tile/route_detailed.tcl,10_route) $(backend) NUM_CORES=$(BACKEND_CORES)
 
-# A net whose route breaks a spacing rule that the router's own check passed
-# is mended on the ECO's database (flow/agg_tile/route_fix.tcl).
-build/agg_tile/10_fix.odb: build/agg_tile/10_eco.odb $(call settings,agg_tile) $(call sum,flow/agg_tile/route_fix.tcl)
-	$(call stage,agg_tile,flow/agg_tile/route_fix.tcl,10_fix) NUM_CORES=$(BACKEND_CORES)
-
-build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_fix.odb build/agg_part/final.gds build/agg_part/views/agg_part.lef $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
+build/agg_tile/final.odb build/agg_tile/final.gds &: build/agg_tile/10_eco.odb build/agg_part/final.gds build/agg_part/views/agg_part.lef $(call settings,agg_tile) $(call sum,flow/backend.mk flow/finish.tcl)
 	cmp build/agg_part/agg_part.lef build/agg_part/views/agg_part.lef
-	$(call stage,agg_tile,flow/finish.tcl,11_finish) $(backend) NUM_CORES=$(BACKEND_CORES) FINISH_INPUT=10_fix.odb
+	$(call stage,agg_tile,flow/finish.tcl,11_finish) $(backend) NUM_CORES=$(BACKEND_CORES) FINISH_INPUT=10_eco.odb
 
 # PARTITION VIEWS
 # Written from the placed partition with a provisional clock tree, so that the

@@ -2,6 +2,8 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set_thread_count $::env(NUM_CORES)
 
 # ROUTING FIX
+# Outside the build: it was made for the route of run agg_tile_route_11 and
+# runs in the Makefile of commit d4506e0 as stage 10_fix, after the ECO.
 # The detailed route left one M4 patch of net25302 6 nm below a VDD via pad
 # of the power grid at (563.12, 62.92) um, which the router's own check
 # passed and drt::check_drc reports as a spacing and an end-of-line keep-out
