@@ -3,8 +3,8 @@ Integration notes
 
 ``agg_tile`` is one tile of the accelerator's grid: the spine logic placed flat along
 the south, with four copies of the hardened partition ``agg_part`` in a row along the
-north. Both levels are routed to GDS (release 1.2). The partition is signed off and the
-tile is not, and its open items are listed at the end. The ports and registers are
+north. Both levels are routed to GDS. The tile is not signed off, and its open items are
+listed at the end. The ports and registers are
 described in the interface document and the design in the specification.
 
 Every figure quoted here from a layout stands in the table of section Figures, with the
@@ -200,11 +200,12 @@ group.
 Figures
 -------
 
-The figures are those of release 1.2: the partition of run ``make_signoff_1`` and the
-tile of run ``agg_tile_route_9``, read by sign-off at the release bars and by the own
-scripts. The bench figures come from the bench runs named. Clock figures are at SS.
-Timing, power and IR rest on the SRAM macros' typical-only models, and the tile's on
-the partition's timing views, so they are estimates.
+The figures are those of the layouts that the hand-off files are built from: the
+partition of run ``agg_part_route_9`` and the tile of run ``agg_tile_route_11``, which
+holds that partition, read by sign-off and by the own scripts. The bench figures come
+from the bench runs named. Clock figures are at SS. Timing, power and IR rest on the
+SRAM macros' typical-only models, and the tile's on the partition's timing views, so
+they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -216,47 +217,47 @@ the partition's timing views, so they are estimates.
      - Source
    * - Die
      - 136.7 x 137.2 um
-     - 587.1 x 211.7 um, spine 72 um high, channels 10 um
+     - 587.1 x 211.7 um, spine 72 um high, channels 10.01 um
      - ``scripts/check_floorplan``
-   * - ``clk_core`` register insertion, min / mean / max
-     - 235.6 / 278.6 / 303.7 ps
-     - spine 427.9 / 467.3 / 513.0 ps
+   * - ``clk_core`` register insertion
+     - latest 305.2 ps, spread 79.5 ps
+     - spine 432.2 / 474.2 / 517.3 ps (min / mean / max), spread 85.1 ps
      - ``scripts/check_clocks``
    * - Partition registers against the spine's mean
      - 
-     - +21.0 to +36.8 ps, latest partition register 529.2 ps
+     - +29.5 to +44.5 ps, latest partition register 557.1 ps (bound 540 ps, missed)
      - ``scripts/check_clocks``
    * - Clock slew at TT
-     - 22.7 ps
-     - 43.1 ps
+     - 22.2 ps
+     - 39.9 ps
      - ``scripts/check_clocks``
-   * - Setup slack at SS, func and bist / shift
-     - +84.7 / +2,367.6 ps
-     - +23.8 / +196.9 ps
+   * - Setup slack at SS, func and bist
+     - +85.2 ps
+     - +5.3 ps
      - sign-off ``slack``
    * - Hold slack at FF, every mode
-     - +10.4 ps
-     - +0.6 ps
+     - +11.0 ps
+     - +9.2 ps
      - sign-off ``slack``
    * - Pins over the 320 ps slew limit
      - none
-     - 14 at FF, up to 328.7 ps, on one net
+     - none
      - sign-off ``electrical``
-   * - Flat timing of both levels, every mode
+   * - Flat timing of both levels, func and bist / shift
      - 
-     - setup +10.7 ps at SS, hold +0.6 ps at FF
+     - setup +5.3 / +277.5 ps at SS, hold +9.2 / +10.0 ps at FF
      - ``scripts/flat_timing``
    * - Power on the workload, TT
-     - 31.9 mW
-     - 171.4 mW
+     - 31.8 mW
+     - 171.5 mW
      - sign-off ``power``
    * - Static IR drop, VDD / VSS
-     - 0.27% / 0.25%
-     - 1.34% / 1.90%
+     - passes (figure not in the run's record)
+     - 1.34% / 1.89%
      - sign-off ``ir``
    * - Scan chains
-     - 4 chains, 10,110 flops
-     - 20 chains of 2,761 and 2,762 flops
+     - 4 chains of 2,527 and 2,528 flops
+     - 20 chains of 2,764 and 2,765 flops
      - ``scripts/check_floorplan``
    * - Read data and pin registers of the 17 macros
      - 
@@ -268,25 +269,19 @@ the partition's timing views, so they are estimates.
      - bench run ``bist``
    * - Sustained throughput
      - 
-     - 14.26 multiply-accumulates a cycle (14.11 on the present RTL)
+     - 14.11 multiply-accumulates a cycle
      - bench run ``workload``
-
-``make handoff`` has not been run on these databases. The hand-off views last built are
-those of release 1.1 (runs ``agg_part_route_7`` and ``agg_tile_trim_1``).
 
 Limitations
 -----------
 
-* The tile is not signed off. Its sign-off fails only electrical, with 14 pins over the
-  320 ps slew limit at FF (up to 328.7 ps, SS and TT pass), all loads of one net in
-  the gather queue. Run ``agg_tile_route_10`` routed the tile again with that net
-  split, and sign-off's electrical and slack checks alone pass on its final databases
-  (setup +17.2 ps at SS, hold +0.6 ps at FF). Its full sign-off and the own checks
-  have not run.
-* The hand-off views are not of release 1.2 (above).
-* Release 1.2 was laid out from the RTL before two changes that the RTL now holds: the
-  gather queue's choice of fetch owner and tag retry, and the clock gates'
-  test enable from ``test_mode`` alone, with the scan flops' shift enable gated by
-  ``test_mode``.
+* The tile is not signed off. Its last whole sign-off run failed only record, on a core
+  area that its routing fix had reset; on the mended database only sign-off's
+  placement and record checks have run.
+* The tile misses its insertion bound: the partitions' latest registers are clocked
+  542.1 to 557.1 ps after the port at SS, against 540 ps.
+* The handed-off partition is not the one that the present flow builds, which is run
+  ``agg_part_route_10`` (the partition constraints of commit febd2e6 and the global
+  route's far-load split); no tile has been laid out on that partition yet.
 * ``make signoff`` from a clean checkout has not yet carried both levels through in
   one run, since the measured stage times add up to more than six hours.

@@ -598,12 +598,9 @@ route's repairs follow from the same measurement:
 These figures rest on one routed tile, and each must be measured again on the next
 one.
 
-The partition's global route, on the kit's own wire values, ends with the same
-split of far loads, at 130 ps at FF (``flow/far_loads.tcl``). Without it, a
-partition laid out from commit d4506e0 failed sign-off's slew limit on 45
-scan-enable pins behind one buffer of 85 loads: 167.5 ps at FF on the
-estimate, up to 381.3 ps at FF once extracted (a factor of 2.3), and less at SS,
-since the wire sets it. At 130 ps that factor leaves a far load under 300 ps.
+The partition's global route ends with the same split of far loads, at 130 ps
+at FF (``flow/far_loads.tcl``): its widest net's far loads read 2.3 times the
+global route's estimate once extracted, so 130 ps keeps them under 300 ps.
 
 Memory BIST
 -----------
