@@ -120,9 +120,21 @@ The 316 far-load buffers and their wires add 2.3% of wire length over the
 recorded figure (release 1.2's). ``signoff run signoff/agg_part.toml --record
 --only routing,record`` renewed the recorded wire length in
 ``runs/signoff.csv`` (300,261 to 307,280 um); the other recorded figures are
-still release 1.2's, each within 2% of this run. The whole run has not been
-repeated after the renewal, so the partition reads SIGNOFF FAIL on this run and
-is not signed off.
+still release 1.2's, each within 2% of this run.
+
+Whole run after the renewal, on the same final database, in a worktree of
+commit f5ffb40 (``signoff run signoff/agg_part.toml -j 6``, 15:33 to 16:34 on
+the next day, beside the tile's tree stage and global route; a first start at
+14:42 was stopped with the tile's make)::
+
+   PASS  lvs 7/7, equiv 6/6, electrical 19/19, slack 54/54, routing 6/6, bench 15/15,
+         rtl 7/7, coverage 3/3, power 3/3, ir 2/2, clocks 15/15, sdc 29/29,
+         gatesim 24/24, drc 3/3 (40 of 196 windows), mutants 2/2, record 16/16, ...
+   figures: ... wire_length_um=3.0728e+05 power_mw=31.995 setup_slack_ns=0.096219
+            hold_slack_ns=0.011079 ir_drop_pct=0.269 (VDD 0.27%, VSS 0.27%)
+   SIGNOFF PASS agg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition of this run is signed off.
 
 Own checks
 ----------
@@ -143,5 +155,15 @@ build/agg_part/final.odb`` and ``scripts/check_clocks agg_part`` pass:
    ok   TT clk_core register clock slew            22.4 ps at g_slot[2].home$_DFF_P_/CLK, at most 60 ps
    check_clocks agg_part: passed
 
-Not run on this layout: the tile (its tree, routes, sign-off, ``scan_shift``,
-``bist_paths``, ``flat_timing``), ``make handoff``, and a new layout picture.
+On the next day, ``scripts/bist_paths build/agg_part/final.v`` and
+``scripts/scan_shift --level agg_part`` (368 s) passed on the same final
+netlist::
+
+   bist_paths: agg_part \u_buffer/u_sram/u_macro (fakeram_256x128): 128 read-data bits into 128 capture registers (0 unloaded), 138 input bits from 138 pin registers (0 tied)
+   BIST PATHS PASS
+   scan_shift: ok   agg_part: lengths 2527 to 2528, ratio 1.000 (at most 1.10)
+   scan_shift: ok   agg_part chain 3: scan_en with test_mode low changed nothing in 64 cycles and the 2528-cycle unload
+   SCAN SHIFT PASS
+
+Not run on this layout: the tile (its routes, sign-off, ``flat_timing``),
+``make handoff``, and a new layout picture.
