@@ -69,13 +69,6 @@ export AXI_PIN_STEP = 0.144
 export CLOCK_PIN_GAP = 4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Clock nets that drive only tree cells (the root, the H-tree, the partition
-# branch and the upper levels of each tap's tree) route on M5 to M7, so that
-# their horizontal runs take M6 between its straps. On M4 the partition
-# branch met the via stacks from the rails to every M5 strap, and the detailed
-# router took it down to M2 and back at each one, with the trunk rule's double
-# spacing; that stage's wire delay set the partitions' insertion.
-export MIN_CLK_ROUTING_LAYER = M5
 
 # SCAN
 export SCAN_CHAINS = 4
