@@ -68,9 +68,43 @@ with 142 M5 and 47 M6 guide boxes, a detour), and M4 and M5 from M4.
 
 So the layer setting, which applies to every clock net that drives only tree
 cells (the router has no layer range for one net), moves too many
-ruled nets onto M6 in the spine, and was taken back. The branch's mend is
-still open: the pending row ``check_clocks:agg_tile:insertion`` stands, and the
-tile's layout starts again from synthesis with the platform's clock layers.
+ruled nets onto M6 in the spine, and was taken back.
+
+Raising the branch alone
+------------------------
+
+Three sessions on the tree's database tried to route only the branch's nets
+from M6: a global route with the platform's clock layers, then an incremental
+route with ``set_routing_layers -clock M6-M7`` (scripts outside the
+repository):
+
+* Disconnecting and connecting again each branch buffer's output pin, after a
+  route of 8 extra iterations with ``-allow_congestion``: the incremental
+  route rerouted no net and stopped on the overflow left by the first route
+  (``GRT-0116``).
+* Moving each branch buffer one site and back, after a route of 2 extra
+  iterations, ending with ``-allow_congestion``: no net was rerouted; every
+  branch net kept its M4 and M5 guides.
+* Moving each branch buffer two sites and legalizing: the nets whose pins had
+  moved were routed again, and the router put them on M6 and M7
+  (``clk_core_partitions_west_repeat``: 14 M6 and 5 M7 guide boxes, with M2
+  to M5 only at its pins; ``clk_core_partitions_east_repeat``: 17 and 6),
+  while ``clk_core_partitions``, ``clk_core_partitions_west`` and
+  ``clk_core_partitions_east``, whose pins ended where they were, kept M4.
+
+So an incremental route with the clock layers from M6 does keep a branch net
+off M4 once the router takes the net as changed. How to mark a net changed
+without moving its cells (the router's ``addDirtyNet`` is not a Tcl command
+here), the detailed route of such a net, and its delay were not tried. The
+branch's mend is still open: the pending row ``check_clocks:agg_tile:insertion``
+stands.
+
+The tile was laid out again from synthesis on commit 698eae5, with the
+platform's clock layers (``make build/agg_tile/8_cts.odb NUM_CORES=8
+BACKEND_CORES=14``, 18:40 on); its tree stage (19:15 on) gave the same figures
+at its balance and before its repair as above, and ended at 20:00 with the
+same slack (setup +15.4 ps at SS, hold +9.7 ps at FF on the estimate). Its
+global route has not run.
 
 Not run
 -------
