@@ -137,10 +137,18 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 # 10 ps more on paths launched in a partition, whose timing view gives the
 # late clock-to-output. It repairs slew once more on the last guides, and
 # splits a wide net whose far loads its wire slows.
-build/agg_tile/9_global_route.odb: build/agg_part/views/agg_part_typical.lib
-build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl flow/agg_tile/hold.tcl)
+#
+# The partition's timing views are read by content, so that a partition laid
+# out again with the same result does not route the tile again. Ahead of the
+# repairs, the partition branch of the tile's tree is routed again on M6 and
+# M7 (flow/agg_tile/branch.tcl).
+part_views := $(foreach corner,slow typical fast,build/agg_part/views/agg_part_$(corner).lib)
+$(foreach view,$(part_views),$(eval build/.sums/$(view).md5: $(view)))
+build/agg_tile/9_global_route.odb: $(call sum,$(part_views))
+build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl flow/agg_tile/branch.tcl flow/agg_tile/hold.tcl)
 	rm -f build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb
-	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=15 ROUTE_STEP=global || test -f build/agg_tile/9_global_route_failed.odb
+	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=15 ROUTE_STEP=global \
+	  AFTER_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/agg_tile/branch.tcl || test -f build/agg_tile/9_global_route_failed.odb
 	if [ -f build/agg_tile/9_global_route.odb ]; then mv build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_repaired.odb; \
 	else mv build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb; fi
 	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend) NUM_CORES=$(BACKEND_CORES) VIEW_HOLD_MARGIN=10

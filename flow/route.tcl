@@ -77,11 +77,21 @@ if {$step eq "global"} {
   source $::env(PROJECT_ROOT)/flow/reroute.tcl
 
   # GLOBAL ROUTE
-  # Signals take M2 to M6 and the clock M4 to M6. Without -allow_congestion
-  # the router stops on any overflow that it cannot resolve.
+  # Signals take MIN_ROUTING_LAYER to MAX_ROUTING_LAYER, and clock nets that
+  # drive only tree cells MIN_CLK_ROUTING_LAYER up (the platform's
+  # fastroute.tcl): M2 to M6 and M4 to M6 in the partition, M2 to M7 and M4
+  # to M7 in the tile. Without -allow_congestion the router stops on any
+  # overflow that it cannot resolve.
   set congestion $::env(BUILD_DIR)/9_congestion.rpt
   pin_access
   global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
+
+  # A level's own step on the first route, ahead of every repair, so that
+  # the repairs see its wires: AFTER_GLOBAL_ROUTE_TCL, which the tile sets
+  # (flow/agg_tile/branch.tcl).
+  if {[info exists ::env(AFTER_GLOBAL_ROUTE_TCL)]} {
+    source $::env(AFTER_GLOBAL_ROUTE_TCL)
+  }
   estimate_parasitics -global_routing
   report_scenes "before repair"
   report_tns -max
