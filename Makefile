@@ -138,17 +138,27 @@ build/agg_tile/8_cts.odb: build/agg_tile/7_place.odb $(call settings,agg_tile) $
 # late clock-to-output. It repairs slew once more on the last guides, and
 # splits a wide net whose far loads its wire slows.
 #
+# The tile's first global route runs in two stages of its own
+# (flow/agg_tile/branch.tcl): every net is routed, and then, in a session of
+# its own, the partition branch of the tree again on M6 and M7. The shared
+# stage's repairs start from their guides (GLOBAL_ROUTE_INPUT).
+#
 # The partition's timing views are read by content, so that a partition laid
-# out again with the same result does not route the tile again. Ahead of the
-# repairs, the partition branch of the tile's tree is routed again on M6 and
-# M7 (flow/agg_tile/branch.tcl).
+# out again with the same result does not route the tile again.
+build/agg_tile/9_first_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/branch.tcl)
+	$(call stage,agg_tile,flow/agg_tile/branch.tcl,9_first_route) $(backend) NUM_CORES=$(BACKEND_CORES) BRANCH_STEP=route
+
+build/agg_tile/9_branch.odb: build/agg_tile/9_first_route.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/agg_tile/branch.tcl)
+	rm -f build/agg_tile/9_branch_failed.odb
+	$(call stage,agg_tile,flow/agg_tile/branch.tcl,9_branch) $(backend) NUM_CORES=$(BACKEND_CORES) BRANCH_STEP=reroute
+
 part_views := $(foreach corner,slow typical fast,build/agg_part/views/agg_part_$(corner).lib)
 $(foreach view,$(part_views),$(eval build/.sums/$(view).md5: $(view)))
 build/agg_tile/9_global_route.odb: $(call sum,$(part_views))
-build/agg_tile/9_global_route.odb: build/agg_tile/8_cts.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl flow/agg_tile/branch.tcl flow/agg_tile/hold.tcl)
+build/agg_tile/9_global_route.odb: build/agg_tile/9_branch.odb $(call settings,agg_tile) $(call sum,flow/backend.mk flow/route.tcl flow/reroute.tcl flow/agg_tile/hold.tcl)
 	rm -f build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb
 	$(call stage,agg_tile,flow/route.tcl,9_global_route) $(backend) NUM_CORES=$(BACKEND_CORES) HOLD_SLACK_MARGIN=15 ROUTE_STEP=global \
-	  AFTER_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/agg_tile/branch.tcl || test -f build/agg_tile/9_global_route_failed.odb
+	  GLOBAL_ROUTE_INPUT=9_branch.odb || test -f build/agg_tile/9_global_route_failed.odb
 	if [ -f build/agg_tile/9_global_route.odb ]; then mv build/agg_tile/9_global_route.odb build/agg_tile/9_global_route_repaired.odb; \
 	else mv build/agg_tile/9_global_route_failed.odb build/agg_tile/9_global_route_repaired.odb; fi
 	$(call stage,agg_tile,flow/agg_tile/hold.tcl,9_hold) $(backend) NUM_CORES=$(BACKEND_CORES) VIEW_HOLD_MARGIN=10

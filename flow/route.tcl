@@ -2,6 +2,12 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set_thread_count $::env(NUM_CORES)
 set step $::env(ROUTE_STEP)
 set input [dict get {global 8_cts.odb detailed 9_global_route.odb} $step]
+# A level that routes globally in stages of its own before the repairs (the
+# tile, flow/agg_tile/branch.tcl) names their database in GLOBAL_ROUTE_INPUT,
+# whose guides then stand for the first route.
+if {$step eq "global" && [info exists ::env(GLOBAL_ROUTE_INPUT)]} {
+  set input $::env(GLOBAL_ROUTE_INPUT)
+}
 
 # CORNERS AND MODES
 # With REPAIR_MODES set, global routing times every sign-off mode named there
@@ -83,14 +89,11 @@ if {$step eq "global"} {
   # to M7 in the tile. Without -allow_congestion the router stops on any
   # overflow that it cannot resolve.
   set congestion $::env(BUILD_DIR)/9_congestion.rpt
-  pin_access
-  global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
-
-  # A level's own step on the first route, ahead of every repair, so that
-  # the repairs see its wires: AFTER_GLOBAL_ROUTE_TCL, which the tile sets
-  # (flow/agg_tile/branch.tcl).
-  if {[info exists ::env(AFTER_GLOBAL_ROUTE_TCL)]} {
-    source $::env(AFTER_GLOBAL_ROUTE_TCL)
+  if {[info exists ::env(GLOBAL_ROUTE_INPUT)]} {
+    puts "global route: the guides of $input"
+  } else {
+    pin_access
+    global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
   }
   estimate_parasitics -global_routing
   report_scenes "before repair"

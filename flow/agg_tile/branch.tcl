@@ -1,6 +1,12 @@
+source $::env(PROJECT_ROOT)/flow/open.tcl
+set_thread_count $::env(NUM_CORES)
+
 # PARTITION BRANCH ON M6 AND M7
-# Sourced by flow/route.tcl (AFTER_GLOBAL_ROUTE_TCL) right after the tile's
-# first global route, ahead of every repair, in that session.
+# The tile's first global route, in two stages of its own ahead of the
+# repairs of flow/route.tcl, which reads their database
+# (GLOBAL_ROUTE_INPUT): BRANCH_STEP=route routes every net, and
+# BRANCH_STEP=reroute, in a session of its own, routes the partition branch
+# again.
 #
 # The branch of the tile's tree from the clock port to the partitions' clock
 # buffers (the nets driven by the clk_core_partitions* cells of
@@ -9,14 +15,39 @@
 # the branch on M4 and M5 with detours; the detailed router then took it down
 # to M2 and back at each M5 power strap's via stack, and the partitions were
 # clocked late. The router has no layer range for one net, and with the clock
-# layers from M5 for every such net it overflowed M6 in the spine. So here
-# only the branch's nets are routed again, with the clock layers from M6, by
-# two incremental routes: the router routes again only a net whose pins
-# changed, so the first runs with one load of each branch net disconnected
-# and the second with it connected again. The layers of FASTROUTE_TCL are set
-# again afterwards. The step stops the stage if an incremental route leaves
-# overflow, or if a branch net keeps a guide below M6 that meets none of its
-# pins.
+# layers from M5 for every such net it overflowed M6 in the spine. So only
+# the branch's nets are routed again, with the clock layers from M6, by two
+# incremental routes: the router routes again only a net whose pins changed,
+# so the first runs with one load of each branch net disconnected and the
+# second with it connected again. The layers of FASTROUTE_TCL are set again
+# afterwards. In the session of the first route itself the rerouted branch
+# took M2 to M7 (run agg_tile_route_13); read from the database in a session
+# of its own, it took M6 and M7. The step stops the stage if an incremental
+# route leaves overflow, or if a branch net keeps a guide below M6 that meets
+# none of its pins.
+if {$::env(BRANCH_STEP) eq "route"} {
+  open_stage 8_cts.odb
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt -verbose
+  save_stage 9_first_route.odb
+  exit
+}
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(BUILD_DIR)/9_first_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
 set branch_block [ord::get_db_block]
 set branch_tech [ord::get_db_tech]
 set branch_lowest [$branch_tech findLayer M6]
@@ -62,8 +93,8 @@ proc branch_guides {net} {
   return [list $text $stray]
 }
 
-# The clock's arrival at each partition's clock pin at SS in the functional
-# mode, on the global route's estimate.
+# The clock's arrival at each partition's clock pin at SS, on the global
+# route's estimate.
 proc branch_report {tag} {
   estimate_parasitics -global_routing
   foreach net $::branch_nets {
@@ -81,12 +112,9 @@ proc branch_report {tag} {
     }
     set pin [get_pins [$inst getName]/clk_core]
     set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]
-    set corner [lsearch -inline -exact [dict keys $times] func_slow]
+    set corner [lsearch -inline -exact [dict keys $times] slow]
     if {$corner eq ""} {
-      set corner [lsearch -inline -exact [dict keys $times] slow]
-    }
-    if {$corner eq ""} {
-      error "no arrival of clk_core at SS in the functional mode at [get_full_name $pin]"
+      error "no arrival of clk_core at SS at [get_full_name $pin]"
     }
     puts [format "branch %s: clk_core at %s, %s: %.1f ps" $tag [get_full_name $pin] $corner \
       [expr {1e12 * [dict get $times $corner]}]]
@@ -127,3 +155,4 @@ if {$branch_stray} {
   save_stage 9_branch_failed.odb
   error "partition branch: $branch_stray guide boxes below M6 meet none of their nets' pins"
 }
+save_stage 9_branch.odb
