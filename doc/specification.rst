@@ -438,7 +438,7 @@ parts, all found by query in the placed database:
   unbuffered.
 * The partitions' clock pins lie on the spine's north edge, 147 um apart. The
   branch to them runs along a line 4 um above the spine's macros, where the
-  global router finds free M4 and M5 tracks: a root buffer at the middle, a
+  global router finds free upper-layer tracks: a root buffer at the middle, a
   repeater halfway to each pair of pins, a buffer between each pair, and a
   buffer 3 um below each pin, all SLVT BUFx16f, so that no stage drives much
   more than 150 um. The strip under the partitions' south edges is full of
@@ -448,6 +448,17 @@ parts, all found by query in the placed database:
   the router takes on signal layers, so it is kept a few microns long.
 * The root, the H-tree and the partition branch carry a non-default rule of
   double width and spacing on M4 to M7.
+* Right after the tile's first global route, ahead of its repairs, the
+  branch's nets from the root buffer to the buffers at the partition pins are
+  routed again with the clock layers from M6, in a session that reads the
+  first route from its database, so that they run on M6 and M7 and meet the
+  lower layers only at their pins (``flow/agg_tile/branch.tcl``).
+  Routed on M4, the branch was taken down to M2 and back at each M5 power
+  strap's via stack, 33 times on one net, which put 58.6 ps of wire on one
+  stage and the partitions' latest registers 2 to 17 ps past the bound below
+  (run agg_tile_route_11). The router's clock layers apply to every clock net
+  that drives only tree cells, and from M5 for all of them M6 overflowed in
+  the spine (run agg_tile_route_12), so only the branch is routed again.
 * The builder's leaf nets lie 86 to 91% on M2 and M3. A leaf whose registers
   spread over more than 30 um of half perimeter is halved along its longer
   side, the second half on a twin of its buffer fed from the same net, so its

@@ -20,9 +20,10 @@ south.
 `agg_part_route_10`, `runs/agg_part_route_10.rst`, flow of commit 49d310d) reads
 SIGNOFF PASS with 29 checks passed (sign-off 1.6d on commit f5ffb40), and
 `check_floorplan`, `check_clocks`, `scan_shift` and `bist_paths` pass on it. No tile
-has been laid out on it: run `agg_tile_route_12` (`runs/agg_tile_route_12.rst`), which
-routed the tree's upper clock nets from M5, was stopped in its global route, whose
-overflow it did not remove, and that setting is taken back. The tile's last complete
+has been laid out on it: run `agg_tile_route_13` (`runs/agg_tile_route_13.rst`), with
+the partition branch of the tile's tree routed again on M6 and M7 after the first
+global route, has reached that step; the global route's repairs, the detailed route
+and sign-off have not run. The tile's last complete
 layout, run `agg_tile_route_11`, holds the earlier partition of run
 `agg_part_route_9`: it is not signed off and misses the tile's insertion bound, and
 the hand-off files are built from those two layouts. The last release, 1.2
@@ -110,9 +111,13 @@ Open:
   `check_clocks:agg_tile:insertion`): on run `agg_tile_route_11` the partitions'
   latest registers are clocked 542.1 to 557.1 ps after the port at SS against
   540 ps, since the partition branch is routed on M4 with jogs to M2 at the M5
-  straps' via stacks. Routing every upper clock net from M5, so that the branch
-  takes M6, overflowed M6 in the spine (1,687 overflows against 25, run
-  `agg_tile_route_12`) and is taken back; the branch's mend is open.
+  straps' via stacks. The mend: the branch's nets alone are routed again on M6 and
+  M7 after the tile's first global route, ahead of its repairs
+  (`flow/agg_tile/branch.tcl`). On a probe's global route it put the partitions'
+  clock pins at 199.6 to 200.3 ps at SS on the estimate against 266.3 to 281.3 ps
+  (run `agg_tile_route_13`); the detailed route and `check_clocks` have not run on
+  it, so the pending row stands. Routing every upper clock net from M5 had
+  overflowed M6 in the spine (1,687 overflows against 25, run `agg_tile_route_12`).
 - The tile's first sign-off run in run `agg_tile_route_11` failed rtl (792 registers
   unmatched) on the netlist that the next run passed with 7 items of 7; the cause
   is not found.
@@ -133,11 +138,18 @@ Weaknesses found and not yet fixed:
   180 ps. The partition's threshold rests on one net of one layout (a factor of
   2.3 from the global route's estimate to sign-off at FF).
 - The global router has no layer range for a single net: its clock layers apply to
-  every clock net that drives only tree cells, so the partition branch cannot be
-  raised to M6 by that setting alone (run `agg_tile_route_12`).
-- The comment on the layers in `flow/route.tcl`'s global step (signals M2 to M6, the
-  clock M4 to M6) is true of the partition only; it is left, since a change to that
-  shared file reruns the partition.
+  every clock net that drives only tree cells (run `agg_tile_route_12`). The
+  partition branch is raised by incremental routes with the clock layers from M6,
+  which route only nets whose pins changed (one load of each is disconnected and
+  connected again), and which kept those layers only in a session that read the
+  first route from the database; in the first route's own session they took M2 to
+  M7, for a cause not found (run `agg_tile_route_13`).
+- Nothing checks the branch's layers after the tile's repairs: an incremental route
+  that ends with overflow is followed by a full route of every net
+  (`flow/reroute.tcl`), which would take the branch back to M4 to M7.
+- The tile's tree stage follows the partition's timing views by date
+  (`flow/backend.mk`), while its global route reads them by content, so a partition
+  laid out again with equal views reruns the tile from its tree stage under make.
 - The tile's bench runs take 56 s together (sign-off's guide is 40 s), which
   slows gate-level simulation and the mutant check.
 - The bench runs with four lanes only, since `LANES` is a constant of
