@@ -1,5 +1,5 @@
 Tile with the partition branch routed again on M6 and M7 (run agg_tile_route_13, in progress)
-================================================================================================
+=============================================================================================
 
 The tile laid out on the signed-off partition of run ``agg_part_route_10``,
 with the partition branch of its tree (the nets driven by the
@@ -86,6 +86,13 @@ reads the views by content from commit 2d0ed04 on, but the tile's tree stage sti
 follows their dates (``flow/backend.mk``), so the tile's makes here name the
 three views with ``-o``.
 
+The whole sign-off run on that rebuild, ``signoff run signoff/agg_part.toml
+-j 8`` (sign-off 1.6d, 01:31 to 02:10, beside the tile's first route)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... wire_length_um=3.0728e+05 power_mw=31.995 setup_slack_ns=0.096219 hold_slack_ns=0.011079 ...
+   SIGNOFF PASS agg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Commit 7379417 changed ``flow/route.tcl`` again, which reruns the partition
 once more under make; that rerun has not been made.
 
@@ -97,7 +104,45 @@ Present stages
    make -o build/agg_part/views/agg_part_slow.lib -o build/agg_part/views/agg_part_typical.lib \
         -o build/agg_part/views/agg_part_fast.lib build/agg_tile/9_branch.odb NUM_CORES=8 BACKEND_CORES=7
 
-(from 01:45).
+First route (``9_first_route``, 7 threads, 01:44 to 02:04): global routing
+11 min 2 s, no overflow, 1,383,086 um. Branch (``9_branch``, 02:04 to
+02:07), from its log::
+
+   before  clk_core_partitions       M4 115.1, M5 98.6, M6 47.9   33 boxes below M6 away from its pins
+           clk_core_partitions_east  M4 158.5, M5 124.8           23
+           ..._east_repeat           M4 87.2, M5 31.4             33
+           clk_core_partitions_west  M4 157.3, M5 137.4           19
+           ..._west_repeat           M4 80.4, M5 26.2             11
+           u_part0..3/clk_core       270.0, 286.5, 274.2, 260.4 ps at SS
+   after   clk_core_partitions       M6 152.2, M7 4.0             0 (M1 to M5 at its pins only)
+           clk_core_partitions_east  M6 148.8, M7 20.5            0
+           ..._east_repeat           M6 74.7, M7 2.3              0
+           clk_core_partitions_west  M6 148.8, M7 20.5            0
+           ..._west_repeat           M6 77.0, M7 2.3              0
+           u_part0..3/clk_core       200.4, 199.9, 201.2, 200.2 ps at SS
+
+So on the global route's estimate the partitions' clock pins come back to
+where the tree stage balanced them (201.6 to 203.3 ps), 60 to 87 ps earlier
+than on the first route. Each net keeps its non-default rule in the database.
+
+The repairs (``make -o ... build/agg_tile/9_global_route.odb NUM_CORES=8
+BACKEND_CORES=14``, from 02:20) were started on ``9_branch.odb`` and read,
+before repair::
+
+   global route: the guides of 9_branch.odb
+   before repair: shift_slow setup slack 196.9 ps, hold slack -76.5 ps
+   before repair: shift_fast setup slack 375.6 ps, hold slack -69.0 ps
+   before repair: shift_typical setup slack 312.3 ps, hold slack -69.5 ps
+   before repair: func_slow setup slack -143.9 ps, hold slack -81.4 ps
+   before repair: func_fast setup slack 298.3 ps, hold slack -79.4 ps
+   before repair: func_typical setup slack 137.5 ps, hold slack -79.1 ps
+   tns max -4261.53
+
+against func_slow setup -168.0 ps and hold -82.2 ps at FF, and shift hold
+-21.7 to -28.9 ps, on a first route of the same tree without the branch's
+reroute (started at 21:01 and stopped at 21:42, once the step was to come
+ahead of the repairs). The stage was stopped by the end of the session, in
+its repairs, and restarts from ``9_branch.odb``.
 
 Not run
 -------

@@ -20,10 +20,12 @@ south.
 `agg_part_route_10`, `runs/agg_part_route_10.rst`, flow of commit 49d310d) reads
 SIGNOFF PASS with 29 checks passed (sign-off 1.6d on commit f5ffb40), and
 `check_floorplan`, `check_clocks`, `scan_shift` and `bist_paths` pass on it. No tile
-has been laid out on it: run `agg_tile_route_13` (`runs/agg_tile_route_13.rst`), with
-the partition branch of the tile's tree routed again on M6 and M7 after the first
-global route, has reached that step; the global route's repairs, the detailed route
-and sign-off have not run. The tile's last complete
+has been laid out on it: run `agg_tile_route_13` (`runs/agg_tile_route_13.rst`, flow of
+commit 7379417), with the partition branch of the tile's tree routed again on M6 and M7
+after the first global route, has passed that step; the global route's repairs, the
+detailed route and sign-off have not run. The partition rebuilt from its global route
+under commit 2d0ed04 gave the same figures and views, and its whole sign-off run read
+SIGNOFF PASS again. The tile's last complete
 layout, run `agg_tile_route_11`, holds the earlier partition of run
 `agg_part_route_9`: it is not signed off and misses the tile's insertion bound, and
 the hand-off files are built from those two layouts. The last release, 1.2
@@ -113,10 +115,10 @@ Open:
   540 ps, since the partition branch is routed on M4 with jogs to M2 at the M5
   straps' via stacks. The mend: the branch's nets alone are routed again on M6 and
   M7 after the tile's first global route, ahead of its repairs
-  (`flow/agg_tile/branch.tcl`). On a probe's global route it put the partitions'
-  clock pins at 199.6 to 200.3 ps at SS on the estimate against 266.3 to 281.3 ps
-  (run `agg_tile_route_13`); the detailed route and `check_clocks` have not run on
-  it, so the pending row stands. Routing every upper clock net from M5 had
+  (`flow/agg_tile/branch.tcl`). In run `agg_tile_route_13` it put the partitions'
+  clock pins at 199.9 to 201.2 ps at SS on the global route's estimate, against 260.4
+  to 286.5 ps on the first route; the detailed route and `check_clocks` have not run
+  on it, so the pending row stands. Routing every upper clock net from M5 had
   overflowed M6 in the spine (1,687 overflows against 25, run `agg_tile_route_12`).
 - The tile's first sign-off run in run `agg_tile_route_11` failed rtl (792 registers
   unmatched) on the netlist that the next run passed with 7 items of 7; the cause
