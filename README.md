@@ -22,8 +22,8 @@ SIGNOFF PASS with 29 checks passed (sign-off 1.6d on commit f5ffb40), and
 `check_floorplan`, `check_clocks`, `scan_shift` and `bist_paths` pass on it. No tile
 has been laid out on it: run `agg_tile_route_13` (`runs/agg_tile_route_13.rst`, flow of
 commit 7379417), with the partition branch of the tile's tree routed again on M6 and M7
-after the first global route, has passed that step; the global route's repairs, the
-detailed route and sign-off have not run. The partition rebuilt from its global route
+after the first global route, has passed that step; its global route's repairs were
+stopped by the end of a session, and its detailed route and sign-off have not run. The partition rebuilt from its global route
 under commit 2d0ed04 gave the same figures and views, and its whole sign-off run read
 SIGNOFF PASS again. The tile's last complete
 layout, run `agg_tile_route_11`, holds the earlier partition of run
